@@ -37,7 +37,7 @@ set_output_delay {*}$at_core -min 0 [get_ports intake_ready]
 
 # allocation
 set alloc_in [get_ports {alloc_valid alloc_warp}]
-set alloc_out [get_ports {alloc_ready alloc_token_valid alloc_token}]
+set alloc_out [get_ports {alloc_ready alloc_token_valid alloc_token issue_done_valid issue_done_warp}]
 set_input_delay {*}$at_core -max $alloc_input $alloc_in
 set_input_delay {*}$at_core -min 0 $alloc_in
 set_output_delay {*}$at_core -max $alloc_output $alloc_out

@@ -33,11 +33,12 @@ test or run that covers the fix, and says where that is still to come.
      - Warp 5 issues LD in cycle 20. The slice's updated bit reaches the
        pins at edge 24, so ``warp_ready[5]`` stays 1 in cycles 21 to 23 and
        the scheduler can issue the waiting ADD.
-     - The top holds ``warp_ready[w]`` at 0 for three cycles after an
-       accepted issue. The slice flags an issue of a warp whose head is not
-       ready.
-     - bench assertion in every run that a bit is 0 in the three cycles
-       after its issue; ``test=errors`` (issue of a warp that is not ready)
+     - The top holds ``warp_ready[w]`` at 0 from the cycle after an
+       accepted issue until the slice reports the issue done (DR-15). The
+       slice flags an issue of a warp whose head is not ready.
+     - bench assertion in every run that a bit is 0 from the cycle after its
+       issue until the report; ``test=errors`` (issue of a warp that is not
+       ready)
    * - DR-3
      - high
      - LDG.128 r40 with source r8. Both are in bank 0 with different
@@ -140,3 +141,44 @@ test or run that covers the fix, and says where that is still to come.
        register.
      - slice pipeline model (ECO switch); bench case in the ECO revision (to
        come)
+   * - DR-15
+     - high
+     - All tokens of a slice are outstanding when warp 0 issues its ready
+       load A, and follower B reads A's destination. If A is accepted and
+       waits in the allocation queue, the head does not move, the top's
+       fixed three-cycle hold runs out and the old 1 of A's row lets B issue
+       before A's data returns. In the changed revision a clear that holds
+       the allocation stage has the same effect.
+     - The slice reports each issue on ``issue_done_valid`` and
+       ``issue_done_warp`` at the edge that moves the head, and the top ends
+       its hold on that report, not on a count. In this revision
+       ``alloc_ready`` is 0 while fewer than five tokens are free, so an
+       accepted issue never waits.
+     - bench assertions on the hold and on the report in every run;
+       ``test=tokens`` (all tokens outstanding); the changed revision's
+       bench (to come)
+   * - DR-16
+     - high
+     - Warp 0 holds A and B in its rows, and A's issue is accepted but
+       waits in the slice. The scheduler counts A as gone and offers C, which
+       reaches row insertion while both rows are still taken. C must then
+       overwrite a row or stall intake for every warp, and a dependence of C
+       on A is missed, because A's token is in neither the table nor the
+       allocation write register.
+     - Scheduler rule 1 counts an instruction in the tracker until its issue
+       is reported on ``issue_done_valid``, so C can only reach the slice
+       after the head has moved, whatever holds the allocation stage.
+     - bench scheduler model keeps the new rule; ``test=hazards`` (C offered
+       in the cycle of A's report, reading A's destination)
+   * - DR-17
+     - medium
+     - One token is free and loads X and Y are accepted back to back. A
+       scheduler that expects each token a fixed number of cycles after its
+       issue finds none for Y, and later gives Y's token to a newer request,
+       so returns wake the wrong warps. A bench that matches tokens by order
+       would not see it.
+     - The specification gives tokens in the order of the accepted long
+       issues, marked only by ``alloc_token_valid``, with four cycles as the
+       delay when nothing holds the allocation stage and no fixed bound.
+     - bench matches tokens by order and checks the four-cycle delay of this
+       revision; ``test=tokens`` (back-to-back long issues)

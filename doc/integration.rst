@@ -28,18 +28,24 @@ The scheduler must keep three rules. The slices check them and count every
 violation in RULE_ERRORS.
 
 1. Offer an instruction of a warp only while fewer than two instructions of
-   that warp are in the tracker (accepted at intake and not yet reported
-   issued). A full warp then never blocks intake for the other seven.
+   that warp are in the tracker (accepted at intake, and not yet reported on
+   ``issue_done_valid``). A full warp then never blocks intake for the other
+   seven.
 2. Issue a warp only while its ``warp_ready`` bit is 1. The top holds the bit
-   at 0 for three cycles after each issue, so the bit is never stale.
+   at 0 from the cycle after each issue until the slice reports that issue
+   done, so the bit is never stale.
 3. Treat ``intake_ready`` and ``alloc_ready`` as ordinary valid/ready. The
    slice's queues are as deep as the round trip through the top's
    registers.
 
 Every issue of a warp's oldest instruction is reported on the allocation
-interface, long-latency or not. The token of a long instruction comes back on
-``alloc_token`` four cycles after the accepted report. Token numbers are 7 bits
-wide at every port, whatever ``TOKENS`` is.
+interface, long-latency or not. Each issue is reported done on
+``issue_done_valid`` with its warp, in the order of acceptance, and the token
+of a long instruction comes back on ``alloc_token`` in the same cycle. The
+delay is four cycles in this revision, but the scheduler must match reports
+and tokens to issues by order, because the changed revision can hold the
+allocation stage. Token numbers are 7 bits wide at every port, whatever
+``TOKENS`` is.
 
 Clocks
 ------

@@ -98,12 +98,22 @@ of ``intake_src`` is bits ``[8*k +: 8]`` and is valid when
      - out
      - 8
      - ``core_clk``
-     - a token was given to the issue accepted four cycles earlier
+     - a token was given to the oldest accepted long issue still without one
    * - ``alloc_token``
      - out
      - 8 x 7
      - ``core_clk``
      - that token
+   * - ``issue_done_valid``
+     - out
+     - 8
+     - ``core_clk``
+     - slice ``s`` has carried out the oldest accepted issue not yet reported
+   * - ``issue_done_warp``
+     - out
+     - 8 x 3
+     - ``core_clk``
+     - warp of that issue
    * - ``ret_valid``
      - in
      - 4
@@ -204,6 +214,10 @@ given out.
      - out
      - 1, 1, 7
      - issue report and token
+   * - ``issue_done_valid``, ``issue_done_warp``
+     - out
+     - 1, 3
+     - an issue report was carried out
    * - ``ret_valid``, ``ret_token``
      - in
      - 4, 28
@@ -284,19 +298,24 @@ The scheduler must keep three rules, which the slice checks.
 
 1. It offers an instruction of warp ``w`` only while fewer than two
    instructions of ``w`` are in the tracker. An instruction is in the tracker
-   from the cycle after its intake transfer until its issue transfer (both
-   counted at the top's pins). An instruction whose issue transfer is in
-   cycle n no longer counts in cycle n, so an intake transfer of its warp in
-   the same cycle keeps the rule. An intake transfer that breaks the rule is
-   dropped, and the slice raises ``rule_error``.
+   from the cycle after its intake transfer until the cycle in which
+   ``issue_done_valid`` reports its issue with ``issue_done_warp`` = ``w``
+   (both counted at the top's pins). In that cycle it no longer counts, so an
+   intake transfer of its warp in the same cycle keeps the rule. The slice
+   drops an intake transfer that finds both of its warp's rows taken when it
+   arrives, and raises ``rule_error``. An offer made between the issue
+   transfer and its report also breaks the rule. It reaches the slice after
+   the row is free in this revision, so it is carried out and not flagged,
+   but the scheduler must not rely on that.
 2. It issues warp ``w`` only in a cycle in which ``warp_ready[w]`` is 1. An
    issue report of a warp whose head is in a row but not ready is carried out
    as usual and raises ``rule_error``. An issue report of a warp with no head
    in a row changes nothing (the warp's in-tracker count included), gives no
-   token, and raises ``rule_error``. The slice judges an issue against the
-   head as it stands when the issue reaches the slice. An issue made while
-   the top holds the bit at 0 after an earlier issue therefore raises
-   ``rule_error`` only if the new head is not ready by then.
+   token, and raises ``rule_error``. It is still reported on
+   ``issue_done_valid``. The slice judges an issue against the head as it
+   stands when the issue reaches the slice. An issue made while the top holds
+   the bit at 0 after an earlier issue therefore raises ``rule_error`` only
+   if the new head is not ready by then.
 3. It treats ``intake_ready`` and ``alloc_ready`` as ordinary valid/ready: a
    transfer takes place in a cycle in which valid and ready are both 1 at the
    top's pins, and the payload must be held while valid is 1 and ready is 0.
@@ -326,24 +345,37 @@ conflict. A transfer or return is in cycle n.
      - ``warp_ready[w]`` is 1
      - n + 6
      - n + 7
+   * - issue transfer of warp ``w``
+     - ``issue_done_valid`` is 1 with ``issue_done_warp`` = ``w``
+     - n + 4
+     - none
    * - issue transfer of a long instruction
      - ``alloc_token_valid`` is 1 with the token
      - n + 4
-     - fixed
+     - none
    * - issue transfer of warp ``w``
      - ``warp_ready[w]`` is 0
-     - n + 1 to n + 3
-     - fixed
-   * - issue transfer of warp ``w``
+     - from n + 1 up to the cycle of its ``issue_done_valid``
+     - exact
+   * - ``issue_done_valid`` of warp ``w`` in cycle m
      - ``warp_ready[w]`` shows the new head
-     - n + 4
-     - fixed
+     - m
+     - exact
 
-``alloc_token_valid`` is 1 for exactly one cycle for each accepted issue of a
-long instruction, four cycles after the transfer, and 0 for an issue of a
-short one or an issue that rule 2 rejects. The token latency is fixed, so the
-scheduler can match tokens to issues by order alone. A return from the
-memory system can therefore arrive at the earliest in cycle n + 5.
+Issues are carried out in the order in which they were accepted, and each is
+reported once on ``issue_done_valid``. A long one gets its token in the same
+cycle, marked by ``alloc_token_valid`` for one cycle. A short issue, and an
+issue of a warp with no head, gets no token. The delay from the issue transfer
+is four cycles while nothing holds the slice's allocation stage, but it is not
+fixed by this specification, so the scheduler matches tokens and reports to
+issues by their order (for example with a queue of accepted issues) and never
+by a count of cycles. In this revision an accepted issue never waits (see
+Tokens), so the delay is always four. The changed revision described in the
+plan lets clears hold the allocation stage, and then the delay grows. From the
+cycle after an issue transfer of warp ``w`` the top holds ``warp_ready[w]`` at
+0 until the slice reports the issue done, so the bit never shows the old head.
+A return from the memory system can arrive at the earliest in the cycle after
+its token appears.
 
 Bank conflicts
 ~~~~~~~~~~~~~~
@@ -365,8 +397,8 @@ A slice has ``TOKENS`` tokens (numbered 0 to ``TOKENS`` - 1). Each token is
 free, outstanding (given to an issued long instruction whose return has not
 arrived) or draining (returned, with table clears still to write). Any free
 token may be given. ``alloc_ready`` is 0 while fewer free tokens remain than
-issues that could be in flight (five), so an accepted issue always gets its
-token at the fixed latency. A token is given out again at the earliest five cycles
+issues that could be in flight (five), so in this revision an accepted issue
+never waits for a token. A token is given out again at the earliest five cycles
 after its last clear is written. A lookup that read the old entry has then
 reached its row, even after four read cycles, so it never waits for the
 token's next holder.

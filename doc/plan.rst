@@ -102,10 +102,10 @@ register at each end.
      - top intake, slice intake queue, macro read, lane, row insertion and ready, top ready
      - 6
      - 7
-   * - accepted issue to ``alloc_token`` pins
+   * - accepted issue to ``alloc_token`` and ``issue_done_valid`` pins
      - top issue, slice issue, token, top token
      - 4
-     - fixed
+     - none, order only
 
 Each limit keeps one spare cycle. The spine may take it for a repeater stage
 if placement shows that one cycle does not reach the far slices.

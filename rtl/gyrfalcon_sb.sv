@@ -20,6 +20,8 @@ module gyrfalcon_sb (
   output logic [7:0]   alloc_ready,
   output logic [7:0]   alloc_token_valid,
   output logic [55:0]  alloc_token,
+  output logic [7:0]   issue_done_valid,
+  output logic [23:0]  issue_done_warp,
 
   // RETURNS
   input  logic [3:0]   ret_valid,
@@ -120,6 +122,8 @@ module gyrfalcon_sb (
     logic        slice_alloc_ready;
     logic        slice_alloc_token_valid;
     logic [6:0]  slice_alloc_token;
+    logic        slice_issue_done_valid;
+    logic [2:0]  slice_issue_done_warp;
     logic [7:0]  slice_warp_ready;
 
     sb_steer u_steer (
@@ -139,6 +143,8 @@ module gyrfalcon_sb (
       .alloc_ready             (alloc_ready[s]),
       .alloc_token_valid       (alloc_token_valid[s]),
       .alloc_token             (alloc_token[7*s +: 7]),
+      .issue_done_valid        (issue_done_valid[s]),
+      .issue_done_warp         (issue_done_warp[3*s +: 3]),
       .warp_ready              (warp_ready[8*s +: 8]),
       .slice_intake_valid      (slice_intake_valid),
       .slice_intake_warp       (slice_intake_warp),
@@ -154,6 +160,8 @@ module gyrfalcon_sb (
       .slice_alloc_ready       (slice_alloc_ready),
       .slice_alloc_token_valid (slice_alloc_token_valid),
       .slice_alloc_token       (slice_alloc_token),
+      .slice_issue_done_valid  (slice_issue_done_valid),
+      .slice_issue_done_warp   (slice_issue_done_warp),
       .slice_warp_ready        (slice_warp_ready),
       .intake_stall            (intake_stall[s]),
       .alloc_stall             (alloc_stall[s])
@@ -176,6 +184,8 @@ module gyrfalcon_sb (
       .alloc_ready       (slice_alloc_ready),
       .alloc_token_valid (slice_alloc_token_valid),
       .alloc_token       (slice_alloc_token),
+      .issue_done_valid  (slice_issue_done_valid),
+      .issue_done_warp   (slice_issue_done_warp),
       .ret_valid         (slice_ret_valid_q[s]),
       .ret_token         (ret_token_q),
       .warp_ready        (slice_warp_ready),

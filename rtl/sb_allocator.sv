@@ -13,6 +13,8 @@ module sb_allocator #(
   output logic                   alloc_ready,
   output logic                   alloc_token_valid,
   output logic [6:0]             alloc_token,
+  output logic                   issue_done_valid,
+  output logic [2:0]             issue_done_warp,
 
   // HEAD ROWS
   input  logic [7:0]             warp_ready,
@@ -190,6 +192,21 @@ module sb_allocator #(
 
   assign alloc_token_valid = write_valid;
   assign alloc_token       = write_token;
+
+  // ISSUE DONE
+  // Marks the edge that moved the warp's head, so the ready bit beside it belongs to the new head.
+  // A request whose warp had no head is reported too, so the top's hold always ends.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      issue_done_valid <= 1'b0;
+    end else begin
+      issue_done_valid <= head_active & advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_done_warp <= issue_warp;
+  end
 
   // TOKEN RECORDS
   // An allocation takes each register that it writes out of every older record of the same warp and block,

@@ -22,6 +22,8 @@ module sb_slice #(
   output logic        alloc_ready,
   output logic        alloc_token_valid,
   output logic [6:0]  alloc_token,
+  output logic        issue_done_valid,
+  output logic [2:0]  issue_done_warp,
 
   // RETURNS
   input  logic [3:0]  ret_valid,
@@ -279,6 +281,8 @@ module sb_slice #(
     .alloc_ready       (alloc_ready),
     .alloc_token_valid (alloc_token_valid),
     .alloc_token       (alloc_token),
+    .issue_done_valid  (issue_done_valid),
+    .issue_done_warp   (issue_done_warp),
     .warp_ready        (warp_ready),
     .head_valid        (head_valid),
     .head_long         (head_long),

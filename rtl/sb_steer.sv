@@ -18,6 +18,8 @@ module sb_steer (
   output logic        alloc_ready,
   output logic        alloc_token_valid,
   output logic [6:0]  alloc_token,
+  output logic        issue_done_valid,
+  output logic [2:0]  issue_done_warp,
   output logic [7:0]  warp_ready,
 
   // SLICE PORTS
@@ -35,6 +37,8 @@ module sb_steer (
   input  logic        slice_alloc_ready,
   input  logic        slice_alloc_token_valid,
   input  logic [6:0]  slice_alloc_token,
+  input  logic        slice_issue_done_valid,
+  input  logic [2:0]  slice_issue_done_warp,
   input  logic [7:0]  slice_warp_ready,
 
   // STALL EVENTS
@@ -42,24 +46,20 @@ module sb_steer (
   output logic        alloc_stall
 );
 
-  logic       issue_valid_q;   // issue two cycles back
-  logic [2:0] issue_warp_q;
   logic [7:0] issue_now;
-  logic [7:0] issue_first;
-  logic [7:0] issue_second;
+  logic [7:0] issue_done;
+  logic [7:0] issue_pending;   // issued, not yet done at the slice
 
   // ACCEPTED TRANSFERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_intake_valid <= 1'b0;
       slice_alloc_valid <= 1'b0;
-      issue_valid_q <= 1'b0;
       intake_stall <= 1'b0;
       alloc_stall <= 1'b0;
     end else begin
       slice_intake_valid <= intake_valid & intake_ready;
       slice_alloc_valid <= alloc_valid & alloc_ready;
-      issue_valid_q <= slice_alloc_valid;
       intake_stall <= intake_valid & ~intake_ready;
       alloc_stall <= alloc_valid & ~alloc_ready;
     end
@@ -75,16 +75,24 @@ module sb_steer (
     slice_intake_dst_size <= intake_dst_size;
     slice_intake_long <= intake_long;
     slice_alloc_warp <= alloc_warp;
-    issue_warp_q <= slice_alloc_warp;
     alloc_token <= slice_alloc_token;
+    issue_done_warp <= slice_issue_done_warp;
   end
 
   // READY HOLD AFTER AN ISSUE
-  // The slice's bit for the new head reaches the pins four cycles after the
-  // issue, so the bit is forced to 0 for the three cycles in between.
+  // The bit stays 0 from the cycle after the issue until the slice reports the issue done, because
+  // until then the slice still shows the old head. The report can come late when the slice's
+  // allocation stage holds, so no fixed count is used.
   assign issue_now = {8{alloc_valid & alloc_ready}} & (8'd1 << alloc_warp);
-  assign issue_first = {8{slice_alloc_valid}} & (8'd1 << slice_alloc_warp);
-  assign issue_second = {8{issue_valid_q}} & (8'd1 << issue_warp_q);
+  assign issue_done = {8{slice_issue_done_valid}} & (8'd1 << slice_issue_done_warp);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_pending <= 8'd0;
+    end else begin
+      issue_pending <= (issue_pending & ~issue_done) | issue_now;
+    end
+  end
 
   // OUTPUT REGISTERS
   always_ff @(posedge clk) begin
@@ -92,12 +100,14 @@ module sb_steer (
       intake_ready <= 1'b0;
       alloc_ready <= 1'b0;
       alloc_token_valid <= 1'b0;
+      issue_done_valid <= 1'b0;
       warp_ready <= 8'd0;
     end else begin
       intake_ready <= slice_intake_ready;
       alloc_ready <= slice_alloc_ready;
       alloc_token_valid <= slice_alloc_token_valid;
-      warp_ready <= slice_warp_ready & ~(issue_now | issue_first | issue_second);
+      issue_done_valid <= slice_issue_done_valid;
+      warp_ready <= slice_warp_ready & ~(issue_now | (issue_pending & ~issue_done));
     end
   end
 

@@ -91,7 +91,7 @@ set pin_width 0.032
 set pin_depth 0.256
 set vertical_pin_min_pitch 0.192           ;# 3 M7 tracks
 set pin_pitch 0.320                        ;# 5 tracks, west edge and centres
-set scheduler_ports {intake_ alloc_ warp_ready}
+set scheduler_ports {intake_ alloc_ issue_done_ warp_ready}
 set return_ports {ret_valid ret_slice ret_token}
 set centre_ports {core_rst_n core_clk}
 # West edge from north to south: the scan inputs towards slice 0, the bus,

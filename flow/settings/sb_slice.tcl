@@ -51,7 +51,8 @@ set pin_group_gap 2.880
 set pin_groups_west {
   intake {intake_valid intake_warp intake_src_valid intake_src intake_dst_valid
           intake_dst intake_dst_size intake_long intake_ready}
-  alloc {alloc_valid alloc_warp alloc_ready alloc_token_valid alloc_token}
+  alloc {alloc_valid alloc_warp alloc_ready alloc_token_valid alloc_token
+         issue_done_valid issue_done_warp}
 }
 set pin_groups_east {
   returns {ret_valid ret_token}
