@@ -355,7 +355,7 @@ conflict. A transfer or return is in cycle n.
      - none
    * - issue transfer of warp ``w``
      - ``warp_ready[w]`` is 0
-     - from n + 1 up to the cycle of its ``issue_done_valid``
+     - from n + 1 to the cycle before its ``issue_done_valid``
      - exact
    * - ``issue_done_valid`` of warp ``w`` in cycle m
      - ``warp_ready[w]`` shows the new head
@@ -439,8 +439,10 @@ Where requests meet
      - one clears the token if it is outstanding; ``ret_error`` is 1 for one cycle for the rest
    * - a return during reset
      - dropped, with no error
-   * - intake and issue reports of one warp in one cycle
-     - both are carried out; the in-tracker count is decremented and incremented in the same cycle
+   * - intake transfer of a warp in the cycle of its ``issue_done_valid``
+     - keeps rule 1 and is carried out; the slice's in-tracker count is decremented and incremented in the same cycle
+   * - a second issue of a warp before the first is reported done (a break of rule 2)
+     - both are carried out in order, and ``warp_ready[w]`` stays 0 until the last of them is reported
    * - AHB read of a held counter against a snapshot in progress
      - the read returns the held set as it stood before the snapshot's answer; a snapshot stalls the bus until its answer
    * - AHB access during a core reset
@@ -463,7 +465,8 @@ cycle later.
    * - ``core_rst_n``
      - Every ``core_clk`` register of the top and the slices is reset: rows,
        tokens, queues, counters and the held counter set. ``intake_ready``,
-       ``alloc_ready``, ``warp_ready`` and ``alloc_token_valid`` are 0 from the
+       ``alloc_ready``, ``warp_ready``, ``alloc_token_valid`` and
+       ``issue_done_valid`` are 0 from the
        first ``core_clk`` edge after ``core_rst_n`` falls. Returns are dropped
        from that edge on. After release each slice writes zeros to all 64 words of
        its four banks (64 cycles), and ``intake_ready`` and ``alloc_ready``

@@ -48,7 +48,8 @@ module sb_steer (
 
   logic [7:0] issue_now;
   logic [7:0] issue_done;
-  logic [7:0] issue_pending;   // issued, not yet done at the slice
+  logic [7:0][2:0] issue_open;   // issued, not yet done at the slice
+  logic [7:0]      issue_held;
 
   // ACCEPTED TRANSFERS
   always_ff @(posedge clk) begin
@@ -80,17 +81,26 @@ module sb_steer (
   end
 
   // READY HOLD AFTER AN ISSUE
-  // The bit stays 0 from the cycle after the issue until the slice reports the issue done, because
+  // The bit stays 0 from the cycle after an issue until the slice reports that issue done, because
   // until then the slice still shows the old head. The report can come late when the slice's
-  // allocation stage holds, so no fixed count is used.
+  // allocation stage holds, so no fixed count is used. Issues are counted per warp, since a
+  // scheduler that breaks rule 2 can issue again before the first report.
   assign issue_now = {8{alloc_valid & alloc_ready}} & (8'd1 << alloc_warp);
   assign issue_done = {8{slice_issue_done_valid}} & (8'd1 << slice_issue_done_warp);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      issue_pending <= 8'd0;
-    end else begin
-      issue_pending <= (issue_pending & ~issue_done) | issue_now;
+    for (int w = 0; w < 8; w++) begin
+      if (!rst_n) begin
+        issue_open[w] <= 3'd0;
+      end else begin
+        issue_open[w] <= issue_open[w] + 3'(issue_now[w]) - 3'(issue_done[w]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      issue_held[w] = issue_now[w] | (issue_open[w] != 3'(issue_done[w]));
     end
   end
 
@@ -107,7 +117,7 @@ module sb_steer (
       alloc_ready <= slice_alloc_ready;
       alloc_token_valid <= slice_alloc_token_valid;
       issue_done_valid <= slice_issue_done_valid;
-      warp_ready <= slice_warp_ready & ~(issue_now | (issue_pending & ~issue_done));
+      warp_ready <= slice_warp_ready & ~issue_held;
     end
   end
 

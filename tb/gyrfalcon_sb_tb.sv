@@ -10,6 +10,10 @@ module gyrfalcon_sb_tb;
   localparam int HISTORY_CYCLES = 16384;
   localparam int KINDS = 5;              // intake stalls, alloc stalls, return errors, rule errors, clear high
 
+  // INTERFACE FIGURES
+  localparam int ISSUE_DELAY = 4;        // issue transfer to its report while nothing holds the allocation stage
+  localparam int ALLOC_FREE = 5;         // alloc_ready is 0 below this many free tokens
+
   localparam int K_INTAKE = 0;
   localparam int K_ALLOC = 1;
   localparam int K_RET = 2;
@@ -73,6 +77,8 @@ module gyrfalcon_sb_tb;
   logic [7:0] alloc_ready;
   logic [7:0] alloc_token_valid;
   logic [55:0] alloc_token;
+  logic [7:0] issue_done_valid;
+  logic [23:0] issue_done_warp;
 
   logic [3:0] ret_valid = '0;
   logic [11:0] ret_slice = '0;
@@ -95,13 +101,14 @@ module gyrfalcon_sb_tb;
   logic hready_block = 1'b0;             // another slave holds the bus
 
   logic scan_mode = 1'b0;
+  logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [5:0] scan_in = '0;
   logic [5:0] scan_out;
 
   // PINS
   // The engines run in class methods, whose writes do not wake the design's combinational
-  // logic, so every input is copied to its pin by the blocks that call them.
+  // logic, so every input is copied to its pin by a module process.
   logic [7:0] pin_intake_valid = '0;
   logic [23:0] pin_intake_warp = '0;
   logic [23:0] pin_intake_src_valid = '0;
@@ -143,6 +150,8 @@ module gyrfalcon_sb_tb;
     .alloc_ready       (alloc_ready),
     .alloc_token_valid (alloc_token_valid),
     .alloc_token       (alloc_token),
+    .issue_done_valid  (issue_done_valid),
+    .issue_done_warp   (issue_done_warp),
     .ret_valid         (pin_ret_valid),
     .ret_slice         (pin_ret_slice),
     .ret_token         (pin_ret_token),
@@ -310,9 +319,11 @@ module gyrfalcon_sb_tb;
     int issue_cycle;
     int give_up;                         // withdraw after this many refused cycles, 0 never
     bit is_auto;
+    Instr head;                          // null for a warp with no head in a row
 
     function new();
       is_auto = 0;
+      head = null;
       warp = 0;
       at = 0;
       force_issue = 0;
@@ -504,8 +515,10 @@ module gyrfalcon_sb_tb;
   bit skip_ready[LANES];
   int read_free[SLICES];
   int backlog_end[SLICES];
-  int token_due[SLICES][$];
-  Instr token_instr[SLICES][$];
+  IssueRequest report_q[SLICES][$];      // accepted issues, oldest first, until issue_done_valid
+  int issue_open[LANES];                 // accepted issues of the warp not yet reported
+  Instr token_instr[SLICES][$];          // long issues still without a token, oldest first
+  Instr recent_back[SLICES][$];          // returned in the last few cycles
   int return_times[SLICES][$];
   int last_long_issue[SLICES];
   logic [7:0] recent_reg[LANES][$];
@@ -556,6 +569,8 @@ module gyrfalcon_sb_tb;
   logic [7:0] seen_alloc_ready;
   logic [7:0] seen_token_valid;
   logic [55:0] seen_token;
+  logic [7:0] seen_done_valid;
+  logic [23:0] seen_done_warp;
   logic [63:0] seen_warp_ready;
   bit expect_ready[LANES];
 
@@ -627,9 +642,9 @@ module gyrfalcon_sb_tb;
     return mask;
   endfunction
 
-  function automatic bit expected_ready(int lane, int c);
+  // The head's own ready bit as the slice forms it, shown at the pins in cycle c.
+  function automatic bit head_ready(int lane, int c);
     Instr h;
-    if (last_issue[lane] >= 0 && c - last_issue[lane] <= 3) return 0;
     if (tracked[lane].size() == 0) return 0;
     h = tracked[lane][0];
     if (c < h.ready_at) return 0;
@@ -640,10 +655,21 @@ module gyrfalcon_sb_tb;
     return 1;
   endfunction
 
+  // The top holds the bit at 0 from the cycle after an issue until the issue is reported.
+  function automatic bit expected_ready(int lane, int c);
+    if (issue_open[lane] != 0) return 0;
+    return head_ready(lane, c);
+  endfunction
+
+  // Rule 1 counts an issued instruction until its report.
+  function automatic int in_tracker(int lane);
+    return tracked[lane].size() + issue_open[lane];
+  endfunction
+
   function automatic bit slice_idle(int s);
     if (offering[s] != null || offer_q[s].size() != 0) return 0;
     if (issuing[s] != null || issue_q[s].size() != 0) return 0;
-    if (token_due[s].size() != 0) return 0;
+    if (report_q[s].size() != 0) return 0;
     for (int w = 0; w < WARPS; w++) begin
       if (tracked[s*WARPS + w].size() != 0) return 0;
     end
@@ -656,9 +682,23 @@ module gyrfalcon_sb_tb;
     return (returned > last_long_issue[s] + 4) ? returned : last_long_issue[s] + 4;
   endfunction
 
+  // Tokens that cannot be free at the slice in cycle c - 2, from which alloc_ready of cycle c is formed:
+  // those of issues up to c - 5 that had not come back before c - 4.
+  function automatic int count_held_lower(int s, int c);
+    int held;
+    held = 0;
+    for (int t = 0; t < 128; t++) begin
+      if (owner[s][t] != null && owner[s][t].issue_cycle <= c - 5) held++;
+    end
+    foreach (recent_back[s][k]) begin
+      if (recent_back[s][k].issue_cycle <= c - 5 && recent_back[s][k].return_cycle >= c - 4) held++;
+    end
+    return held;
+  endfunction
+
   function automatic int count_free_upper(int s, int c);
     int busy;
-    busy = outstanding[s] + token_due[s].size();
+    busy = outstanding[s] + token_instr[s].size();
     foreach (return_times[s][k]) begin
       if (drain_start(s, return_times[s][k]) > c - DRAIN_CYCLES) busy++;
     end
@@ -767,8 +807,8 @@ module gyrfalcon_sb_tb;
       w = (start + k) % WARPS;
       lane = s * WARPS + w;
       if (!auto_warps[s][w]) continue;
-      if (tracked[lane].size() >= 2) continue;
-      score = tracked[lane].size() * 4;
+      if (in_tracker(lane) >= 2) continue;
+      score = in_tracker(lane) * 4;
       if (tracked[lane].size() == 1 && tracked[lane][0].deps.size() != 0) score += 8;
       if (score < best_score) begin
         best = w;
@@ -955,8 +995,9 @@ module gyrfalcon_sb_tb;
         issuing[s] = null;
         issue_q[s].delete();
         issue_refused[s] = 0;
-        token_due[s].delete();
+        report_q[s].delete();
         token_instr[s].delete();
+        recent_back[s].delete();
         return_times[s].delete();
         last_long_issue[s] = -1000;
         read_free[s] = 0;
@@ -971,6 +1012,7 @@ module gyrfalcon_sb_tb;
       end
       for (int l = 0; l < LANES; l++) begin
         kept_count[l] = 0;
+        issue_open[l] = 0;
         tracked[l].delete();
         longs[l].delete();
         recent_reg[l].delete();
@@ -988,6 +1030,75 @@ module gyrfalcon_sb_tb;
     endtask
 
     // CORE STEP
+    // In this revision every report comes ISSUE_DELAY cycles after its issue, so a report that is
+    // late is taken as lost and dropped, to keep the order matching in step.
+    task check_report(int s, int c);
+      IssueRequest r;
+      int lane;
+      logic done_valid;
+      logic [2:0] done_warp;
+      done_valid = seen_done_valid[s];
+      done_warp = seen_done_warp[3*s +: 3];
+      if (done_valid === 1'b1) begin
+        if (report_q[s].size() == 0) begin
+          fail($sformatf("issue_done_valid[%0d] with no accepted issue left to report", s));
+          if (seen_token_valid[s] !== 1'b0) fail($sformatf("alloc_token_valid[%0d] with no long issue waiting", s));
+          return;
+        end
+        r = report_q[s].pop_front();
+        lane = s * WARPS + r.warp;
+        issue_open[lane]--;
+        if (done_warp !== 3'(r.warp)) begin
+          fail($sformatf("issue_done_warp[%0d] is %0d, expected %0d for the issue of cycle %0d", s, done_warp, r.warp,
+                         r.issue_cycle));
+        end
+        if (c - r.issue_cycle != ISSUE_DELAY) begin
+          fail($sformatf("slice %0d reported the issue of cycle %0d after %0d cycles, expected %0d", s, r.issue_cycle,
+                         c - r.issue_cycle, ISSUE_DELAY));
+        end
+        if (r.head != null && r.head.is_long) begin
+          void'(token_instr[s].pop_front());
+          if (seen_token_valid[s] !== 1'b1) begin
+            fail($sformatf("slice %0d reported the long issue of instruction %0d with no token", s, r.head.id));
+          end else begin
+            take_token(s, r.head, c);
+          end
+        end else if (seen_token_valid[s] !== 1'b0) begin
+          fail($sformatf("alloc_token_valid[%0d] is %b with the report of a %s", s, seen_token_valid[s],
+                         (r.head == null) ? "warp with no head" : "short issue"));
+        end
+      end else begin
+        if (done_valid !== 1'b0) fail($sformatf("issue_done_valid[%0d] unknown", s));
+        if (seen_token_valid[s] !== 1'b0) fail($sformatf("alloc_token_valid[%0d] is %b with no issue report", s,
+                                                         seen_token_valid[s]));
+      end
+
+      // lost reports
+      while (report_q[s].size() != 0 && c - report_q[s][0].issue_cycle >= ISSUE_DELAY) begin
+        r = report_q[s].pop_front();
+        lane = s * WARPS + r.warp;
+        issue_open[lane]--;
+        if (r.head != null && r.head.is_long) void'(token_instr[s].pop_front());
+        fail($sformatf("slice %0d did not report the issue of warp %0d in cycle %0d", s, r.warp, r.issue_cycle));
+      end
+    endtask
+
+    task take_token(int s, Instr i, int c);
+      logic [6:0] t;
+      t = seen_token[7*s +: 7];
+      if ($isunknown(t) || int'(t) >= tokens) begin
+        fail($sformatf("slice %0d gave token %0d, TOKENS is %0d", s, t, tokens));
+      end else if (owner[s][t] != null) begin
+        fail($sformatf("slice %0d gave token %0d, still outstanding for instruction %0d", s, t, owner[s][t].id));
+      end else begin
+        owner[s][t] = i;
+        outstanding[s]++;
+        i.token = int'(t);
+        i.token_cycle = c;
+        if (!i.hold) schedule_return(i, c);
+      end
+    endtask
+
     task check_outputs();
       int c;
       c = cycle;
@@ -997,13 +1108,21 @@ module gyrfalcon_sb_tb;
         if (seen_intake_ready !== 8'h00) fail($sformatf("intake_ready %02h during core reset", seen_intake_ready));
         if (seen_alloc_ready !== 8'h00) fail($sformatf("alloc_ready %02h during core reset", seen_alloc_ready));
         if (seen_token_valid !== 8'h00) fail($sformatf("alloc_token_valid %02h during core reset", seen_token_valid));
+        if (seen_done_valid !== 8'h00) fail($sformatf("issue_done_valid %02h during core reset", seen_done_valid));
         if (seen_warp_ready !== 64'h0) fail($sformatf("warp_ready %016h during core reset", seen_warp_ready));
         return;
       end
 
+      // issue reports and tokens, matched to the accepted issues by order
+      for (int s = 0; s < SLICES; s++) check_report(s, c);
+
       // ready vector
       for (int l = 0; l < LANES; l++) begin
         expect_ready[l] = expected_ready(l, c);
+        if (issue_open[l] != 0 && seen_warp_ready[l] !== 1'b0) begin
+          fail($sformatf("warp_ready[%0d] is %b in cycle %0d after the issue of cycle %0d, before its report", l,
+                         seen_warp_ready[l], c - last_issue[l], last_issue[l]));
+        end
         if (skip_ready[l]) continue;
         if (seen_warp_ready[l] !== expect_ready[l]) begin
           string why;
@@ -1023,36 +1142,6 @@ module gyrfalcon_sb_tb;
       end
 
       for (int s = 0; s < SLICES; s++) begin
-        bit expect_valid;
-
-        // tokens
-        expect_valid = (token_due[s].size() != 0 && token_due[s][0] == c);
-        if (seen_token_valid[s] !== expect_valid) begin
-          fail($sformatf("alloc_token_valid[%0d] is %b, expected %b", s, seen_token_valid[s], expect_valid));
-        end
-        if (expect_valid) begin
-          Instr i;
-          logic [6:0] t;
-          void'(token_due[s].pop_front());
-          i = token_instr[s].pop_front();
-          t = seen_token[7*s +: 7];
-          if ($isunknown(t) || int'(t) >= tokens) begin
-            fail($sformatf("slice %0d gave token %0d, TOKENS is %0d", s, t, tokens));
-          end else if (owner[s][t] != null) begin
-            fail($sformatf("slice %0d gave token %0d, still outstanding for instruction %0d", s, t, owner[s][t].id));
-          end else begin
-            owner[s][t] = i;
-            outstanding[s]++;
-            i.token = int'(t);
-            i.token_cycle = c;
-            if (!i.hold) schedule_return(i, c);
-          end
-        end
-        while (token_due[s].size() != 0 && token_due[s][0] < c) begin
-          void'(token_due[s].pop_front());
-          void'(token_instr[s].pop_front());
-        end
-
         // intake ready
         if (!intake_live[s]) begin
           if (seen_intake_ready[s] === 1'b1) begin
@@ -1089,13 +1178,13 @@ module gyrfalcon_sb_tb;
           end
         end else begin
           if ($isunknown(seen_alloc_ready[s])) fail($sformatf("alloc_ready[%0d] unknown", s));
-          if (seen_alloc_ready[s] === 1'b1 && tokens - outstanding[s] - token_due[s].size() < 1) begin
-            fail($sformatf("alloc_ready[%0d] is 1 with %0d tokens outstanding and %0d being given",
-                           s, outstanding[s], token_due[s].size()));
+          if (seen_alloc_ready[s] === 1'b1 && tokens - count_held_lower(s, c) < ALLOC_FREE) begin
+            fail($sformatf("alloc_ready[%0d] is 1 with at most %0d tokens free at the slice", s,
+                           tokens - count_held_lower(s, c)));
           end
           if (seen_alloc_ready[s] !== 1'b1 && count_free_upper(s, c) >= ALLOC_MARGIN) begin
             fail($sformatf("alloc_ready[%0d] is 0 with %0d tokens outstanding, %0d being given, %0d returned recently",
-                           s, outstanding[s], token_due[s].size(), tokens - outstanding[s] - token_due[s].size()
+                           s, outstanding[s], token_instr[s].size(), tokens - outstanding[s] - token_instr[s].size()
                            - count_free_upper(s, c)));
           end
         end
@@ -1133,7 +1222,7 @@ module gyrfalcon_sb_tb;
             int lane;
             head = offer_q[s][0];
             lane = s * WARPS + head.warp;
-            if (head.violate || head.paired || tracked[lane].size() < 2) offering[s] = offer_q[s].pop_front();
+            if (head.violate || head.paired || in_tracker(lane) < 2) offering[s] = offer_q[s].pop_front();
           end else if (auto_intake[s] && intake_live[s] && offer_q[s].size() == 0
                        && !(gap_percent > 0 && chance(gap_percent))) begin
             int w;
@@ -1311,6 +1400,9 @@ module gyrfalcon_sb_tb;
       lane = s * WARPS + i.warp;
       i.intake_cycle = cycle;
       if (cycle >= window_from && cycle < window_to) window_lookups++;
+      if (!i.violate && !i.paired && in_tracker(lane) >= 2) begin
+        fail($sformatf("bench: instruction %0d offered with %0d of its warp in the tracker", i.id, in_tracker(lane)));
+      end
       if (tracked[lane].size() >= 2) begin
         i.dropped = 1;
         rule_error_now[s] = 1;
@@ -1336,23 +1428,37 @@ module gyrfalcon_sb_tb;
       Instr h;
       lane = s * WARPS + r.warp;
       r.issue_cycle = cycle;
+      report_q[s].push_back(r);
+      issue_open[lane]++;
+      last_issue[lane] = cycle;
       if (r.unhold) hold_warp[lane] = 0;
       if (tracked[lane].size() == 0) begin
-        last_issue[lane] = cycle;
         rule_error_now[s] = 1;
         return;
       end
       h = tracked[lane][0];
+      r.head = h;
       if (cycle < h.ready_at + 8 && !expect_ready[lane]) begin
         fail($sformatf("bench: issue of slice %0d warp %0d while its head may still be in lookup", s, r.warp));
       end
-      if (!expect_ready[lane]) rule_error_now[s] = 1;
-      last_issue[lane] = cycle;
+
+      // The slice judges the issue against the head as it stands two cycles on, which the pins show a cycle later.
+      if (!head_ready(lane, cycle + 3)) rule_error_now[s] = 1;
+
+      // scoreboard
+      if (!r.force_issue) begin
+        foreach (h.deps[k]) begin
+          if (h.deps[k].return_cycle < 0) begin
+            fail($sformatf("bench: instruction %0d issued while instruction %0d that it depends on has not returned",
+                           h.id, h.deps[k].id));
+          end
+        end
+      end
+
       void'(tracked[lane].pop_front());
       h.issue_cycle = cycle;
       if (h.is_long) begin
         last_long_issue[s] = cycle;
-        token_due[s].push_back(cycle + 4);
         token_instr[s].push_back(h);
         if (h.dst_valid) begin
           strip_older(s, h);
@@ -1416,6 +1522,7 @@ module gyrfalcon_sb_tb;
           l.return_cycle = cycle;
           owner[s][t] = null;
           outstanding[s]--;
+          recent_back[s].push_back(l);
           return_times[s].push_back(cycle);
           last_return[s] = cycle;
           drains_now[s]++;
@@ -1435,6 +1542,11 @@ module gyrfalcon_sb_tb;
     endtask
 
     task retire_old();
+      for (int s = 0; s < SLICES; s++) begin
+        while (recent_back[s].size() != 0 && recent_back[s][0].return_cycle < cycle - 8) begin
+          void'(recent_back[s].pop_front());
+        end
+      end
       for (int l = 0; l < LANES; l++) begin
         for (int k = 0; k < longs[l].size(); ) begin
           if (longs[l][k].return_cycle >= 0 && cycle > longs[l][k].return_cycle + 4) longs[l].delete(k);
@@ -1468,6 +1580,8 @@ module gyrfalcon_sb_tb;
       seen_alloc_ready = alloc_ready;
       seen_token_valid = alloc_token_valid;
       seen_token = alloc_token;
+      seen_done_valid = issue_done_valid;
+      seen_done_warp = issue_done_warp;
       seen_warp_ready = warp_ready;
 
       // reset edges
@@ -1493,8 +1607,8 @@ module gyrfalcon_sb_tb;
       drive_returns();
 
       // transfers of this cycle
-      // An issue leaves the tracker in its own cycle, so an intake of the same warp in that cycle
-      // is judged against the count after the issue.
+      // Issues first, because the slice drops an intake only if both rows of its warp are still taken
+      // when it arrives, and an issue of the warp in the same cycle frees one by then.
       for (int s = 0; s < SLICES; s++) begin
         if (phase != PH_LIVE) break;
         if (issuing[s] != null) begin
@@ -1867,8 +1981,14 @@ module gyrfalcon_sb_tb;
 
   Engine engine;
 
+  // Pins are copied by a process woken at the end of each step rather than after the call, because
+  // a coverage build was seen to move the copies ahead of the class call, whose writes it cannot see.
   always @(negedge core_clk) begin
     if (engine != null) engine.core_step();
+  end
+
+  always @(cycle_done) begin
+    scan_mode = test_mode;
     if (release_now) begin
       release_now = 0;
       core_rst_n = 1'b1;
@@ -1890,6 +2010,9 @@ module gyrfalcon_sb_tb;
 
   always @(negedge hclk) begin
     if (engine != null) engine.ahb_step();
+  end
+
+  always @(hcycle_done) begin
     pin_ahb_hsel = ahb_hsel;
     pin_ahb_haddr = ahb_haddr;
     pin_ahb_htrans = ahb_htrans;
@@ -2075,7 +2198,9 @@ module gyrfalcon_sb_tb;
       int start;
       start = cycle;
       while (i.issue_cycle < 0 && cycle - start < 2000) @(cycle_done);
-      if (i.issue_cycle < 0) fail($sformatf("bench: instruction %0d never issued", i.id));
+      if (i.issue_cycle < 0) begin
+        fail($sformatf("bench: instruction %0d of slice %0d warp %0d never issued", i.id, i.slice, i.warp));
+      end
     endtask
 
     task wait_token(Instr i);
@@ -2454,6 +2579,43 @@ module gyrfalcon_sb_tb;
       wait_all_issued(list);
     endtask
 
+    // C is offered in the cycle that reports A's issue, the first cycle that rule 1 allows with B
+    // still in the tracker, and C reads A's destination.
+    task h_offer_at_report(int s, bit b_long);
+      Instr a;
+      Instr b;
+      Instr c;
+      int lane;
+      lane = s * WARPS;
+      hold_warp[lane] = 1;
+      a = make_instr(s, 0, 1, 9, 0);
+      a.latency = 30;
+      if (b_long) begin
+        b = make_instr(s, 0, 1, 20, 1);
+        b.latency = 12;
+      end else begin
+        b = make_instr(s, 0, 0, 21, 0, 22);
+      end
+      c = make_instr(s, 0, 0, 100, 0, 9);
+      offer(a);
+      offer(b);
+      offer(c);
+      wait_head(a);
+      issue(s, 0, 0, 0, 1);
+      wait_intake(c);
+      if (c.intake_cycle != a.issue_cycle + ISSUE_DELAY) begin
+        fail($sformatf("bench: slice %0d offer taken in cycle %0d, the report of the issue of cycle %0d is in %0d", s,
+                       c.intake_cycle, a.issue_cycle, a.issue_cycle + ISSUE_DELAY));
+      end
+      if (c.dropped) fail($sformatf("bench: slice %0d offer in the cycle of the report was taken as a rule break", s));
+      wait_issue(c);
+      if (a.return_cycle < 0 || c.issue_cycle < a.return_cycle + 4) begin
+        fail($sformatf("bench: slice %0d follower issued in cycle %0d, its load returned in cycle %0d", s, c.issue_cycle,
+                       a.return_cycle));
+      end
+      wait_issue(b);
+    endtask
+
     // A clear waiting at its port while a newer allocation writes the same register.
     task h_clear_order(int s, int dst1, int size1, int dst2, int size2, int reader_a, int reader_b);
       Instr ld1;
@@ -2551,6 +2713,8 @@ module gyrfalcon_sb_tb;
         h_return_sweep(0);
         h_four_returns(1);
         h_clear_order(2, 20, 1, 20, 2, 21, 23);
+        h_offer_at_report(3, 0);
+        h_offer_at_report(4, 1);
       join
 
       // lookups that follow one with every slot waiting
@@ -2876,6 +3040,135 @@ module gyrfalcon_sb_tb;
       release_all_held(s);
     endtask
 
+    // Long instructions of the given warps take tokens, held until released, until alloc_ready
+    // stays 0. Every warp is then held and any refused automatic issue is withdrawn.
+    task fill_tokens(int s, logic [7:0] warps);
+      auto_issue[s] = 1;
+      auto_warps[s] = warps;
+      long_share[s] = 100;
+      hold_share[s] = 100;
+      auto_intake[s] = 1;
+      wait_alloc_low(s, 20, 800);
+      auto_intake[s] = 0;
+      hold_share[s] = 0;
+      for (int w = 0; w < WARPS; w++) hold_warp[s * WARPS + w] = 1;
+      auto_issue[s] = 0;
+      wait_cycles(2);
+      auto_issue[s] = 1;
+    endtask
+
+    task unfill_tokens(int s);
+      for (int w = 0; w < WARPS; w++) hold_warp[s * WARPS + w] = 0;
+      auto_warps[s] = 8'hFF;
+      long_share[s] = 49;
+      release_all_held(s);
+    endtask
+
+    // A ready load heads warp 0 while fewer than five tokens are free, and B reads its destination.
+    task t_full_head(int s);
+      Instr a;
+      Instr b;
+      int lane;
+      int free;
+      lane = s * WARPS;
+      fill_tokens(s, 8'hFE);
+      a = make_instr(s, 0, 1, 40, 0);
+      a.hold = 1;
+      b = make_instr(s, 0, 0, 44, 0, 40);
+      offer(a);
+      offer(b);
+      wait_head(a);
+      free = tokens - outstanding[s] - token_instr[s].size();
+      if (free >= ALLOC_FREE) fail($sformatf("bench: slice %0d has %0d tokens free after the fill", s, free));
+      fork
+        begin
+          while (b.issue_cycle < 0) begin
+            int c;
+            @(cycle_done);
+            c = cycle - 1;
+            if (a.issue_cycle >= 0 && c > a.issue_cycle && (a.return_cycle < 0 || c < a.return_cycle + 4)
+                && seen_warp_ready[lane] !== 1'b0) begin
+              fail($sformatf("bench: slice %0d warp 0 shown ready in cycle %0d before its load returned", s, c));
+            end
+          end
+        end
+      join_none
+
+      // the scheduler offers A's issue, which waits while alloc_ready is 0
+      hold_warp[lane] = 0;
+      wait_cycles(40);
+      if (a.issue_cycle >= 0) fail($sformatf("bench: slice %0d took an issue with %0d tokens free", s, free));
+      if (issuing[s] == null || issuing[s].warp != 0) fail($sformatf("bench: slice %0d issue of warp 0 not offered", s));
+      $display("bench: slice %0d held the issue of a ready load for 40 cycles with %0d tokens free", s, free);
+
+      // tokens back, then A issues and B waits for A's return
+      release_held(s, 8, cycle + 1);
+      wait_issue(a);
+      wait_token(a);
+      wait_cycles(30);
+      if (b.issue_cycle >= 0) fail($sformatf("bench: slice %0d follower issued before its load returned", s));
+      release_return(a, cycle + 2);
+      wait_issue(b);
+      unfill_tokens(s);
+    endtask
+
+    // X and Y issue back to back with exactly five tokens free, so their tokens are told apart by order
+    // only. Their returns come back in the other order and each wakes only its own warp.
+    task t_back_to_back(int s);
+      Instr x;
+      Instr y;
+      Instr fx;
+      Instr fy;
+      int free;
+      int start;
+      int at;
+      fill_tokens(s, 8'hF9);
+      x = make_instr(s, 1, 1, 8, 0);
+      x.hold = 1;
+      y = make_instr(s, 2, 1, 8, 0);
+      y.hold = 1;
+      fx = make_instr(s, 1, 0, 12, 0, 8);
+      fy = make_instr(s, 2, 0, 13, 0, 8);
+      offer(x);
+      offer(fx);
+      offer(y);
+      offer(fy);
+      wait_head(x);
+      wait_head(y);
+
+      // tokens back up to the threshold
+      free = tokens - outstanding[s] - token_instr[s].size();
+      release_held(s, ALLOC_FREE - free, cycle + 1);
+      start = cycle;
+      while (!(seen_alloc_ready[s] === 1'b1) && cycle - start < 300) @(cycle_done);
+      if (seen_alloc_ready[s] !== 1'b1) fail($sformatf("bench: alloc_ready[%0d] did not rise", s));
+      at = cycle + 1;
+      issue(s, 1, at, 0, 1);
+      issue(s, 2, at, 0, 1);
+      wait_token(x);
+      wait_token(y);
+      if (x.issue_cycle != at || y.issue_cycle != at + 1) begin
+        fail($sformatf("bench: slice %0d long issues in cycles %0d and %0d, planned %0d and %0d", s, x.issue_cycle,
+                       y.issue_cycle, at, at + 1));
+      end
+      if (x.token_cycle != x.issue_cycle + ISSUE_DELAY || y.token_cycle != y.issue_cycle + ISSUE_DELAY) begin
+        fail($sformatf("bench: slice %0d tokens in cycles %0d and %0d for issues in %0d and %0d", s, x.token_cycle,
+                       y.token_cycle, x.issue_cycle, y.issue_cycle));
+      end
+      $display("bench: slice %0d gave tokens %0d and %0d to back-to-back issues with %0d free", s, x.token, y.token,
+               ALLOC_FREE);
+
+      // Y returns first, with one held token to bring alloc_ready back for Y's follower
+      release_return(y, cycle + 2);
+      release_held(s, 1, cycle + 2);
+      wait_issue(fy);
+      wait_cycles(10);
+      if (fx.issue_cycle >= 0) fail($sformatf("bench: slice %0d warp 1 woke on the return of warp 2's token", s));
+      release_return(x, cycle + 2);
+      wait_issue(fx);
+      unfill_tokens(s);
+    endtask
+
     task test_tokens();
       recent_percent = 60;
       for (int s = 3; s < SLICES; s++) begin
@@ -2889,6 +3182,13 @@ module gyrfalcon_sb_tb;
         t_four_per_cycle(2);
       join
       for (int s = 3; s < SLICES; s++) auto_intake[s] = 0;
+      wait_drained();
+      fork
+        t_full_head(3);
+        t_full_head(4);
+        t_back_to_back(5);
+        t_back_to_back(6);
+      join
       wait_drained();
       check_counters();
     endtask
@@ -3002,8 +3302,10 @@ module gyrfalcon_sb_tb;
       wait_issue(b);
     endtask
 
-    // Intakes in the cycle of an issue. One of the issuing warp is taken whether that warp had two
-    // instructions in the tracker or one, and one of a full warp beside another warp's issue breaks rule 1.
+    // Intakes in the cycle of an issue. An offer to a warp with two instructions in the tracker breaks
+    // rule 1 in the cycle of that warp's own issue too, but the issue frees a row before the offer reaches
+    // the slice, so it is taken. Beside another warp's issue it is dropped and flagged. An offer to a
+    // warp with one instruction keeps the rule.
     task e_same_cycle(int s);
       Instr a[3];
       Instr b[3];
@@ -3073,6 +3375,65 @@ module gyrfalcon_sb_tb;
       wait_issue(d[1]);
     endtask
 
+    // An offer with both of its warp's instructions in the tracker, k cycles after the issue of one and
+    // before its report. It breaks rule 1 but reaches the slice after the row is free.
+    task e_offer_before_report(int s, int w, int k);
+      Instr a;
+      Instr b;
+      Instr c;
+      int lane;
+      int at;
+      lane = s * WARPS + w;
+      hold_warp[lane] = 1;
+      a = plain_instr(s, w);
+      b = plain_instr(s, w);
+      c = plain_instr(s, w);
+      c.violate = 1;
+      offer(a);
+      offer(b);
+      wait_head(a);
+      wait_cycles(8);
+      at = cycle + 2;
+      issue(s, w, at);
+      offer(c, at + k);
+      wait_intake(c);
+      if (a.issue_cycle != at || c.intake_cycle != at + k) begin
+        fail($sformatf("bench: slice %0d issue in cycle %0d and offer in %0d, planned %0d and %0d", s, a.issue_cycle,
+                       c.intake_cycle, at, at + k));
+      end
+      if (c.dropped) fail($sformatf("bench: slice %0d offer before the report predicted as dropped", s));
+      hold_warp[lane] = 0;
+      wait_issue(b);
+      wait_issue(c);
+    endtask
+
+    // A second issue of a warp k cycles after the first, while the top holds its bit at 0. The new head
+    // is ready, so no rule error, and the bit must stay 0 until the second issue is reported.
+    task e_issue_in_hold(int s, int w, int k);
+      Instr a;
+      Instr b;
+      int lane;
+      int at;
+      lane = s * WARPS + w;
+      hold_warp[lane] = 1;
+      a = plain_instr(s, w);
+      b = plain_instr(s, w);
+      offer(a);
+      offer(b);
+      wait_head(a);
+      wait_cycles(8);
+      at = cycle + 2;
+      issue(s, w, at);
+      issue(s, w, at + k, 1);
+      wait_issue(b);
+      if (a.issue_cycle != at || b.issue_cycle != at + k) begin
+        fail($sformatf("bench: slice %0d issues in cycles %0d and %0d, planned %0d and %0d", s, a.issue_cycle,
+                       b.issue_cycle, at, at + k));
+      end
+      wait_cycles(ISSUE_DELAY + 2);
+      hold_warp[lane] = 0;
+    endtask
+
     task test_errors();
       for (int s = 0; s < SLICES; s++) auto_issue[s] = 1;
 
@@ -3101,6 +3462,14 @@ module gyrfalcon_sb_tb;
         e_rule_not_ready(4, 1);
         e_rule_not_ready(6, 0);
         e_rule_empty(5);
+        e_offer_before_report(0, 2, 1);
+        e_offer_before_report(1, 5, 3);
+        e_offer_before_report(2, 6, 2);
+        e_issue_in_hold(7, 1, 1);
+      join
+      fork
+        e_issue_in_hold(0, 3, 2);
+        e_issue_in_hold(1, 4, 3);
       join
       wait_drained();
       check_counters();
@@ -3173,6 +3542,7 @@ module gyrfalcon_sb_tb;
     endtask
 
     task test_core_reset();
+      int normal_rise;
       bit e;
       logic [31:0] d;
 
@@ -3230,8 +3600,33 @@ module gyrfalcon_sb_tb;
       wait_cycles(60);
       read_status();
       first_transfer_after_sweep();
+      normal_rise = rise_cycle[0] - release_cycle;
       set_auto(1, 1);
       wait_cycles(300);
+
+      // Test mode bypasses the reset synchronizer, so the release reaches the core two cycles sooner.
+      // The reset comes with a second snapshot that still waits for the first one's answer to fall.
+      test_mode = 1'b1;
+      begin
+        AhbTransfer first;
+        AhbTransfer second;
+        first = new_req(1, 12'h004, {29'd0, 1'b1, control_clear, control_enable}, AHB_SNAPSHOT);
+        first.expect_resp = RESP_OKAY;
+        second = new_req(1, 12'h004, {29'd0, 1'b1, control_clear, control_enable}, AHB_SNAPSHOT);
+        second.core_reset_in_data = 1;
+        second.expect_resp = RESP_ERROR;
+        ahb_q.push_back(first);
+        ahb_q.push_back(second);
+        wait (second.done);
+      end
+      wait_cycles(60);
+      first_transfer_after_sweep();
+      $display("bench: intake_ready rose %0d cycles after the core reset, %0d with the synchronizer bypassed",
+               normal_rise, rise_cycle[0] - release_cycle);
+      if (rise_cycle[0] - release_cycle != normal_rise - 2) begin
+        fail("bench: scan_mode did not bypass the reset synchronizer");
+      end
+      test_mode = 1'b0;
       stop_auto();
       wait_drained();
       check_counters();
@@ -3630,7 +4025,7 @@ module gyrfalcon_sb_tb;
       start = cycle;
       while (cycle - start < 3000) begin
         if (f.intake_cycle >= 0 && tracked[lane].size() != 0 && tracked[lane][0] == f
-            && cycle >= last_issue[lane] + 4 && cycle >= f.ready_at) break;
+            && issue_open[lane] == 0 && cycle >= f.ready_at) break;
         @(cycle_done);
       end
       if (cycle - start >= 3000) fail($sformatf("bench: instruction %0d never reached the head", f.id));
@@ -3639,7 +4034,7 @@ module gyrfalcon_sb_tb;
     task wait_settled(int s);
       int start;
       start = cycle;
-      while (!(outstanding[s] == 0 && token_due[s].size() == 0 && cycle - last_return[s] >= SETTLE_CYCLES)
+      while (!(outstanding[s] == 0 && report_q[s].size() == 0 && cycle - last_return[s] >= SETTLE_CYCLES)
              && cycle - start < 3000) @(cycle_done);
     endtask
 
@@ -3873,6 +4268,7 @@ module gyrfalcon_sb_tb;
     end
     for (int l = 0; l < LANES; l++) begin
       kept_count[l] = 0;
+      issue_open[l] = 0;
       last_issue[l] = -100;
       hold_warp[l] = 0;
       skip_ready[l] = 0;

@@ -1,0 +1,203 @@
+Test plan
+=========
+
+One self-checking testbench, ``tb/gyrfalcon_sb_tb.sv``, drives ``gyrfalcon_sb``
+at its pins. It plays the scheduler of all eight slices, the memory system
+that returns tokens and an AHB-Lite master, and it keeps a model of every warp
+of every slice. Each ``core_clk`` cycle the outputs are compared with the model,
+so every run checks the whole interface note and not only the case that it
+was written for. The same bench serves both levels. At the slice level sign-off
+measures coverage and mutants in ``dut.gen_slice[0].u_slice``.
+
+The scheduler model keeps the three scheduler rules in every run except in
+the directed cases that break a rule on purpose. For rule 1 it counts an
+instruction from the cycle after its intake transfer until the cycle in which
+``issue_done_valid`` reports its issue. It issues a warp only when both the pin
+and the model show the warp ready. Accepted issues wait in a queue per slice,
+and reports and tokens are matched to them by order.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - check
+     - specification
+     - review row
+   * - ``warp_ready`` equals the model in every cycle, with a head woken 4 cycles after its last return and 6 cycles after its intake plus any extra read cycles
+     - Latency, Bank conflicts
+     - DR-1, DR-3
+   * - ``warp_ready[w]`` is 0 from the cycle after an issue of ``w`` until the cycle before its report, and shows the new head in the cycle of the report
+     - Latency
+     - DR-2
+   * - each accepted issue is reported once, in order, with its warp, exactly 4 cycles after the transfer
+     - Latency
+     -
+   * - a long issue gets its token in the cycle of its report, a short one or one of a warp with no head gets none, and no token comes without a report
+     - Latency, Tokens
+     -
+   * - a token is below ``TOKENS`` and not outstanding
+     - Tokens
+     -
+   * - ``alloc_ready`` is 0 in cycle c if fewer than five tokens can be free at the slice in cycle c - 2, and 1 once eight tokens have been back for 64 cycles with no long issue since
+     - Tokens
+     -
+   * - no instruction is issued by the bench scheduler before every long instruction that it depends on has returned
+     - Registers and groups
+     - DR-1
+   * - no offer is made with two instructions of its warp in the tracker, outside the violation cases
+     - Scheduler rules
+     - DR-5
+   * - ``intake_ready`` is 1 whenever no lookup waits for a read cycle
+     - Bank conflicts
+     - DR-6
+   * - the held counters and STATUS, read after snapshots, agree with the events seen at the pins
+     - AHB-Lite registers
+     - DR-5, DR-7
+   * - ``intake_ready``, ``alloc_ready``, ``alloc_token_valid``, ``issue_done_valid`` and ``warp_ready`` are 0 during a core reset, and the sweep ends 64 to 88 cycles after the release
+     - Resets
+     - DR-9
+
+The bench also checks every AHB-Lite response, its wait states and the read
+data against a model of the registers.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 57 25
+
+   * - run
+     - traffic
+     - review row
+   * - ``test=workload``
+     - every slice offered one instruction a cycle, half of them long, returns after 20 to 60 cycles, snapshots meanwhile. Prints the figures ``lookups_per_kcycle`` (at least 7,800) and ``returns_per_kcycle`` (at least 3,800) over 2,000 cycles.
+     -
+   * - ``test=hazards``
+     - directed dependency cases in every slice, then again with tokens 64 and up
+     - DR-1, DR-2, DR-4
+   * - ``test=conflicts``
+     - sources against the destination block, and three-way and four-way bank conflicts
+     - DR-3
+   * - ``test=stalls``
+     - intake stalls of 1 to 8 extra read cycles with offers back to back, and allocation stalls as tokens run out
+     - DR-6
+   * - ``test=tokens``
+     - every token of a slice taken, returns one cycle after the token, four returns a cycle, and the token cases below
+     -
+   * - ``test=errors``
+     - return errors and the scheduler rule cases below
+     - DR-2, DR-5
+   * - ``test=core_reset``
+     - core reset in mid-traffic with every token of slice 2 outstanding, returns and AHB accesses during the reset, a stray return after it, a snapshot waiting when the reset arrives, and the synchronizer bypassed by ``scan_mode``
+     - DR-7, DR-9
+   * - ``test=ahb_reset``
+     - ``hresetn`` alone in mid-traffic and in mid-snapshot, then a transfer in the first cycle after it
+     - DR-7, DR-8
+   * - ``test=registers``
+     - reset values, ignored fields, unmapped words, every counter with a different count in every slice, and ``CLEAR_HIGH`` of 64 and more
+     - DR-5
+   * - ``test=columns``
+     - every row and token pair of every slice made the last wait of a row
+     -
+   * - ``test=random +seed=1``, ``+seed=2``
+     - random traffic with bank conflicts, gaps, withdrawn offers, short and long return latencies and random AHB accesses
+     -
+
+Directed cases
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 44 20
+
+   * - case
+     - run
+     - what is checked
+     - review row
+   * - follower in lookup
+     - hazards
+     - LD r9 then a reader of r9 offered back to back, in every group size
+     - DR-1
+   * - issue in flight
+     - hazards
+     - the older load issues while its follower is between intake and its row
+     - DR-1
+   * - allocation bypass
+     - hazards
+     - followers offered in the cycles after the load issues, before its token reaches the table
+     - DR-1
+   * - return sweep
+     - hazards
+     - the awaited return lands at each point of the follower's lookup and insertion
+     - DR-1
+   * - issue hold
+     - hazards
+     - issues in consecutive cycles and the ready bit after each
+     - DR-2
+   * - clear order
+     - hazards
+     - a clear waits at its port while a newer allocation writes the same register, single and grouped
+     - DR-4
+   * - offer at the report (review case 2)
+     - hazards
+     - warp 0 holds A and B, A issues, and C, a reader of A's destination, is offered in the cycle of A's report. C is taken, not dropped, and issues only after A's return. B short in slice 3, long in slice 4.
+     - DR-1, DR-5
+   * - full head (review case 1)
+     - tokens
+     - the other warps take tokens until ``alloc_ready`` stays 0 (the run leaves no token free), and warp 0's head A is a ready load. A's issue is refused for 40 cycles, and B, which reads A's destination, is never shown ready before A's return. Tokens come back, then A issues and gets its token in the cycle of its report, and B waits for A's return.
+     -
+   * - back to back (review case 3)
+     - tokens
+     - with exactly five tokens free, long issues X (warp 1) and Y (warp 2) in consecutive cycles get distinct tokens in that order, 4 cycles after each issue. Y returns first and wakes only warp 2, then X wakes warp 1.
+     -
+   * - rule 1 dropped
+     - errors
+     - an offer to a warp with two instructions in the tracker and no issue on its way is dropped and counted in ``RULE_ERRORS``
+     - DR-5
+   * - offer before the report
+     - errors
+     - an offer to a full warp 1, 2 or 3 cycles after its issue breaks rule 1 but is taken and not counted
+     - DR-5
+   * - same cycle
+     - errors
+     - offers in the cycle of an issue, to the issuing warp (taken) and beside another warp's issue (dropped)
+     - DR-5
+   * - rule 2
+     - errors
+     - an issue of a warp whose head is not ready, and of a warp with no head. Both are reported on ``issue_done_valid`` and counted.
+     - DR-2
+   * - issue during the hold
+     - errors
+     - a second issue of a warp 1, 2 or 3 cycles after the first, with the new head ready. No rule error, and the bit stays 0 until the second report.
+     - DR-2
+   * - first transfer after ``hresetn``
+     - ahb_reset
+     - a write and a read in the first cycle after the bus reset
+     - DR-8
+
+Review rows DR-10 to DR-13 are covered outside the bench, and the bench case
+of DR-14 belongs to the changed revision.
+
+Known failure
+-------------
+
+The issue during the hold fails at 1 and 2 cycles. The top clears its hold
+for the warp at the first report, so ``warp_ready`` shows the slice's bit for
+the second issue's old head in the cycles before the second report. At 3
+cycles the case passes. The check stays in ``test=errors`` until the RTL is
+changed, so coverage and mutants cannot be measured on the committed bench
+until then.
+
+Coverage and mutants
+--------------------
+
+All runs together must reach 90% of lines and of branches at each level. The
+skid queue of the allocation stage and the hold of its write register are
+excluded, because the stage can only hold for a long head with no free token,
+and ``alloc_ready`` keeps five tokens for the issues that can be in flight.
+The same hold leaves mutants that no input can reach, and so does the
+saturation of the 32-bit counters, which needs 2^32 events.
