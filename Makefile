@@ -1,3 +1,7 @@
 include flow.mk
 include ci.mk
+include targets.mk
 include model/model.mk
+include timing.mk
+include signoff.mk
+include scan.mk

@@ -17,10 +17,10 @@ ci-function:
 	signoff run signoff/gyrfalcon_sb.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/gyrfalcon_sb.function
 
 ci-layout:
-	$(MAKE) place views check check-selftest LEVEL=sb_slice
+	$(MAKE) place place-views check check-selftest LEVEL=sb_slice
 	signoff run signoff/sb_slice.toml --early build/sb_slice/3_place.odb -j $(CI_JOBS) --out $(CI_OUT)/sb_slice.early
 	$(MAKE) synth LEVEL=gyrfalcon_sb
-	signoff run signoff/gyrfalcon_sb.toml --early build/gyrfalcon_sb/1_synth.v -j $(CI_JOBS) --out $(CI_OUT)/gyrfalcon_sb.early
+	signoff run signoff/gyrfalcon_sb.toml --early build/gyrfalcon_sb/1_synth.v -D slice_views=build/sb_slice/place_views -j $(CI_JOBS) --out $(CI_OUT)/gyrfalcon_sb.early
 
 # The floorplan check must fail on a placed slice whose first macro is turned
 # away from its bank logic.

@@ -30,14 +30,16 @@ OPENDB_PYTHON := openroad -python -no_splash -exit
 LOGS := $(BUILD_DIR)/logs
 KEYS := $(BUILD_DIR)/keys
 SETTINGS := flow/settings/asap7.tcl flow/settings/$(LEVEL).tcl
+# Settings of the clock tree and later stages are keyed only into those stages.
+LATE_SETTINGS := flow/settings/asap7_late.tcl $(wildcard flow/settings/$(LEVEL)_late.tcl)
 CONSTRAINTS := $(SDC) $(wildcard $(dir $(SDC))$(LEVEL).common.sdc)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 TOOLS := $(shell { yosys -V; openroad -version; klayout -v; } 2>&1 | sha256sum | cut -c1-16)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place views check FORCE
+.PHONY: all synth floorplan pdn place cts grt route route-repair final views place-views check FORCE
 
-all: place views check
+all: final views check
 
 # STAGE KEYS
 # A stage reruns when the hash of its inputs changes, not when their dates do,
@@ -101,21 +103,93 @@ $(BUILD_DIR)/3_place.odb: $(KEYS)/place.key | $(BUILD_DIR)/2_pdn.odb
 
 place: $(BUILD_DIR)/3_place.odb
 
+# CLOCK TREE
+$(KEYS)/cts.key: $(KEYS)/place.key FORCE
+	$(call stage_key,$(CONSTRAINTS) flow/common.tcl flow/cts.tcl flow/cts_repair.tcl $(SETTINGS) $(LATE_SETTINGS) $(BLOCK_VIEWS))
+
+$(BUILD_DIR)/4_cts.odb: $(KEYS)/cts.key | $(BUILD_DIR)/3_place.odb
+	$(call logged,4_1_cts,$(OPENROAD) flow/cts.tcl)
+	$(call logged,4_2_cts_repair,$(OPENROAD) flow/cts_repair.tcl)
+
+cts: $(BUILD_DIR)/4_cts.odb
+
+# ROUTING
+$(KEYS)/grt.key: $(KEYS)/cts.key FORCE
+	$(call stage_key,$(CONSTRAINTS) flow/common.tcl flow/grt.tcl $(SETTINGS) $(LATE_SETTINGS))
+
+$(BUILD_DIR)/5_1_grt.odb: $(KEYS)/grt.key | $(BUILD_DIR)/4_cts.odb
+	$(call logged,5_1_grt,$(OPENROAD) flow/grt.tcl)
+
+grt: $(BUILD_DIR)/5_1_grt.odb
+
+$(KEYS)/route.key: $(KEYS)/grt.key FORCE
+	$(call stage_key,flow/common.tcl flow/route.tcl $(SETTINGS) $(LATE_SETTINGS))
+
+$(BUILD_DIR)/5_route.odb: $(KEYS)/route.key | $(BUILD_DIR)/5_1_grt.odb
+	$(call logged,5_2_route,$(OPENROAD) flow/route.tcl)
+
+route: $(BUILD_DIR)/5_route.odb
+
+# The last timing misses are repaired on the routed database, with extracted
+# parasitics, and only the nets of the cells that changed are routed again.
+$(KEYS)/route_repair.key: $(KEYS)/route.key FORCE
+	$(call stage_key,$(CONSTRAINTS) flow/common.tcl flow/extract.tcl flow/route_repair.tcl $(SETTINGS) $(LATE_SETTINGS))
+
+$(BUILD_DIR)/5_3_route_repair.odb: $(KEYS)/route_repair.key | $(BUILD_DIR)/5_route.odb
+	$(call logged,5_3_extract,env EXTRACT_DB=$(BUILD_DIR)/5_route.odb EXTRACT_SPEF=$(BUILD_DIR)/5_route.spef \
+	  $(OPENROAD) flow/extract.tcl)
+	$(call logged,5_3_route_repair,$(OPENROAD) flow/route_repair.tcl)
+
+route-repair: $(BUILD_DIR)/5_3_route_repair.odb
+
+# FINISH
+# Fill, the final database, netlist, DEF and SPEF, and the GDS. The top's GDS
+# takes the slice's own.
+ifeq ($(LEVEL),gyrfalcon_sb)
+GDS_LEFS := build/sb_slice/views/sb_slice.lef
+GDS_INPUTS := build/sb_slice/final.gds
+else
+GDS_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+GDS_INPUTS :=
+endif
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS += $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+GDS_INPUTS += $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(KEYS)/final.key: $(KEYS)/route_repair.key FORCE
+	$(call stage_key,flow/common.tcl flow/final.tcl flow/gds.py $(SETTINGS) $(LATE_SETTINGS) $(filter build/%,$(GDS_INPUTS)))
+
+$(BUILD_DIR)/final.gds: $(KEYS)/final.key | $(BUILD_DIR)/5_3_route_repair.odb
+	$(call logged,6_1_final,$(OPENROAD) flow/final.tcl)
+	$(call logged,6_2_gds,klayout -zz -r flow/gds.py -rd tech_file=$(ASAP7)/KLayout/asap7.lyt \
+	  -rd def_file=$(BUILD_DIR)/final.def -rd top=$(LEVEL) -rd out=$@ -rd empty='fakeregfile_64x64' \
+	  -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_INPUTS)")
+
+final: $(BUILD_DIR)/final.gds
+
 # VIEWS FOR THE PARENT
-VIEW_SOURCE = $(BUILD_DIR)/3_place.odb
-export VIEW_SOURCE
-VIEWS := $(BUILD_DIR)/views
+# The views come from the final database with its extracted parasitics and the
+# tree built. Placement views, with an ideal clock, let the parent's early
+# checks run before the block is routed.
+define view_rules
+$$(KEYS)/$(1).key: $$(KEYS)/$(2).key FORCE
+	$$(call stage_key,$$(CONSTRAINTS) flow/common.tcl flow/views.tcl $$(SETTINGS) $$(LATE_SETTINGS))
 
-$(KEYS)/views.key: $(KEYS)/place.key FORCE
-	$(call stage_key,$(CONSTRAINTS) flow/common.tcl flow/views.tcl $(SETTINGS))
+$$(BUILD_DIR)/$(1)/$$(LEVEL).lef: export VIEW_SOURCE = $$(BUILD_DIR)/$(3)
+$$(BUILD_DIR)/$(1)/$$(LEVEL).lef: export VIEW_DIR = $$(BUILD_DIR)/$(1)
+$$(BUILD_DIR)/$(1)/$$(LEVEL).lef: export VIEW_SPEF = $(4)
+$$(BUILD_DIR)/$(1)/$$(LEVEL).lef: $$(KEYS)/$(1).key | $$(BUILD_DIR)/$(5)
+	$$(call logged,$(1)_lef,$$(OPENROAD) flow/views.tcl)
+	$$(call logged,$(1)_lib_ss,env VIEW_CORNER=SS $$(OPENROAD) flow/views.tcl)
+	$$(call logged,$(1)_lib_ff,env VIEW_CORNER=FF $$(OPENROAD) flow/views.tcl)
+	$$(call logged,$(1)_lib_tt,env VIEW_CORNER=TT $$(OPENROAD) flow/views.tcl)
+endef
 
-$(VIEWS)/$(LEVEL).lef: $(KEYS)/views.key | $(VIEW_SOURCE)
-	$(call logged,4_1_lef,$(OPENROAD) flow/views.tcl)
-	$(call logged,4_2_lib_ss,env VIEW_CORNER=SS $(OPENROAD) flow/views.tcl)
-	$(call logged,4_3_lib_ff,env VIEW_CORNER=FF $(OPENROAD) flow/views.tcl)
-	$(call logged,4_4_lib_tt,env VIEW_CORNER=TT $(OPENROAD) flow/views.tcl)
+$(eval $(call view_rules,views,final,final.odb,$(BUILD_DIR)/final.spef,final.gds))
+$(eval $(call view_rules,place_views,place,3_place.odb,,3_place.odb))
 
-views: $(VIEWS)/$(LEVEL).lef
+views: $(BUILD_DIR)/views/$(LEVEL).lef
+place-views: $(BUILD_DIR)/place_views/$(LEVEL).lef
 
 # FLOORPLAN CHECK
 check: $(BUILD_DIR)/3_place.odb

@@ -1,4 +1,8 @@
 source flow/settings/$::env(LEVEL).tcl
+source flow/settings/asap7_late.tcl
+if {[file exists flow/settings/$::env(LEVEL)_late.tcl]} {
+  source flow/settings/$::env(LEVEL)_late.tcl
+}
 
 set build $::env(BUILD_DIR)
 set reports $build/reports
@@ -29,6 +33,46 @@ proc read_physical {} {
 proc load_stage {odb} {
   read_db $odb
   read_libraries SS
+}
+
+# From the clock tree on, hold is repaired at the fast corner while setup is
+# repaired at the slow one, so both are loaded.
+proc load_stage_corners {odb} {
+  global place_vts
+  read_db $odb
+  suppress_message STA 1212
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach lib [concat [vt_libs $place_vts $corner] [macro_views $corner]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Repair and clock buffers join no fence, so those that lie inside a fence are
+# added to it before legalization, which would otherwise push them out.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] {
+    foreach box [[$group getRegion] getBoundaries] {
+      foreach inst [$block getInsts] {
+        lassign [$inst getLocation] x y
+        if {[$inst getGroup] eq "NULL" && ![$inst isFixed] &&
+            $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+        }
+      }
+    }
+  }
+}
+
+proc legalize {} {
+  global reports
+  join_fences
+  detailed_placement
+  if {[catch {check_placement -verbose -report_file_name $reports/check_placement.rpt} message]} {
+    fail "check_placement: $message"
+  }
 }
 
 # Every STA warning while the SDC is read fails the stage, because an object

@@ -7,30 +7,20 @@ set_dont_use $place_dont_use
 set_routing_layers -signal $min_layer-$max_layer
 check_constraints $reports/place_check_setup.rpt
 
+# PORT BUFFERS
+# Every port that switches meets a buffer at the edge, so the parent sees one
+# known cell at each pin. The chains are stitched by now, so the scan ports
+# are buffered too.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 
 # LEGALIZATION
-# Repair buffers and spares join no fence, so those that lie inside a bank's
-# fence are added to it before legalization, which would push them out.
 set block [ord::get_db_block]
-foreach group [$block getGroups] {
-  foreach box [[$group getRegion] getBoundaries] {
-    foreach inst [$block getInsts] {
-      lassign [$inst getLocation] x y
-      if {[$inst getGroup] eq "NULL" && ![$inst isFixed] &&
-          $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-      }
-    }
-  }
-}
-detailed_placement
-if {[catch {check_placement -verbose -report_file_name $reports/place_check_placement.rpt} message]} {
-  fail "check_placement: $message"
-}
+legalize
 check_macros
 
 # SUPPLIES

@@ -1,5 +1,5 @@
 source flow/common.tcl
-set views $build/views
+set views $::env(VIEW_DIR)
 file mkdir $views
 read_db $::env(VIEW_SOURCE)
 set block [ord::get_db_block]
@@ -114,8 +114,15 @@ if {![info exists ::env(VIEW_CORNER)]} {
       sdc_set_driving_cell {*}[lrange $args 0 end-1] $kept
     }
   }
+  if {$::env(VIEW_SPEF) ne ""} {
+    set ::clock_tree_built 1
+  }
   read_constraints $::env(SDC)
   set_platform_rc
-  estimate_parasitics -placement
+  if {$::env(VIEW_SPEF) ne ""} {
+    read_spef $::env(VIEW_SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
   write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
 }

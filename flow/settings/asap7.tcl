@@ -45,6 +45,7 @@ set site_width 0.054
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 set buffer_cell {BUFx2_ASAP7_75t_R A Y}
+set port_buffer BUFx4_ASAP7_75t_R             ;# one at every port that switches
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
@@ -71,3 +72,4 @@ proc make_platform_tracks {} {
 proc set_platform_rc {} {
   source $::platform_dir/setRC.tcl
 }
+

@@ -1,0 +1,97 @@
+source flow/common.tcl
+load_stage $build/3_place.odb
+read_constraints $::env(SDC)
+free_scan_enable
+set_platform_rc
+set_dont_use $place_dont_use
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+
+# The platform's clock wire estimate is a mean over all layers. The tree is
+# routed on M5 and above, so its wires are estimated as M5.
+set_wire_rc -clock -layer M5
+
+# CLOCK GATES OFF THE TREE
+# The tree builder puts clock gates on a shallow tree of their own, about 240 ps
+# ahead of the registers, which eats the enable's cycle and leaves the gated
+# registers early. The gates are taken off the clock, the tree is built for
+# the registers, and each gate is then hung one level above the leaf buffer
+# nearest to it, so that its own delay brings the gated registers and the
+# macros close to the free registers.
+set block [ord::get_db_block]
+set clock_net [$block findNet $clock_port]
+set gates {}
+foreach iterm [$clock_net getITerms] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gates $iterm
+    $iterm disconnect
+  }
+}
+
+# REGISTER TREE
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+
+# GATES ON THE LEAVES
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] || [string match clkload* [$inst getName]]} {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    set parent [[$inst findITerm A] getNet]
+    foreach load [$net getITerms] {
+      if {[$load getIoType] eq "INPUT" && [[[$load getInst] getMaster] isSequential]} {
+        lappend leaves [list $inst $parent]
+        break
+      }
+    }
+  }
+}
+if {[llength $leaves] == 0} {
+  fail "the clock tree has no leaf buffers"
+}
+foreach iterm $gates {
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign [[lindex $leaf 0] getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [lindex $leaf 1]
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+}
+puts "[llength $gates] clock gates hung above [llength $leaves] leaf buffers"
+
+# A gate drives its registers, or a macro's 25 fF clock pin, without
+# buffers, so it takes a stronger cell.
+foreach iterm $gates {
+  set gate [$iterm getInst]
+  set master $clock_gate_registers
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      set master $clock_gate_macro
+    }
+  }
+  $gate swapMaster [[ord::get_db] findMaster $master]
+}
+set_propagated_clock [all_clocks]
+
+# LEGALIZATION
+legalize
+check_macros
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew > $reports/cts_skew.rpt
+report_clock_latency > $reports/cts_latency.rpt
+report_worst_slack -max > $reports/cts_wns.rpt
+report_tns >> $reports/cts_wns.rpt
+
+save_stage 4_1_cts
