@@ -624,7 +624,7 @@ module gyrfalcon_sb_tb;
   bit hresetn_next;
   int bus_reset_cycle;
 
-  // HELPERS
+  // UTILITIES
   function automatic Instr make_instr(int s, int w, bit is_long, int dst, int size,
                                       int src0 = -1, int src1 = -1, int src2 = -1);
     Instr i;
@@ -2260,7 +2260,7 @@ module gyrfalcon_sb_tb;
     endtask
 
 
-    // SHARED STEPS
+    // COMMON STEPS
     task expect_intake_at(Instr i, int c, string what);
       wait_intake(i);
       if (i.intake_cycle != c) begin

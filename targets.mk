@@ -1,0 +1,80 @@
+# OWN TARGETS
+# The targets that sign-off does not measure, for one level. Each check writes
+# its rows into TARGET_RESULTS, and the table goes to reports/targets.rpt. A
+# database or report that is missing fails its check.
+TARGET_DB ?= $(BUILD_DIR)/final.odb
+TARGET_START_DB ?= $(BUILD_DIR)/2_pdn.odb
+TARGET_SIGNOFF ?= build/signoff/$(LEVEL)/report.json
+TARGET_RESULTS ?= $(BUILD_DIR)/targets
+TARGET_SELFTEST ?= $(BUILD_DIR)/targets_selftest
+
+TARGETS_PY := openroad -python -no_splash -exit scripts/targets.py
+CLOCK_TARGETS := openroad -no_init -no_splash -exit -threads 1 scripts/clock_targets.tcl
+
+ifeq ($(LEVEL),sb_slice)
+TARGET_CHECKS := utilization slvt clock_SS clock_FF m6 ir spares
+else
+TARGET_CHECKS := slvt clock_SS clock_FF m6 ir
+endif
+
+# CHECKS
+# Each takes its input and its result file.
+check_utilization = $(TARGETS_PY) utilization $(LEVEL) $(1) $(2)
+check_slvt = $(TARGETS_PY) slvt $(LEVEL) $(1) $(2)
+check_m6 = $(TARGETS_PY) m6 $(LEVEL) $(1) $(2)
+check_spares = $(TARGETS_PY) spares $(LEVEL) $(1) $(2)
+check_ir = $(TARGETS_PY) ir $(LEVEL) $(1) $(BUILD_DIR)/reports $(2)
+check_clock_SS = env TARGET_CORNER=SS TARGET_DATABASE=$(1) TARGET_RESULT=$(2) $(CLOCK_TARGETS)
+check_clock_FF = env TARGET_CORNER=FF TARGET_DATABASE=$(1) TARGET_RESULT=$(2) $(CLOCK_TARGETS)
+input_utilization = $(TARGET_START_DB)
+input_ir = $(TARGET_SIGNOFF)
+
+.PHONY: targets targets-selftest
+
+targets: $(addprefix $(TARGET_RESULTS)/,$(addsuffix .tsv,$(TARGET_CHECKS)))
+	@mkdir -p $(BUILD_DIR)/reports
+	@$(TARGETS_PY) report $(LEVEL) $(TARGET_RESULTS) $(BUILD_DIR)/reports/targets.rpt $(TARGET_CHECKS)
+
+# A check that crashes leaves no result, which the table shows as a miss.
+$(TARGET_RESULTS)/%.tsv: FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "target check $*"
+	-@$(call check_$*,$(or $(input_$*),$(TARGET_DB)),$@) > $(basename $@).log 2>&1
+
+# SELF-TEST
+# Every check must report a miss on a bad input made from the placed database:
+# cells grown by 5 points, SLVT on half the cells, no clock tree, a wire and a
+# strap in the M6 reservation, an IR figure over the level's share and a
+# missing spare.
+define expect_miss
+	@rm -f $(TARGET_SELFTEST)/$(1).tsv
+	-@$(call check_$(2),$(3),$(TARGET_SELFTEST)/$(1).tsv) > $(TARGET_SELFTEST)/$(1).log 2>&1
+	@if grep -q 'FAIL$$' $(TARGET_SELFTEST)/$(1).tsv 2>/dev/null; then \
+	  echo "PASS: $(2) misses on $(1): $$(grep 'FAIL$$' $(TARGET_SELFTEST)/$(1).tsv | head -1 | cut -f 1,2)"; \
+	else echo "FAIL: $(2) reported no miss on $(1), see $(TARGET_SELFTEST)/$(1).log"; exit 1; fi
+endef
+
+SELFTEST_SOURCE = $(BUILD_DIR)/3_place.odb
+CASE := openroad -python -no_splash -exit tests/cases
+
+targets-selftest:
+	@test -f $(SELFTEST_SOURCE) || { echo "FAIL: no $(SELFTEST_SOURCE) to make the bad inputs from"; exit 1; }
+	@rm -rf $(TARGET_SELFTEST) && mkdir -p $(TARGET_SELFTEST)
+ifeq ($(LEVEL),sb_slice)
+	@test -f $(TARGET_START_DB) || { echo "FAIL: no $(TARGET_START_DB) to make the bad inputs from"; exit 1; }
+	@$(CASE)/grow_cells.py $(TARGET_START_DB) $(TARGET_SELFTEST)/grown_cells.odb > $(TARGET_SELFTEST)/cases.log 2>&1
+	$(call expect_miss,grown_cells,utilization,$(TARGET_SELFTEST)/grown_cells.odb)
+	@$(CASE)/delete_spare.py $(SELFTEST_SOURCE) $(TARGET_SELFTEST)/deleted_spare.odb >> $(TARGET_SELFTEST)/cases.log 2>&1
+	$(call expect_miss,deleted_spare,spares,$(TARGET_SELFTEST)/deleted_spare.odb)
+endif
+	@$(CASE)/force_slvt.py $(SELFTEST_SOURCE) $(TARGET_SELFTEST)/half_slvt.odb >> $(TARGET_SELFTEST)/cases.log 2>&1
+	$(call expect_miss,half_slvt,slvt,$(TARGET_SELFTEST)/half_slvt.odb)
+	$(call expect_miss,no_clock_tree,clock_SS,$(SELFTEST_SOURCE))
+	@$(CASE)/m6_intrusion.py $(SELFTEST_SOURCE) $(TARGET_SELFTEST)/m6_wire.odb wire >> $(TARGET_SELFTEST)/cases.log 2>&1
+	$(call expect_miss,m6_wire,m6,$(TARGET_SELFTEST)/m6_wire.odb)
+	@$(CASE)/m6_intrusion.py $(SELFTEST_SOURCE) $(TARGET_SELFTEST)/m6_strap.odb strap >> $(TARGET_SELFTEST)/cases.log 2>&1
+	$(call expect_miss,m6_strap,m6,$(TARGET_SELFTEST)/m6_strap.odb)
+	@python3 tests/cases/ir_over_share.py $(LEVEL) $(TARGET_SELFTEST)/ir_over_share.json >> $(TARGET_SELFTEST)/cases.log 2>&1
+	$(call expect_miss,ir_over_share,ir,$(TARGET_SELFTEST)/ir_over_share.json)
+	@echo "PASS: every target check reports a miss on its bad input"
