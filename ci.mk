@@ -13,8 +13,8 @@ ci:
 	@echo "CI PASS"
 
 ci-function:
-	signoff run signoff/sb_slice.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/sb_slice.function
-	signoff run signoff/gyrfalcon_sb.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/gyrfalcon_sb.function
+	signoff run signoff/sb_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/sb_slice.function
+	signoff run signoff/gyrfalcon_sb.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/gyrfalcon_sb.function
 
 ci-layout:
 	$(MAKE) place place-views check check-selftest LEVEL=sb_slice

@@ -16,12 +16,15 @@ set_wire_rc -clock -layer M5
 # registers early. The gates are taken off the clock, the tree is built for
 # the registers, and each gate is then hung one level above the leaf buffer
 # nearest to it, so that its own delay brings the gated registers and the
-# macros close to the free registers.
+# macros close to the free registers. A gate with more registers than a gate
+# cell can drive stays on the clock and gets its own tree below it.
 set block [ord::get_db_block]
 set clock_net [$block findNet $clock_port]
 set gates {}
 foreach iterm [$clock_net getITerms] {
-  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+  set gate [$iterm getInst]
+  if {[string match ICG* [[$gate getMaster] getName]] &&
+      [llength [[[$gate findITerm GCLK] getNet] getITerms]] <= $clock_gate_max_loads + 1} {
     lappend gates $iterm
     $iterm disconnect
   }
@@ -81,6 +84,7 @@ foreach iterm $gates {
   }
   $gate swapMaster [[ord::get_db] findMaster $master]
 }
+
 set_propagated_clock [all_clocks]
 
 # LEGALIZATION
@@ -88,10 +92,9 @@ legalize
 check_macros
 
 # REPORTS
+# Slack is reported after the repair, once the SDC is read with the tree built.
 estimate_parasitics -placement
 report_clock_skew > $reports/cts_skew.rpt
 report_clock_latency > $reports/cts_latency.rpt
-report_worst_slack -max > $reports/cts_wns.rpt
-report_tns >> $reports/cts_wns.rpt
 
 save_stage 4_1_cts

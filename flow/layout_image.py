@@ -2,9 +2,9 @@ import klayout.db as db
 import klayout.lay as lay
 
 # Run by klayout -zz with -rd gds=, -rd png=, -rd width_px= and -rd height_px=.
-# The routed layout is drawn with metal layers M2 to M7 only, so that the
-# wiring and the macros stand out over the cell rows.
-COLOURS = {20: 0x4060ff, 30: 0x20a040, 40: 0xe08000, 50: 0xc02060, 60: 0x9040c0, 70: 0x008080}
+# The routed layout is drawn with metal layers M3 to M7 only, so
+# that the wiring and the macros stand out over the cell rows.
+COLOURS = {30: 0x40a060, 40: 0xe0a040, 50: 0xd04080, 60: 0x8060d0, 70: 0x40a0c0}
 
 layout = db.Layout()
 layout.read(gds)  # noqa: F821
@@ -14,6 +14,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("cell-box-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("ghost-cells-visible", "false")
 view.show_layout(layout, False)
 view.max_hier()
 view.clear_layers()
@@ -22,8 +23,8 @@ for number, colour in COLOURS.items():
     props.source = f"{number}/0@1"
     props.fill_color = colour
     props.frame_color = colour
-    props.dither_pattern = 1
-    props.transparent = True
+    props.dither_pattern = 0
+    props.width = 0
     view.insert_layer(view.end_layers(), props)
 outline = lay.LayerProperties()
 outline.source = "235/0@1"

@@ -21,3 +21,4 @@ set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DEC
 set rcx_rules $platform_dir/rcx_patterns.rules
 set clock_gate_registers ICGx3_ASAP7_75t_R
 set clock_gate_macro ICGx5_ASAP7_75t_R
+set clock_gate_max_loads 12                ;# registers a gate drives without buffers
