@@ -36,11 +36,16 @@ set_output_delay {*}$at_core -min 0 [get_ports intake_ready]
 
 # allocation
 set alloc_in [get_ports {alloc_valid alloc_warp}]
-set alloc_out [get_ports {alloc_ready alloc_token_valid alloc_token issue_done_valid issue_done_warp}]
+set alloc_out [get_ports {alloc_ready alloc_token_valid alloc_token}]
 set_input_delay {*}$at_core -max $alloc_input $alloc_in
 set_input_delay {*}$at_core -min 0 $alloc_in
 set_output_delay {*}$at_core -max $alloc_output $alloc_out
 set_output_delay {*}$at_core -min 0 $alloc_out
+
+# The issue report goes back to the scheduler beside the ready vector and
+# takes its budget.
+set_output_delay {*}$at_core -max $ready_output [get_ports {issue_done_valid issue_done_warp}]
+set_output_delay {*}$at_core -min 0 [get_ports {issue_done_valid issue_done_warp}]
 
 # returns
 set return_in [get_ports {ret_valid ret_slice ret_token}]

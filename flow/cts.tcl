@@ -84,8 +84,50 @@ foreach iterm $gates {
   }
   $gate swapMaster [[ord::get_db] findMaster $master]
 }
-
 set_propagated_clock [all_clocks]
+
+# BLOCK BALANCE
+# A hardened block's registers see the edge its own insertion delay after its
+# clock pin. The tree builder puts the blocks on a shallow tree of their own,
+# so each block's pin is delayed by a chain of buffers until the mean of the
+# block's clock tree paths, from its slow view, lands on the median of this
+# level's own registers.
+if {[llength $hard_blocks] > 0} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match *DFF* $ref] || [string match SDF* $ref]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set text [read [open [lindex [macro_views SS] 0]]]
+  set paths [regexp -all -inline {_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text]
+  if {[llength $paths] != 4} {
+    fail "no clock tree paths in the block's slow view"
+  }
+  set insertion [expr {([lindex $paths 1] + [lindex $paths 3]) / 2.0}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/$clock_port]
+    lassign [[$inst findITerm $clock_port] getAvgXY] found x y
+    set added 0
+    while {[get_property $pin arrival_max_rise] + $insertion < $median - $block_delay_step / 2.0 && $added < 12} {
+      set name clock_delay_[regsub -all {[^0-9]} [$inst getName] {}]_$added
+      insert_buffer -buffer_cell $block_delay_buffer -load_pins $pin -buffer_name $name -net_name $name \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      estimate_parasitics -placement
+      incr added
+    }
+    puts [format "%s: clock pin at %.1f ps after %d delay buffers, registers near %.1f ps against %.1f ps" \
+      [$inst getName] [get_property $pin arrival_max_rise] $added \
+      [expr {[get_property $pin arrival_max_rise] + $insertion}] $median]
+  }
+}
 
 # LEGALIZATION
 legalize

@@ -3,6 +3,11 @@ load_stage_corners $build/4_cts.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 free_scan_enable
+
+# With the tree built, the free scan enable counts from the mean clock arrival
+# like every other input. Counted from the clock's source it would ask for
+# hold buffers worth the whole insertion delay on every scan enable pin.
+set_input_delay {*}[at_mean_arrival $clock_port] 0 [get_ports $scan_enable]
 set_platform_rc
 set_dont_use $place_dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer

@@ -22,3 +22,5 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 set clock_gate_registers ICGx3_ASAP7_75t_R
 set clock_gate_macro ICGx5_ASAP7_75t_R
 set clock_gate_max_loads 12                ;# registers a gate drives without buffers
+set block_delay_buffer BUFx4_ASAP7_75t_R   ;# in front of a hardened block's clock pin
+set block_delay_step 25                    ;# ps, about one such buffer at SS
