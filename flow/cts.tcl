@@ -6,6 +6,23 @@ set_platform_rc
 set_dont_use $place_dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
+# FENCES
+# Where fences only guided placement, they are dropped before the tree is
+# built. Clock, port and hold buffers that fall inside them would otherwise
+# overfill them at the top's dense port rows, which legalization cannot mend.
+if {$drop_fences} {
+  foreach group [[ord::get_db_block] getGroups] {
+    set region [$group getRegion]
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} {
+      odb::dbRegion_destroy $region
+    }
+  }
+}
+
 # The platform's clock wire estimate is a mean over all layers. The tree is
 # routed on M5 and above, so its wires are estimated as M5.
 set_wire_rc -clock -layer M5

@@ -24,3 +24,4 @@ set clock_gate_macro ICGx5_ASAP7_75t_R
 set clock_gate_max_loads 12                ;# registers a gate drives without buffers
 set block_delay_buffer BUFx4_ASAP7_75t_R   ;# in front of a hardened block's clock pin
 set block_delay_step 25                    ;# ps, about one such buffer at SS
+set drop_fences 0                          ;# fences hold through every stage
