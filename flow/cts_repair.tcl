@@ -23,7 +23,9 @@ check_constraints $reports/cts_check_setup.rpt
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+if {$repair_hold} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+}
 
 # LEGALIZATION
 legalize

@@ -32,7 +32,9 @@ close $stream
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+if {$repair_hold} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+}
 legalize
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
 

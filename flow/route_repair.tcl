@@ -37,7 +37,9 @@ set setup_margin 5                         ;# ps
 set hold_margin 5                          ;# ps
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+if {$repair_hold} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+}
 legalize
 
 set touched [dict create]

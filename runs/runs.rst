@@ -3,7 +3,10 @@ Runs
 
 Each row is one run of the flow at the SS corner, with 5% derates and 35 ps
 of setup uncertainty. The clock is ideal until the clock tree is built, and
-hold, overflow and DRC are given once routing exists. Area is the core's.
+hold, overflow and DRC are given once routing exists. Hold is at the FF
+corner. Area is the core's. Figures marked sign-off are the ``signoff``
+command's own, from extracted parasitics; DRC is the router's marker count
+after the last pass.
 
 .. list-table::
    :header-rows: 1
@@ -63,6 +66,28 @@ hold, overflow and DRC are given once routing exists. Area is the core's.
      - not routed
      - 8,468
      - cell_count
+   * - slice-5
+     - ``sb_slice``, 80 tokens
+     - RTL of b163b91, flow before e6a9773
+     - routed, GDS, sign-off without the function checks
+     - -12.7 (sign-off)
+     - -21.4 (sign-off, 4 endpoints)
+     - -3.0 at FF (sign-off)
+     - 0
+     - 0
+     - 8,468
+     - slice_first_route
+   * - slice-6
+     - ``sb_slice``, 80 tokens
+     - RTL of b163b91 (unchanged at 197f431), flow of e6a9773
+     - routed, GDS, whole sign-off
+     - +7.0 (sign-off)
+     - 0
+     - +0.25 at FF (sign-off)
+     - 0
+     - 0
+     - 8,468
+     - slice_first_route
    * - top-1
      - ``gyrfalcon_sb``
      - RTL of b59dfd4, flow before 6c6c365

@@ -8,63 +8,70 @@ returns to the slices, assembles the 64-bit ready vector and holds the
 AHB-Lite status registers and stall counters. The design is built in ASAP7
 and closed at 900 MHz at the SS corner.
 
-![placed slice, run slice-4](runs/sb_slice_place.png)
+![routed slice, run slice-6](runs/sb_slice_route.png)
 
-The placed slice (run slice-4, commit b59dfd4): the four macros stand along the
-north edge with their bank logic fenced in front of their pins, and the hatched
-bands are the M6 tracks kept free for the top.
+The routed slice (run slice-6, commit e6a9773), drawn in its metal layers M3
+to M7: the four register-file macros along the north edge, the wake matrix
+and lookup logic below them, and the three M6 bands kept free for the top
+running across the lower half.
 
 ## Targets and results
 
-Figures are from the runs named, at the SS corner with 5% derates and 35 ps
-of setup uncertainty. The clock is still ideal: no level has a clock tree,
-routing or a complete sign-off run yet, and every timing figure that involves
-the register-file macros is an estimate, because their Liberty view is
-typical only.
+Figures are from the runs named. Timing is at SS (setup) and FF (hold) with
+5% derates and 35 ps and 8 ps of uncertainty. Every figure that involves the
+register-file macros is an estimate, because their Liberty view is typical
+only.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock, slice | 900 MHz at SS | placed WNS +5.06 ps, TNS 0 | slice-4, b59dfd4 |
-| clock, top | 900 MHz at SS | placed WNS +4.42 ps, TNS 0 (slices by their placed view) | top-4, 6c6c365 |
-| lookups per kcycle | at least 7,800 | 8,000 | bench `test=workload`, 061d946 |
-| returns per kcycle | at least 3,800 | 3,974 | bench `test=workload`, 061d946 |
+| clock, slice | 900 MHz at SS | setup WNS +7.0 ps, hold WNS +0.25 ps, after extraction (sign-off `slack`) | slice-6, e6a9773 |
+| clock, top | 900 MHz at SS | TOP_TIMING | top-5, TOP_COMMIT |
+| lookups per kcycle | at least 7,800 | 8,000 | bench `test=workload`, 197f431 |
+| returns per kcycle | at least 3,800 | 3,951 | bench `test=workload`, 197f431 |
 | return pins to `warp_ready` | at most 5 cycles | 4 | bench, every run |
 | intake pins to `warp_ready` | at most 7 cycles | 6 | bench, every run |
-| cells per slice | about 22,000 | 21,896 synthesized without buffers, 23,930 placed (80 tokens) | cell_count, b59dfd4 |
-| cells at the top | about 12,000 | 10,990 synthesized without buffers, 11,707 placed | top-4, 6c6c365 |
-| slice outline | 2:1 at 48% | 130.14 x 65.07 um core, 48.2% at the start of placement | slice-4, b59dfd4 |
-| top outline | 3:1, channels at most 10 um | 556.1 x 185.5 um die, 8.1 um channels | top-4, 6c6c365 |
-| M6 tracks kept free in the slice | a third | 350 of 1,050, in three full-width bands | slice-4, b59dfd4 |
-| SLVT share | at most 25% | slice 0.1%, top 0.7% | slice-4, top-4 |
-| static IR drop | 1% slice, 2% top | top 1.32% VDD, 1.92% VSS (flow's own estimate, not sign-off's) | top-4, 6c6c365 |
-| bench mutants | 26 of 30, 14 of 20 | slice 29 of 30 and 20 of 20, top 30 of 30 and 18 of 20 | sign-off `mutants`, 061d946 |
-| hold, routing, DRC, LVS, sign-off | SIGNOFF PASS | not reached | |
+| cells per slice | about 22,000 | 21,896 synthesized without buffers, 25,269 placed and routed | cell_count, slice-6 |
+| cells at the top | about 12,000 | 10,990 synthesized without buffers, TOP_CELLS placed and routed | top-4, top-5 |
+| slice outline | 2:1 at 48% | 130.14 x 65.07 um core, 48.3% at the start of placement | slice-6, e6a9773 |
+| top outline | 3:1, channels at most 10 um | 556.1 x 185.5 um die, 8.1 um channels | top-5 |
+| M6 tracks kept free in the slice | a third | 350 of 1,050, in three full-width bands, no slice metal inside | slice-6, own check |
+| SLVT share | at most 25% | slice SLICE_SLVT, top TOP_SLVT | slice-6, top-5, own check |
+| static IR drop | 1% slice, 2% top (3% per rail in all) | slice 0.43% (sign-off `ir`), top TOP_IR | slice-6, top-5 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels, seven points excluded | sign-off `coverage`, 197f431 |
+| bench mutants | 26 of 30, 14 of 20 | slice 29 of 30 and 20 of 20, top 30 of 30 and 18 of 20 | sign-off `mutants`, 197f431 |
+| scan chains | flushed at both levels | slice 4 chains of 880 to 882 flops, top TOP_SCAN | own check, slice-6, top-5 |
+| sign-off | SIGNOFF PASS | not reached: slice 26 checks pass, `electrical` fails on 12 slew pins; top TOP_SIGNOFF | slice-6, top-5 |
 
 ## Status
 
+RTL is frozen at 197f431 (see `runs/rtl_freeze.rst`). Both levels have been
+taken through every stage to GDS and a whole `signoff run`, and every miss
+stands in `signoff/pending` with its figure and cause. Nothing is signed off.
+
 Closed: the specification, the Murphi models and the reference model, the
-RTL of both levels at full size with `TOKENS` = 80, the self-checking
-testbench (12 runs) with mutants at both levels, the constraints of both
-modes, and the flow through placement at both levels with placed setup timing
-met at SS.
+RTL of both levels with `TOKENS` = 80, the self-checking testbench (12 runs)
+with 100% line and branch coverage and mutants at both levels, the
+constraints of both modes, and the flow from synthesis through clock tree,
+routing, route repair, fill, extraction and GDS at both levels, with block
+views written from the routed slice.
 
 Open:
 
-- Nothing is signed off. No level has a clock tree, hold repair, routing,
-  GDS or a whole `signoff run` yet.
+- Sign-off misses, each in `signoff/pending`: at the slice, 12 pins over the
+  320 ps slew limit at SS, because the route repair stage repairs timing but
+  not slew. TOP_OPEN
 - The ECO revision is not started.
-- The scan chains are stitched but not yet flushed by a simulation.
-- Two mutants survive at the slice and at the top that no input at the pins
-  can reach (the allocation hold that the base keeps for the ECO, and a
-  follows record that no later issue can serve), and one at the top that
-  needs 2^32 counted events.
-- The slice's timing views are written from the placed database with an
-  ideal clock, so the top's timing against them is an estimate.
-- The flow's own static IR estimate of the slice is 1.22% against its 1%
-  share; sign-off's `ir` check has not run at either level.
-- One slew miss is left at the top's placement, on the inverter that drives
-  slice 2's `ret_valid[2]` from the spine centre (346 ps against 320 ps).
-- The top has no floorplan check script of its own yet.
+- Own targets that miss: SKEW_OPEN
+- Icarus 13 cannot compile 12 lines of the RTL (a variable index on the outer
+  dimension of a packed array followed by a select), so the four-state check
+  simulates, in Icarus, the RTL as Yosys elaborates it (`read_slang` and
+  `proc`, no optimization).
+- Mutants that no input at the pins can reach survive: the allocation hold
+  that the base keeps for the ECO, and a follows record whose warp empties
+  first; one at the top needs 2^32 counted events.
+- The hand-off SDC sources the `signoff` command's `sdc.tcl` for the mean
+  clock arrival of the port budgets, so an integrator needs that file or the
+  numbers it gives.
 
 ## Layout of the repository
 
@@ -89,13 +96,21 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, and `rumur` for the models.
 
 ## Commands
 
-The test command is `make ci`, which `.ci/run` calls. It
-took 11 min 38 s on 15 cores from a clean checkout of 94518ff with an empty HOME.
+The test command is `make ci`, which `.ci/run` calls. It took CI_TIME on 15
+cores from a clean checkout of CI_COMMIT with an empty HOME.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench and mutants at both levels, the slice through global placement, early sign-off at both levels, and the floorplan check |
-| `make place LEVEL=sb_slice` | the slice from synthesis through placement and repair |
-| `make views LEVEL=sb_slice` | the slice's abstract and timing views for the top |
-| `make place LEVEL=gyrfalcon_sb` | the top, with the slice's views |
+| `make ci` | the test command: bench, coverage and mutants at both levels, the slice through placement with its placement views, early sign-off at both levels, and the floorplan check with its failing case |
+| `make final LEVEL=sb_slice` | the slice from synthesis through clock tree, routing, route repair, fill, extraction and GDS |
+| `make views LEVEL=sb_slice` | the slice's abstract and timing views (SS, FF, TT) for the top, from the final database |
+| `make final LEVEL=gyrfalcon_sb` | the top, with the slice's views |
+| `make signoff` | both levels from the checkout to GDS, `signoff run` at each, and the own checks below (hours) |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level in `build/handoff/` |
+| `make scan-flush LEVEL=...` | shifts a pattern through every chain of the final netlist and compares it with the traced chains |
+| `make four-state` | a short Icarus simulation in which no control output may be unknown after reset |
+| `make flat-timing` | the whole hierarchy timed flat in OpenSTA, every slice copy, SS and FF, both modes |
+| `make targets LEVEL=...` | utilization, SLVT share, clock skew and insertion, M6 reservation, IR split and ECO spares |
+| `make check LEVEL=...` | the floorplan and scan targets of the placed level |
+| `make scan-selftest four-state-selftest flat-timing-selftest targets-selftest check-top-selftest` | each own check on its bad input, where it must fail |
 | `make model` | the Murphi models and the reference model's self-test (not in CI) |
