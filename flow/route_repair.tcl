@@ -24,8 +24,9 @@ foreach corner {SS FF} {
 }
 
 # ECO REPAIR
-# Cells that the repair adds, resizes or moves take their nets with them: those
-# nets lose their wires and are routed again, and nothing else is touched.
+# Slew, capacitance and fanout first, then setup and hold. Cells that the
+# repair adds, resizes or moves take their nets with them: those nets lose
+# their wires and are routed again, and nothing else is touched.
 set block [ord::get_db_block]
 set placed [dict create]
 foreach inst [$block getInsts] {
@@ -36,6 +37,7 @@ foreach inst [$block getInsts] {
 set setup_margin 5                         ;# ps
 set hold_margin 5                          ;# ps
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 if {$repair_hold} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0

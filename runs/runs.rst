@@ -120,7 +120,50 @@ after the last pass.
      - not routed
      - not routed
      - 101,552
-     - top_first_place
+     - top_first_place   * - top-5
+     - ``gyrfalcon_sb``
+     - RTL of 197f431, flow of e6a9773
+     - clock tree, stopped during its repair
+     - not reached
+     - not reached
+     - not timed
+     - not routed
+     - not routed
+     - 101,552
+     - top_first_route
+   * - top-6
+     - ``gyrfalcon_sb``
+     - RTL of 197f431, flow of 279e891
+     - clock tree repair, legalization failed
+     - not reached
+     - not reached
+     - 1,284 endpoints
+     - not routed
+     - not routed
+     - 101,552
+     - top_first_route
+   * - top-7
+     - ``gyrfalcon_sb``
+     - 620ec69
+     - clock tree repair, legalization failed
+     - not reached
+     - not reached
+     - 1,363 endpoints
+     - not routed
+     - not routed
+     - 101,552
+     - top_first_route
+   * - top-8
+     - ``gyrfalcon_sb``
+     - bb6354b
+     - clock tree and repair; global route stopped in pin access
+     - +31.4 (estimated)
+     - 0
+     - -74.9 at FF (estimated, not repaired)
+     - not routed
+     - not routed
+     - 101,552
+     - top_first_route
 
 Run top-2 stopped in detailed placement and has no figures. The top's core
 area includes the slices.

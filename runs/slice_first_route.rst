@@ -112,5 +112,26 @@ re-route in the same session as the extraction left 673,910 markers.
      -
      - 24
 
-The whole-run sign-off of slice-6 is in the table of runs and in
-``runs/signoff_sb_slice.txt``.
+Sign-off and own checks on slice-6
+----------------------------------
+
+The whole ``signoff run`` of slice-6 (``runs/signoff_sb_slice.txt``) passed 26
+checks and failed one: ``electrical``, with 12 pins over the 320 ps slew
+limit at SS (worst 337 ps, on nets of the clear engine). The route repair
+stage repairs timing but not slew, so ``repair_design`` on the extracted
+database is the next change there. Setup WNS is +7.0 ps at SS and hold WNS
++0.25 ps at FF, port skew 40.2 ps against the 55.5 ps window, clock slew
+39.5 ps, static IR drop 0.43% (VDD) and 0.34% (VSS), power 26.1 mW of which
+18.5 mW is the four macros' Liberty figure plus 2 mW each.
+
+The scan flush shifted a random stream through the four chains of the final
+netlist (882, 882, 882 and 880 flops, none inverting), matching the traced
+chains. The own targets met utilization at the start (48.34%), SLVT share
+(1.03%), the M6 reservation (350 of 1,050 tracks, no slice metal inside),
+the IR share (0.43% of 1%) and the 50 ECO spares (farthest 5.90 um from its
+anchor), and missed clock skew at SS (67.6 ps against 56 ps, 31.4 ps at FF).
+
+The scan enable's input delay still counted from the clock's source in this
+run, so some of the clock tree stage's 353 hold buffers serve scan enable
+pins that sign-off holds constant. Later flows count it from the mean
+arrival (620ec69).

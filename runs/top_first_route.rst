@@ -11,7 +11,8 @@ only, so every figure that rests on the slice's view is an estimate.
 Clock tree
 ----------
 
-Three runs failed at the clock tree stage before the one recorded below.
+No run of the top has been routed yet. Three runs failed at the clock tree
+stage, and the fourth stopped at the start of global routing.
 
 .. list-table::
    :header-rows: 1
@@ -47,9 +48,40 @@ Three runs failed at the clock tree stage before the one recorded below.
        and legalization failed on 112 of them (DPL-0036).
      - The top's fences, which only guide placement, are dropped before the
        tree is built (fcb9016).
+   * - top-8
+     - bb6354b
+     - Without the fences, legalization still failed on 90 port and hold
+       buffers beside the south port rows, where 2,245 hold buffers were
+       asked for. With hold left unrepaired at the top, the tree's repair
+       passed (setup WNS +31.4 ps at SS, hold WNS -74.9 ps at FF, TNS 0 for
+       setup), and global routing stopped in pin access on one slice pin.
+     - Open: see below.
 
 .. code-block:: text
 
    gen_slice\[0\].u_slice: clock pin at 438.2 ps after 3 delay buffers, registers near 630.7 ps against 618.2 ps
    gen_slice\[2\].u_slice: clock pin at 452.3 ps after 1 delay buffers, registers near 644.8 ps against 618.2 ps
    [INFO DPL-0034] Detailed placement failed on the following 112 instances:
+
+.. code-block:: text
+
+   SS setup WNS 31.4 TNS 0.0 hold WNS -96.4 ps
+   FF setup WNS 294.1 TNS 0.0 hold WNS -74.9 ps
+   [ERROR DRT-0073] No access point for gen_slice\[0\].u_slice/alloc_ready (sb_slice).
+   [ERROR DRT-0073] No access point for gen_slice\[4\].u_slice/alloc_ready (sb_slice).
+
+Open after these runs:
+
+- The hold misses at the top come from the spread of its register tree: at
+  FF the steering registers next to the input ports see the edge up to 80 ps
+  after the mean clock arrival, from which the input budgets count with a
+  minimum of 0. The fix belongs in the tree (the spine's leaves), not in
+  2,245 hold buffers, so hold repair is off at the top (``repair_hold`` in
+  the top's late settings) until the tree is balanced.
+- The router finds no access point for ``alloc_ready`` of slices 0 and 4,
+  which share a column. No top supply wire and no cell lies within 0.5 um of
+  that pin (slice 0's at x = 54.192 um, on the M5 track grid). The cause is
+  not found yet. Every other slice pin was accessed.
+- Sign-off, flat timing, the scan flush and the own targets have not run on
+  a final top database, because there is none. The scan flush and the flat
+  timing ran at the top only on placed databases while they were written.

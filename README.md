@@ -25,43 +25,55 @@ only.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | clock, slice | 900 MHz at SS | setup WNS +7.0 ps, hold WNS +0.25 ps, after extraction (sign-off `slack`) | slice-6, e6a9773 |
-| clock, top | 900 MHz at SS | TOP_TIMING | top-5, TOP_COMMIT |
+| clock, top | 900 MHz at SS | not routed: after the clock tree and its repair, setup WNS +31.4 ps at SS and hold WNS -74.9 ps at FF (estimated, hold not repaired) | top-8, bb6354b |
 | lookups per kcycle | at least 7,800 | 8,000 | bench `test=workload`, 197f431 |
 | returns per kcycle | at least 3,800 | 3,951 | bench `test=workload`, 197f431 |
 | return pins to `warp_ready` | at most 5 cycles | 4 | bench, every run |
 | intake pins to `warp_ready` | at most 7 cycles | 6 | bench, every run |
 | cells per slice | about 22,000 | 21,896 synthesized without buffers, 25,269 placed and routed | cell_count, slice-6 |
-| cells at the top | about 12,000 | 10,990 synthesized without buffers, TOP_CELLS placed and routed | top-4, top-5 |
+| cells at the top | about 12,000 | 10,990 synthesized without buffers, 11,707 placed | top-4, 6c6c365 |
 | slice outline | 2:1 at 48% | 130.14 x 65.07 um core, 48.3% at the start of placement | slice-6, e6a9773 |
-| top outline | 3:1, channels at most 10 um | 556.1 x 185.5 um die, 8.1 um channels | top-5 |
+| top outline | 3:1, channels at most 10 um | 556.1 x 185.5 um die, 8.1 um channels | top-4, own floorplan check |
 | M6 tracks kept free in the slice | a third | 350 of 1,050, in three full-width bands, no slice metal inside | slice-6, own check |
-| SLVT share | at most 25% | slice SLICE_SLVT, top TOP_SLVT | slice-6, top-5, own check |
-| static IR drop | 1% slice, 2% top (3% per rail in all) | slice 0.43% (sign-off `ir`), top TOP_IR | slice-6, top-5 |
+| SLVT share | at most 25% | slice 1.0% (260 of 25,269 cells), top 0.7% placed | slice-6, own check |
+| static IR drop | 1% slice, 2% top, per rail | slice 0.43% VDD and 0.34% VSS (sign-off `ir`), top 1.32% VDD and 1.92% VSS placed (flow's estimate) | slice-6, top-4 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, seven points excluded | sign-off `coverage`, 197f431 |
 | bench mutants | 26 of 30, 14 of 20 | slice 29 of 30 and 20 of 20, top 30 of 30 and 18 of 20 | sign-off `mutants`, 197f431 |
-| scan chains | flushed at both levels | slice 4 chains of 880 to 882 flops, top TOP_SCAN | own check, slice-6, top-5 |
-| sign-off | SIGNOFF PASS | not reached: slice 26 checks pass, `electrical` fails on 12 slew pins; top TOP_SIGNOFF | slice-6, top-5 |
+| scan chains | flushed at both levels | slice 4 chains of 880 to 882 flops on the final netlist; top chains 0 to 3 of 7,040 to 7,056 flops through the slices, 4 and 5 of 2,954 and 53, on placed databases only | own check, slice-6 |
+| clock skew, slice | at most 56 ps (own target) | 67.6 ps at SS, 31.4 ps at FF, extracted | slice-6, own check |
+| four-state after reset | no unknown control output | none unknown in 361 `core_clk` cycles | own check, 197f431 |
+| sign-off | SIGNOFF PASS | not reached: at the slice 26 checks pass and `electrical` fails on 12 slew pins; the top is not routed, so it has no whole run | slice-6 |
 
 ## Status
 
-RTL is frozen at 197f431 (see `runs/rtl_freeze.rst`). Both levels have been
-taken through every stage to GDS and a whole `signoff run`, and every miss
-stands in `signoff/pending` with its figure and cause. Nothing is signed off.
+RTL is frozen at 197f431 (see `runs/rtl_freeze.rst`). The slice has been
+taken through every stage to GDS and a whole `signoff run`, and each of its
+misses stands in `signoff/pending` with its figure and cause. The top has been
+taken through its clock tree, but not yet routed. Nothing is signed off.
 
 Closed: the specification, the Murphi models and the reference model, the
 RTL of both levels with `TOKENS` = 80, the self-checking testbench (12 runs)
 with 100% line and branch coverage and mutants at both levels, the
-constraints of both modes, and the flow from synthesis through clock tree,
-routing, route repair, fill, extraction and GDS at both levels, with block
-views written from the routed slice.
+constraints of both modes, the flow from synthesis through clock tree,
+routing, route repair, fill, extraction and GDS (run to the end at the
+slice), with block views written from the routed slice, and the own checks
+(scan flush, four-state, flat timing, floorplan and targets), each seen to
+fail on its bad input.
 
 Open:
 
 - Sign-off misses, each in `signoff/pending`: at the slice, 12 pins over the
   320 ps slew limit at SS, because the route repair stage repairs timing but
-  not slew. TOP_OPEN
+  not slew.
+- The top is not routed (see `runs/top_first_route.rst`). Its clock tree
+  leaves the steering registers up to 80 ps after the mean arrival at FF,
+  so hold repair is off there, and global routing stops on pin access to
+  `alloc_ready` of slices 0 and 4, whose cause is not found yet. Sign-off,
+  flat timing, the scan flush and the own targets have not run on a final
+  top database.
 - The ECO revision is not started.
-- Own targets that miss: SKEW_OPEN
+- Own target that misses: the slice's clock skew at SS, 67.6 ps against
+  56 ps, from the gated registers and macros that see the edge last.
 - Icarus 13 cannot compile 12 lines of the RTL (a variable index on the outer
   dimension of a packed array followed by a select), so the four-state check
   simulates, in Icarus, the RTL as Yosys elaborates it (`read_slang` and
