@@ -118,8 +118,8 @@ Sign-off and own checks on slice-6
 The whole ``signoff run`` of slice-6 (``runs/signoff_sb_slice.txt``) passed 26
 checks and failed one: ``electrical``, with 12 pins over the 320 ps slew
 limit at SS (worst 337 ps, on nets of the clear engine). The route repair
-stage repairs timing but not slew, so ``repair_design`` on the extracted
-database is the next change there. Setup WNS is +7.0 ps at SS and hold WNS
+stage of this run repaired timing but not slew, so ``repair_design`` on the
+extracted database was added there (b83e7a2). Setup WNS is +7.0 ps at SS and hold WNS
 +0.25 ps at FF, port skew 40.2 ps against the 55.5 ps window, clock slew
 39.5 ps, static IR drop 0.43% (VDD) and 0.34% (VSS), power 26.1 mW of which
 18.5 mW is the four macros' Liberty figure plus 2 mW each.

@@ -63,8 +63,9 @@ fail on its bad input.
 Open:
 
 - Sign-off misses, each in `signoff/pending`: at the slice, 12 pins over the
-  320 ps slew limit at SS, because the route repair stage repairs timing but
-  not slew.
+  320 ps slew limit at SS, because the route repair stage of run slice-6
+  repaired timing but not slew. It repairs slew from b83e7a2 on, which no
+  whole run has used yet.
 - The top is not routed (see `runs/top_first_route.rst`). Its clock tree
   leaves the steering registers up to 80 ps after the mean arrival at FF,
   so hold repair is off there, and global routing stops on pin access to
@@ -108,8 +109,9 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, and `rumur` for the models.
 
 ## Commands
 
-The test command is `make ci`, which `.ci/run` calls. It took CI_TIME on 15
-cores from a clean checkout of CI_COMMIT with an empty HOME.
+The test command is `make ci`, which `.ci/run` calls. It took 14 min 31 s on
+15 cores from a clean checkout of fcb9016 with an empty HOME, while flow runs
+shared the machine.
 
 | command | what it does |
 |---|---|
