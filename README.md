@@ -11,9 +11,9 @@ and closed at 900 MHz at the SS corner.
 ![routed slice, run slice-6](runs/sb_slice_route.png)
 
 The routed slice (run slice-6, commit e6a9773), drawn in its metal layers M3
-to M7: the four register-file macros along the north edge, the wake matrix
-and lookup logic below them, and the three M6 bands kept free for the top
-running across the lower half.
+to M7. The four register-file macros stand along the north edge with their
+bank logic in front of their pins, and the lookup logic and the wake matrix
+fill the south half, where the ports are.
 
 ## Targets and results
 
@@ -39,7 +39,7 @@ only.
 | static IR drop | 1% slice, 2% top, per rail | slice 0.43% VDD and 0.34% VSS (sign-off `ir`), top 1.32% VDD and 1.92% VSS placed (flow's estimate) | slice-6, top-4 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, seven points excluded | sign-off `coverage`, 197f431 |
 | bench mutants | 26 of 30, 14 of 20 | slice 29 of 30 and 20 of 20, top 30 of 30 and 18 of 20 | sign-off `mutants`, 197f431 |
-| scan chains | flushed at both levels | slice 4 chains of 880 to 882 flops on the final netlist; top chains 0 to 3 of 7,040 to 7,056 flops through the slices, 4 and 5 of 2,954 and 53, on placed databases only | own check, slice-6 |
+| scan chains | flushed at both levels | slice 4 chains of 880 to 882 flops on the final netlist; the top's six chains only on a placed top of the trial netlist, none on a final one | own check, slice-6 |
 | clock skew, slice | at most 56 ps (own target) | 67.6 ps at SS, 31.4 ps at FF, extracted | slice-6, own check |
 | four-state after reset | no unknown control output | none unknown in 361 `core_clk` cycles | own check, 197f431 |
 | sign-off | SIGNOFF PASS | not reached: at the slice 26 checks pass and `electrical` fails on 12 slew pins; the top is not routed, so it has no whole run | slice-6 |
@@ -91,7 +91,7 @@ Open:
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/sim/` holds the macro's simulation model |
-| `tb/` | the top-level self-checking testbench |
+| `tb/` | the top-level self-checking testbench, and the benches of the scan flush and four-state checks |
 | `model/` | Murphi models of the token protocol and the slice pipeline, and the Python reference model |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the OpenROAD and Yosys flow, settings by level and stage |
