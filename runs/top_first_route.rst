@@ -80,8 +80,15 @@ Open after these runs:
   the top's late settings) until the tree is balanced.
 - The router finds no access point for ``alloc_ready`` of slices 0 and 4,
   which share a column. No top supply wire and no cell lies within 0.5 um of
-  that pin (slice 0's at x = 54.192 um, on the M5 track grid). The cause is
-  not found yet. Every other slice pin was accessed.
+  that pin (slice 0's at x = 54.192 um, on the M5 track grid), and removing
+  the nearest M7 supply strap did not help. Every other slice pin was
+  accessed. Slices 0 and 4 (x = 1.296 um) are the only copies whose origin
+  puts the 64 nm M7 track grid at a 16 nm phase (the other columns have 0,
+  48 and 32 nm), because the column pitch of 140.4 um is not a multiple of
+  that grid, and the router analyses each phase as its own instance pattern.
+  Placing every column on a 0.192 um grid, which both the M5 and the M7
+  tracks divide, is the next change to try; it is not shown to be the
+  cause.
 - Sign-off, flat timing, the scan flush and the own targets have not run on
   a final top database, because there is none. The scan flush and the flat
   timing ran at the top only on placed databases while they were written.
