@@ -83,12 +83,9 @@ Open after these runs:
   that pin (slice 0's at x = 54.192 um, on the M5 track grid), and removing
   the nearest M7 supply strap did not help. Every other slice pin was
   accessed. Slices 0 and 4 (x = 1.296 um) are the only copies whose origin
-  puts the 64 nm M7 track grid at a 16 nm phase (the other columns have 0,
-  48 and 32 nm), because the column pitch of 140.4 um is not a multiple of
-  that grid, and the router analyses each phase as its own instance pattern.
-  Placing every column on a 0.192 um grid, which both the M5 and the M7
-  tracks divide, is the next change to try; it is not shown to be the
-  cause.
+  puts the 64 nm M7 track grid at a 16 nm phase, but moving both by 48 nm
+  and by 192 nm in a scratch copy left the same two errors, so the phase is
+  not the cause. The cause is still open.
 - Sign-off, flat timing, the scan flush and the own targets have not run on
   a final top database, because there is none. The scan flush and the flat
   timing ran at the top only on placed databases while they were written.
