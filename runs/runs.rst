@@ -88,6 +88,17 @@ after the last pass.
      - 0
      - 8,468
      - slice_first_route
+   * - slice-7
+     - ``sb_slice``, 80 tokens
+     - RTL of 197f431, flow of b83e7a2
+     - routed, GDS, whole sign-off
+     - +7.3 (sign-off)
+     - 0
+     - +5.0 at FF (sign-off)
+     - 0
+     - 0
+     - 8,468
+     - slice_first_route
    * - top-1
      - ``gyrfalcon_sb``
      - RTL of b59dfd4, flow before 6c6c365

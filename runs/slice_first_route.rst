@@ -135,3 +135,46 @@ The scan enable's input delay still counted from the clock's source in this
 run, so some of the clock tree stage's 353 hold buffers serve scan enable
 pins that sign-off holds constant. Later flows count it from the mean
 arrival (620ec69).
+
+Run slice-7
+-----------
+
+Run slice-7 took the slice again from its placement with the flow of b83e7a2:
+the scan enable counted from the mean clock arrival in the tree's repair
+(346 hold buffers there against 353), and ``repair_design`` in the route
+repair stage. Routing took seven passes again (9,819 markers after the first,
+then 1,672, 1,423 and down to 0), and the route repair routed 68 nets again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - slice-6
+     - slice-7
+   * - setup WNS at SS
+     - +7.0 ps
+     - +7.3 ps
+   * - hold WNS at FF
+     - +0.25 ps
+     - +5.0 ps
+   * - pins over the slew limit
+     - 12
+     - 0
+   * - cells placed
+     - 25,269
+     - 25,305
+   * - port skew, clock latency
+     - 40.2 ps, 178.6 ps
+     - 41.8 ps, 182.1 ps
+   * - static IR drop, power
+     - 0.43%, 26.09 mW
+     - 0.43%, 26.10 mW
+
+Its whole ``signoff run`` passed every check but ``electrical``, which failed
+only because the two pending rows of slice-6's slew miss had nothing left
+under them. The rows were removed, and ``signoff run --only electrical``
+then passed 13 of 13 items. No single whole run has ended in SIGNOFF PASS
+yet. The own
+targets on slice-7 are those of slice-6 but for the SLVT share (1.04%); the
+clock skew at SS (67.6 ps against 56 ps) is still missed, and the scan flush
+passed on its four chains.

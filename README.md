@@ -8,9 +8,9 @@ returns to the slices, assembles the 64-bit ready vector and holds the
 AHB-Lite status registers and stall counters. The design is built in ASAP7
 and closed at 900 MHz at the SS corner.
 
-![routed slice, run slice-6](runs/sb_slice_route.png)
+![routed slice, run slice-7](runs/sb_slice_route.png)
 
-The routed slice (run slice-6, commit e6a9773), drawn in its metal layers M3
+The routed slice (run slice-7, commit b83e7a2), drawn in its metal layers M3
 to M7. The four register-file macros stand along the north edge with their
 bank logic in front of their pins, and the lookup logic and the wake matrix
 fill the south half, where the ports are.
@@ -24,31 +24,32 @@ only.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock, slice | 900 MHz at SS | setup WNS +7.0 ps, hold WNS +0.25 ps, after extraction (sign-off `slack`) | slice-6, e6a9773 |
+| clock, slice | 900 MHz at SS | setup WNS +7.3 ps, hold WNS +5.0 ps, after extraction (sign-off `slack`) | slice-7, b83e7a2 |
 | clock, top | 900 MHz at SS | not routed: after the clock tree and its repair, setup WNS +31.4 ps at SS and hold WNS -74.9 ps at FF (estimated, hold not repaired) | top-8, bb6354b |
 | lookups per kcycle | at least 7,800 | 8,000 | bench `test=workload`, 197f431 |
 | returns per kcycle | at least 3,800 | 3,951 | bench `test=workload`, 197f431 |
 | return pins to `warp_ready` | at most 5 cycles | 4 | bench, every run |
 | intake pins to `warp_ready` | at most 7 cycles | 6 | bench, every run |
-| cells per slice | about 22,000 | 21,896 synthesized without buffers, 25,269 placed and routed | cell_count, slice-6 |
+| cells per slice | about 22,000 | 21,896 synthesized without buffers, 25,305 placed and routed | cell_count, slice-7 |
 | cells at the top | about 12,000 | 10,990 synthesized without buffers, 11,707 placed | top-4, 6c6c365 |
-| slice outline | 2:1 at 48% | 130.14 x 65.07 um core, 48.3% at the start of placement | slice-6, e6a9773 |
+| slice outline | 2:1 at 48% | 130.14 x 65.07 um core, 48.3% at the start of placement | slice-7, own check |
 | top outline | 3:1, channels at most 10 um | 556.1 x 185.5 um die, 8.1 um channels | top-4, own floorplan check |
-| M6 tracks kept free in the slice | a third | 350 of 1,050, in three full-width bands, no slice metal inside | slice-6, own check |
-| SLVT share | at most 25% | slice 1.0% (260 of 25,269 cells), top 0.7% placed | slice-6, own check |
-| static IR drop | 1% slice, 2% top, per rail | slice 0.43% VDD and 0.34% VSS (sign-off `ir`), top 1.32% VDD and 1.92% VSS placed (flow's estimate) | slice-6, top-4 |
+| M6 tracks kept free in the slice | a third | 350 of 1,050, in three full-width bands, no slice metal inside | slice-7, own check |
+| SLVT share | at most 25% | slice 1.04% (263 of 25,305 cells), top 0.7% placed | slice-7, own check |
+| static IR drop | 1% slice, 2% top, per rail | slice 0.43% VDD and 0.35% VSS (sign-off `ir`), top 1.32% VDD and 1.92% VSS placed (flow's estimate) | slice-7, top-4 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, seven points excluded | sign-off `coverage`, 197f431 |
 | bench mutants | 26 of 30, 14 of 20 | slice 29 of 30 and 20 of 20, top 30 of 30 and 18 of 20 | sign-off `mutants`, 197f431 |
-| scan chains | flushed at both levels | slice 4 chains of 880 to 882 flops on the final netlist; the top's six chains only on a placed top of the trial netlist, none on a final one | own check, slice-6 |
-| clock skew, slice | at most 56 ps (own target) | 67.6 ps at SS, 31.4 ps at FF, extracted | slice-6, own check |
+| scan chains | flushed at both levels | slice 4 chains of 880 to 882 flops on the final netlist; the top's six chains only on a placed top of the trial netlist, none on a final one | own check, slice-7 |
+| clock skew, slice | at most 56 ps (own target) | 67.6 ps at SS, 31.4 ps at FF, extracted | slice-7, own check |
 | four-state after reset | no unknown control output | none unknown in 361 `core_clk` cycles | own check, 197f431 |
-| sign-off | SIGNOFF PASS | not reached: at the slice 26 checks pass and `electrical` fails on 12 slew pins; the top is not routed, so it has no whole run | slice-6 |
+| sign-off | SIGNOFF PASS | not reached: at the slice the whole run passes 26 checks and `electrical` fails only on two stale pending rows, and passes 13 of 13 on its own once they are removed; the top is not routed, so it has no whole run | slice-7 |
 
 ## Status
 
 RTL is frozen at 197f431 (see `runs/rtl_freeze.rst`). The slice has been
-taken through every stage to GDS and a whole `signoff run`, and each of its
-misses stands in `signoff/pending` with its figure and cause. The top has been
+taken through every stage to GDS and a whole `signoff run`, in which every
+check of the command passed but for two pending rows left from an earlier
+miss; its one own miss (clock skew at SS) stands in `signoff/pending`. The top has been
 taken through its clock tree, but not yet routed. Nothing is signed off.
 
 Closed: the specification, the Murphi models and the reference model, the
@@ -62,10 +63,10 @@ fail on its bad input.
 
 Open:
 
-- Sign-off misses, each in `signoff/pending`: at the slice, 12 pins over the
-  320 ps slew limit at SS, because the route repair stage of run slice-6
-  repaired timing but not slew. It repairs slew from b83e7a2 on, which no
-  whole run has used yet.
+- The slice has no single whole run that ends in SIGNOFF PASS yet: run
+  slice-7 cleared the slew miss of slice-6, and its `electrical` check then
+  failed only on the two pending rows of that miss, which were removed
+  afterwards (see `runs/slice_first_route.rst`).
 - The top is not routed (see `runs/top_first_route.rst`). Its clock tree
   leaves the steering registers up to 80 ps after the mean arrival at FF,
   so hold repair is off there, and global routing stops on pin access to
