@@ -298,7 +298,7 @@ class Slice:
         self.sweep = max(self.sweep - 1, 0)
         self.check()
 
-    # HELPERS
+    # UTILITIES
     def pick_clear(self):
         for step in range(self.tokens):
             t = (self.clear_next + step) % self.tokens
