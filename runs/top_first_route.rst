@@ -1,7 +1,7 @@
-Top: clock tree, routing and first sign-off
-============================================
+Top: clock tree and first routing attempts
+==========================================
 
-The top was taken from synthesis to GDS with ``make final
+The top was run from synthesis towards GDS with ``make final
 LEVEL=gyrfalcon_sb`` on 8 threads, with the routed slice (run slice-6) read
 from its abstract and its timing views for SS, FF and TT, which were written
 from the slice's final database and SPEF with the tree built. Timing is at SS
