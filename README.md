@@ -110,9 +110,8 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, and `rumur` for the models.
 
 ## Commands
 
-The test command is `make ci`, which `.ci/run` calls. It took 14 min 31 s on
-15 cores from a clean checkout of fcb9016 with an empty HOME, while flow runs
-shared the machine.
+The test command is `make ci`, which `.ci/run` calls. It took 12 min 48 s on
+15 cores from a clean checkout of 4bc5ea7 with an empty HOME.
 
 | command | what it does |
 |---|---|
