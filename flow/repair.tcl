@@ -109,7 +109,9 @@ proc shape {stream group box} {
 set stream [open $build/3_place.shapes w]
 shape $stream die [$block getDieArea]
 foreach obstruction [$block getObstructions] {
-  shape $stream m6_band [$obstruction getBBox]
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+    shape $stream m6_band [$obstruction getBBox]
+  }
 }
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]

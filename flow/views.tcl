@@ -14,8 +14,11 @@ proc rect {x0 y0 x1 y1} {
   return "      RECT [microns $x0] [microns $y0] [microns $x1] [microns $y1] ;"
 }
 
-if {![info exists ::env(VIEW_CORNER)]} {
-  # ABSTRACT
+if {![info exists ::env(VIEW_CORNER)] && ![info exists pin_clearance]} {
+  # ABSTRACT OF THE TOP
+  write_abstract_lef $views/$top.lef
+} elseif {![info exists ::env(VIEW_CORNER)]} {
+  # ABSTRACT OF A PARTITION
   # The writer's own obstructions cover every layer in use, M6 bands and pin
   # access included, so the OBS section is replaced by one built from the
   # reserved bands and the pins.
@@ -61,7 +64,7 @@ if {![info exists ::env(VIEW_CORNER)]} {
     }
   }
   set pins [lsort -integer -index 0 $pins]
-  set spacing [expr {round(0.024 * $dbu)}]
+  set spacing [expr {round($pin_clearance * $dbu)}]
   set pin_zone [expr {$pin_zone + $spacing}]
 
   set obs [list "  OBS"]
