@@ -126,7 +126,6 @@ def place_pins(block, config, units):
     gap = units(config.number("pin_group_gap"))
     half = units(config.number("pin_width")) // 2
     depth = units(config.number("pin_depth"))
-    clearance = units(config.number("pin_clearance"))
     die = block.getDieArea()
 
     def nearest_track(x):
@@ -165,9 +164,6 @@ def place_pins(block, config, units):
         pin = odb.dbBPin_create(bterm)
         odb.dbBox_create(pin, layer, x - half, die.yMin(), x + half, die.yMin() + depth)
         pin.setPlacementStatus("FIRM")
-        top = die.yMin() + depth + clearance
-        odb.dbObstruction_create(block, layer, x - half - clearance, die.yMin(), x - half, top)
-        odb.dbObstruction_create(block, layer, x + half, die.yMin(), x + half + clearance, top)
     return positions
 
 

@@ -45,10 +45,6 @@ set pin_width 0.024
 set pin_depth 0.192
 set pin_pitch 0.864                        ;# 18 M5 tracks
 set pin_group_gap 2.880
-# The top's router keeps wires 72 nm from metal wider than 25 nm, such as the
-# abstract's obstructions, so each pin has that much free M5 on either side.
-# The slice's own M5 is kept out of the same space.
-set pin_clearance 0.072
 # Groups run west to east in the order of the data flow, with the clock at the
 # centre of the edge. The returns start just east of the clock, under the wake
 # matrix, and the ready vector follows them.
