@@ -9,7 +9,7 @@ BUILD_DIR = build/$(LEVEL)
 # The top places the slice from its views, so they are inputs of its stages.
 ifeq ($(LEVEL),gyrfalcon_sb)
 DESIGN_JSON = design.json
-BLOCK_VIEWS := $(addprefix build/sb_slice/views/,sb_slice.lef sb_slice_SS.lib sb_slice_FF.lib sb_slice_TT.lib)
+BLOCK_VIEWS := $(addprefix build/sb_slice/views/,sb_slice.lef sb_slice_no_m6.lef sb_slice_SS.lib sb_slice_FF.lib sb_slice_TT.lib)
 FLOORPLAN_SCRIPTS := flow/top_floorplan.py flow/top_pins.py
 PDN_SCRIPT := flow/top_pdn.tcl
 IMAGE_OPTIONS := -rd width_px=900 -rd height_px=310 -rd skip=strap

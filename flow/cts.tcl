@@ -48,9 +48,14 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # REGISTER TREE
+set tree_options {}
+if {[info exists clock_buffer_distance]} {
+  lappend tree_options -distance_between_buffers $clock_buffer_distance \
+    -branching_point_buffers_distance $clock_branch_buffer_distance
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets {*}$tree_options
 
 # GATES ON THE LEAVES
 set leaves {}
@@ -102,6 +107,107 @@ foreach iterm $gates {
   $gate swapMaster [[ord::get_db] findMaster $master]
 }
 set_propagated_clock [all_clocks]
+
+# LEAF BALANCE
+# Where the tree builder leaves its leaf buffers far apart in time, each leaf
+# buffer and each gate hung on the tree whose registers see the edge early is
+# delayed by buffers at its input, one a pass, until its registers' mean
+# arrival lies within half a step of the latest one's. A register that shares
+# its driver with a hardened block is delayed at its own clock pin, since the
+# block is balanced below.
+proc tree_instances {net} {
+  set found [dict create]
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$iterm getIoType] ne "INPUT" || [$master isBlock] || [dict exists $found [$inst getName]] ||
+          ([$master isSequential] && ![string match ICG* [$master getName]])} {
+        continue
+      }
+      dict set found [$inst getName] $inst
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+if {[info exists leaf_balance_buffer]} {
+  estimate_parasitics -placement
+  set groups {}
+  foreach inst [tree_instances [$block findNet $clock_port]] {
+    set name [$inst getName]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lassign {CLK GCLK} input output
+    } elseif {[string match clkbuf_* $name] || [string match clkload* $name]} {
+      lassign {A Y} input output
+    } else {
+      continue
+    }
+    set net [[$inst findITerm $output] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    set drives_block 0
+    foreach load [$net getITerms] {
+      set master [[$load getInst] getMaster]
+      if {[$master isBlock]} {
+        set drives_block 1
+      } elseif {[$load getIoType] eq "INPUT" && [$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend sinks [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      }
+    }
+    if {$drives_block} {
+      foreach sink $sinks {
+        lappend groups [list $inst $sink [list $sink]]
+      }
+    } elseif {[llength $sinks] > 0} {
+      lappend groups [list $inst [get_pins $name/$input] $sinks]
+    }
+  }
+  set arrivals [lmap group $groups {mean_arrival [lindex $group 2]}]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set added 0
+  for {set pass 0} {$pass < 40} {incr pass} {
+    set early {}
+    foreach group $groups {
+      if {[mean_arrival [lindex $group 2]] < $latest - $leaf_balance_step / 2.0} {
+        lappend early $group
+      }
+    }
+    if {[llength $early] == 0} {
+      break
+    }
+    foreach group $early {
+      lassign $group inst pin
+      lassign [$inst getLocation] x y
+      set name leaf_delay_$added
+      insert_buffer -buffer_cell $leaf_balance_buffer -load_pins $pin -buffer_name $name -net_name $name \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      incr added
+    }
+    estimate_parasitics -placement
+  }
+  set arrivals [lmap group $groups {mean_arrival [lindex $group 2]}]
+  puts [format "leaf balance: %d buffers in %d passes, %d groups from %.1f to %.1f ps, now %.1f to %.1f ps" \
+    $added $pass [llength $groups] $earliest $latest [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
 
 # BLOCK BALANCE
 # A hardened block's registers see the edge its own insertion delay after its

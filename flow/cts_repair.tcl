@@ -24,7 +24,11 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 if {$repair_hold} {
+  if {[llength $hold_cells] > 0} {
+    unset_dont_use $hold_cells
+  }
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  set_dont_use $place_dont_use
 }
 
 # LEGALIZATION

@@ -1,4 +1,5 @@
 import os
+import re
 import subprocess
 
 DUMP = r"""
@@ -61,3 +62,22 @@ def load(level=None):
                             env=dict(os.environ, LEVEL=level), check=True)
     items = split(result.stdout)
     return Settings(zip(items[0::2], items[1::2]))
+
+
+def lef_obstructions(path, layer):
+    """The OBS rectangles of one layer in a single-macro LEF, in microns."""
+    with open(path) as stream:
+        text = stream.read()
+    start = text.find("\n  OBS\n")
+    if start < 0:
+        return []
+    section = text[start:text.index("\n  END", start)]
+    rects = []
+    current = None
+    for line in section.splitlines():
+        words = line.split()
+        if words[:1] == ["LAYER"]:
+            current = words[1]
+        elif words[:1] == ["RECT"] and current == layer:
+            rects.append(tuple(float(value) for value in words[1:5]))
+    return rects

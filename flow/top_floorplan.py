@@ -70,6 +70,29 @@ def place_slices(block, config, slices, units):
     return channel, south, north
 
 
+# M6 OVER THE SLICES
+# The top reads the slice without its M6 obstructions and lays them over each
+# copy as blockages of its own. Read from the abstract, they also close M7
+# over the slice in the global router, which leaves the scheduler wires that
+# cross the south row without a track.
+def block_slice_m6(block, config, slices, units):
+    layer = block.getDb().getTech().findLayer("M6")
+    rects = level.lef_obstructions(config["slice_lef"], "M6")
+    if not rects:
+        fail(f"no M6 obstructions in {config['slice_lef']}")
+    for inst in slices.values():
+        box = inst.getBBox()
+        for x0, y0, x1, y1 in (tuple(units(value) for value in rect) for rect in rects):
+            if inst.getOrient() == "R0":
+                low, high = box.yMin() + y0, box.yMin() + y1
+            elif inst.getOrient() == "MX":
+                low, high = box.yMax() - y1, box.yMax() - y0
+            else:
+                fail(f"slice {inst.getName()} stands {inst.getOrient()}")
+            odb.dbObstruction_create(block, layer, box.xMin() + x0, low, box.xMin() + x1, high)
+    return len(rects) * len(slices)
+
+
 # SPINE HEIGHT
 def check_spine(block, config, south, north, units):
     """The spine must hold the west-edge pins, which skip the tracks that its M6 straps take."""
@@ -201,6 +224,7 @@ def main():
 
     slices = find_slices(block, config)
     channel, south, north = place_slices(block, config, slices, units)
+    m6_blockages = block_slice_m6(block, config, slices, units)
     west_count, spine_needed = check_spine(block, config, south, north, units)
     steer = steer_fences(block, config, slices, units)
     returns = return_fence(block, config, south, north, units)
@@ -213,6 +237,7 @@ def main():
         for s, inst in sorted(slices.items()):
             box = inst.getBBox()
             report.write(f"slice {s} {plain(inst.getName())} at {box.xMin() / dbu:.3f} {box.yMin() / dbu:.3f} {inst.getOrient()}\n")
+        report.write(f"M6 blockages over the slices {m6_blockages}\n")
         report.write(f"channels {channel / dbu:.3f} um, spine {(north - south) / dbu:.3f} um "
                      f"from {south / dbu:.3f} to {north / dbu:.3f}, "
                      f"{west_count} west pins need {spine_needed / dbu:.3f} um\n")

@@ -90,13 +90,19 @@ if {![info exists ::env(VIEW_CORNER)] && ![info exists pin_clearance]} {
   }
   lappend obs [rect 0 $y $width $height] "  END"
 
-  set text [read [open $views/$top.raw.lef]]
-  set start [string first "\n  OBS\n" $text]
-  set end [string first "\n  END\n" $text $start]
-  set text [string replace $text [expr {$start + 1}] [expr {$end + 6}] [join $obs \n]\n]
-  set stream [open $views/$top.lef w]
-  puts -nonewline $stream $text
-  close $stream
+  # The top reads a copy without the M6 obstructions and lays them over the
+  # slice itself, because the global router also closes the layer above a
+  # macro's obstructions.
+  set raw [read [open $views/$top.raw.lef]]
+  set start [string first "\n  OBS\n" $raw]
+  set end [string first "\n  END\n" $raw $start]
+  set m6 [lsearch -exact $obs "    LAYER M6 ;"]
+  set open_m6 [concat [lrange $obs 0 [expr {$m6 - 1}]] [list "  END"]]
+  foreach {name section} [list $top.lef $obs ${top}_no_m6.lef $open_m6] {
+    set stream [open $views/$name w]
+    puts -nonewline $stream [string replace $raw [expr {$start + 1}] [expr {$end + 6}] [join $section \n]\n]
+    close $stream
+  }
   puts "abstract with [llength $bands] free M6 bands and [llength $pins] pins"
 } else {
   # TIMING MODEL

@@ -173,8 +173,12 @@ def m6_top(block, config, tag):
     blocked = []
     pins = []
     bands = 0
+    # The top reads the slice without its M6 obstructions, so they are taken
+    # from the hand-off abstract.
+    dbu = block.getDbUnitsPerMicron()
+    obstructions = [tuple(int(round(value * dbu)) for value in box)
+                    for box in level.lef_obstructions(config["slice_lef"], "M6")]
     for inst in slices:
-        obstructions = [rect(box) for box in inst.getMaster().getObstructions() if box.getTechLayer() == layer]
         bands = max(bands, len(obstructions) - 1)
         blocked += [placed(inst, box) for box in obstructions]
         for iterm in inst.getITerms():

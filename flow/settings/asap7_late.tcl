@@ -26,3 +26,4 @@ set block_delay_buffer BUFx4_ASAP7_75t_R   ;# in front of a hardened block's clo
 set block_delay_step 25                    ;# ps, about one such buffer at SS
 set drop_fences 0                          ;# fences hold through every stage
 set repair_hold 1                          ;# hold is repaired from the clock tree on
+set hold_cells {}                          ;# cells freed for hold repair alone

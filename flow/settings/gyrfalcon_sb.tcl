@@ -6,7 +6,8 @@ source [file dirname [info script]]/asap7.tcl
 set hard_blocks {sb_slice}
 set macro_master sb_slice
 set slice_views build/sb_slice/views
-set macro_lefs [list $slice_views/sb_slice.lef]
+set slice_lef $slice_views/sb_slice.lef
+set macro_lefs [list $slice_views/sb_slice_no_m6.lef]
 proc macro_views {corner} {
   return [list $::slice_views/sb_slice_$corner.lib]
 }
@@ -48,7 +49,6 @@ set macro_halo_x 1.080
 set macro_halo_y 1.080
 set edge_rows 2                            ;# port buffers between the die edge and the slices
 set slice_grid 0.432                       ;# sites and M5 tracks meet every 0.432 um
-set slice_lef [lindex $macro_lefs 0]
 if {[file exists $slice_lef]} {
   regexp {SIZE ([0-9.]+) BY ([0-9.]+)} [read [open $slice_lef]] -> slice_width slice_height
   set column_pitch [format %.3f [expr {ceil(($slice_width + $channel_width) / $slice_grid - 1e-6) * $slice_grid}]]

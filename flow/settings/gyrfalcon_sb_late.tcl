@@ -3,8 +3,21 @@
 set drop_fences 1
 
 # HOLD
-# The top's inputs meet registers up to 80 ps after the mean clock arrival at
-# FF, and their 2,245 hold buffers do not fit beside the port rows. Until the
-# top's tree is balanced, hold is left unrepaired there and its misses stand
-# in the pending list.
-set repair_hold 0
+# An input counts from a register's clock pin, and the 5% derates on the
+# unshared part of the two clock paths ask about 40 ps of hold delay at FF on
+# every input. With buffers alone that took 2,245 cells, which did not fit
+# beside the port rows, so the hold buffer cells are freed for hold repair.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# TREE BUFFERS
+# On a die three times as wide as it is high, the tree builder's top levels
+# reach leaf buffers up to 140 um away without a buffer, which alone took
+# 89 ps at FF. The tree is buffered every 40 um instead.
+set clock_buffer_distance 40
+set clock_branch_buffer_distance 20
+
+# LEAF BALANCE
+# The top's leaf buffers still spread over 80 ps at SS, which leaves its port
+# registers later than the mean arrival that the port budgets count from.
+set leaf_balance_buffer BUFx2_ASAP7_75t_R
+set leaf_balance_step 15                   ;# ps, about one such buffer at SS
