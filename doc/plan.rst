@@ -162,6 +162,10 @@ Its outline is fixed from the first synthesis (see the run records).
 * A third of the M6 tracks are kept free of slice wires and straps, in
   full-width horizontal bands that stay off the macro strip. The slice's
   abstract shows them free, so the top's buses can cross the slices there.
+* In the abstract each port has 72 nm of free M5 on either side, which is
+  what M5 asks between a wire and metal wider than 25 nm, such as the
+  abstract's obstructions. With 24 nm the top's router found no access point
+  on some pins.
 
 Top
 ~~~
@@ -178,6 +182,10 @@ The top is a 3:1 rectangle with the slices in two rows of four, channels of
 * AHB-Lite, ``hclk``, ``hresetn`` and scan enter on the west. The AHB slave,
   the counters and the synchronizers sit at the west end of the spine.
 * ``core_clk`` and ``core_rst_n`` enter at the south centre.
+* The top reads the slice's abstract without its M6 obstructions and lays
+  them over each copy as blockages of its own. The global router closes the
+  layer above a macro's obstructions too, so with them in the abstract M7
+  had no tracks over the slices for the scheduler wires.
 
 Clock, power and scan
 ---------------------
@@ -186,6 +194,11 @@ Clock, power and scan
   along the spine to the eight slice clock pins, each at the centre of the
   slice's port edge. The top's tree is balanced to the slices' own insertion
   delay.
+* The top's tree is buffered every 40 um along the spine. Leaf buffers and
+  clock gates whose registers see the edge early are delayed at their input
+  until the registers lie within about 30 ps of each other, because the port
+  budgets count from the mean arrival and the port registers must stay close
+  to it.
 * Clock gates (ASAP7 ICG with the test enable on ``scan_en``) cover the token
   records, the row metadata and each macro's read and write clocks, which are
   gated by their enables.
