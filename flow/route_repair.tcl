@@ -23,6 +23,18 @@ foreach corner {SS FF} {
     [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 
+# A level with hardened blocks goes to the finish unrepaired. On the top (run
+# top-9) the repair touched 19 nets, but the detailed router then reported
+# 1,249 M1 and 446 M2 spacing markers, which two passes hardly reduced,
+# although the routed database had none. Its last misses stand in the
+# pending list instead.
+if {[llength $hard_blocks] > 0} {
+  puts $stream "no repair at this level, the routed database goes to the finish as it is"
+  close $stream
+  save_stage 5_3_route_repair
+  exit
+}
+
 # ECO REPAIR
 # Slew, capacitance and fanout first, then setup and hold. Cells that the
 # repair adds, resizes or moves take their nets with them: those nets lose

@@ -99,6 +99,17 @@ after the last pass.
      - 0
      - 8,468
      - slice_first_route
+   * - slice-8
+     - ``sb_slice``, 80 tokens
+     - RTL of 197f431, slice stages of ee38f61
+     - routed, GDS, whole sign-off (SIGNOFF PASS)
+     - +7.3 (sign-off)
+     - 0
+     - +5.0 at FF (sign-off)
+     - 0
+     - 0
+     - 8,468
+     - top_route
    * - top-1
      - ``gyrfalcon_sb``
      - RTL of b59dfd4, flow before 6c6c365

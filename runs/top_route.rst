@@ -1,0 +1,133 @@
+Top: pin access, global routing and the register tree
+=====================================================
+
+Run top-9 took the top from synthesis to GDS with ``make final
+LEVEL=gyrfalcon_sb`` on 8 threads, on the flow of c39102a, with the routed
+slice of run slice-8 read from its abstract and its SS, FF and TT timing
+views. The three faults that stopped runs top-5 to top-8 (see
+``top_first_route.rst``) were found and fixed first. Their causes were
+found in scratch runs of the top, placed with the slice's placement views,
+so the figures of those trials are marked as trials. Timing is at SS for
+setup and FF for hold. Every figure that rests on the slice's views is an
+estimate, because the slice's register files have a typical view only.
+
+Pin access
+----------
+
+The abstract's M5 obstructions stood 24 nm from each slice pin. M5 asks
+72 nm between a wire and metal wider than 25 nm, and the obstructions
+between the pins are 792 nm wide, so on some pins the router found no legal
+access point. On one placed top, ``pin_access`` with the old abstract
+stopped on the same two pins as run top-8, and with 72 nm of free M5 beside
+each pin it completed:
+
+.. code-block:: text
+
+   old abstract:  [ERROR DRT-0073] No access point for gen_slice\[0\].u_slice/alloc_ready (sb_slice).
+                  [ERROR DRT-0073] No access point for gen_slice\[4\].u_slice/alloc_ready (sb_slice).
+   new abstract:  [INFO DRT-0166] Complete pin access.
+
+No wire of another net fits in 72 nm beside a pin, so only the pin's own
+wire can enter that space. A first version also kept the slice's own M5 out
+of it with obstructions that abutted each pin. The slice's detailed route
+then stayed at 246 violations for 17 passes, so those obstructions were
+dropped (ee38f61). The slice itself is unchanged by the fix: run slice-8
+gives the same figures as slice-7, and its whole ``signoff run`` ends in
+SIGNOFF PASS (``signoff_sb_slice.txt``). The later flow changes of this
+record apply to the top alone. A rebuild of the slice from its floorplan on
+the flow of d543f46, in a second build folder, gave the same DEF, netlist,
+abstracts and timing views byte for byte, and the same SPEF apart from its
+date line.
+
+Global routing
+--------------
+
+With pin access fixed, the trial's global route overflowed on M5 and M7 in
+every gcell column over the south row of slices, where the scheduler wires
+cross on M7, and the congestion report gave the M7 capacity there as 0:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M5              800475         57134            7.14%             0 /  2 / 14153
+   M7              577404         39582            6.86%             1 /  3 / 16636
+   Total          4339286        359636            8.29%             4 /  7 / 31598
+
+The global router closes the layer above a macro's obstructions as well.
+Read on the same placed top, M7 had these resources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice abstract
+     - M7 resources
+     - overflow after 3 passes
+   * - as written, M6 obstructed outside the three bands
+     - 841,926
+     - 31,629
+   * - one M6 obstruction over the whole slice
+     - 484,374
+     - 46,492
+   * - no M6 obstruction
+     - 1,566,198
+     - 0
+   * - no M6 obstruction, and the same rectangles as the top's own blockages
+     - 1,566,198
+     - 0
+   * - no slices at all
+     - 2,633,946
+     - not routed
+
+The top now reads a copy of the abstract without the M6 obstructions
+(``sb_slice_no_m6.lef``) and lays the hand-off abstract's M6 rectangles
+over each copy as its own blockages, so that M6 over a slice stays free only
+in its reserved bands. Removing the M7 supply straps instead changed the
+overflow by less than 1%.
+
+Register tree
+-------------
+
+In the trial, the tree builder's second level drove 14 leaf buffers spread
+along a quarter of the spine, and one of those wires alone took 89 ps at FF.
+The registers of the leaves spread over 81 ps at SS, and the steering
+registers at the ports came late against the mean arrival from which the
+port budgets count. Two changes followed:
+
+- the tree is buffered every 40 um (``-distance_between_buffers``), and
+- each leaf buffer, and each clock gate hung on the tree, whose registers see
+  the edge early is delayed by BUFx2 cells at its input, one a pass, until
+  its registers' mean arrival is within 7.5 ps of the latest one.
+
+In run top-9:
+
+.. code-block:: text
+
+   leaf balance: 623 buffers in 4 passes, 306 groups from 575.4 to 671.5 ps, now 664.1 to 689.9 ps
+   gen_slice\[0\].u_slice: clock pin at 473.7 ps after 4 delay buffers, registers near 668.3 ps against 676.7 ps
+   gen_slice\[4\].u_slice: clock pin at 498.8 ps after 4 delay buffers, registers near 693.4 ps against 676.7 ps
+
+Hold
+----
+
+An input port's delay counts from a register's clock pin, and the 5%
+derates on the part of the two clock paths that they do not share ask for
+about 40 ps of delay at FF on every input, however well the tree is
+balanced. With buffers alone that had taken 2,245 cells in run top-8, which
+did not fit beside the port rows. The hold buffer cells (HB1xp67 to
+HB4xp67) are now freed for hold repair, and hold is repaired at the top
+again:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 1339 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 28 hold buffers.
+   SS setup WNS 5.4 TNS 0.0 hold WNS 10.2 ps
+   FF setup WNS 242.5 TNS 0.0 hold WNS 9.1 ps
+
+Routing and finish
+------------------
+
+Global routing ended with no overflow on any layer, and its repair took
+setup from -146.1 ps back to -1.0 ps at SS (estimated from the global
+routes). Hold repair there left 153 endpoints at up to -17.0 ps at FF
+(RSZ-0064), all at input ports.
