@@ -17,6 +17,32 @@ layout = db.Layout()
 layout.read(def_file, options)  # noqa: F821
 top_index = layout.cell(top).cell_index()  # noqa: F821
 
+# HARDENED BLOCKS
+# The DEF reader places a block whose LEF view gives it no geometry as if its
+# size were zero, so a mirrored copy (FS) lands a whole height below its place.
+# Each block is placed again so that its LEF outline meets the DEF location.
+sizes = {}
+for path in lefs.split():  # noqa: F821
+    with open(path) as stream:
+        text = stream.read()
+    for name, body in re.findall(r"^MACRO (\S+)\n(.*?)^END \1", text, re.S | re.M):
+        size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+        if re.search(r"CLASS BLOCK", body) and size:
+            sizes[name] = db.DBox(0, 0, float(size.group(1)), float(size.group(2)))
+top_cell = layout.cell(top_index)
+moved = 0
+for inst in list(top_cell.each_inst()):
+    outline = sizes.get(inst.cell.name)
+    if outline is None or not layout.cell(inst.cell_index).bbox().empty():
+        continue
+    rotation = db.DCplxTrans(1.0, inst.dcplx_trans.angle, inst.dcplx_trans.is_mirror(), 0, 0)
+    corner = rotation * outline
+    if corner.left != 0 or corner.bottom != 0:
+        inst.dcplx_trans = db.DCplxTrans(1.0, inst.dcplx_trans.angle, inst.dcplx_trans.is_mirror(),
+                                         inst.dcplx_trans.disp.x - corner.left, inst.dcplx_trans.disp.y - corner.bottom)
+        moved += 1
+print(f"{moved} block copies placed again from their LEF outline")
+
 # The cells that the DEF names are emptied and filled again from their GDS.
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
