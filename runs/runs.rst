@@ -186,6 +186,17 @@ after the last pass.
      - not routed
      - 101,552
      - top_first_route
+   * - top-9
+     - ``gyrfalcon_sb``
+     - 32ee267 (stages up to routing on c39102a)
+     - routed, GDS, whole sign-off
+     - -9.8 (sign-off)
+     - -12.8 (sign-off)
+     - -17.6 at FF (sign-off)
+     - 0
+     - 0
+     - 101,552
+     - top_route
 
 Run top-2 stopped in detailed placement and has no figures. The top's core
 area includes the slices.

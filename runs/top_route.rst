@@ -130,4 +130,47 @@ Routing and finish
 Global routing ended with no overflow on any layer, and its repair took
 setup from -146.1 ps back to -1.0 ps at SS (estimated from the global
 routes). Hold repair there left 153 endpoints at up to -17.0 ps at FF
-(RSZ-0064), all at input ports.
+(RSZ-0064), all at input ports. Detailed routing took 72 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - violations
+     - 4,477
+     - 606
+     - 357
+     - 10
+     - 3
+     - 3
+     - 0
+
+With the router's own wires extracted, setup at SS came to -24.6 ps (TNS
+-65.1 ps) and hold at FF to -13.7 ps. The repair on the routed database
+changed 19 nets (one slew and four hold endpoints), but the detailed router
+that followed reported 1,249 M1 and 446 M2 spacing markers, which it brought
+only to 1,695 in two passes of about 20 minutes each, though the routed
+database had no marker. The run was stopped there, and the cause is not
+found. The route repair stage now leaves a level with hardened blocks as
+routed (8c17b58), so the top went to fill and GDS without it. The stages up
+to detailed routing were not run again for that change: their inputs are
+unchanged, and their keys were brought back to the same content.
+
+The first whole ``signoff run`` of the top then found the south-row slices
+misplaced in the GDS (``lvs``: "gen_slice[4].u_slice (sb_slice) is not at
+its place in the GDS, ... only the GDS has a sb_slice at 1.296 2.700 um").
+KLayout's DEF reader had mirrored each of them about its DEF location as if
+the slice had no height, since the slice's LEF view gives it no geometry in
+that session. The GDS step now places each block copy from its LEF outline
+(32ee267). The same run failed ``macros``, because the configuration named
+the abstract with the M6 obstructions rather than the one the layout was made
+with, and ``structure`` on 42 AHB inputs that the slave does not read, which
+are now listed with their reasons. With these fixes, ``structure`` and
+``macros`` pass (``--only`` run).

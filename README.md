@@ -8,74 +8,74 @@ returns to the slices, assembles the 64-bit ready vector and holds the
 AHB-Lite status registers and stall counters. The design is built in ASAP7
 and closed at 900 MHz at the SS corner.
 
-![routed slice, run slice-7](runs/sb_slice_route.png)
+![routed top, run top-9](runs/gyrfalcon_sb_route.png)
 
-The routed slice (run slice-7, commit b83e7a2), drawn in its metal layers M3
-to M7. The four register-file macros stand along the north edge with their
-bank logic in front of their pins, and the lookup logic and the wake matrix
-fill the south half, where the ports are.
+The routed top (run top-9, commit 32ee267), drawn in metal layers M3 to M7.
+The eight slices stand in two rows with their ports facing the spine, the
+steering registers, the return broadcast and the status registers lie in the
+spine, and the scheduler wires cross the south row on M7.
 
 ## Targets and results
 
 Figures are from the runs named. Timing is at SS (setup) and FF (hold) with
 5% derates and 35 ps and 8 ps of uncertainty. Every figure that involves the
-register-file macros is an estimate, because their Liberty view is typical
-only.
+register-file macros, or the slice as the top sees it, is an estimate,
+because the macros' Liberty view is typical only.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock, slice | 900 MHz at SS | setup WNS +7.3 ps, hold WNS +5.0 ps, after extraction (sign-off `slack`) | slice-7, b83e7a2 |
-| clock, top | 900 MHz at SS | not routed: after the clock tree and its repair, setup WNS +31.4 ps at SS and hold WNS -74.9 ps at FF (estimated, hold not repaired) | top-8, bb6354b |
+| clock, slice | 900 MHz at SS | setup WNS +7.3 ps, hold WNS +5.0 ps, after extraction (sign-off `slack`) | slice-8, ee38f61 |
+| clock, top | 900 MHz at SS | setup WNS -9.8 ps at SS on 2 of 7,112 endpoints, hold WNS -17.6 ps at FF on 2 endpoints, after extraction (sign-off `slack`) | top-9, 32ee267 |
 | lookups per kcycle | at least 7,800 | 8,000 | bench `test=workload`, 197f431 |
 | returns per kcycle | at least 3,800 | 3,951 | bench `test=workload`, 197f431 |
 | return pins to `warp_ready` | at most 5 cycles | 4 | bench, every run |
 | intake pins to `warp_ready` | at most 7 cycles | 6 | bench, every run |
-| cells per slice | about 22,000 | 21,896 synthesized without buffers, 25,305 placed and routed | cell_count, slice-7 |
-| cells at the top | about 12,000 | 10,990 synthesized without buffers, 11,707 placed | top-4, 6c6c365 |
-| slice outline | 2:1 at 48% | 130.14 x 65.07 um core, 48.3% at the start of placement | slice-7, own check |
-| top outline | 3:1, channels at most 10 um | 556.1 x 185.5 um die, 8.1 um channels | top-4, own floorplan check |
-| M6 tracks kept free in the slice | a third | 350 of 1,050, in three full-width bands, no slice metal inside | slice-7, own check |
-| SLVT share | at most 25% | slice 1.04% (263 of 25,305 cells), top 0.7% placed | slice-7, own check |
-| static IR drop | 1% slice, 2% top, per rail | slice 0.43% VDD and 0.35% VSS (sign-off `ir`), top 1.32% VDD and 1.92% VSS placed (flow's estimate) | slice-7, top-4 |
+| cells per slice | about 22,000 | 21,896 synthesized without buffers, 25,305 placed and routed | cell_count, slice-8 |
+| cells at the top | about 12,000 | 10,990 synthesized without buffers (cell_count, top-4), 16,141 placed and routed (own SLVT count) | top-4, top-9 |
+| slice outline | 2:1 at 48% | 130.14 x 65.07 um core, 48.3% at the start of placement | slice-8, own check |
+| top outline | 3:1, channels at most 10 um | 556.1 x 185.5 um die, 8.1 um channels | top-9, own floorplan check |
+| M6 tracks kept free in the slice | a third | 350 of 1,050, in three full-width bands, no slice metal inside | slice-8, own check |
+| top's M6 over the slices | inside the reserved bands | no top shape outside the bands of the eight slices | top-9, own check |
+| SLVT share | at most 25% | slice 1.04% (263 of 25,305 cells), top 0.66% (107 of 16,141 cells) | slice-8, top-9, own check |
+| static IR drop | 1% slice, 2% top, per rail | slice 0.43% VDD and 0.35% VSS, top 0.62% VDD and 0.88% VSS (sign-off `ir`, fed at the parent's strap crossings) | slice-8, top-9 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, seven points excluded | sign-off `coverage`, 197f431 |
 | bench mutants | 26 of 30, 14 of 20 | slice 29 of 30 and 20 of 20, top 30 of 30 and 18 of 20 | sign-off `mutants`, 197f431 |
-| scan chains | flushed at both levels | slice 4 chains of 880 to 882 flops on the final netlist; the top's six chains only on a placed top of the trial netlist, none on a final one | own check, slice-7 |
-| clock skew, slice | at most 56 ps (own target) | 67.6 ps at SS, 31.4 ps at FF, extracted | slice-7, own check |
+| scan chains | flushed at both levels | slice: 4 chains of 880 to 882 flops; top: 6 chains, 4 of them through the slices (7,040 to 7,056 flops) and one for each clock (3,146 and 53 flops), on the final netlists | own check, slice-8, top-9 |
+| clock skew | at most 56 ps (own target) | slice 67.6 ps at SS and 31.4 ps at FF; top 66.6 ps at SS and 39.5 ps at FF; top against slice registers 141.3 ps at SS | own check, slice-8, top-9 |
+| flat timing | met across the hierarchy | across the slice edge every worst slack is positive (hold 9.7 ps at FF from slice to top); inside the top, hold misses by 17.6 ps at FF and setup by 1.7 ps at SS | own check, top-9 |
 | four-state after reset | no unknown control output | none unknown in 361 `core_clk` cycles | own check, 197f431 |
-| sign-off | SIGNOFF PASS | not reached: at the slice the whole run passes 26 checks and `electrical` fails only on two stale pending rows, and passes 13 of 13 on its own once they are removed; the top is not routed, so it has no whole run | slice-7 |
+| sign-off | SIGNOFF PASS | slice: SIGNOFF PASS (all 27 checks). Top: not reached, see its whole run in `runs/signoff_gyrfalcon_sb.txt` | slice-8, top-9 |
 
 ## Status
 
-RTL is frozen at 197f431 (see `runs/rtl_freeze.rst`). The slice has been
-taken through every stage to GDS and a whole `signoff run`, in which every
-check of the command passed but for two pending rows left from an earlier
-miss; its one own miss (clock skew at SS) stands in `signoff/pending`. The top has been
-taken through its clock tree, but not yet routed. Nothing is signed off.
+RTL is frozen at 197f431 (see `runs/rtl_freeze.rst`). Both levels have been
+taken through every stage to GDS and a whole `signoff run`. The slice's run
+ends in SIGNOFF PASS. The top's run ends with its misses on the pending list (setup, hold, slew and clock slew, see below). Nothing is signed off as a whole, because
+the top is not.
 
 Closed: the specification, the Murphi models and the reference model, the
 RTL of both levels with `TOKENS` = 80, the self-checking testbench (12 runs)
 with 100% line and branch coverage and mutants at both levels, the
 constraints of both modes, the flow from synthesis through clock tree,
-routing, route repair, fill, extraction and GDS (run to the end at the
-slice), with block views written from the routed slice, and the own checks
-(scan flush, four-state, flat timing, floorplan and targets), each seen to
-fail on its bad input.
+routing, route repair, fill, extraction and GDS at both levels, with block
+views written from the routed slice, and the own checks (scan flush,
+four-state, flat timing, floorplan and targets), each seen to fail on its bad
+input. The scan flush, the targets and the flat timing have run on the final
+databases of both levels.
 
 Open:
 
-- The slice has no single whole run that ends in SIGNOFF PASS yet: run
-  slice-7 cleared the slew miss of slice-6, and its `electrical` check then
-  failed only on the two pending rows of that miss, which were removed
-  afterwards (see `runs/slice_first_route.rst`).
-- The top is not routed (see `runs/top_first_route.rst`). Its clock tree
-  leaves the steering registers up to 80 ps after the mean arrival at FF,
-  so hold repair is off there, and global routing stops on pin access to
-  `alloc_ready` of slices 0 and 4, whose cause is not found yet. Sign-off,
-  flat timing, the scan flush and the own targets have not run on a final
-  top database.
+- The top misses setup by 9.8 ps and hold by 17.6 ps on a few input paths,
+  slew by 70 ps on one net and clock slew at TT by 4.5 ps on 10 return
+  registers (see `signoff/pending` and `runs/top_route.rst`). The repair on
+  the routed database is skipped at the top, because its reroute left 1,249
+  spacing markers there that the router did not clear; the cause is not
+  found.
+- Own targets that miss: clock skew at SS at both levels (67.6 ps and
+  66.6 ps against 56 ps), and the balance of the top's registers against the
+  slices' (141.3 ps at SS, 86.7 ps at FF), which the slice's own spread
+  dominates.
 - The ECO revision is not started.
-- Own target that misses: the slice's clock skew at SS, 67.6 ps against
-  56 ps, from the gated registers and macros that see the edge last.
 - Icarus 13 cannot compile 12 lines of the RTL (a variable index on the outer
   dimension of a packed array followed by a select), so the four-state check
   simulates, in Icarus, the RTL as Yosys elaborates it (`read_slang` and
@@ -86,6 +86,10 @@ Open:
 - The hand-off SDC sources the `signoff` command's `sdc.tcl` for the mean
   clock arrival of the port budgets, so an integrator needs that file or the
   numbers it gives.
+- The top reads the slice through an abstract without M6 obstructions and
+  lays them over each slice itself (see `doc/plan.rst`). A parent that places
+  the top reads the top's own abstract, which `make views` writes with the
+  tool's obstructions; it has not been tried in a parent.
 
 ## Layout of the repository
 
