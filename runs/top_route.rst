@@ -174,3 +174,85 @@ the abstract with the M6 obstructions rather than the one the layout was made
 with, and ``structure`` on 42 AHB inputs that the slave does not read, which
 are now listed with their reasons. With these fixes, ``structure`` and
 ``macros`` pass (``--only`` run).
+
+Sign-off and own checks
+-----------------------
+
+The second whole ``signoff run`` of the top, on the fixed GDS
+(``signoff_gyrfalcon_sb.txt``), ends in SIGNOFF FAIL: 25 checks pass, and
+``slack``, ``clocks`` and ``electrical`` fail only on their pending rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - ``slack``
+     - setup -9.8 ps at SS on 2 of 7,112 endpoints, hold -17.6 ps at FF on
+       2 of 7,104 endpoints, all at the allocation inputs of slice 3
+     - no repair after routing at the top
+   * - ``electrical``
+     - slew 0.390 ns against 0.32 ns on one net
+     - an INVx1 drives 70 um of wire to its repeater at the port row; no
+       repair after routing
+   * - ``clocks``
+     - clock slew 64.5 ps at TT against 60 ps on 10 return registers
+     - one leaf buffer drives the whole return register strip
+   * - ``drc``
+     - 2,744 markers of M4.W.3 in the 213 sampled windows
+     - all inside the slices' register-file footprints, at the slice grid's
+       vias onto the macros' M4 supply pins; the slice's own run shows none,
+       and the reason is not found
+
+The misses are now pending rows, so the next whole run can end no better
+than SIGNOFF OPEN. It has not been run.
+
+The project's own checks on the final top:
+
+.. code-block:: text
+
+   PASS flush chain 0: 7056 cycles, not inverting, traced 7056 flops and 7056 inversions
+   PASS flush chain 4: 3146 cycles, not inverting, traced 3146 flops and 3146 inversions
+   PASS flush chain 5: 53 cycles, inverting, traced 53 flops and 53 inversions
+   flat SS func: setup WNS -1.7 TNS -1.7 ps, hold WNS -22.9 TNS -22.9 ps, across the slice edge setup 241.8/102.7/448.2 hold 78.7/46.3/211.5 ps (top to slice/slice to top/slice to slice)
+   flat FF func: setup WNS 239.9 TNS 0.0 ps, hold WNS -17.6 TNS -21.3 ps, across the slice edge setup 587.7/335.3/731.0 hold 16.5/9.7/97.7 ps (top to slice/slice to top/slice to slice)
+   top_core_clk_ss          skew 66.6 ps, insertion 408.9 to 475.5 ps over 3148 sinks (extracted)
+   top_core_clk_balance_ss  worst pair 141.3 ps, top registers 408.9 to 475.5 ps, slice registers 350.4 to 550.2 ps
+   top_m6_over_slices       8 slices with 3 free bands each, 0 top shapes outside them
+   top_ir_share_VDD         0.62% (sign-off ir)
+   top_ir_share_VSS         0.88% (sign-off ir)
+
+All six chains flush, and every worst slack across the slice edge is
+positive in flat timing, so the slice's abstract and views serve the top.
+The top's registers spread over 66.6 ps at SS once routed, against 26 ps in
+the placement estimate on which the leaf balance was judged, and the slices'
+own 67.6 ps of spread keeps the balance between the levels at 141.3 ps. Both
+stand as pending rows. ``make views LEVEL=gyrfalcon_sb`` wrote the top's
+abstract and its three timing views. ``make handoff`` was not run in this
+session.
+
+.. list-table:: before and after
+   :header-rows: 1
+
+   * - figure
+     - top-8 (bb6354b)
+     - top-9 (32ee267)
+   * - stage reached
+     - clock tree; global route stopped in pin access
+     - routed, GDS, whole sign-off
+   * - hold buffers asked at the clock tree
+     - 2,245 (did not fit)
+     - 28
+   * - hold WNS at FF after the clock tree
+     - -74.9 ps (not repaired)
+     - +9.1 ps
+   * - global route overflow
+     - not reached
+     - 0
+   * - setup WNS at SS, sign-off
+     - not reached
+     - -9.8 ps
+   * - hold WNS at FF, sign-off
+     - not reached
+     - -17.6 ps

@@ -44,13 +44,13 @@ because the macros' Liberty view is typical only.
 | clock skew | at most 56 ps (own target) | slice 67.6 ps at SS and 31.4 ps at FF; top 66.6 ps at SS and 39.5 ps at FF; top against slice registers 141.3 ps at SS | own check, slice-8, top-9 |
 | flat timing | met across the hierarchy | across the slice edge every worst slack is positive (hold 9.7 ps at FF from slice to top); inside the top, hold misses by 17.6 ps at FF and setup by 1.7 ps at SS | own check, top-9 |
 | four-state after reset | no unknown control output | none unknown in 361 `core_clk` cycles | own check, 197f431 |
-| sign-off | SIGNOFF PASS | slice: SIGNOFF PASS (all 27 checks). Top: not reached, see its whole run in `runs/signoff_gyrfalcon_sb.txt` | slice-8, top-9 |
+| sign-off | SIGNOFF PASS | slice: SIGNOFF PASS (all 27 checks). Top: SIGNOFF FAIL, 25 checks pass, `slack`, `clocks` and `electrical` are open on pending rows, and `drc` fails on 2,744 markers of one rule inside the slices' register-file footprints (now a pending row too) | slice-8, top-9 |
 
 ## Status
 
 RTL is frozen at 197f431 (see `runs/rtl_freeze.rst`). Both levels have been
 taken through every stage to GDS and a whole `signoff run`. The slice's run
-ends in SIGNOFF PASS. The top's run ends with its misses on the pending list (setup, hold, slew and clock slew, see below). Nothing is signed off as a whole, because
+ends in SIGNOFF PASS. The top's run ends in SIGNOFF FAIL on one DRC rule, with its timing misses on the pending list (see below and `runs/signoff_gyrfalcon_sb.txt`). Nothing is signed off as a whole, because
 the top is not.
 
 Closed: the specification, the Murphi models and the reference model, the
@@ -71,6 +71,12 @@ Open:
   the routed database is skipped at the top, because its reroute left 1,249
   spacing markers there that the router did not clear; the cause is not
   found.
+- The top's `drc` check finds 2,744 markers of rule M4.W.3 (M4 vertical
+  width an even multiple of its minimum) in the windows it sampled, all inside
+  the slices' register-file footprints, where the slice grid's vias land on
+  the macros' M4 supply pins and the macro has no layout. The slice's own run
+  shows none; why the two differ is not found. The row is pending, so the
+  next whole top run can end no better than SIGNOFF OPEN.
 - Own targets that miss: clock skew at SS at both levels (67.6 ps and
   66.6 ps against 56 ps), and the balance of the top's registers against the
   slices' (141.3 ps at SS, 86.7 ps at FF), which the slice's own spread
@@ -114,8 +120,9 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, and `rumur` for the models.
 
 ## Commands
 
-The test command is `make ci`, which `.ci/run` calls. It took 12 min 48 s on
-15 cores from a clean checkout of 4bc5ea7 with an empty HOME.
+The test command is `make ci`, which `.ci/run` calls. It took 13 min 9 s on
+15 cores from a clean checkout of d543f46 with an empty HOME, beside a flow
+run of the top.
 
 | command | what it does |
 |---|---|
