@@ -50,7 +50,9 @@ because the macros' Liberty view is typical only.
 
 RTL is frozen at 197f431 (see `runs/rtl_freeze.rst`). Both levels have been
 taken through every stage to GDS and a whole `signoff run`. The slice's run
-ends in SIGNOFF PASS. The top's run ends in SIGNOFF FAIL on one DRC rule, with its timing misses on the pending list (see below and `runs/signoff_gyrfalcon_sb.txt`). Nothing is signed off as a whole, because
+ends in SIGNOFF PASS. The top's run ends in SIGNOFF FAIL on one DRC rule, with
+its timing misses on the pending list (see below and
+`runs/signoff_gyrfalcon_sb.txt`). Nothing is signed off as a whole, because
 the top is not.
 
 Closed: the specification, the Murphi models and the reference model, the
