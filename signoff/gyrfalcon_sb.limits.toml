@@ -95,3 +95,8 @@ min = 7800
 [[goal]]
 figure = "bench_returns_per_kcycle"
 min = 3800
+
+# outline at RTL freeze: 3:1 die, four slices a row with channels under 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 103200

@@ -23,3 +23,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_64x64 = 2.0
+
+# outline at RTL freeze: 2:1 core at 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8900
