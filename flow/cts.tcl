@@ -47,15 +47,332 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
+# SPINE TRUNK
+# The top's registers lie in strips along the spine, a region twelve times as
+# long as it is high. The tree builder's H-tree cuts it alternately across and
+# along and stops at 15 clusters a branch, so in run top-9 it ended after two
+# levels, and each branch point drove 13 leaf buffers up to 180 um apart
+# through repair buffers. Here the top builds its own symmetric trunk along the
+# spine: from the clock pin up the centre channel to the spine's centre, then
+# halves, columns, strips and half strips, with a tap buffer for each half
+# strip. Every tap sees the same buffers and lengths of wire, and the tree
+# builder grows only the trees below the taps. The slices hang on their
+# column's node.
+set trunk_nets {}
+set trunk_registers {}
+if {[info exists spine_trunk_buffer]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set trunk_master [[ord::get_db] findMaster $spine_trunk_buffer]
+  set die [$block getDieArea]
+  set middle [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+
+  # Columns and spine from the slices
+  set columns {}
+  set south_top 0
+  set north_bottom [expr {[$die yMax] / double($dbu)}]
+  set slices {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      if {[lsearch -real $columns $x] < 0} {
+        lappend columns $x
+      }
+      if {[$box yMax] / double($dbu) < $middle} {
+        set south_top [expr {max($south_top, [$box yMax] / double($dbu))}]
+      } else {
+        set north_bottom [expr {min($north_bottom, [$box yMin] / double($dbu))}]
+      }
+      lappend slices $inst
+    }
+  }
+  set columns [lsort -real $columns]
+  set column_pitch [expr {([lindex $columns end] - [lindex $columns 0]) / ([llength $columns] - 1)}]
+  set spine [expr {($south_top + $north_bottom) / 2.0}]
+  if {[llength $columns] != 4} {
+    fail "the spine trunk expects four slice columns, found [llength $columns]"
+  }
+
+  # Tap of each clock load: column, side of the spine and half of the strip
+  set clock_net [$block findNet $clock_port]
+  set tap_loads [dict create]
+  set column_loads {}
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    set column 0
+    foreach centre $columns {
+      if {abs($x - $centre) < abs($x - [lindex $columns $column])} {
+        set column [lsearch -real $columns $centre]
+      }
+    }
+    # A clock gate with a tree of its own below it hangs on a tap of its own on
+    # its column's node, one trunk buffer ahead of the other taps, to make up
+    # for that tree.
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend column_loads [list $iterm $column]
+      continue
+    }
+    set side [expr {$y > $spine ? "north" : "south"}]
+    set half [expr {$x < [lindex $columns $column] ? "west" : "east"}]
+    dict lappend tap_loads [list $column $side $half] [list $iterm $y]
+  }
+
+  proc trunk_buffer {name x y input} {
+    global block trunk_master dbu
+    set inst [odb::dbInst_create $block $trunk_master $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    return $output
+  }
+
+  # A run of wire from one node to the next, with a repeater every trunk step.
+  proc trunk_run {name x0 y0 x1 y1 input} {
+    global spine_trunk_step
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set stages [expr {max(1, int(ceil($length / $spine_trunk_step - 1e-6)))}]
+    set net $input
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set x [expr {$x0 + ($x1 - $x0) * $stage / double($stages)}]
+      set y [expr {$y0 + ($y1 - $y0) * $stage / double($stages)}]
+      set net [trunk_buffer ${name}_$stage $x $y $net]
+    }
+    return $net
+  }
+
+  # The clock pin's net keeps only the pin.
+  foreach iterm [$clock_net getITerms] {
+    $iterm disconnect
+  }
+  set pin_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set centre [expr {([lindex $columns 1] + [lindex $columns 2]) / 2.0}]
+  set root [trunk_run clktrunk_root $pin_x 0 $pin_x $spine $clock_net]
+  set node [dict create]
+  foreach half {0 1} {
+    set half_x [expr {([lindex $columns [expr {2 * $half}]] + [lindex $columns [expr {2 * $half + 1}]]) / 2.0}]
+    set half_net [trunk_run clktrunk_h$half $pin_x $spine $half_x $spine $root]
+    foreach column [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
+      set column_x [lindex $columns $column]
+      dict set node $column [trunk_run clktrunk_c$column $half_x $spine $column_x $spine $half_net]
+    }
+  }
+
+  foreach key [lsort [dict keys $tap_loads]] {
+    lassign $key column side half
+    set loads [dict get $tap_loads $key]
+    set column_x [lindex $columns $column]
+    set tap_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+    set strip_net_name clktrunk_c${column}_$side
+    if {[$block findNet ${strip_net_name}_1] eq "NULL"} {
+      set strip [trunk_run $strip_net_name $column_x $spine $column_x $tap_y [dict get $node $column]]
+      dict set node $column$side $strip
+    }
+    # A half strip with more registers than a tap's tree takes in two levels is
+    # cut in two along its longer side until every part fits, so that the trees
+    # below the taps are about equally deep.
+    set parts [list [lmap load $loads {lindex $load 0}]]
+    set done {}
+    while {[llength $parts] > 0} {
+      set parts [lassign $parts part]
+      if {[llength $part] <= $spine_tap_loads} {
+        lappend done $part
+        continue
+      }
+      set points [lmap iterm $part {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]
+      set xs [lmap point $points {lindex $point 1}]
+      set ys [lmap point $points {lindex $point 2}]
+      set index [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                       ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+      set points [lsort -integer -index $index $points]
+      set cut [expr {[llength $points] / 2}]
+      lappend parts [lmap point [lrange $points 0 [expr {$cut - 1}]] {lindex $point 0}] \
+        [lmap point [lrange $points $cut end] {lindex $point 0}]
+    }
+    set tap_x [expr {$column_x + ($half eq "west" ? -1 : 1) * $column_pitch / 4.0}]
+    set index 0
+    foreach part $done {
+      set name clktap_c${column}_${side}_$half
+      if {[llength $done] > 1} {
+        set xy [lmap iterm $part {lrange [$iterm getAvgXY] 1 2}]
+        set tap_x [expr {[tcl::mathop::+ {*}[lmap p $xy {lindex $p 0}]] / [llength $xy] / double($dbu)}]
+        set tap_y [expr {[tcl::mathop::+ {*}[lmap p $xy {lindex $p 1}]] / [llength $xy] / double($dbu)}]
+        append name _$index
+      }
+      set tap [trunk_buffer $name $tap_x $tap_y [dict get $node $column$side]]
+      foreach iterm $part {
+        $iterm connect $tap
+      }
+      lappend trunk_nets [$tap getName]
+      incr index
+    }
+  }
+
+  foreach column [lsort -unique [lmap load $column_loads {lindex $load 1}]] {
+    set column_gates [lmap load $column_loads {expr {[lindex $load 1] == $column ? [lindex $load 0] : [continue]}}]
+    set xy [lmap iterm $column_gates {lrange [$iterm getAvgXY] 1 2}]
+    set gate_x [expr {[tcl::mathop::+ {*}[lmap p $xy {lindex $p 0}]] / [llength $xy] / double($dbu)}]
+    set gate_y [expr {[tcl::mathop::+ {*}[lmap p $xy {lindex $p 1}]] / [llength $xy] / double($dbu)}]
+    set tap [trunk_buffer clktap_c${column}_gates $gate_x $gate_y [dict get $node $column]]
+    foreach iterm $column_gates {
+      $iterm connect $tap
+    }
+  }
+
+  foreach inst $slices {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    [$inst findITerm $clock_port] connect [dict get $node [lsearch -real $columns $x]]
+  }
+
+  # Gated clocks below the taps get their own trees only when listed.
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated ne "NULL" && [llength [$gated getITerms]] > $clock_gate_max_loads + 1} {
+        lappend trunk_nets [$gated getName]
+      }
+    }
+  }
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {$name ne $clock_port} {
+      lappend trunk_nets [[[$block findBTerm $name] getNet] getName]
+    }
+  }
+  puts "spine trunk: [llength $columns] columns, [dict size $tap_loads] taps, [llength $trunk_nets] nets for the tree builder"
+}
+
 # REGISTER TREE
 set tree_options {}
 if {[info exists clock_buffer_distance]} {
   lappend tree_options -distance_between_buffers $clock_buffer_distance \
     -branching_point_buffers_distance $clock_branch_buffer_distance
 }
+if {[llength $trunk_nets] > 0} {
+  lappend tree_options -clk_nets [join $trunk_nets " "]
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets {*}$tree_options
+
+proc tree_instances {net} {
+  set found [dict create]
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$iterm getIoType] ne "INPUT" || [$master isBlock] || [dict exists $found [$inst getName]] ||
+          ([$master isSequential] && ![string match ICG* [$master getName]])} {
+        continue
+      }
+      dict set found [$inst getName] $inst
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# TAP BALANCE
+# The trees below the taps differ in depth with the number of registers that
+# each half strip holds, the west end's most of all. Each tap whose registers
+# see the edge early gets delay buffers at its input, one a pass, until their
+# mean lies within half a step of the latest tap's. A few buffers at the taps
+# do what the leaf balance would do with many at the leaves.
+if {[info exists spine_trunk_buffer]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  proc tap_sinks {tap} {
+    set sinks {}
+    set nets [list [[$tap findITerm Y] getNet]]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+          lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        } elseif {![$master isBlock]} {
+          foreach output [$inst getITerms] {
+            if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    return $sinks
+  }
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[string match clktap_* [$inst getName]]} {
+      set sinks [tap_sinks $inst]
+      if {[llength $sinks] > 0} {
+        lappend taps [list $inst $sinks]
+      }
+    }
+  }
+  set added 0
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set means [lmap tap $taps {mean_arrival [lindex $tap 1]}]
+    set latest [tcl::mathfunc::max {*}$means]
+    if {$pass == 0} {
+      set tap_spread [expr {$latest - [tcl::mathfunc::min {*}$means]}]
+      set stream [open $reports/cts_taps.rpt w]
+      foreach tap $taps mean $means {
+        lassign [[lindex $tap 0] getLocation] x y
+        puts $stream [format "%-32s %8.1f %8.1f %4d %7.1f %7.1f" [[lindex $tap 0] getName] [ord::dbu_to_microns $x] \
+          [ord::dbu_to_microns $y] [llength [lindex $tap 1]] [get_property [get_pins [[lindex $tap 0] getName]/A] arrival_max_rise] $mean]
+      }
+      close $stream
+    }
+    set early 0
+    foreach tap $taps mean $means {
+      if {$mean < $latest - $block_delay_step / 2.0} {
+        set inst [lindex $tap 0]
+        lassign [$inst getLocation] x y
+        set name tap_delay_$added
+        insert_buffer -buffer_cell $block_delay_buffer -load_pins [get_pins [$inst getName]/A] -buffer_name $name \
+          -net_name $name -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr added
+        incr early
+      }
+    }
+    if {$early == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  set means [lmap tap $taps {mean_arrival [lindex $tap 1]}]
+  puts [format "tap balance: %d buffers in %d passes, %d taps spread %.1f ps, now %.1f ps" $added $pass \
+    [llength $taps] $tap_spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
+}
 
 # GATES ON THE LEAVES
 set leaves {}
@@ -115,36 +432,6 @@ set_propagated_clock [all_clocks]
 # arrival lies within half a step of the latest one's. A register that shares
 # its driver with a hardened block is delayed at its own clock pin, since the
 # block is balanced below.
-proc tree_instances {net} {
-  set found [dict create]
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$iterm getIoType] ne "INPUT" || [$master isBlock] || [dict exists $found [$inst getName]] ||
-          ([$master isSequential] && ![string match ICG* [$master getName]])} {
-        continue
-      }
-      dict set found [$inst getName] $inst
-      foreach output [$inst getITerms] {
-        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-  return [dict values $found]
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
 
 if {[info exists leaf_balance_buffer]} {
   estimate_parasitics -placement
@@ -181,6 +468,13 @@ if {[info exists leaf_balance_buffer]} {
     }
   }
   set arrivals [lmap group $groups {mean_arrival [lindex $group 2]}]
+  set stream [open $reports/cts_leaf_groups.rpt w]
+  foreach group $groups arrival $arrivals {
+    lassign [[lindex $group 0] getLocation] x y
+    puts $stream [format "%-60s %8.1f %8.1f %4d %7.1f" [[lindex $group 0] getName] [ord::dbu_to_microns $x] \
+      [ord::dbu_to_microns $y] [llength [lindex $group 2]] $arrival]
+  }
+  close $stream
   set latest [tcl::mathfunc::max {*}$arrivals]
   set earliest [tcl::mathfunc::min {*}$arrivals]
   set added 0
@@ -218,11 +512,20 @@ if {[info exists leaf_balance_buffer]} {
 if {[llength $hard_blocks] > 0} {
   estimate_parasitics -placement
   set arrivals {}
+  set unclocked {}
   foreach pin [get_pins -hierarchical */CLK] {
     set ref [get_property [get_cells -of_objects $pin] ref_name]
+    set arrival [get_property $pin arrival_max_rise]
     if {[string match *DFF* $ref] || [string match SDF* $ref]} {
-      lappend arrivals [get_property $pin arrival_max_rise]
+      if {abs($arrival) < 1e6} {
+        lappend arrivals $arrival
+      } else {
+        lappend unclocked [get_full_name $pin]
+      }
     }
+  }
+  if {[llength $unclocked] > 0} {
+    puts "[llength $unclocked] register clock pins see no clock edge, first [lrange $unclocked 0 3]"
   }
   set arrivals [lsort -real $arrivals]
   set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
@@ -232,6 +535,42 @@ if {[llength $hard_blocks] > 0} {
     fail "no clock tree paths in the block's slow view"
   }
   set insertion [expr {([lindex $paths 1] + [lindex $paths 3]) / 2.0}]
+
+  # With the spine trunk the slices hang on the column nodes, ahead of the
+  # strips. Where the top's registers still see the edge before the slices'
+  # registers, every strip gets the same delay buffers at its start.
+  if {[info exists spine_trunk_buffer]} {
+    set strip_pins [lmap inst [get_cells clktrunk_c*_*_1] {get_pins [get_name $inst]/A}]
+    set slice_pins [lmap inst [get_cells -filter "ref_name == $macro_master"] {get_pins [get_name $inst]/$clock_port}]
+    set added 0
+    while {$added < 12} {
+      set slice_mean [expr {[mean_arrival $slice_pins] + $insertion}]
+      if {$median >= $slice_mean - $block_delay_step / 2.0} {
+        break
+      }
+      foreach pin $strip_pins {
+        set inst [get_cells -of_objects $pin]
+        lassign [[$block findInst [get_name $inst]] getLocation] x y
+        set name strip_delay_[regsub -all {[^0-9a-z_]} [get_name $inst] {}]_$added
+        insert_buffer -buffer_cell $block_delay_buffer -load_pins $pin -buffer_name $name -net_name $name \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      }
+      estimate_parasitics -placement
+      set arrivals {}
+      foreach pin [get_pins -hierarchical */CLK] {
+        set ref [get_property [get_cells -of_objects $pin] ref_name]
+        set arrival [get_property $pin arrival_max_rise]
+        if {([string match *DFF* $ref] || [string match SDF* $ref]) && abs($arrival) < 1e6} {
+          lappend arrivals $arrival
+        }
+      }
+      set arrivals [lsort -real $arrivals]
+      set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+      incr added
+    }
+    puts [format "strip delay: %d buffers a strip, registers at %.1f ps against the slices' registers near %.1f ps" \
+      $added $median [expr {[mean_arrival $slice_pins] + $insertion}]]
+  }
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue

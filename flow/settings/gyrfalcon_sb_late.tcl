@@ -21,3 +21,9 @@ set clock_branch_buffer_distance 20
 # registers later than the mean arrival that the port budgets count from.
 set leaf_balance_buffer BUFx2_ASAP7_75t_R
 set leaf_balance_step 15                   ;# ps, about one such buffer at SS
+
+# SPINE TRUNK
+# Repeaters on the trunk stand every 35 um, a quarter of the column pitch.
+set spine_trunk_buffer BUFx12_ASAP7_75t_L
+set spine_trunk_step 35.1                  ;# um
+set spine_tap_loads 60                     ;# registers below one tap, three clusters
