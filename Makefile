@@ -5,3 +5,4 @@ include model/model.mk
 include timing.mk
 include signoff.mk
 include scan.mk
+include eco.mk

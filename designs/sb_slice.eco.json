@@ -1,0 +1,83 @@
+{
+  "top": "sb_slice",
+  "files": [
+    "build/eco/rtl/sb_clock_gate.sv",
+    "build/eco/rtl/sb_first_one.sv",
+    "build/eco/rtl/sb_table_ram.sv",
+    "build/eco/rtl/sb_table_bank.sv",
+    "build/eco/rtl/sb_sweep.sv",
+    "build/eco/rtl/sb_intake.sv",
+    "build/eco/rtl/sb_lane_stage.sv",
+    "build/eco/rtl/sb_wake_matrix.sv",
+    "build/eco/rtl/sb_returns.sv",
+    "build/eco/rtl/sb_allocator.sv",
+    "build/eco/rtl/sb_clear_engine.sv",
+    "build/eco/rtl/sb_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "gyrfalcon_sb_tb",
+    "files": [
+      "build/eco/rtl/sb_sync2.sv",
+      "build/eco/rtl/sb_reset_sync.sv",
+      "build/eco/rtl/sb_steer.sv",
+      "build/eco/rtl/sb_counters.sv",
+      "build/eco/rtl/sb_ahb_regs.sv",
+      "build/eco/rtl/gyrfalcon_sb.sv",
+      "build/eco/tb/gyrfalcon_sb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.gen_slice[0].u_slice",
+    "plusargs": [
+      "+test=workload",
+      "+test=hazards",
+      "+test=conflicts",
+      "+test=stalls",
+      "+test=tokens",
+      "+test=errors",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=registers",
+      "+test=columns",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/sbref.py",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings/sb_slice.tcl",
+    "sdc": [
+      "constraints/sb_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Register renaming in front of 6600 scoreboards"
+    ]
+  }
+}
