@@ -73,7 +73,40 @@ $(eval $(call model_case,pipeline_no_return_mask,slice_pipeline,stuttering,RETUR
 $(eval $(call model_case,pipeline_no_strip,slice_pipeline,stuttering,STRIP=false,draining_clears_are_still))
 $(eval $(call model_case,pipeline_gap1,slice_pipeline,stuttering,REUSE_GAP=1,rows_wait_on_exactly))
 $(eval $(call model_case,pipeline_eco_no_skip,slice_pipeline,stuttering,ECO=true SKIP_OWN_WRITE=false,clear_overtakes_its_own))
-$(eval $(call model_case,pipeline_eco4_no_hold,slice_pipeline,stuttering,ECO=true ECO_INTAKE_HOLD=false TOKENS=4 TOKENSET=15 WARP1_TOKENS=2 KINDS=3,rows_wait_on_exactly))
+$(eval $(call model_case,pipeline_eco4_count_to_issue,slice_pipeline,stuttering,ECO=true COUNT_TO_REPORT=false TOKENS=4 TOKENSET=15 WARP1_TOKENS=2 KINDS=3,rows_wait_on_exactly))
+
+# REFERENCE MODEL
+# A case runs model/sbref.py with the given arguments. A passing case must end without an assertion; a
+# broken variant must stop on the named assertion.
+define sbref_case
+MODEL_CASES += $(1)
+
+.PHONY: model-$(1)
+model-$(1):
+	@mkdir -p $(MODEL_BUILD)
+	@start=$$$$(date +%s); \
+	timeout $(MODEL_SECONDS) python3 model/sbref.py $(2) > $(MODEL_BUILD)/$(1).log 2>&1; status=$$$$?; \
+	seconds=$$$$(( $$$$(date +%s) - start )); \
+	if [ "$(3)" = pass ]; then \
+	  if [ $$$$status -eq 0 ] && grep -q '^sbref' $(MODEL_BUILD)/$(1).log; then \
+	    echo "model $(1): pass, $$$$(tail -1 $(MODEL_BUILD)/$(1).log | sed 's/^sbref //'), $$$${seconds} s"; \
+	  else \
+	    echo "model $(1): FAIL (exit $$$$status), see $(MODEL_BUILD)/$(1).log"; exit 1; \
+	  fi; \
+	else \
+	  if [ $$$$status -eq 1 ] && grep -q 'AssertionError: .*$(subst _, ,$(3))' $(MODEL_BUILD)/$(1).log; then \
+	    echo "model $(1): counterexample as expected ($(subst _, ,$(3))), $$$${seconds} s"; \
+	  else \
+	    echo "model $(1): FAIL, expected a counterexample ($(subst _, ,$(3))), exit $$$$status"; exit 1; \
+	  fi; \
+	fi
+endef
+
+$(eval $(call sbref_case,reference,--selftest,pass))
+$(eval $(call sbref_case,reference_soak,--soak 20000 --seed 1,pass))
+$(eval $(call sbref_case,reference_soak_eco,--soak 20000 --seed 1 --eco,pass))
+$(eval $(call sbref_case,reference_eco_no_hold_term,--soak 20000 --seed 1 --eco --broken hold_term,skid_queue_overflow))
+$(eval $(call sbref_case,reference_eco_token_marks,--soak 20000 --seed 1 --eco --broken mark_once,token_without_a_report))
 
 .PHONY: model
 model: $(addprefix model-,$(MODEL_CASES))

@@ -1,15 +1,18 @@
 #!/usr/bin/env python3
 import argparse
+import random
 import sys
 from collections import deque
 from dataclasses import dataclass, field
 
 WARPS = 8
 QUEUE = 4                 # slice intake queue entries
+SKID = 3                  # allocation skid queue entries behind the issue port register
 REUSE_GAP = 3             # edges from a token's last clear to its next pick
-HOLD = 3                  # cycles that the top holds warp_ready at 0 after an issue
-THROTTLE_ON = 6           # ECO revision: draining tokens that drop alloc_ready
-THROTTLE_OFF = 2
+ALLOC_FREE = 5            # free tokens that alloc_ready needs
+BACKLOG_ON = 6            # ECO revision: draining tokens that drop alloc_ready
+BACKLOG_OFF = 2           # and the count at which it may rise again
+BROKEN = set()            # ECO rules left out with --broken, so that the checks are seen to fail
 
 
 def bank(reg):
@@ -93,11 +96,13 @@ class Slice:
         self.queue = deque()
         self.reading = None
         self.lane = None
-        self.issues = deque()                         # allocation register and its skid queue
+        self.port = None                              # intake port register
+        self.issues = deque()                         # issue port register and its skid queue
         self.write = None                             # allocation write register (warp, regs, token)
         self.returns = []                             # slice return register
         self.clear_next = 0
-        self.throttle = False
+        self.backlog = False
+        self.held_cycles = 0
 
         # OUTPUT AND TOP REGISTERS
         self.top_intake = None
@@ -105,9 +110,11 @@ class Slice:
         self.top_returns = []
         self.slice_ready = [0] * WARPS
         self.top_ready = [0] * WARPS
-        self.hold = [0] * WARPS
+        self.issue_open = [0] * WARPS
         self.slice_token = None
         self.top_token = None
+        self.slice_done = None                        # issue report: (warp, head moved)
+        self.top_done = None
         idle = int(sweep == 0)                        # a model built with no sweep starts long after reset
         self.slice_intake_ready = self.top_intake_ready = idle
         self.slice_alloc_ready = self.top_alloc_ready = idle
@@ -125,6 +132,7 @@ class Slice:
             'intake_ready': self.top_intake_ready,
             'alloc_ready': self.top_alloc_ready,
             'alloc_token': self.top_token,
+            'issue_done': self.top_done[0] if self.top_done else None,
             'warp_ready': list(self.top_ready),
             'ret_error': self.ret_error,
             'rule_error': self.rule_error,
@@ -136,16 +144,12 @@ class Slice:
         out = self.outputs()
         take = intake is not None and out['intake_ready'] == 1
         give = issue is not None and out['alloc_ready'] == 1
-        dropped = False
-        if give:
-            self.in_tracker[issue] -= 1
+        if self.top_done and self.top_done[1]:
+            self.in_tracker[self.top_done[0]] -= 1
         if take:
-            if self.in_tracker[intake.warp] >= 2:
-                dropped = True
-            else:
-                self.in_tracker[intake.warp] += 1
-                self.program[intake.warp].append(intake)
-        self.edge(intake if take else None, dropped, issue if give else None, list(returns))
+            self.in_tracker[intake.warp] += 1
+            self.program[intake.warp].append(intake)
+        self.edge(intake if take else None, issue if give else None, list(returns))
         self.cycle += 1
         out.update(took_intake=take, took_issue=give)
         return out
@@ -153,49 +157,72 @@ class Slice:
     # ONE EDGE
     # Every register is computed from the values of the cycle. A macro read on the edge of a write
     # returns the old word.
-    def edge(self, intake, dropped, issue, returns):
+    def edge(self, intake, issue, returns):
         table = dict(self.table)
         write = self.write
         masked = {t for t, r in enumerate(self.records) if r.state == 'out'} - set(self.returns)
+        depth = sum(r.state == 'drain' for r in self.records)
+        free = sum(r.state == 'free' for r in self.records)
         rule_error = ret_error = False
 
         # WRITE PORTS
+        # In the ECO revision a clear takes its banks, and the allocation write is written to the others
+        # and held in its register until a cycle in which no clear takes one of its banks.
         clear = self.pick_clear()
-        held = False
+        write_banks = {bank(r) for r in write[1]} if write else set()
+        taken = set()
         if clear is not None:
             record = self.records[clear]
-            write_banks = {bank(r) for r in write[1]} if write else set()
             for reg in sorted(record.mask):
                 if bank(reg) in write_banks and not self.eco:
                     continue
-                held |= bank(reg) in write_banks
+                taken.add(bank(reg))
                 assert table.get((record.warp, reg)) == clear, 'clear erases a newer allocation'
                 del self.table[(record.warp, reg)]
                 record.mask.discard(reg)
             self.clear_next = (clear + 1) % self.tokens
-        if write and not held:
+        held = bool(taken & write_banks)
+        if write:
             for reg in write[1]:
-                self.table[(write[0], reg)] = write[2]
-            self.write = None
+                if bank(reg) not in taken:
+                    self.table[(write[0], reg)] = write[2]
+            if not held:
+                self.write = None
+        self.held_cycles += held
 
         # ALLOCATION
-        moving = token = None
-        if self.issues:
-            warp = self.issues[0]
+        # A held write holds the whole stage, whatever its head needs.
+        moving = token = done = None
+        if self.issues and not held:
+            warp = self.issues.popleft()
             head = self.rows[warp][0] if self.rows[warp] else None
-            if not (head and head.instr.long and head.instr.group and self.write):
-                self.issues.popleft()
-                if head is None:
-                    rule_error = True
-                else:
-                    rule_error |= bool(head.bits or head.follows)
-                    moving = warp
-                    token = self.allocate(warp, head.instr)
-        waiting = self.eco and bool(self.issues)
+            done = (warp, head is not None)
+            if head is None:
+                rule_error = True
+            else:
+                rule_error |= bool(head.bits or head.follows)
+                moving = warp
+                token = self.allocate(warp, head.instr)
+        assert len(self.issues) <= SKID, 'allocation skid queue overflow'
+
+        # INTAKE PORT
+        # The slice drops an instruction that finds two of its warp in the slice, unless one leaves now.
+        if self.port is not None:
+            arriving = self.port
+            count = len(self.rows[arriving.warp]) + sum(
+                look.instr.warp == arriving.warp for look in (self.reading, self.lane, *self.queue) if look)
+            if count >= 2 and moving != arriving.warp:
+                rule_error = True
+                self.program[arriving.warp].remove(arriving)
+                self.in_tracker[arriving.warp] -= 1
+            else:
+                self.queue.append(Lookup(arriving))
+                assert len(self.queue) <= QUEUE, 'intake queue overflow'
+        self.port = None
 
         # LOOKUP PIPELINE
         follower = self.follower(moving) if moving is not None else None
-        starting = self.queue[0] if self.queue and not waiting else None
+        starting = self.queue[0] if self.queue else None
         if starting is not None and starting.passes == 0:
             starting.follows = self.follows(starting.instr)
         inserted = None
@@ -223,13 +250,7 @@ class Slice:
             look.passes += 1
             if look.passes == look.instr.reads:
                 self.reading = self.queue.popleft()
-        if self.top_intake is not None:
-            arriving, arriving_dropped = self.top_intake
-            if arriving_dropped:
-                rule_error = True
-            else:
-                self.queue.append(Lookup(arriving))
-                assert len(self.queue) <= QUEUE, 'intake queue overflow'
+        self.port = self.top_intake
 
         # COLUMN CLEAR
         seen = set()
@@ -264,24 +285,30 @@ class Slice:
                     self.records[t] = Record()
             elif record.state == 'drain' and not record.mask:
                 self.records[t] = Record('cool', wait=REUSE_GAP - 1) if REUSE_GAP > 1 else Record()
-        draining = sum(r.state == 'drain' for r in self.records)
-        self.throttle = draining >= THROTTLE_ON or (self.throttle and draining > THROTTLE_OFF)
 
         # OUTPUT REGISTERS
-        queued = set(self.issues) if self.eco else set()
-        pending = len(self.issues) + (self.top_issue is not None) + (issue is not None)
-        free = sum(r.state == 'free' for r in self.records)
-        ready = [int(bool(rows) and not rows[0].bits and not rows[0].follows and w not in queued)
-                 for w, rows in enumerate(self.rows)]
-        alloc_ready = int(self.sweep == 0 and free - pending >= 3
-                          and not (self.eco and (waiting or self.throttle)))
-        intake_ready = int(self.sweep == 0 and len(self.queue) + (intake is not None) <= 2)
+        # ECO revision: alloc_ready also waits while a clear is picked for the next cycle and the write
+        # register will be valid then, since the two can hold the stage, and while the backlog flag is set.
+        ready = [int(bool(rows) and not rows[0].bits and not rows[0].follows) for rows in self.rows]
+        hold_ahead = self.write is not None and self.pick_clear() is not None and 'hold_term' not in BROKEN
+        alloc_ready = int(self.sweep == 0 and not self.issues and free >= ALLOC_FREE
+                          and not (self.eco and (hold_ahead or self.backlog)))
+        intake_ready = int(self.sweep == 0 and len(self.queue) + (self.port is not None) + (intake is not None) <= 2)
+        if self.eco:
+            self.backlog = depth >= BACKLOG_ON or (self.backlog and depth > BACKLOG_OFF)
 
+        # The top holds a warp's bit at 0 from the cycle after its issue until the slice reports it.
+        reported = self.slice_done[0] if self.slice_done else None
+        held_bits = [issue == w or self.issue_open[w] != int(reported == w) for w in range(WARPS)]
         for w in range(WARPS):
-            self.hold[w] = HOLD if issue == w else max(self.hold[w] - 1, 0)
-        self.top_ready = [0 if self.hold[w] else self.slice_ready[w] for w in range(WARPS)]
+            self.issue_open[w] += int(issue == w) - int(reported == w)
+        self.top_ready = [0 if held_bits[w] else self.slice_ready[w] for w in range(WARPS)]
         self.slice_ready = ready
-        self.top_token, self.slice_token = self.slice_token, token
+        marked = token
+        if 'mark_once' in BROKEN and self.write:
+            marked = self.write[2]
+        self.top_token, self.slice_token = self.slice_token, marked
+        self.top_done, self.slice_done = self.slice_done, done
         self.top_intake_ready, self.slice_intake_ready = self.slice_intake_ready, intake_ready
         self.top_alloc_ready, self.slice_alloc_ready = self.slice_alloc_ready, alloc_ready
         self.ret_error, self.rule_error = int(ret_error), int(rule_error)
@@ -294,7 +321,7 @@ class Slice:
         self.returns = self.top_returns
         self.top_returns = returns
         self.top_issue = issue
-        self.top_intake = (intake, dropped) if intake is not None else None
+        self.top_intake = intake
         self.sweep = max(self.sweep - 1, 0)
         self.check()
 
@@ -539,32 +566,139 @@ def case_eco_skip():
 
 
 def case_eco_hold():
-    # ECO revision. LD r5's write holds bank 1 behind seven clears, so the issue of LD r9 waits in the
-    # allocation stage. ADD r9 enters with that issue and follows OP r2, not LD r9. No lookup starts
-    # while the issue waits, so ADD r9 reads the allocation write of LD r9.
+    # ECO revision. LD r5's allocation write is held behind the bank-1 clears of seven draining tokens.
+    # ADD r5 is offered in the cycle of LD r5's report, compares with LD r9, which does not write r5, and
+    # reads the table while the write is still held, so it takes LD r5's token from the write register.
     model = Slice(sweep=0, eco=True)
     issued = deque()
     tokens = {}
     back = {15: [1, 2, 3, 4], 17: [5, 6, 7]}
-    plan = {7: ld(0, 5), 8: ld(0, 9, tag='LD r9'), 16: op(0, [2], tag='OP r2'), 19: op(0, [9], tag='ADD r9')}
-    gives = {6: 1, 7: 2, 8: 3, 9: 4, 10: 5, 11: 6, 12: 7, 15: 0, 19: 0}
-    late = None
-    for cycle in range(50):
+    plan = {7: ld(0, 5), 8: ld(0, 9, tag='LD r9')}
+    add = op(0, [5], tag='ADD r5')
+    gives = {6: 1, 7: 2, 8: 3, 9: 4, 10: 5, 11: 6, 12: 7, 15: 0}
+    reported = later = None
+    for cycle in range(40):
         intake = ld(cycle + 1, 1) if cycle < 7 else plan.get(cycle)
+        pins = model.outputs()
+        if pins['issue_done'] == 0 and reported is None:
+            reported = cycle
+            intake = add
+            assert model.write and model.write[2] == plan[7].token, 'LD r5 still waits for its write'
         returns = [tokens[w] for w in back.get(cycle, [])]
-        if cycle > 20 and late is None and model.outputs()['warp_ready'][0]:
-            late = cycle                                  # OP r2 is the head
-            gives[cycle] = 0
-        out = model.step(intake, gives.get(cycle), returns)
+        issue = gives.get(cycle)
+        if reported is not None and later is None and pins['alloc_ready']:
+            issue = later = 0                             # LD r9 is the head once LD r5 is reported
+        out = model.step(intake, issue, returns)
         assert intake is None or out['took_intake']
         if out['took_issue']:
-            issued.append(gives[cycle])
+            issued.append(issue)
         if out['alloc_token'] is not None:
             tokens.setdefault(issued.popleft(), out['alloc_token'])
-        if late is not None and cycle > late:
-            assert out['warp_ready'][0] == 0, 'ADD r9 waits on the token of LD r9'
-    assert late == 27, 'LD r9 leaves the allocation stage once the clears have passed'
-    assert model.rows[0][0].bits == {plan[8].token}, 'ADD r9 waits on the token of LD r9'
+    assert model.held_cycles >= 3, 'the write of LD r5 was held'
+    assert plan[8].issued and model.rows[0][0].instr is add
+    assert model.rows[0][0].bits == {plan[7].token}, 'ADD r5 waits on the token of LD r5'
+    trace = run(model, {0: {'returns': [plan[7].token]}}, 6)
+    assert first_ready(trace, 0, -1) == 4
+
+
+def case_eco_order():
+    # ECO revision. Seven tokens with clears in bank 1 return just before warps 4 to 7 issue LD r5 on
+    # four cycles in a row. The first write is held, the issues behind it wait in the skid queue, and
+    # their tokens and reports come in issue order, later than four cycles.
+    model = Slice(sweep=0, eco=True)
+    issued = deque()
+    tokens = {}
+    seen = []
+    start = 30
+    script = {}
+    for w in range(1, 8):
+        script.setdefault(w - 1, {})['intake'] = ld(w, 1)
+        script.setdefault(w + 6, {})['issue'] = w
+    for w in range(4, 8):
+        script.setdefault(w + 10, {})['intake'] = ld(w, 5)
+    gives = {start + k: w for k, w in enumerate((4, 5, 6, 7))}
+    back = {start - 2: (1, 2, 3, 4), start - 1: (5, 6, 7)}
+    issue_cycle = {}
+    for cycle in range(start + 30):
+        act = script.get(cycle, {})
+        issue = act.get('issue', gives.get(cycle))
+        returns = [tokens[w] for w in back.get(cycle, ())]
+        out = model.step(act.get('intake'), issue, returns)
+        if out['took_issue']:
+            issued.append(issue)
+            if cycle >= start:
+                issue_cycle[issue] = cycle
+        if out['alloc_token'] is not None:
+            warp = issued.popleft()
+            assert out['issue_done'] == warp, 'a token comes with its issue report'
+            tokens[warp] = out['alloc_token']
+            if cycle >= start:
+                seen.append((warp, cycle))
+        for w, c in issue_cycle.items():
+            if c < cycle and w not in [x for x, _ in seen]:
+                assert out['warp_ready'][w] == 0, f'warp {w} is held until its report'
+    assert sorted(issue_cycle) == [4, 5, 6, 7], 'all four issues are taken'
+    assert [w for w, _ in seen] == [4, 5, 6, 7], 'reports in issue order'
+    delays = [c - issue_cycle[w] for w, c in seen]
+    assert min(delays) >= 4 and max(delays) > 4, f'report delays {delays}'
+    assert model.held_cycles > 0
+
+
+def case_eco_backlog():
+    # ECO revision. Eight returns in two cycles bring six or more tokens to drain, so alloc_ready falls,
+    # and it rises again once two are left.
+    model = Slice(sweep=0, eco=True)
+    script = {w: {'intake': ld(w, 40)} for w in range(8)}
+    for w in range(8):
+        script.setdefault(w + 6, {})['issue'] = w
+    trace = run(model, script, 20)
+    tokens = [out['alloc_token'] for out in trace if out['alloc_token'] is not None]
+    assert len(tokens) == 8
+    trace = run(model, {0: {'returns': tokens[:4]}, 1: {'returns': tokens[4:]}}, 20)
+    low = [c for c, out in enumerate(trace) if not out['alloc_ready']]
+    assert low and low == list(range(low[0], low[-1] + 1)), 'alloc_ready falls once'
+    assert not model.backlog and all(out['alloc_ready'] for out in trace[low[-1] + 1:])
+
+
+# RANDOM TRAFFIC
+# A scheduler that keeps the three rules drives every warp of one slice, and a memory system returns each
+# token after a random latency. The model checks every row each cycle, and every issue must be reported
+# once, in order, with a token for each long one.
+def soak(eco, cycles, seed, tokens=16):
+    rng = random.Random(seed)
+    model = Slice(tokens=tokens, eco=eco, sweep=0)
+    accepted = deque()
+    memory = []
+    reports = 0
+    for cycle in range(cycles):
+        pins = model.outputs()
+        if pins['issue_done'] is not None:
+            warp, long = accepted.popleft()
+            assert pins['issue_done'] == warp, f'cycle {cycle}: report out of order'
+            assert (pins['alloc_token'] is not None) == long, f'cycle {cycle}: token without its report'
+            reports += 1
+            if long:
+                memory.append((cycle + rng.choice((1, 2, 3, 8, 30, 80)), pins['alloc_token']))
+        else:
+            assert pins['alloc_token'] is None, f'cycle {cycle}: token without a report'
+        intake = issue = None
+        warp = rng.randrange(WARPS)
+        if rng.random() < 0.9 and model.in_tracker[warp] < 2:
+            regs = [rng.randrange(64) for _ in range(3)]
+            if rng.random() < 0.5:
+                intake = ld(warp, regs[0], rng.randrange(3), srcs=regs[1:rng.randrange(1, 3)])
+            else:
+                intake = op(warp, regs[1:rng.randrange(1, 4)], regs[0] if rng.random() < 0.5 else None)
+        ready = [w for w in range(WARPS) if pins['warp_ready'][w] and model.rows[w]]
+        if ready and rng.random() < 0.8:
+            issue = rng.choice(ready)
+        due = [t for when, t in memory if when <= cycle][:4]
+        memory = [(when, t) for when, t in memory if t not in due]
+        out = model.step(intake, issue, due)
+        if out['took_issue']:
+            head = model.rows[issue][0].instr if model.rows[issue] else None
+            accepted.append((issue, bool(head and head.long)))
+    return reports, model.held_cycles
 
 
 def selftest():
@@ -579,15 +713,29 @@ def selftest():
     case_rules()
     case_eco_skip()
     case_eco_hold()
+    case_eco_order()
+    case_eco_backlog()
     print('sbref selftest: all directed cases pass')
 
 
 def main():
     parser = argparse.ArgumentParser(description='Reference model of one gyrfalcon-sb slice')
     parser.add_argument('--selftest', action='store_true')
+    parser.add_argument('--soak', type=int, metavar='CYCLES', help='random traffic for this many cycles')
+    parser.add_argument('--eco', action='store_true', help='the ECO revision')
+    parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--broken', choices=('hold_term', 'mark_once'), action='append', default=[],
+                        help='leave out an ECO rule')
     args = parser.parse_args()
+    BROKEN.update(args.broken)
     if args.selftest:
         selftest()
+        return 0
+    if args.soak:
+        reports, held = soak(args.eco, args.soak, args.seed)
+        revision = 'ECO' if args.eco else 'base'
+        print(f'sbref soak: {revision} revision, seed {args.seed}, {args.soak} cycles, {reports} issues reported, '
+              f'{held} cycles with the allocation write held')
         return 0
     parser.print_help()
     return 0

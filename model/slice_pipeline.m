@@ -10,8 +10,8 @@ const
 
 -- SWITCHES
 const
-  ECO: false;                 -- clears beat allocation writes and the write register holds
-  ECO_INTAKE_HOLD: true;      -- no lookup starts while an issue report waits for the write register
+  ECO: false;                 -- clears beat allocation writes, and the write register holds the allocation stage
+  COUNT_TO_REPORT: true;      -- an issued instruction counts in the tracker until its head moves
   FOLLOWS_INJECT: true;
   FOLLOWS_AT_LEAVING: true;   -- the intake compare sees an older instruction that leaves on this edge
   BYPASS_AT_READ: true;       -- the allocation write bypass covers the lookup that reads on its edge
@@ -222,16 +222,12 @@ begin
   return TOKENS;
 end;
 
--- A clear that wins a bank holds the allocation write register in the ECO revision.
+-- A clear that wins a bank holds the allocation write register in the ECO revision, and with it the
+-- whole allocation stage.
 function held(c: 0..TOKENS): boolean;
 begin
   if !ECO | !allocWrite.valid | c = TOKENS then return false; end;
   return (tokens[c].mask & allocWrite.mask) != 0;
-end;
-
-function headWrites(): boolean;
-begin
-  return rows[head].valid & rows[head].long & rows[head].dst != 0;
 end;
 
 -- The intake compare: the youngest instruction ahead of the arriving one.
@@ -289,8 +285,12 @@ end;
 -- issue only of a ready head, and an issue only while a token is free. Warp 1 issues a group only when
 -- no pending writer of the group is left, which is when its instruction would be ready. The memory
 -- system returns any outstanding token once.
+-- An issued instruction leaves the tracker on the edge that moves its head. The issue report reaches the
+-- pins two cycles later, so this scheduler may offer earlier than rule 1 lets a real one.
 function legal(take: 0..KINDS; alloc: 0..4; ret: 0..TOKENS): boolean;
-var dst: 0..REGSET;
+var
+  dst: 0..REGSET;
+  leaving: boolean;
 begin
   if ret < TOKENS then
     if tokens[ret].state != OUT | hasToken(returns, ret) then return false; end;
@@ -310,10 +310,13 @@ begin
     end;
   end;
 
-  -- The instruction whose issue report was taken has left the tracker for the scheduler.
   if take > 0 then
-    if ECO_INTAKE_HOLD & (waiting | alloc = 1) & headWrites() & held(clearPick()) then return false; end;
-    if waiting | alloc = 1 then
+    if COUNT_TO_REPORT then
+      leaving := (waiting | alloc = 1) & !held(clearPick());
+    else
+      leaving := waiting | alloc = 1;
+    end;
+    if leaving then
       if inSlice() - 1 >= 2 then return false; end;
     else
       if inSlice() >= 2 then return false; end;
@@ -366,6 +369,7 @@ var
   pick: Token;
   hold: boolean;
   clearToken: 0..TOKENS;
+  clearMask: 0..REGSET;      -- registers that the clear takes this cycle
   h: Row;                    -- the instruction that takes the allocation
   w: Warp;
   follower: 0..4;            -- 0 none, 1 younger row, 2 lane register, 3 reading, 4 arriving
@@ -377,7 +381,9 @@ begin
   pick := lowestFree();
   clearToken := clearPick();
   hold := held(clearToken);
-  moving := (alloc = 1 | waiting) & !(headWrites() & hold);
+  clearMask := 0;
+  if clearToken < TOKENS then clearMask := tokens[clearToken].mask; end;
+  moving := (alloc = 1 | waiting) & !hold;
   mask := outstanding();
   if RETURN_MASK then mask := mask & ~returns; end;
 
@@ -500,9 +506,10 @@ begin
     clearNext := (clearToken + 1) % TOKENS;
   end;
 
-  if allocWrite.valid & !hold then
+  -- A held write is still written to the banks that no clear takes, and again once it lands.
+  if allocWrite.valid then
     for r: Reg do
-      if has(allocWrite.mask, r) then
+      if has(allocWrite.mask, r) & !(hold & has(clearMask, r)) then
         if table[allocWrite.warp][r].valid & table[allocWrite.warp][r].token != allocWrite.token then
           assert tokens[table[allocWrite.warp][r].token].state != OUT "allocation write replaces a pending writer";
         end;
@@ -510,8 +517,10 @@ begin
         table[allocWrite.warp][r].token := allocWrite.token;
       end;
     end;
-    undefine allocWrite;
-    allocWrite.valid := false;
+    if !hold then
+      undefine allocWrite;
+      allocWrite.valid := false;
+    end;
   end;
 
   -- TOKEN STATES
