@@ -109,7 +109,7 @@ test or run that covers the fix, and says where that is still to come.
      - The base allocation write is one register with a valid bit and a load
        enable, compared by the bypass and the clear engine while valid, and
        the allocation stage can already hold.
-     - the ECO run's cell count and equivalence proof (to come)
+     - the ECO record's generic synthesis of both revisions (44 two-input gates and one flop added per slice); equivalence proof of the ECO netlist (to come)
    * - DR-11
      - high
      - Each macro draws about 7 mW with both clocks free-running, and a
@@ -139,8 +139,10 @@ test or run that covers the fix, and says where that is still to come.
        write leaves a stale entry for a freed token.
      - The clear engine skips a token that is still in the allocation write
        register.
-     - slice pipeline model (ECO switch); bench case in the ECO revision (to
-       come)
+     - slice pipeline model (``pipeline_eco``, ``pipeline_eco4`` pass and
+       ``pipeline_eco_no_skip`` fails, with the ECO switch as the RTL patch);
+       reference model ``case_eco_skip`` and ECO random traffic; bench case in
+       the ECO revision (to come)
    * - DR-15
      - high
      - All tokens of a slice are outstanding when warp 0 issues its ready
@@ -180,5 +182,7 @@ test or run that covers the fix, and says where that is still to come.
      - The specification gives tokens in the order of the accepted long
        issues, marked only by ``alloc_token_valid``, with four cycles as the
        delay when nothing holds the allocation stage and no fixed bound.
-     - bench matches tokens by order and checks the four-cycle delay of this
-       revision; ``test=tokens`` (back-to-back long issues)
+     - bench matches tokens by order and checks the four-cycle delay of the
+       base revision; ``test=tokens`` (back-to-back long issues); reference
+       model ``case_eco_order`` and ECO random traffic (reports in order, one
+       token mark each); bench case in the ECO revision (to come)

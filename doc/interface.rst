@@ -5,7 +5,13 @@ This note specifies what is seen at the ports and registers of ``gyrfalcon_sb``
 and of its partition ``sb_slice``. It is written to verify from. Cycle numbers
 count ``core_clk`` cycles. A transfer "in cycle n" means that valid and ready
 are both 1 in cycle n and the transfer is taken on the rising edge that ends
-cycle n. Every output of both levels comes from a register.
+cycle n. Every output of both levels comes from a register, except the
+slice's ``alloc_token_valid`` in the ECO revision (see ECO revision).
+
+Two revisions are specified. The base revision is the one signed off first.
+The ECO revision changes which request wins a bank's write port and adds two
+terms to ``alloc_ready``. Where this note says nothing of a revision, the text
+holds for both.
 
 Top ports
 ---------
@@ -369,9 +375,9 @@ issue of a warp with no head, gets no token. The delay from the issue transfer
 is four cycles while nothing holds the slice's allocation stage, but it is not
 fixed by this specification, so the scheduler matches tokens and reports to
 issues by their order (for example with a queue of accepted issues) and never
-by a count of cycles. In this revision an accepted issue never waits (see
-Tokens), so the delay is always four. The changed revision described in the
-plan lets clears hold the allocation stage, and then the delay grows. From the
+by a count of cycles. In the base revision an accepted issue never waits (see
+Tokens), so the delay is always four. In the ECO revision a clear can hold the
+allocation stage, and the delay grows (see ECO revision). From the
 cycle after an issue transfer of warp ``w`` the top holds ``warp_ready[w]`` at
 0 until the slice reports the issue done, so the bit never shows the old head.
 A return from the memory system can arrive at the earliest in the cycle after
@@ -397,8 +403,9 @@ A slice has ``TOKENS`` tokens (numbered 0 to ``TOKENS`` - 1). Each token is
 free, outstanding (given to an issued long instruction whose return has not
 arrived) or draining (returned, with table clears still to write). Any free
 token may be given. ``alloc_ready`` is 0 while fewer free tokens remain than
-issues that could be in flight (five), so in this revision an accepted issue
-never waits for a token. A token is given out again at the earliest five cycles
+issues that could be in flight (five), so an accepted issue never waits for a
+token. The ECO revision adds two more reasons for ``alloc_ready`` to be 0 (see
+ECO revision). A token is given out again at the earliest five cycles
 after its last clear is written. A lookup that read the old entry has then
 reached its row, even after four read cycles, so it never waits for the
 token's next holder.
@@ -406,10 +413,16 @@ token's next holder.
 ``clear_depth`` is the number of returned tokens that the clear engine has not
 finished with, updated each cycle. Every accepted return adds one, a token
 with no clears to write included, and a token leaves the count once the clear
-engine has written or dropped all its clears. In this revision an allocation
+engine has written or dropped all its clears. It cannot overflow, because a
+token can only drain once per allocation. In the base revision an allocation
 write always takes its bank's write port, so clears wait while allocations
-keep a bank busy, and no bound is given on how long a token drains. It cannot
-overflow, because a token can only drain once per allocation.
+keep a bank busy, and no bound is given on how long a token drains. In the ECO
+revision every clear takes its ports on its first request (see ECO revision).
+
+The clear engine takes one draining token a cycle, round-robin over the token
+numbers, and passes over a token whose allocation write is still in the
+allocation write register. The order in which draining tokens are cleared is
+otherwise free.
 
 Where requests meet
 -------------------
@@ -420,7 +433,7 @@ Where requests meet
    * - requests
      - outcome
    * - lookup of register r against an allocation write to r not yet in the macro
-     - the lookup takes the new token (the allocation's write is compared with every lookup in flight)
+     - the lookup takes the new token (the allocation's write is compared with every lookup in flight for as long as it is in its register, the cycles in which clears hold it included)
    * - lookup against the return of a token that it reads, in the same cycle or earlier
      - the lookup does not wait for that token
    * - instruction I compared with the earlier instruction L of its warp, anywhere in the slice
@@ -428,11 +441,15 @@ Where requests meet
    * - return against row insertion in the same cycle
      - the row is inserted without the returned token's bit
    * - allocation write against a clear at one bank's write port
-     - the allocation write is taken; the clear waits and stays in the token's list of clears
+     - base: the allocation write is taken, and the clear waits and stays in the token's list of clears. ECO: the clear is taken, and the allocation write waits in its register (see ECO revision)
    * - allocation of register r against a pending clear of r for an older token
      - the allocation removes r from the older token's clears, so the clear is never written and cannot erase the new entry
    * - clear of token T while T's own allocation write is still waiting
      - the clear engine passes over T until its allocation write is in the macro
+   * - return of token T while T's allocation write is held behind clears (ECO)
+     - the return is taken as usual: T's column clears on the edge after the return reaches the slice, and T counts in ``clear_depth``. T's clears are written only after its allocation write has landed, so the table never keeps T after T is free
+   * - issue report against an allocation write held behind clears (ECO)
+     - the report waits in the allocation stage in order, whether its instruction is long or short or its warp has no head
    * - four returns to one slice in one cycle
      - all four are taken; their columns clear on the same edge
    * - two returns of one token in one cycle, or a return of a token that is not outstanding
@@ -447,6 +464,127 @@ Where requests meet
      - the read returns the held set as it stood before the snapshot's answer; a snapshot stalls the bus until its answer
    * - AHB access during a core reset
      - see Resets
+
+ECO revision
+------------
+
+The ECO revision gives the bank write ports to the clears, so that tokens
+drain at a bounded rate while allocations keep a bank busy. It differs from
+the base revision only at the four bank write ports, the load enable of the
+allocation write register, ``alloc_ready`` and the slice's
+``alloc_token_valid``. Ports, registers and latencies not named here are those
+of the base revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base revision
+     - ECO revision
+   * - a clear and the allocation write want one bank's write port
+     - the allocation write is taken
+     - the clear is taken
+   * - allocation write register
+     - loaded on every edge, so a write is at the ports for one cycle
+     - holds while a clear takes any bank that it writes
+   * - allocation stage
+     - never waits
+     - holds with the allocation write register, with up to three issue reports queued behind it
+   * - draining token
+     - its clears wait for free ports, with no bound
+     - written on the clear engine's first request for it
+   * - ``alloc_ready`` is 0
+     - during the sweep, with issue reports queued, or with fewer than five free tokens
+     - as in the base revision, and also on the hold term and while the backlog flag is set
+   * - issue transfer to its report and token
+     - 4 cycles
+     - 4 cycles plus the cycles that the allocation stage held while the issue was in it
+
+Write ports
+~~~~~~~~~~~
+
+A clear request takes every bank that it names in the cycle it is presented.
+An allocation write that needs one of those banks is still written to its
+other banks in that cycle, and stays in its register. The register, and the
+allocation stage with it, hold until a cycle in which no clear names any bank
+of the write, and the whole write is then written. While the write is in its
+register it is compared with every lookup in flight, exactly as in the base
+revision, so a lookup of one of its registers takes its token whether or not
+the macro holds it yet. The clear engine passes over the token in the
+register, so a token that returns while its write is held has its clears
+written after the write.
+
+A hold lasts as long as clears keep naming the write's banks. Returns are
+never throttled, so no bound is given on a hold.
+
+``alloc_ready``
+~~~~~~~~~~~~~~~
+
+The slice's ``alloc_ready`` register has two terms beyond those of the base
+revision. The top registers it once more, so it reaches the pins one cycle
+after the slice.
+
+* Hold term. ``alloc_ready`` is 0 at the slice in cycle t + 1 when, in cycle t,
+  the clear engine has picked a draining token and the allocation write
+  register will be valid in cycle t + 1 (a long issue takes its token on the
+  edge that ends cycle t, or the write is held in cycle t). A hold can then only
+  start behind issues that ``alloc_ready`` let through at least two cycles
+  earlier, and the three entries behind the allocation stage take every issue
+  still on its way. While no token drains, the term is 0.
+* Backlog term. A flag is set on the edge that ends a cycle in which
+  ``clear_depth`` is 6 or more, and cleared on the edge that ends a cycle in
+  which it is 2 or less. ``alloc_ready`` is 0 while the flag is set. What is
+  counted is ``clear_depth`` itself: every accepted return, tokens with no
+  clear to write included, until the clear engine finishes with the token.
+  Tokens in the reuse delay after that do not count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - at the slice
+     - at the top's pins
+   * - ``clear_depth`` is 6 or more in cycle k
+     - ``alloc_ready`` is 0 from cycle k + 2
+     - ``alloc_ready[s]`` is 0 from cycle k + 3
+   * - with the flag set, ``clear_depth`` is 2 or less in cycle j
+     - the flag is clear in cycle j + 1, and ``alloc_ready`` can be 1 from cycle j + 2
+     - ``alloc_ready[s]`` can be 1 from cycle j + 3
+   * - a return at the pins in cycle r
+     - counted in ``clear_depth`` from cycle r + 3
+     -
+   * - the clear engine picks a token in cycle p
+     - its clears are written on the edge that ends cycle p + 2, and it leaves ``clear_depth`` in cycle p + 3
+     -
+
+The clear engine picks at most one token a cycle, the first in cycle r + 3 for
+a return at the pins in cycle r. For example, four returns to one slice in
+cycle r and four more in cycle r + 1, with nothing else draining and no
+allocation write in flight, give ``clear_depth`` 4 in cycle r + 3 and 8 in
+cycle r + 4, which then falls by one a cycle from cycle r + 6 to 2 in cycle
+r + 11. ``alloc_ready[s]`` is then 0 at the pins in cycles r + 7 to r + 13 and
+can be 1 again from cycle r + 14.
+
+Tokens and issue reports
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Issues are carried out in the order in which they were accepted, and each is
+reported once on ``issue_done_valid``, as in the base revision. A long issue's
+token appears in the cycle of its report, marked by ``alloc_token_valid`` for
+that cycle only, even when its allocation write is held afterwards. The report
+and token of an issue come four cycles after its transfer, plus one cycle for
+every cycle in which the allocation stage held while the issue was waiting in
+it. A hold delays every issue behind it by the same cycles, so the delays never
+reorder the reports. A short issue, and an issue of a warp with no head, waits
+behind a held write like a long one. The top holds ``warp_ready[w]`` at 0 until
+the report of each issue of warp ``w``, however late it comes, and scheduler
+rule 1 counts the issued instruction until that report, so the scheduler needs
+no other rule for the ECO revision.
+
+The slice's ``alloc_token_valid`` is the AND of the allocation write
+register's valid bit and the issue report register (``issue_done_valid``), so
+a held write is marked once. The top's ``alloc_token_valid`` is a register in
+both revisions.
 
 Resets
 ------

@@ -90,8 +90,9 @@ stalls and bypasses are those of the interface note and the plan:
 * the clear engine passing over the token in the allocation write register
 * a token given again three edges after its last clear
 * allocation writes beating clears at a bank port (base), or clears beating
-  the allocation write, which then holds together with the allocation stage
-  (``ECO`` switch)
+  the allocation write, which is written to its free banks and held, together
+  with the whole allocation stage, until no clear takes one of its banks
+  (``ECO`` switch, as the ECO's RTL patch)
 
 Properties
 ----------
@@ -143,8 +144,10 @@ counterexamples and bench cases".
 Sizes and runs
 --------------
 
-The figures are from one ``make model`` run on this machine (two threads, 12
-minutes 28 seconds in all).
+The figures of the passing cases and of the ECO rows are from the ``make
+model`` run of the ECO record (two threads, about ten minutes in all). The
+other broken variants are from the run before it, and their models did not
+change.
 
 .. list-table::
    :header-rows: 1
@@ -157,22 +160,22 @@ minutes 28 seconds in all).
    * - ``messages``
      - 2 warps (1 cut), 2 tokens, 2 registers, 3 slots, 5 kinds
      - 3,371,298
-     - 140
+     - 131
      - no error
    * - ``pipeline``
      - 2 warps (1 cut), 3 tokens, 2 registers, 5 kinds
      - 462,883
-     - 118
+     - 107
      - no error
    * - ``pipeline_eco``
      - as ``pipeline``, ECO revision
-     - 439,339
+     - 461,347
      - 109
      - no error
    * - ``pipeline_eco4``
      - ECO revision, 4 tokens (warp 1 holds 2), 3 kinds
-     - 636,028
-     - 174
+     - 688,212
+     - 168
      - no error
 
 .. list-table::
@@ -240,11 +243,11 @@ minutes 28 seconds in all).
      - 9
    * - ``pipeline_eco_no_skip``
      - clear overtakes its own allocation write
-     - 200,462
+     - 316,593
      - 9
-   * - ``pipeline_eco4_no_hold``
+   * - ``pipeline_eco4_count_to_issue``
      - rows wait on exactly their pending writers
-     - 203,142
+     - 74,062
      - 9
 
 We also ran variants that are not in ``make model``, the pipeline ones
@@ -270,10 +273,6 @@ without the liveness property.
      - 462,883
      - 41
      - no error, the allocation write lands before its token can return
-   * - pipeline, ECO revision without the intake hold, three tokens
-     - 461,083
-     - 39
-     - no error, a held write then waits one cycle at most
    * - messages, replies on their way not patched by a landing allocation write
      - 3,393,858
      - 133
@@ -292,8 +291,11 @@ Findings
   and the issue path have the same depth and the allocation stage never
   waits.
 * The ECO revision breaks that order, since its allocation stage waits while
-  clears hold the write register. Four tokens are enough for a lookup to miss
-  the waiting instruction's token (``pipeline_eco4_no_hold``).
+  clears hold the write register. With a scheduler that counts an issued
+  instruction only until its issue transfer, four tokens are enough for a
+  lookup to miss the waiting instruction's token
+  (``pipeline_eco4_count_to_issue``). Rule 1 as the interface note states it,
+  counted until the report, closes this without any change at the intake.
 * The reuse gap can be two edges in the modelled pipeline. The specification's
   three leave a spare cycle.
 * The clear engine's skip of the token in the allocation write register is
@@ -339,20 +341,23 @@ Base revision:
    tokens of its warp and block. A clear that loses its port stays in the
    mask, and no clear is held anywhere outside the mask.
 
-ECO revision (proposed):
+ECO revision, as built:
 
 8. The clear engine passes over the token in the allocation write register
    (DR-14, kept).
-9. No macro read starts while an issue report waits in the allocation stage.
-   The intake queue holds its entries in the meantime.
-10. The slice's ready bit of a warp is 0 while an issue report of that warp
-    waits in the allocation stage, because the top's hold lasts only three
-    cycles.
-11. ``alloc_token`` follows its issue by four cycles or more, in issue order.
+9. A held write holds the whole allocation stage, short issues and issues of
+   warps with no head included, and is still written to its free banks.
+10. ``alloc_ready`` is 0 after a cycle in which the clear engine has a picked
+    token and the write register will be valid, so that the three skid
+    entries take every issue in flight when a hold starts. The reference
+    model's random traffic loses an issue without this term.
+11. ``alloc_token`` follows its issue by four cycles or more, in issue order,
+    and a held write marks its token once.
 
-Rules 9 and 10 add a few gates at the read enable and the ready register,
-which count against the ECO's limit of 150 cells per slice. Rule 11 changes
-the fixed token latency of the base revision for the ECO revision only.
+Two rules proposed before DR-15 and DR-16 (no macro read while an issue
+report waits, and the slice's ready bit held at 0 meanwhile) are not needed
+once the top holds ``warp_ready`` until the report and rule 1 counts to the
+report, and they are not in the RTL.
 
 What the models leave out
 -------------------------
@@ -377,11 +382,13 @@ What the models leave out
   that a later step reads, so another picker only renames tokens.
 * The message model runs at two tokens. The pipeline model runs at three, and
   at four for the ECO case that needs them.
-* The top's registers and its three-cycle hold of ``warp_ready`` are replaced
-  by a scheduler that issues a warp only while no issue report of it is
-  pending. Rule 10 above comes from the reference model, not from Murphi.
-* The ECO's ``alloc_ready`` hysteresis is not modelled. It only removes
-  behaviour.
+* The top's registers and its hold of ``warp_ready`` until the report are
+  replaced by a scheduler that issues a warp only while no issue report of it
+  is pending, and that may offer the warp's next instruction from the edge
+  that moves the head, earlier than rule 1 allows.
+* ``alloc_ready`` is not modelled in Murphi. Both of its ECO terms only
+  remove behaviour there, and the skid queue that the hold term protects is
+  checked in the reference model.
 * Reset and the table sweep are left out of the pipeline model. The message
   model has a core reset that clears the slice at once.
 * Progress is checked as reachability (rumur ``liveness``), not under
@@ -392,21 +399,35 @@ Reference model
 
 ``model/sbref.py`` models one slice with its registers in the top at the
 latencies of the interface note: intake to ``warp_ready`` in six cycles,
-return to ``warp_ready`` in four, and the token on ``alloc_token`` four
-cycles after its issue. It holds the intake queue with bank conflicts, the
-rows with follows marks, the token table and records, the allocation write
-register, the round-robin clear engine, the reuse gap, the scheduler rules
-with ``rule_error`` and ``ret_error``, and the ECO revision with rules 9 to 11
-above. After every cycle it checks each row against a transaction-level
-account of which older long instructions are still pending.
+return to ``warp_ready`` in four, and the token and issue report on
+``alloc_token`` and ``issue_done_valid`` four cycles after the issue while
+nothing holds. It holds the intake queue with bank conflicts, the slice's
+drop of a third instruction, the rows with follows marks, the token table and
+records, the allocation write register, the issue skid queue of three, the
+round-robin clear engine, the reuse gap, the top's hold of ``warp_ready``
+until the report, the scheduler rules with ``rule_error`` and ``ret_error``,
+and the ECO revision (``eco=True``) with rules 8 to 11 above and the backlog
+flag of ``alloc_ready``. After every cycle it checks each row against a
+transaction-level account of which older long instructions are still
+pending. Its clear engine writes a clear in the cycle it picks the token, two
+cycles ahead of the RTL's pick and request stages, so the cycles in which a
+write is held differ from the RTL's.
+
+Besides the directed cases, ``--soak`` drives random traffic that keeps the
+scheduler rules (``--eco`` for the ECO revision) and checks that every issue
+is reported once, in order, with one token for each long one. ``--broken``
+leaves out the hold term or the single token mark of the ECO, and each then
+fails.
 
 Running
 -------
 
 ``make model`` builds every case of ``model/model.mk`` under
-``build/model/`` with rumur and cc and runs it under a five-minute limit. It
-fails on any error, deadlock, invariant or liveness failure in a passing
-case, on a broken variant that does not stop on its property, and on a
-time-out. It takes about 13 minutes and is not part of CI.
+``build/model/`` with rumur and cc and runs it under a five-minute limit, then
+runs the reference model's cases: the self-test, 20,000 cycles of random
+traffic for each revision, and the two broken ECO variants. It fails on any
+error, deadlock, invariant or liveness failure in a passing case, on a broken
+variant that does not stop on its property, and on a time-out. It takes about
+ten minutes on two threads and is not part of CI.
 ``python3 model/sbref.py --selftest`` plays the bench cases of the
 counterexamples in under a second.

@@ -10,6 +10,11 @@ synth = "build/$rev/sb_slice/1_synth.v"
 odb = "build/$rev/sb_slice/final.odb"
 gds = "build/$rev/sb_slice/final.gds"
 
+# FROZEN
+# The [frozen] table, with the routed base database as its start, and the
+# layout files above come with the ECO script. Until then only the function
+# checks (lock, design, bench) run on this configuration.
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["build/$rev/rtl/sim/fakeregfile_64x64.sv"]

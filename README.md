@@ -83,7 +83,10 @@ Open:
   66.6 ps against 56 ps), and the balance of the top's registers against the
   slices' (141.3 ps at SS, 86.7 ps at FF), which the slice's own spread
   dominates.
-- The ECO revision is not started.
+- The ECO revision has its specification, models and RTL patch
+  (`runs/eco_rtl.rst`), and the base bench fails on it where the ECO changes
+  `alloc_ready` and the report delay on purpose. Its bench, layout and
+  sign-off are not started.
 - Icarus 13 cannot compile 12 lines of the RTL (a variable index on the outer
   dimension of a packed array followed by a select), so the four-state check
   simulates, in Icarus, the RTL as Yosys elaborates it (`read_slang` and
