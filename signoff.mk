@@ -5,7 +5,7 @@
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LEVELS := sb_slice gyrfalcon_sb
 
-.PHONY: signoff signoff-build signoff-checks handoff
+.PHONY: signoff signoff-build signoff-checks handoff handoff-selftest
 
 signoff-build:
 	$(MAKE) final views LEVEL=sb_slice
@@ -28,16 +28,12 @@ signoff-checks:
 	exit $$status
 
 # HAND-OFF VIEWS
-# GDS, abstract, Liberty per corner, netlist, SPEF and the constraints of
-# each mode, for each level.
-HANDOFF := build/handoff
+# GDS, abstract, Liberty per corner, netlist, SPEF, resolved SDC per mode and
+# corner and the routed database of each level and revision, in build/handoff.
+# The hand-off takes the products as built and never rebuilds them, so run
+# signoff-build first for a fresh checkout (handoff.mk).
+handoff:
+	@$(MAKE) --no-print-directory -f handoff.mk handoff
 
-handoff: signoff-build
-	@for level in $(SIGNOFF_LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level && \
-	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef $(HANDOFF)/$$level/ && \
-	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_SS.lib build/$$level/views/$${level}_FF.lib \
-	    build/$$level/views/$${level}_TT.lib $(HANDOFF)/$$level/ && \
-	  cp constraints/$$level.common.sdc constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
-	done
-	@ls -l $(HANDOFF)/*
+handoff-selftest:
+	@$(MAKE) --no-print-directory -f handoff.mk handoff-selftest
