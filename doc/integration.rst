@@ -1,51 +1,116 @@
 Integration notes
 =================
 
-These notes list what the multiprocessor around ``gyrfalcon_sb`` must provide
-and keep. The port behaviour is in the interface note.
+``gyrfalcon_sb`` is handed to chip integration as a hard block of
+556.092 x 185.490 um that contains eight placed copies of the hardened slice
+``sb_slice``. These notes list the views that we hand over, and what the
+multiprocessor around the block must provide and keep. The port behaviour is
+in the interface note.
 
-Resets
-------
+Figures named slice-8 and top-9 come from those runs' final databases
+(table of runs), read by the hand-off scripts or taken from the sign-off
+reports of the same runs.
 
-* ``core_rst_n`` may be asserted at any time, asynchronously. It must be held
-  for at least three ``core_clk`` cycles with the clock running, so that the
-  synchronizer and the slices' port registers see it.
-* The core reset must also reset every unit that holds the tracker's tokens:
-  the load and texture pipelines of the multiprocessor. No return for a token
-  given before the reset may arrive after it. Returns during the reset are
-  dropped. A return that arrives later for a token that is not outstanding is
-  counted as an error.
-* ``hresetn`` is the AHB-Lite bus reset. It must be released in step with
-  ``hclk``, as the fabric normally supplies it, because the slave uses it
-  directly as a synchronous reset.
-* After ``core_rst_n`` is released, ``intake_ready`` and ``alloc_ready`` stay 0
-  for about 70 cycles while each slice clears its token table.
+Hand-off views
+--------------
 
-Scheduler
----------
+``make handoff`` writes the views of both levels into
+``build/handoff/REVISION/LEVEL/``, with a ``SHA256SUMS`` file over them. It
+copies the products that the flow has built and never starts the flow, so a
+fresh checkout needs ``make signoff-build`` (or ``make signoff``) first. A
+product that is missing stops the hand-off with its name.
 
-The scheduler must keep three rules. The slices check them and count every
-violation in RULE_ERRORS.
+.. list-table::
+   :header-rows: 1
 
-1. Offer an instruction of a warp only while fewer than two instructions of
-   that warp are in the tracker (accepted at intake, and not yet reported on
-   ``issue_done_valid``). A full warp then never blocks intake for the other
-   seven.
-2. Issue a warp only while its ``warp_ready`` bit is 1. The top holds the bit
-   at 0 from the cycle after each issue until the slice reports that issue
-   done, so the bit is never stale.
-3. Treat ``intake_ready`` and ``alloc_ready`` as ordinary valid/ready. The
-   slice's queues are as deep as the round trip through the top's
-   registers.
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - layout, with the slice's GDS inside the top's
+   * - ``LEVEL.lef``
+     - abstract
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing models at 0.63 V and 100 C, 0.70 V and 25 C, 0.77 V and 0 C
+   * - ``LEVEL.v``
+     - final netlist, without fill, decap and tap cells
+   * - ``LEVEL.spef``
+     - extracted parasitics, for every corner
+   * - ``LEVEL.MODE.CORNER.sdc``
+     - constraints of ``func`` and ``shift`` at each corner, standing alone
+   * - ``LEVEL.odb``
+     - routed database with fill, from which the views were written
+   * - ``eco/eco.py``
+     - the ECO script, beside the ECO revision's databases
 
-Every issue of a warp's oldest instruction is reported on the allocation
-interface, long-latency or not. Each issue is reported done on
-``issue_done_valid`` with its warp, in the order of acceptance, and the token
-of a long instruction comes back on ``alloc_token`` in the same cycle. The
-delay is four cycles in this revision, but the scheduler must match reports
-and tokens to issues by order, because the changed revision can hold the
-allocation stage. Token numbers are 7 bits wide at every port, whatever
-``TOKENS`` is.
+One extraction serves every corner. The kit's RC rules
+(``rcx_patterns.rules``) hold a single process corner, so the flow extracts
+once, and sign-off does the same and reads identical parasitics at SS, TT and
+FF. The wires are therefore nominal at every corner, and only the cells
+differ. The hand-off stops if the rules ever hold more than one model.
+
+Revisions
+~~~~~~~~~
+
+The base revision is built in ``build/`` and the ECO revision in
+``build/eco/`` (``ECO_BUILD``). The ECO revision joins the hand-off as soon
+as its folder exists. ``REVISIONS`` selects one or both, and asking for a
+revision that is not built fails:
+
+.. code-block:: sh
+
+   make handoff                       # base, and eco once build/eco exists
+   make handoff REVISIONS=base
+   make handoff REVISIONS=eco ECO_SCRIPT=flow/eco.py
+
+The ECO changes cells inside the slices only, so both revisions have the same
+outline, pins and power feed. Their netlists, SPEF, timing models and SDC
+differ, and the ECO revision's figures are to be filled from its release run.
+
+Pins
+----
+
+The top's signal pins are 32 nm wide and 256 nm deep (top-9 abstract).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - pins
+     - position (um)
+   * - south
+     - M7
+     - ``intake_*``, ``alloc_*``, ``issue_done_*``, ``warp_ready``, each
+       slice's under its own column
+     - 552
+     - x 11.33 to 527.62
+   * - south centre
+     - M7
+     - ``core_rst_n``, ``core_clk``
+     - 2
+     - x 277.888 and 278.848
+   * - north centre
+     - M7
+     - ``ret_valid``, ``ret_slice``, ``ret_token``
+     - 44
+     - x 265.54 to 291.33
+   * - west
+     - M6
+     - AHB-Lite, ``hclk``, ``hresetn``, ``scan_in``, ``scan_out``,
+       ``scan_en``, ``scan_mode``
+     - 109
+     - y 73.15 to 113.09
+   * - whole die
+     - M7
+     - ``VDD``, ``VSS``
+     - 205 straps each
+     - 2.7 um pitch, full height
+
+The slice (slice-8 abstract, 132.300 x 67.230 um) has its 121 signal pins on
+M5 along its south edge, from x 9.41 to 123.17 um, with ``core_clk`` at the
+centre (x 66.144 um). Its supply pins are M6 straps, 20 of ``VDD`` and 19 of
+``VSS``, outside the free M6 bands.
 
 Clocks
 ------
@@ -66,12 +131,58 @@ Clocks
      - 10 ns
      - shifted one at a time; chains never mix the clocks
 
+The port budgets count from the mean clock arrival at the top's own
+registers. The parent's registers that exchange data with the block must
+therefore see each edge when the block's clock pin sees it plus this
+insertion delay. The table gives it for ``func`` mode (top-9, as sign-off
+measures it, with the SPEF and the SDC's driving cell on the clock port). At
+SS it equals sign-off's ``clock_latency_ns`` of 0.568 ns, and sign-off gives
+a skew of 64 ps among these registers (``clock_skew_ns``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean arrival (ps)
+     - clock tree path in the timing model (ps)
+   * - ``core_clk``
+     - SS
+     - 567.7
+     - 338.5 to 375.2
+   * - ``core_clk``
+     - TT
+     - 419.2
+     - 253.7 to 288.5
+   * - ``core_clk``
+     - FF
+     - 335.5
+     - 203.2 to 236.4
+   * - ``hclk``
+     - SS
+     - 71.5
+     - 67.8 to 76.3
+   * - ``hclk``
+     - TT
+     - 52.3
+     - 49.1 to 56.3
+   * - ``hclk``
+     - FF
+     - 41.9
+     - 39.0 to 45.5
+
+Note that the timing models give ``core_clk`` a clock tree path about 210 ps
+shorter than the mean arrival at SS. A parent tool that balances on the
+model's figure places the top's registers that much later than the budgets
+assume, so the parent must be balanced to the mean arrival. In ``shift``
+mode the means differ by less than 1.2 ps.
+
 Port timing
 -----------
 
 Every port is registered inside the block. The budgets that the block is
 closed to, counted from the mean clock arrival at the block's registers, are
-these.
+these. Every minimum delay is 0.
 
 .. list-table::
    :header-rows: 1
@@ -85,6 +196,9 @@ these.
    * - allocation
      - 450 ps
      - 450 ps
+   * - issue report
+     -
+     - 500 ps
    * - returns
      - 600 ps
      -
@@ -94,12 +208,34 @@ these.
    * - AHB-Lite
      - half of ``hclk``
      - half of ``hclk``
+   * - scan, in ``func``
+     - 600 ps
+     - 500 ps
    * - scan, in shift
      - half of the shift period
      - half of the shift period
 
 Every input is driven by the equivalent of ``BUFx4_ASAP7_75t_R`` and every
-output is loaded with 10 fF.
+output is loaded with 10 fF. ``core_rst_n`` has no budget. It is bounded to
+one ``core_clk`` period from the pin and has no hold check.
+
+The constraints that we sign off with find the mean arrival while they are
+read, with the ``signoff`` command's own Tcl. The hand-off SDC has the
+numbers resolved instead, so it needs no other file, and it comes at each
+corner because the arrival differs. Its delays count from the clock's edge at
+the port. An input's ``-max`` delay is its budget plus the late arrival at a
+reference register near the mean, and its ``-min`` delay is the early
+arrival. An output's delays are its budget less the same arrivals. In
+``func`` at SS, for example, the intake inputs read 1003.3 ps (-max, 400 plus
+603.3) and 532.1 ps (-min), and ``intake_ready`` reads -103.3 ps and
+-532.1 ps. Each file names its reference registers and arrivals in its first
+lines.
+
+``make handoff`` reads every hand-off SDC back on the routed database and
+checks that each port's setup and hold slack, at both edges, is within
+0.01 ps of the original's, and that every other constraint reads back the
+same. It passed on all 12 files of both levels (slice-8, top-9), and
+``make handoff-selftest`` shows it failing on budgets left bare.
 
 Power feed
 ----------
@@ -151,11 +287,120 @@ The same positions stand in the top's floorplan settings, and the sign-off
 configuration takes every crossing of these straps with the top's M7 straps
 as a power source.
 
-Pins and views
---------------
 
-Scheduler pins lie on the south edge, each slice's under its column. Returns
-enter at the north centre. AHB-Lite, ``hclk``, ``hresetn`` and the scan ports
-are on the west edge, ``core_clk`` and ``core_rst_n`` at the south centre.
-The hand-off holds the GDS, LEF, Liberty for each corner, the netlist, SPEF
-and SDC of each level.
+Static IR drop is shared out as 1% of the supply for the slice and 2% for the
+top, per rail, at the power of the sign-off workload. Sign-off feeds the top
+at 1,230 crossings on each net as ideal sources, so the drop in the parent's
+straps and above is the parent's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - ``VDD``
+     - ``VSS``
+     - run
+   * - slice
+     - 1%
+     - 0.43%
+     - 0.35%
+     - slice-8
+   * - top, slices included
+     - 2%
+     - 0.62%
+     - 0.88%
+     - top-9
+
+The top draws 213.6 mW at TT on the workload, 208.8 mW of it in the eight
+slices (sign-off ``power``, top-9).
+
+Metal over the block
+--------------------
+
+The top routes on M1 to M7, and its abstract obstructs the shapes that it has
+on those layers. These obstructions follow the drawn shapes and leave gaps
+that have never been checked against a parent's wires, so the parent must
+route over the block on M8 and M9 only.
+
+Inside the top, each slice keeps three horizontal M6 bands free of its own
+metal. They lie at these distances from the slice's port edge, which faces
+the spine in both rows (slice-8 abstract), and hold 350 of the slice's 1,050
+M6 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - from the port edge (um)
+   * - 1
+     - 3.056 to 10.544
+   * - 2
+     - 13.616 to 21.104
+   * - 3
+     - 24.176 to 31.600
+
+Only the top's signal wires on M6 may cross a slice, and only inside these
+bands. The top's M6 straps stay in the spine and over the edge rows, and M7
+over the slices carries the scheduler wires and the top's straps. In top-9
+no top shape lies outside the bands, and in slice-8 no slice shape lies inside
+them (own checks, ``make targets``). The ECO revision must pass the same
+checks.
+
+Resets
+------
+
+* ``core_rst_n`` may be asserted at any time, asynchronously. It must be held
+  for at least three ``core_clk`` cycles with the clock running, so that the
+  synchronizer and the slices' port registers see it.
+* The core reset must also reset every unit that holds the tracker's tokens:
+  the load and texture pipelines of the multiprocessor. No return for a token
+  given before the reset may arrive after it. Returns during the reset are
+  dropped. A return that arrives later for a token that is not outstanding is
+  counted as an error.
+* ``hresetn`` is the AHB-Lite bus reset. It must be released in step with
+  ``hclk``, as the fabric normally supplies it, because the slave uses it
+  directly as a synchronous reset.
+* After ``core_rst_n`` is released, ``intake_ready`` and ``alloc_ready`` stay 0
+  for about 70 cycles while each slice clears its token table.
+
+Scheduler
+---------
+
+The scheduler must keep three rules. The slices check them and count every
+violation in RULE_ERRORS.
+
+1. Offer an instruction of a warp only while fewer than two instructions of
+   that warp are in the tracker (accepted at intake, and not yet reported on
+   ``issue_done_valid``). A full warp then never blocks intake for the other
+   seven.
+2. Issue a warp only while its ``warp_ready`` bit is 1. The top holds the bit
+   at 0 from the cycle after each issue until the slice reports that issue
+   done, so the bit is never stale.
+3. Treat ``intake_ready`` and ``alloc_ready`` as ordinary valid/ready. The
+   slice's queues are as deep as the round trip through the top's
+   registers.
+
+Every issue of a warp's oldest instruction is reported on the allocation
+interface, long-latency or not. Each issue is reported done on
+``issue_done_valid`` with its warp, in the order of acceptance, and the token
+of a long instruction comes back on ``alloc_token`` in the same cycle. The
+delay is four cycles in this revision, but the scheduler must match reports
+and tokens to issues by order, because the changed revision can hold the
+allocation stage. Token numbers are 7 bits wide at every port, whatever
+``TOKENS`` is.
+
+What is estimated
+-----------------
+
+* The register file ``fakeregfile_64x64`` has a typical Liberty view only.
+  Both levels read it at every corner, with a 10% derate on its own delays
+  instead. Every path through the 32 macros, the slice's timing models at SS
+  and FF, and every top figure that rests on them are estimates.
+* The macro has no layout in the kit. The GDS holds an empty cell
+  ``fakeregfile_64x64`` at each of its 32 places, for the macro's own layout
+  to fill, and its LEF is the kit's.
+* The top's abstract and timing models have not been read by a parent.
+* The top is not signed off. Run top-9 ends in SIGNOFF FAIL on one DRC rule,
+  and its hold and setup misses are listed as pending, so the hand-off views
+  of the base revision are those of a design that is not signed off.

@@ -63,7 +63,9 @@ routing, route repair, fill, extraction and GDS at both levels, with block
 views written from the routed slice, and the own checks (scan flush,
 four-state, flat timing, floorplan and targets), each seen to fail on its bad
 input. The scan flush, the targets and the flat timing have run on the final
-databases of both levels.
+databases of both levels. `make handoff` has written the base revision's views
+from copies of the slice-8 and top-9 products, with every resolved SDC read
+back and checked against the signed-off constraints.
 
 Open:
 
@@ -91,9 +93,10 @@ Open:
 - Mutants that no input at the pins can reach survive: the allocation hold
   that the base keeps for the ECO, and a follows record whose warp empties
   first; one at the top needs 2^32 counted events.
-- The hand-off SDC sources the `signoff` command's `sdc.tcl` for the mean
-  clock arrival of the port budgets, so an integrator needs that file or the
-  numbers it gives.
+- The top's timing models give `core_clk` a clock tree path of 338.5 to
+  375.2 ps at SS, about 210 ps short of the mean arrival of 567.7 ps that
+  the port budgets count from (top-9). A parent must balance to the mean
+  arrival (see `doc/integration.rst`, Clocks).
 - The top reads the slice through an abstract without M6 obstructions and
   lays them over each slice itself (see `doc/plan.rst`). A parent that places
   the top reads the top's own abstract, which `make views` writes with the
@@ -133,11 +136,11 @@ run of the top.
 | `make views LEVEL=sb_slice` | the slice's abstract and timing views (SS, FF, TT) for the top, from the final database |
 | `make final LEVEL=gyrfalcon_sb` | the top, with the slice's views |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` at each, and the own checks below (hours) |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and corner and the routed database of each level and revision in `build/handoff/`, from the built products (`REVISIONS=base` or `eco`) |
 | `make scan-flush LEVEL=...` | shifts a pattern through every chain of the final netlist and compares it with the traced chains |
 | `make four-state` | a short Icarus simulation in which no control output may be unknown after reset |
 | `make flat-timing` | the whole hierarchy timed flat in OpenSTA, every slice copy, SS and FF, both modes |
 | `make targets LEVEL=...` | utilization, SLVT share, clock skew and insertion, M6 reservation, IR split and ECO spares |
 | `make check LEVEL=...` | the floorplan and scan targets of the placed level |
-| `make scan-selftest four-state-selftest flat-timing-selftest targets-selftest check-top-selftest` | each own check on its bad input, where it must fail |
+| `make scan-selftest four-state-selftest flat-timing-selftest targets-selftest check-top-selftest handoff-selftest` | each own check on its bad input, where it must fail |
 | `make model` | the Murphi models and the reference model's self-test (not in CI) |
