@@ -1,6 +1,3 @@
-# The hand-off reads the built products as plain files. It runs in a make of
-# its own, without the flow's stage rules, so that a stage key that has moved
-# never starts a rebuild from here. A product that is missing fails.
 LEVELS := sb_slice gyrfalcon_sb
 MODES := func shift
 CORNERS := SS TT FF
@@ -36,7 +33,8 @@ $(HANDOFF_WORK)/rcx_models: $(RCX_RULES)
 	@test "$$(cat $@)" = 1 || { echo "FAIL: $< holds '$$(cat $@)' RC models, and one SPEF would not serve every corner"; exit 1; }
 
 # LEVELS
-# Arguments: revision, level, built folder, hand-off folder, work folder.
+# A missing product fails with its name. Arguments: revision, level, built
+# folder, hand-off folder, work folder.
 define level_rules
 $(3)/final.gds $(3)/final.odb $(3)/final.v $(3)/final.spef $(3)/views/$(2).lef $(foreach corner,$(CORNERS),$(3)/views/$(2)_$(corner).lib):
 	@echo "FAIL: no $$@, so the $(1) revision of $(2) cannot be handed off"; exit 1

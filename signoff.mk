@@ -30,8 +30,9 @@ signoff-checks:
 # HAND-OFF VIEWS
 # GDS, abstract, Liberty per corner, netlist, SPEF, resolved SDC per mode and
 # corner and the routed database of each level and revision, in build/handoff.
-# The hand-off takes the products as built and never rebuilds them, so run
-# signoff-build first for a fresh checkout (handoff.mk).
+# handoff.mk runs in a make of its own, without the flow's stage rules, so
+# that a stage key that has moved never starts a rebuild from here. Run
+# signoff-build first on a fresh checkout.
 handoff:
 	@$(MAKE) --no-print-directory -f handoff.mk handoff
 

@@ -59,8 +59,9 @@ close $stream
 
 # RESOLVED CONSTRAINTS
 set header [list "# $top, $::env(HANDOFF_MODE) mode, $corner corner, from $source_sdc on $::env(HANDOFF_DB)" \
-  "# Port delays count from the clock's edge at its port. The budgets behind them count from the" \
-  "# mean clock arrival at the registers, which the reference register gives in this corner (ps):"]
+  "# Port delays count from the clock's edge at its port. The budgets behind them count from the mean" \
+  "# clock arrival at the registers. The mean, and the late and early arrival at the register that" \
+  "# stands for it, in ps:"]
 dict for {clock pins} $references {
   dict for {pin sides} $pins {
     set line [format "#   %s mean %.2f, late %.2f and early %.2f at %s" $clock [mean_clock_arrival $clock] \
