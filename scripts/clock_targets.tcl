@@ -52,9 +52,19 @@ foreach net [$block getNets] {
     break
   }
 }
+# A routed database is timed with the flow's own extraction beside it, the
+# SPEF that sign-off's figures agree with. Extracting again in this session
+# gave the top's registers about 140 ps less insertion (run top-9).
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_rules
+  set spef [file rootname $database].spef
+  if {![file exists $spef]} {
+    foreach clock [dict get {sb_slice core_clk gyrfalcon_sb {core_clk hclk}} $top] {
+      row ${tag}_${clock}_$suffix "no parasitics at $spef" "-" 0
+    }
+    write_rows
+    exit
+  }
+  read_spef $spef
   set parasitics "extracted"
 } else {
   # Before routing, clock wires are estimated on the tree's lowest layer.
