@@ -38,7 +38,7 @@
        token = -1;
        token_cycle = -1;
        return_cycle = -1;
-@@ -533,6 +550,26 @@
+@@ -533,6 +550,28 @@
    Instr drain_list[SLICES][$];
    int floor_at[SLICES][HISTORY_CYCLES];
  
@@ -60,12 +60,14 @@
 +  bit pick_sure[SLICES][HISTORY_CYCLES];
 +  bit pick_possible[SLICES][HISTORY_CYCLES];
 +  int last_write_report[SLICES];         // last report of a long issue with a destination
++  logic alloc_seen[SLICES][HISTORY_CYCLES];
++  int alloc_rise[SLICES];                // first alloc_ready after the core reset
 +  bit long_report_now[SLICES];
 +
    // scheduler
    Instr offer_q[SLICES][$];
    Instr offering[SLICES];
-@@ -699,12 +736,38 @@
+@@ -699,12 +738,38 @@
    function automatic int count_free_upper(int s, int c);
      int busy;
      busy = outstanding[s] + token_instr[s].size();
@@ -104,7 +106,7 @@
    // GENERATOR
    function automatic logic [7:0] pick_in_word(int hi, logic [255:0] avoid, output bit ok);
      logic [7:0] r;
-@@ -1009,6 +1072,11 @@
+@@ -1009,6 +1074,11 @@
          full_run_start[s] = -1;
          drain_list[s].delete();
          for (int t = 0; t < 128; t++) owner[s][t] = null;
@@ -116,7 +118,7 @@
        end
        for (int l = 0; l < LANES; l++) begin
          kept_count[l] = 0;
-@@ -1030,13 +1098,15 @@
+@@ -1030,13 +1100,15 @@
      endtask
  
      // CORE STEP
@@ -134,7 +136,7 @@
        done_valid = seen_done_valid[s];
        done_warp = seen_done_warp[3*s +: 3];
        if (done_valid === 1'b1) begin
-@@ -1052,10 +1122,23 @@
+@@ -1052,10 +1124,23 @@
            fail($sformatf("issue_done_warp[%0d] is %0d, expected %0d for the issue of cycle %0d", s, done_warp, r.warp,
                           r.issue_cycle));
          end
@@ -159,7 +161,7 @@
          if (r.head != null && r.head.is_long) begin
            void'(token_instr[s].pop_front());
            if (seen_token_valid[s] !== 1'b1) begin
-@@ -1073,8 +1156,9 @@
+@@ -1073,8 +1158,9 @@
                                                           seen_token_valid[s]));
        end
  
@@ -171,7 +173,15 @@
          r = report_q[s].pop_front();
          lane = s * WARPS + r.warp;
          issue_open[lane]--;
-@@ -1182,7 +1266,9 @@
+@@ -1170,6 +1256,7 @@
+               fail($sformatf("alloc_ready[%0d] rose %0d cycles after the core reset", s, c - release_cycle));
+             end
+             alloc_live[s] = 1;
++            alloc_rise[s] = c;
+           end else if (seen_alloc_ready[s] !== 1'b0) begin
+             fail($sformatf("alloc_ready[%0d] unknown", s));
+           end else if (c - release_cycle > SWEEP_MAX && !late_reported[s]) begin
+@@ -1182,7 +1269,9 @@
              fail($sformatf("alloc_ready[%0d] is 1 with at most %0d tokens free at the slice", s,
                             tokens - count_held_lower(s, c)));
            end
@@ -182,7 +192,7 @@
              fail($sformatf("alloc_ready[%0d] is 0 with %0d tokens outstanding, %0d being given, %0d returned recently",
                             s, outstanding[s], token_instr[s].size(), tokens - outstanding[s] - token_instr[s].size()
                             - count_free_upper(s, c)));
-@@ -1191,6 +1277,35 @@
+@@ -1191,6 +1280,35 @@
        end
      endtask
  
@@ -218,7 +228,7 @@
      task schedule_return(Instr i, int c);
        ReturnEntry r;
        int lat;
-@@ -1503,6 +1618,68 @@
+@@ -1503,6 +1621,68 @@
        end
      endtask
  
@@ -287,7 +297,7 @@
      task accept_returns();
        for (int p = 0; p < PORTS; p++) begin
          int s;
-@@ -1524,6 +1701,11 @@
+@@ -1524,6 +1704,11 @@
            outstanding[s]--;
            recent_back[s].push_back(l);
            return_times[s].push_back(cycle);
@@ -299,7 +309,17 @@
            last_return[s] = cycle;
            drains_now[s]++;
            if (l.dst_valid) begin
-@@ -1634,7 +1816,8 @@
+@@ -1595,6 +1780,9 @@
+       end
+ 
+       check_outputs();
++      if (cycle < HISTORY_CYCLES) begin
++        for (int s = 0; s < SLICES; s++) alloc_seen[s][cycle] = seen_alloc_ready[s];
++      end
+ 
+       for (int s = 0; s < SLICES; s++) begin
+         return_error_now[s] = 0;
+@@ -1634,7 +1822,8 @@
          end
        end
        accept_returns();
@@ -309,7 +329,7 @@
        retire_old();
        if (trace_slice >= 0 && trace_slice < SLICES) trace(trace_slice);
  
-@@ -2603,9 +2786,9 @@
+@@ -2603,9 +2792,9 @@
        wait_head(a);
        issue(s, 0, 0, 0, 1);
        wait_intake(c);
@@ -321,7 +341,7 @@
        end
        if (c.dropped) fail($sformatf("bench: slice %0d offer in the cycle of the report was taken as a rule break", s));
        wait_issue(c);
-@@ -3151,7 +3334,7 @@
+@@ -3151,7 +3340,7 @@
          fail($sformatf("bench: slice %0d long issues in cycles %0d and %0d, planned %0d and %0d", s, x.issue_cycle,
                         y.issue_cycle, at, at + 1));
        end
@@ -330,7 +350,507 @@
          fail($sformatf("bench: slice %0d tokens in cycles %0d and %0d for issues in %0d and %0d", s, x.token_cycle,
                         y.token_cycle, x.issue_cycle, y.issue_cycle));
        end
-@@ -4252,6 +4435,13 @@
+@@ -4192,6 +4381,495 @@
+       wait_drained(4000);
+       check_counters();
+     endtask
++
++    // CHANGED REVISION
++    // Long instructions with no destination, held until released, so that their returns are queued
++    // tokens and nothing else.
++    task take_held(int s, int n, ref Instr list[$]);
++      auto_issue[s] = 1;
++      for (int k = 0; k < n; k++) begin
++        Instr i;
++        i = make_instr(s, k % WARPS, 1, -1, 0);
++        i.hold = 1;
++        list.push_back(i);
++        offer(i);
++      end
++      foreach (list[k]) wait_token(list[k]);
++    endtask
++
++    // Wait until the slice has nothing queued for its clear engine and no report outstanding.
++    task wait_queue_empty(int s);
++      int start;
++      start = cycle;
++      while ((cycle == 0 || queue_high[s][cycle - 1] != 0 || report_q[s].size() != 0) && cycle - start < 1000) @(cycle_done);
++      wait_cycles(12);
++    endtask
++
++    task expect_alloc(int s, int from, int to, logic value, string what);
++      wait_until(to + 1);
++      for (int c = from; c <= to; c++) begin
++        if (alloc_seen[s][c] !== value) begin
++          fail($sformatf("alloc_ready[%0d] is %b in cycle %0d, expected %b from %0d to %0d (%s)", s, alloc_seen[s][c], c,
++                         value, from, to, what));
++          break;
++        end
++      end
++    endtask
++
++    // First cycle from c on in which the backlog flag of the lower count is clear, at the pins.
++    function int flag_clear_at(int s, int c);
++      while (c < HISTORY_CYCLES - 1 && throttle_low[s][c]) c++;
++      return c + QUEUE_LAG;
++    endfunction
++
++    // Five queued tokens leave alloc_ready at 1. Four and four more in the next cycle are the example of
++    // the specification. Six, then one return every other cycle, keep the queue between the two marks,
++    // where the flag must hold alloc_ready at 0 until the queue is down to two.
++    task q_marks(int s);
++      Instr held[$];
++      int x;
++      int rise;
++      bit between;
++      take_held(s, 32, held);
++      wait_queue_empty(s);
++
++      x = cycle + 2;
++      for (int k = 0; k < 5; k++) release_return(held[k], x + k / 4);
++      expect_alloc(s, x, x + 20, 1'b1, "five tokens queued");
++
++      x = cycle + 2;
++      for (int k = 0; k < 8; k++) release_return(held[5 + k], x + k / 4);
++      expect_alloc(s, x, x + 6, 1'b1, "before the queue reaches six");
++      expect_alloc(s, x + 7, x + 13, 1'b0, "four and four returns");
++      expect_alloc(s, x + 14, x + 24, 1'b1, "queue back at two");
++
++      x = cycle + 2;
++      for (int k = 0; k < 6; k++) release_return(held[13 + k], x + k / 4);
++      for (int k = 0; k < 12; k++) release_return(held[19 + k], x + 2 + 2 * k);
++      wait_until(x + 50);
++      rise = flag_clear_at(s, x + 4);
++      between = 0;
++      for (int k = x + 4; k < rise - QUEUE_LAG; k++) begin
++        if (queue_high[s][k] <= 5 && queue_low[s][k] > QUEUE_LOW) between = 1;
++      end
++      if (!between) fail($sformatf("bench: slice %0d queue never stayed between the marks", s));
++      expect_alloc(s, x + 7, rise - 1, 1'b0, "queue between the marks after six");
++      expect_alloc(s, rise, rise + 6, 1'b1, "queue back at two after the trickle");
++      $display("bench: slice %0d alloc_ready low from cycle %0d to %0d with the queue between the marks", s, x + 7,
++               rise - 1);
++      release_return(held[31], cycle + 2);
++      wait_queue_empty(s);
++    endtask
++
++    task test_eco_queue();
++      q_marks(0);
++      q_marks(5);
++      wait_drained();
++      check_counters();
++    endtask
++
++    // A clear of warp 1's r1 reaches bank 1 in cycle r + 5 for a return in cycle r. Warp 2's long issue B
++    // writes r5, also in bank 1, from the cycle before its report, so an issue d cycles after the return
++    // meets the clear exactly when d is 2. The clear is taken, B's write waits a cycle, and the long issue C
++    // right behind B waits with it.
++    task w_clear_write(int s, int d, int r);
++      Instr a;
++      Instr fa;
++      Instr b;
++      Instr fb;
++      Instr c;
++      int delay;
++      hold_warp[s * WARPS + 2] = 1;
++      hold_warp[s * WARPS + 3] = 1;
++      a = make_instr(s, 1, 1, 1, 0);
++      a.hold = 1;
++      fa = make_instr(s, 1, 0, 2, 0, 1);
++      b = make_instr(s, 2, 1, 5, 0);
++      b.latency = 40;
++      fb = make_instr(s, 2, 0, 6, 0, 5);
++      c = make_instr(s, 3, 1, 10, 0);
++      c.latency = 40;
++      offer(a);
++      offer(fa);
++      offer(b);
++      offer(fb);
++      offer(c);
++      wait_token(a);
++      wait_head(b);
++      wait_head(c);
++      wait_queue_empty(s);
++      wait_until(r - 2);
++      release_return(a, r);
++      issue(s, 2, r + d, 0, 1);
++      issue(s, 3, r + d + 1, 0, 1);
++      expect_issue_at(b, r + d, "long issue B");
++      expect_issue_at(c, r + d + 1, "long issue C");
++      wait_token(c);
++      delay = c.report_cycle - c.issue_cycle;
++      if (delay != ((d == 2) ? ISSUE_DELAY + 1 : ISSUE_DELAY)) begin
++        fail($sformatf("slice %0d issue behind a write %0d cycles after the return reported after %0d cycles, expected %0d",
++                       s, d, delay, (d == 2) ? ISSUE_DELAY + 1 : ISSUE_DELAY));
++      end
++      $display("bench: slice %0d write %0d cycles after the clear's return, next report after %0d cycles", s, d, delay);
++      wait_issue(fa);
++      wait_issue(fb);
++    endtask
++
++    task test_eco_clear_write();
++      int r;
++      for (int s = 0; s < SLICES; s++) auto_issue[s] = 1;
++      r = cycle + 120;
++      fork
++        w_clear_write(0, 1, r);
++        w_clear_write(1, 2, r + 3);
++        w_clear_write(2, 3, r + 6);
++        w_clear_write(3, 4, r + 9);
++        w_clear_write(4, 0, r + 12);
++        w_clear_write(5, 2, r + 15);
++        w_clear_write(6, 3, r + 18);
++        w_clear_write(7, 1, r + 21);
++      join
++      wait_drained();
++      check_counters();
++    endtask
++
++    // Seven tokens of bank-1 registers return, so clears hold bank 1 for seven cycles from r + 5, and the
++    // write of B (r9, bank 1, issued in r + 2) waits in its register. A reader of r9 is offered g cycles
++    // after B's issue, so that its table read meets the held write. With C, a long issue right behind B waits
++    // in the allocation stage meanwhile.
++    task l_held_lookup(int s, int g, bit with_c, int r);
++      Instr loads[$];
++      Instr b;
++      Instr f;
++      Instr c;
++      int low;
++      hold_warp[s * WARPS] = 1;
++      b = make_instr(s, 0, 1, 9, 0);
++      b.latency = 40;
++      offer(b);
++      for (int w = 1; w < WARPS; w++) begin
++        Instr i;
++        i = make_instr(s, w, 1, 1, 0);
++        i.hold = 1;
++        loads.push_back(i);
++        offer(i);
++      end
++      foreach (loads[k]) wait_token(loads[k]);
++      if (with_c) begin
++        hold_warp[s * WARPS + 1] = 1;
++        c = make_instr(s, 1, 1, 40, 0);
++        c.latency = 30;
++        offer(c);
++        wait_head(c);
++      end
++      wait_head(b);
++      wait_queue_empty(s);
++      wait_until(r - 2);
++      foreach (loads[k]) release_return(loads[k], r + k / 4);
++      issue(s, 0, r + 2, 0, 1);
++      if (with_c) issue(s, 1, r + 3, 0, 1);
++      f = make_instr(s, 0, 0, 10, 0, 9);
++      offer(f, r + 2 + g);
++      expect_issue_at(b, r + 2, "load B");
++      expect_intake_at(f, r + 2 + g, "reader of B's register");
++      if (with_c) begin
++        expect_issue_at(c, r + 3, "load C");
++        wait_token(c);
++        if (c.report_cycle - c.issue_cycle <= ISSUE_DELAY) begin
++          fail($sformatf("slice %0d issue behind the held write reported after %0d cycles", s, c.report_cycle - c.issue_cycle));
++        end
++      end
++      low = 0;
++      for (int x = r; x <= r + 20; x++) if (alloc_seen[s][x] === 1'b0) low++;
++      if (low == 0) fail($sformatf("slice %0d alloc_ready stayed 1 with seven tokens queued", s));
++      wait_issue(f);
++      if (f.issue_cycle < b.return_cycle + 4) fail($sformatf("bench: slice %0d reader issued before its load returned", s));
++    endtask
++
++    task test_eco_held_lookup();
++      int r;
++      for (int s = 0; s < SLICES; s++) auto_issue[s] = 1;
++      r = cycle + 160;
++      fork
++        l_held_lookup(0, 1, 0, r);
++        l_held_lookup(1, 2, 1, r + 3);
++        l_held_lookup(2, 3, 0, r + 6);
++        l_held_lookup(3, 4, 1, r + 9);
++        l_held_lookup(4, 5, 0, r + 12);
++        l_held_lookup(5, 6, 1, r + 15);
++        l_held_lookup(6, 7, 0, r + 18);
++        l_held_lookup(7, 0, 1, r + 21);
++      join
++      wait_drained();
++      check_counters();
++    endtask
++
++    // Texture burst: the slice runs long instructions only and its tokens pile up, then 40 of them
++    // return four a cycle while the scheduler goes on issuing and new loads return 20 to 60 cycles on.
++    task b_burst(int s, int count, ref int x);
++      int start;
++      int low;
++      long_share[s] = 100;
++      hold_share[s] = 100;
++      auto_issue[s] = 1;
++      auto_intake[s] = 1;
++      start = cycle;
++      while (held_count(s) < count && cycle - start < 800) @(cycle_done);
++      hold_share[s] = 0;
++      x = cycle + 2;
++      release_held(s, count, x);
++    endtask
++
++    task b_after(int s, int x, int count);
++      int low;
++      int first_low;
++      low = 0;
++      first_low = -1;
++      for (int c = x; c < cycle && c < HISTORY_CYCLES; c++) begin
++        if (alloc_seen[s][c] === 1'b0) begin
++          low++;
++          if (first_low < 0) first_low = c;
++        end
++      end
++      if (first_low < 0 || first_low > x + 7) begin
++        fail($sformatf("slice %0d alloc_ready not 0 by cycle %0d of a burst from cycle %0d (first 0 in %0d)", s, x + 7, x,
++                       first_low));
++      end
++      $display("bench: slice %0d burst of %0d returns from cycle %0d, alloc_ready 0 in %0d cycles, queue at least %0d",
++               s, count, x, low, queue_peak(s, x, cycle));
++    endtask
++
++    function int queue_peak(int s, int a, int b);
++      int most;
++      most = 0;
++      for (int k = a; k < b && k < HISTORY_CYCLES; k++) if (queue_low[s][k] > most) most = queue_low[s][k];
++      return most;
++    endfunction
++
++    task test_eco_burst();
++      int x;
++      long_percent = 100;
++      b_burst(2, 40, x);
++      wait_cycles(150);
++      auto_intake[2] = 0;
++      b_after(2, x, 40);
++      release_all_held(2);
++      wait_drained();
++      b_burst(6, 48, x);
++      wait_cycles(150);
++      auto_intake[6] = 0;
++      b_after(6, x, 48);
++      release_all_held(6);
++      wait_drained();
++      check_counters();
++    endtask
++
++    // core_rst_n alone in the middle of a burst, returns meanwhile, then the first intake, the first issue
++    // and a snapshot in the first cycle that each can be taken after the sweep.
++    task test_eco_core_reset();
++      int x;
++      IssueRequest first[SLICES];
++      set_auto(1, 1);
++      for (int s = 0; s < SLICES; s++) long_share[s] = 70;
++      b_burst(2, 40, x);
++      wait_until(x + 8);
++      if (alloc_seen[2][cycle - 1] !== 1'b0) fail("alloc_ready[2] is 1 in the middle of the burst, before the reset");
++      core_reset_assert();
++      fork
++        begin
++          for (int k = 0; k < 16; k++) inject_return(2, draw(0, tokens - 1), cycle + 2 + k / 4, k % 4);
++          wait_cycles(130);
++        end
++        begin
++          logic [31:0] d;
++          #(20.0);
++          reg_read(12'h150, d);
++          read_status();
++        end
++      join
++      stop_auto();
++      for (int s = 0; s < SLICES; s++) hold_share[s] = 0;
++      for (int s = 0; s < SLICES; s++) begin
++        first[s] = new();
++        first[s].warp = 5;
++        first[s].force_issue = 1;
++        issue_q[s].push_back(first[s]);
++      end
++      first_transfer_after_sweep();
++      for (int s = 0; s < SLICES; s++) begin
++        if (alloc_rise[s] != rise_cycle[s]) begin
++          fail($sformatf("alloc_ready[%0d] rose in cycle %0d after the reset, intake_ready in %0d", s, alloc_rise[s],
++                         rise_cycle[s]));
++        end
++      end
++      for (int s = 0; s < SLICES; s++) begin
++        if (first[s].issue_cycle != alloc_rise[s]) begin
++          fail($sformatf("slice %0d first issue after the reset taken in cycle %0d, alloc_ready rose in %0d", s,
++                         first[s].issue_cycle, alloc_rise[s]));
++        end
++      end
++      long_share[2] = 100;
++      auto_intake[2] = 1;
++      wait_cycles(200);
++      stop_auto();
++      wait_drained();
++      check_counters();
++    endtask
++
++    // hresetn alone in the middle of a burst: the core keeps its queue and flag, and a write and a read
++    // in the first bus cycle after the reset are taken.
++    task test_eco_ahb_reset();
++      int x;
++      AhbTransfer after[$];
++      set_auto(1, 1);
++      for (int s = 0; s < SLICES; s++) auto_intake[s] = 0;
++      b_burst(3, 40, x);
++      wait_until(x + 6);
++      after.push_back(new_req(1, 12'h004, 32'h1));
++      after.push_back(new_req(0, 12'h004, 32'h0));
++      after.push_back(new_req(0, 12'h008, 32'h0));
++      bus_reset_with(8, after);
++      if (after[1].rdata !== 32'h1) fail($sformatf("CONTROL reads 0x%08h after the write in the first cycle", after[1].rdata));
++      b_after(3, x, 40);
++      auto_intake[3] = 0;
++      release_all_held(3);
++      wait_drained();
++      snap();
++      read_held_all();
++      read_status();
++      flush_checks();
++      check_counters();
++    endtask
++
++    // Model counterexample: a clear of a token whose allocation write is held. Warps 1 to 7 drain tokens
++    // of r1 (bank 1) while warp 0's LD r9 writes, and LD r9 returns a cycle after its token. LD r9 issues
++    // d cycles after the first returns, so that its write meets the clears for d of 2 and 3. The token is
++    // then given to another warp, and ADD r9 must not wait for it.
++    task o_own_write(int s, int d);
++      Instr loads[$];
++      Instr ld9;
++      Instr add;
++      Instr later[$];
++      int c0;
++      int t9;
++      for (int w = 0; w < WARPS; w++) hold_warp[s * WARPS + w] = 1;
++      wait_slice_idle(s);
++      wait_queue_empty(s);
++      c0 = cycle + 2;
++      for (int w = 1; w < WARPS; w++) begin
++        Instr i;
++        i = make_instr(s, w, 1, 1, 0);
++        i.hold = 1;
++        loads.push_back(i);
++        offer(i, c0 + w - 1);
++        issue(s, w, c0 + 5 + w, 0, 1);
++      end
++      ld9 = make_instr(s, 0, 1, 9, 0);
++      ld9.hold = 1;
++      offer(ld9, c0 + 7);
++      issue(s, 0, c0 + 15 + d, 0, 1);
++      for (int k = 0; k < 4; k++) expect_issue_at(loads[k], c0 + 6 + k, "load of r1");
++      for (int k = 0; k < 4; k++) wait_token(loads[k]);
++      for (int k = 0; k < 4; k++) release_return(loads[k], c0 + 15);
++      for (int k = 4; k < 7; k++) expect_issue_at(loads[k], c0 + 6 + k, "load of r1");
++      for (int k = 4; k < 7; k++) wait_token(loads[k]);
++      for (int k = 4; k < 7; k++) release_return(loads[k], c0 + 17);
++      wait_token(ld9);
++      if (ld9.token_cycle != c0 + 19 + d) fail($sformatf("slice %0d token of LD r9 in cycle %0d, expected %0d", s,
++                                                         ld9.token_cycle - c0, 19 + d));
++      t9 = ld9.token;
++      release_return(ld9, ld9.token_cycle + 1);
++      wait_queue_empty(s);
++
++      // the token goes to a load of another warp
++      for (int w = 1; w < WARPS; w++) hold_warp[s * WARPS + w] = 0;
++      for (int k = 0; k < 3 * WARPS && owner[s][t9] == null; k++) begin
++        Instr i;
++        i = make_instr(s, 1 + k % (WARPS - 1), 1, 64 + 4 * k, 0);
++        i.hold = 1;
++        later.push_back(i);
++        offer(i);
++        wait_token(i);
++      end
++      if (owner[s][t9] == null) fail($sformatf("bench: slice %0d token %0d not given again", s, t9));
++      add = make_instr(s, 0, 0, -1, 0, 9);
++      hold_warp[s * WARPS] = 0;
++      offer(add);
++      wait_intake(add);
++      wait_issue(add);
++      if (add.issue_cycle > add.intake_cycle + 8) begin
++        fail($sformatf("slice %0d ADD r9 issued %0d cycles after its intake", s, add.issue_cycle - add.intake_cycle));
++      end
++      foreach (later[k]) release_return(later[k], cycle + 2 + k / 4);
++      wait_slice_idle(s);
++    endtask
++
++    task test_eco_own_write();
++      for (int s = 0; s < SLICES; s++) auto_issue[s] = 1;
++      for (int d = 0; d < 4; d++) o_own_write(d, d);
++      wait_drained();
++      check_counters();
++    endtask
++
++    // Model counterexample: a lookup behind a waiting issue report. Warp 0 holds LD r5 and LD r9, and
++    // LD r5 issues d cycles after seven tokens of bank-1 registers return. OP r2 and ADD r9 follow, each
++    // offered as soon as rule 1 allows, so ADD r9 reaches the slice only after LD r9's report and must wait
++    // for LD r9's token wherever the write is.
++    task o_report_wait(int s, int d);
++      Instr loads[$];
++      Instr ld5;
++      Instr ld9;
++      Instr op;
++      Instr add;
++      int c0;
++      for (int w = 0; w < WARPS; w++) hold_warp[s * WARPS + w] = 1;
++      wait_slice_idle(s);
++      wait_queue_empty(s);
++      c0 = cycle + 2;
++      for (int w = 1; w < WARPS; w++) begin
++        Instr i;
++        i = make_instr(s, w, 1, 1, 0);
++        i.hold = 1;
++        loads.push_back(i);
++        offer(i, c0 + w - 1);
++        issue(s, w, c0 + 5 + w, 0, 1);
++      end
++      ld5 = make_instr(s, 0, 1, 5, 0);
++      ld5.latency = 20;
++      ld9 = make_instr(s, 0, 1, 9, 0);
++      ld9.latency = 30;
++      op = make_instr(s, 0, 0, -1, 0, 2);
++      add = make_instr(s, 0, 0, -1, 0, 9);
++      offer(ld5, c0 + 7);
++      offer(ld9, c0 + 8);
++      offer(op, c0 + 16);
++      offer(add, c0 + 16);
++      issue(s, 0, c0 + 15 + d, 0, 0);
++      issue(s, 0, c0 + 16 + d, 0, 0);
++      issue(s, 0, c0 + 17 + d, 0, 1);
++      for (int k = 0; k < 4; k++) wait_token(loads[k]);
++      for (int k = 0; k < 4; k++) release_return(loads[k], c0 + 15);
++      for (int k = 4; k < 7; k++) wait_token(loads[k]);
++      for (int k = 4; k < 7; k++) release_return(loads[k], c0 + 17);
++      wait_issue(ld5);
++      wait_issue(ld9);
++      wait_issue(op);
++      wait_issue(add);
++      if (ld9.return_cycle < 0 || add.issue_cycle < ld9.return_cycle + 4) begin
++        fail($sformatf("bench: slice %0d ADD r9 issued in cycle %0d, LD r9 returned in cycle %0d", s, add.issue_cycle,
++                       ld9.return_cycle));
++      end
++      $display("bench: slice %0d LD r5 issued in cycle %0d, LD r9 in %0d and reported in %0d, ADD r9 taken in %0d", s,
++               ld5.issue_cycle - c0, ld9.issue_cycle - c0, ld9.report_cycle - c0, add.intake_cycle - c0);
++      wait_slice_idle(s);
++    endtask
++
++    task test_eco_report_wait();
++      for (int s = 0; s < SLICES; s++) auto_issue[s] = 1;
++      for (int d = 0; d < 6; d++) o_report_wait(d, d);
++      wait_drained();
++      check_counters();
++    endtask
+   endclass
+ 
+   Sequencer sequencer;
+@@ -4249,9 +4927,17 @@
+       hold_share[s] = 0;
+       fixed_latency[s] = 0;
+       rise_cycle[s] = 0;
++      alloc_rise[s] = 0;
        last_return[s] = -1000;
        full_alloc_now[s] = 0;
        full_run_start[s] = -1;
@@ -344,7 +864,7 @@
        read_free[s] = 0;
        backlog_end[s] = 0;
        outstanding[s] = 0;
-@@ -4292,7 +4482,16 @@
+@@ -4292,7 +4978,16 @@
        clear_at[x] = 0;
        reset_at[x] = 1;
        for (int n = 0; n < SLICES * KINDS; n++) events[n][x] = 0;
@@ -362,3 +882,73 @@
      end
      begin
        HeldSet held_set;
+@@ -4326,6 +5021,32 @@
+     $finish;
+   end
+ 
++  // TEST SELECTION
++  task automatic run_test(string name);
++    case (name)
++      "workload": sequencer.test_workload();
++      "hazards": sequencer.test_hazards();
++      "conflicts": sequencer.test_conflicts();
++      "stalls": sequencer.test_stalls();
++      "tokens": sequencer.test_tokens();
++      "errors": sequencer.test_errors();
++      "core_reset": sequencer.test_core_reset();
++      "ahb_reset": sequencer.test_ahb_reset();
++      "registers": sequencer.test_registers();
++      "columns": sequencer.test_columns();
++      "random": sequencer.test_random();
++      "eco_queue": sequencer.test_eco_queue();
++      "eco_clear_write": sequencer.test_eco_clear_write();
++      "eco_held_lookup": sequencer.test_eco_held_lookup();
++      "eco_burst": sequencer.test_eco_burst();
++      "eco_core_reset": sequencer.test_eco_core_reset();
++      "eco_ahb_reset": sequencer.test_eco_ahb_reset();
++      "eco_own_write": sequencer.test_eco_own_write();
++      "eco_report_wait": sequencer.test_eco_report_wait();
++      default: fail($sformatf("unknown test %s", name));
++    endcase
++  endtask
++
+   // MAIN
+   initial begin
+     logic [31:0] params;
+@@ -4357,20 +5078,22 @@
+     sequencer.core_reset_release();
+     sequencer.wait_live();
+ 
+-    case (test_name)
+-      "workload": sequencer.test_workload();
+-      "hazards": sequencer.test_hazards();
+-      "conflicts": sequencer.test_conflicts();
+-      "stalls": sequencer.test_stalls();
+-      "tokens": sequencer.test_tokens();
+-      "errors": sequencer.test_errors();
+-      "core_reset": sequencer.test_core_reset();
+-      "ahb_reset": sequencer.test_ahb_reset();
+-      "registers": sequencer.test_registers();
+-      "columns": sequencer.test_columns();
+-      "random": sequencer.test_random();
+-      default: fail($sformatf("unknown test %s", test_name));
+-    endcase
++    // A run can name several tests, which follow each other, each from a drained tracker.
++    begin
++      string names[$];
++      int from;
++      from = 0;
++      for (int k = 0; k <= test_name.len(); k++) begin
++        if (k == test_name.len() || test_name[k] == ",") begin
++          names.push_back(test_name.substr(from, k - 1));
++          from = k + 1;
++        end
++      end
++      foreach (names[n]) begin
++        if (n > 0) sequencer.flush_checks();
++        run_test(names[n]);
++      end
++    end
+ 
+     sequencer.flush_checks();
+     $display("bench: %0d cycles, intake stall runs 1..8: %0d %0d %0d %0d %0d %0d %0d %0d, longer %0d", cycle,
