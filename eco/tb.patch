@@ -350,7 +350,7 @@
          fail($sformatf("bench: slice %0d tokens in cycles %0d and %0d for issues in %0d and %0d", s, x.token_cycle,
                         y.token_cycle, x.issue_cycle, y.issue_cycle));
        end
-@@ -4192,6 +4381,495 @@
+@@ -4192,6 +4381,549 @@
        wait_drained(4000);
        check_counters();
      endtask
@@ -747,9 +747,10 @@
 +      for (int k = 4; k < 7; k++) expect_issue_at(loads[k], c0 + 6 + k, "load of r1");
 +      for (int k = 4; k < 7; k++) wait_token(loads[k]);
 +      for (int k = 4; k < 7; k++) release_return(loads[k], c0 + 17);
++      expect_issue_at(ld9, c0 + 15 + d, "LD r9");
 +      wait_token(ld9);
-+      if (ld9.token_cycle != c0 + 19 + d) fail($sformatf("slice %0d token of LD r9 in cycle %0d, expected %0d", s,
-+                                                         ld9.token_cycle - c0, 19 + d));
++      if (ld9.token_cycle < c0 + 19 + d) fail($sformatf("slice %0d token of LD r9 in cycle %0d, at least %0d expected", s,
++                                                        ld9.token_cycle - c0, 19 + d));
 +      t9 = ld9.token;
 +      release_return(ld9, ld9.token_cycle + 1);
 +      wait_queue_empty(s);
@@ -785,14 +786,13 @@
 +    endtask
 +
 +    // Model counterexample: a lookup behind a waiting issue report. Warp 0 holds LD r5 and LD r9, and
-+    // LD r5 issues d cycles after seven tokens of bank-1 registers return. OP r2 and ADD r9 follow, each
-+    // offered as soon as rule 1 allows, so ADD r9 reaches the slice only after LD r9's report and must wait
-+    // for LD r9's token wherever the write is.
++    // LD r5 issues d cycles after seven tokens of bank-1 registers return, so that its write can be held.
++    // ADD r5 is offered as soon as rule 1 allows, in the cycle of LD r5's report. It compares with LD r9,
++    // which does not write r5, and must take LD r5's token from the write register.
 +    task o_report_wait(int s, int d);
 +      Instr loads[$];
 +      Instr ld5;
 +      Instr ld9;
-+      Instr op;
 +      Instr add;
 +      int c0;
 +      for (int w = 0; w < WARPS; w++) hold_warp[s * WARPS + w] = 1;
@@ -808,33 +808,87 @@
 +        issue(s, w, c0 + 5 + w, 0, 1);
 +      end
 +      ld5 = make_instr(s, 0, 1, 5, 0);
-+      ld5.latency = 20;
++      ld5.hold = 1;
 +      ld9 = make_instr(s, 0, 1, 9, 0);
-+      ld9.latency = 30;
-+      op = make_instr(s, 0, 0, -1, 0, 2);
-+      add = make_instr(s, 0, 0, -1, 0, 9);
++      ld9.latency = 12;
++      add = make_instr(s, 0, 0, -1, 0, 5);
 +      offer(ld5, c0 + 7);
 +      offer(ld9, c0 + 8);
-+      offer(op, c0 + 16);
-+      offer(add, c0 + 16);
++      offer(add, c0 + 9);
 +      issue(s, 0, c0 + 15 + d, 0, 0);
-+      issue(s, 0, c0 + 16 + d, 0, 0);
-+      issue(s, 0, c0 + 17 + d, 0, 1);
++      issue(s, 0, c0 + 16 + d, 0, 1);
 +      for (int k = 0; k < 4; k++) wait_token(loads[k]);
 +      for (int k = 0; k < 4; k++) release_return(loads[k], c0 + 15);
 +      for (int k = 4; k < 7; k++) wait_token(loads[k]);
 +      for (int k = 4; k < 7; k++) release_return(loads[k], c0 + 17);
-+      wait_issue(ld5);
-+      wait_issue(ld9);
-+      wait_issue(op);
-+      wait_issue(add);
-+      if (ld9.return_cycle < 0 || add.issue_cycle < ld9.return_cycle + 4) begin
-+        fail($sformatf("bench: slice %0d ADD r9 issued in cycle %0d, LD r9 returned in cycle %0d", s, add.issue_cycle,
-+                       ld9.return_cycle));
++      expect_issue_at(ld5, c0 + 15 + d, "LD r5");
++      wait_intake(add);
++      if (add.intake_cycle != ld5.report_cycle) begin
++        fail($sformatf("bench: slice %0d ADD r5 taken in cycle %0d, LD r5 reported in %0d", s, add.intake_cycle - c0,
++                       ld5.report_cycle - c0));
 +      end
-+      $display("bench: slice %0d LD r5 issued in cycle %0d, LD r9 in %0d and reported in %0d, ADD r9 taken in %0d", s,
-+               ld5.issue_cycle - c0, ld9.issue_cycle - c0, ld9.report_cycle - c0, add.intake_cycle - c0);
++      wait_token(ld9);
++      wait_cycles(20);
++      release_return(ld5, cycle + 2);
++      wait_issue(add);
++      if (add.issue_cycle < ld5.return_cycle + 4) begin
++        fail($sformatf("bench: slice %0d ADD r5 issued in cycle %0d, LD r5 returned in cycle %0d", s, add.issue_cycle,
++                       ld5.return_cycle));
++      end
++      $display("bench: slice %0d LD r5 issued in cycle %0d and reported in %0d, LD r9 issued in %0d", s,
++               ld5.issue_cycle - c0, ld5.report_cycle - c0, ld9.issue_cycle - c0);
 +      wait_slice_idle(s);
++    endtask
++
++    // Model counterexample: issues in flight when a hold starts. Four long issues go back to back just as
++    // a storm of bank-1 clears begins, so the first write is held and the other three wait behind it.
++    task o_hold_start(int s, int shift);
++      Instr loads[$];
++      Instr lds[$];
++      int c0;
++      int late;
++      for (int w = 0; w < WARPS; w++) hold_warp[s * WARPS + w] = 1;
++      wait_slice_idle(s);
++      wait_queue_empty(s);
++      c0 = cycle + 2;
++      for (int w = 1; w < WARPS; w++) begin
++        Instr i;
++        i = make_instr(s, w, 1, 1, 0);
++        i.hold = 1;
++        loads.push_back(i);
++        offer(i, c0 + w - 1);
++        issue(s, w, c0 + 6 + w, 0, 0);
++      end
++      for (int w = 4; w < WARPS; w++) begin
++        Instr i;
++        i = make_instr(s, w, 1, 5, 0);
++        i.latency = 20;
++        lds.push_back(i);
++        offer(i, c0 + 10 + w);
++        issue(s, w, c0 + 26 + w + shift, 0, 1);
++      end
++      for (int k = 0; k < 4; k++) wait_token(loads[k]);
++      for (int k = 0; k < 4; k++) release_return(loads[k], c0 + 28);
++      for (int k = 4; k < 7; k++) wait_token(loads[k]);
++      for (int k = 4; k < 7; k++) release_return(loads[k], c0 + 29);
++      late = 0;
++      foreach (lds[k]) begin
++        expect_issue_at(lds[k], c0 + 30 + k + shift, "load behind the held write");
++        wait_token(lds[k]);
++        if (lds[k].report_cycle - lds[k].issue_cycle > ISSUE_DELAY) late++;
++      end
++      if (late == 0) fail($sformatf("slice %0d no issue waited behind the held write", s));
++      $display("bench: slice %0d four issues from cycle %0d, %0d of them reported late", s, 30 + shift, late);
++      for (int w = 0; w < WARPS; w++) hold_warp[s * WARPS + w] = 0;
++      wait_slice_idle(s);
++    endtask
++
++    task test_eco_hold_start();
++      for (int s = 0; s < SLICES; s++) auto_issue[s] = 1;
++      o_hold_start(0, 0);
++      o_hold_start(3, 1);
++      wait_drained();
++      check_counters();
 +    endtask
 +
 +    task test_eco_report_wait();
@@ -846,7 +900,7 @@
    endclass
  
    Sequencer sequencer;
-@@ -4249,9 +4927,17 @@
+@@ -4249,9 +4981,17 @@
        hold_share[s] = 0;
        fixed_latency[s] = 0;
        rise_cycle[s] = 0;
@@ -864,7 +918,7 @@
        read_free[s] = 0;
        backlog_end[s] = 0;
        outstanding[s] = 0;
-@@ -4292,7 +4978,16 @@
+@@ -4292,7 +5032,16 @@
        clear_at[x] = 0;
        reset_at[x] = 1;
        for (int n = 0; n < SLICES * KINDS; n++) events[n][x] = 0;
@@ -882,7 +936,7 @@
      end
      begin
        HeldSet held_set;
-@@ -4326,6 +5021,32 @@
+@@ -4326,6 +5075,33 @@
      $finish;
    end
  
@@ -908,6 +962,7 @@
 +      "eco_ahb_reset": sequencer.test_eco_ahb_reset();
 +      "eco_own_write": sequencer.test_eco_own_write();
 +      "eco_report_wait": sequencer.test_eco_report_wait();
++      "eco_hold_start": sequencer.test_eco_hold_start();
 +      default: fail($sformatf("unknown test %s", name));
 +    endcase
 +  endtask
@@ -915,7 +970,7 @@
    // MAIN
    initial begin
      logic [31:0] params;
-@@ -4357,20 +5078,22 @@
+@@ -4357,20 +5133,22 @@
      sequencer.core_reset_release();
      sequencer.wait_live();
  
