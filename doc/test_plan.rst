@@ -180,7 +180,106 @@ Directed cases
      - DR-8
 
 Review rows DR-10 to DR-13 are covered outside the bench, and the bench case
-of DR-14 belongs to the changed revision.
+of DR-14 belongs to the ECO revision.
+
+ECO revision
+------------
+
+The ECO revision's bench is this bench with ``eco/tb.patch`` applied to a copy,
+which ``make eco-rtl`` does after the RTL patch. With ``ECO_REVISION`` defined
+it checks the ECO revision of the interface note. Without the define the
+patched bench checks the base revision as before, so it also runs on the base
+RTL. ``+test`` takes a comma-separated list of tests, which run one after the
+other in one simulation, so that every run of the base list and the ECO cases
+fit in the twelve runs of the ECO design:
+
+* ``test=workload``, ``hazards``, ``stalls``, ``tokens``, ``core_reset``,
+  ``ahb_reset``, ``registers``, ``columns``, ``random +seed=1`` and
+  ``random +seed=2`` as in the base revision
+* ``test=conflicts,errors``
+* ``test=eco_queue,eco_clear_write,eco_held_lookup,eco_burst,eco_core_reset,eco_ahb_reset,eco_own_write,eco_report_wait,eco_hold_start``
+
+The bench keeps a model of each slice's ``clear_depth``. A return at the pins
+in cycle r joins it in cycle r + 3, one waiting token is picked a cycle, and a
+picked token leaves three cycles after its pick. The lower count picks every
+token at once. The higher count passes over a returned token while its own
+allocation write may still be held, which is while a clear has been picked
+two cycles before every cycle since the write was loaded. The backlog flag is
+kept for each count. These checks replace or join those of the base revision:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - check
+     - specification
+     - review row
+   * - each report and token come at least 4 cycles after the issue, in order, and later only while a token is in the clear queue; a report missing 400 cycles on is taken as lost
+     - ECO revision, Tokens and issue reports
+     - DR-17
+   * - ``alloc_ready`` is 0 in cycle c if the lower count's flag is set in c - 3, if a clear is sure to be picked in c - 3 and a long issue is reported in c, and if an accepted issue is still queued behind the allocation stage
+     - ECO revision, ``alloc_ready``
+     - DR-15
+   * - ``alloc_ready`` is 1 if the higher count's flag is clear in c - 3, no clear can meet a valid allocation write, no issue is queued and eight tokens can be free
+     - ECO revision, ``alloc_ready``
+     -
+   * - ``CLEAR_HIGH`` is at least the lower count, which replaces the base floor of tokens behind allocation writes
+     - AHB-Lite registers
+     -
+
+Directed cases of the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Returns named here come on the return ports in the cycle given. The model
+cases follow the note "Model counterexamples and bench cases".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 42 20
+
+   * - case
+     - run
+     - what is checked
+     - review row
+   * - queue marks
+     - eco_queue
+     - in slices 0 and 5: five returns in two cycles leave ``alloc_ready`` at 1. Four returns in cycle r and four in r + 1 give 0 in cycles r + 7 to r + 13 and 1 from r + 14, the note's example. Six returns, then one every other cycle, keep the queue between 3 and 5 after it reached six, and ``alloc_ready`` stays 0 until the flag of the bench's count clears.
+     -
+   * - clear against write
+     - eco_clear_write
+     - warp 1's clear of r1 and warp 2's allocation write of r5 (both bank 1), with the write's issue 0 to 4 cycles after the return. At 2 they meet in one cycle, the clear is taken, and the long issue right behind the write is reported after 5 cycles instead of 4. The readers of both registers wait exactly for their own loads.
+     -
+   * - held write against a lookup
+     - eco_held_lookup
+     - seven bank-1 clears hold warp 0's write of r9 for seven cycles, and a reader of r9 is offered 0 to 7 cycles after the issue, so its table read meets the held write. It must wait for r9's load. In four slices a long issue behind the write is reported late.
+     -
+   * - texture burst
+     - eco_burst
+     - slices 2 and 6 take 40 and 48 tokens on long instructions and get them back four a cycle while the scheduler goes on issuing. ``alloc_ready`` is 0 by the seventh cycle of the burst.
+     - DR-15
+   * - core reset in a burst
+     - eco_core_reset
+     - ``core_rst_n`` alone with slice 2's queue above six and ``alloc_ready`` 0, returns during the reset. After the sweep ``alloc_ready`` rises with ``intake_ready``, an intake and an issue are taken in that first cycle, and a snapshot goes in when the reset ends.
+     - DR-9
+   * - bus reset in a burst
+     - eco_ahb_reset
+     - ``hresetn`` alone while slice 3's burst drains, with a write and two reads in the first bus cycle after it. The core's queue and flag run on, and ``CLEAR_HIGH(3)`` is read afterwards.
+     - DR-8
+   * - own write held
+     - eco_own_write
+     - model case "clear of a token whose write is held", with ``LD r9`` issued 0 to 3 cycles after the first returns (2 is the note's cycle 17). Its token comes 4 or more cycles on and returns a cycle later. Once the token has a holder in another warp, ``ADD r9`` issues within 8 cycles of its intake.
+     - DR-14
+   * - lookup behind a waiting report
+     - eco_report_wait
+     - model case "lookup behind a waiting issue report", with ``LD r5`` issued 0 to 5 cycles after the first returns. ``ADD r5`` is taken in the cycle of ``LD r5``'s report and issues only after ``LD r5``'s return.
+     - DR-15, DR-16
+   * - hold start
+     - eco_hold_start
+     - model case "issues in flight when a hold starts": four long issues back to back at cycles 30 to 33 (31 to 34 in slice 3) as bank-1 clears begin. All are taken, reported in order with one token each, and at least one is reported late.
+     - DR-15, DR-17
+
+Every ECO case was run once on the base RTL with ``ECO_REVISION`` defined and
+fails there (run record "ECO bench").
 
 Known failure
 -------------

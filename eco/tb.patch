@@ -38,7 +38,7 @@
        token = -1;
        token_cycle = -1;
        return_cycle = -1;
-@@ -533,6 +550,28 @@
+@@ -533,6 +550,31 @@
    Instr drain_list[SLICES][$];
    int floor_at[SLICES][HISTORY_CYCLES];
  
@@ -62,12 +62,15 @@
 +  int last_write_report[SLICES];         // last report of a long issue with a destination
 +  logic alloc_seen[SLICES][HISTORY_CYCLES];
 +  int alloc_rise[SLICES];                // first alloc_ready after the core reset
++  int low_backlog;                       // slice cycles with alloc_ready 0, by the changed revision's reason
++  int low_hold;
++  int low_other;
 +  bit long_report_now[SLICES];
 +
    // scheduler
    Instr offer_q[SLICES][$];
    Instr offering[SLICES];
-@@ -699,12 +738,38 @@
+@@ -699,12 +741,38 @@
    function automatic int count_free_upper(int s, int c);
      int busy;
      busy = outstanding[s] + token_instr[s].size();
@@ -106,7 +109,7 @@
    // GENERATOR
    function automatic logic [7:0] pick_in_word(int hi, logic [255:0] avoid, output bit ok);
      logic [7:0] r;
-@@ -1009,6 +1074,11 @@
+@@ -1009,6 +1077,11 @@
          full_run_start[s] = -1;
          drain_list[s].delete();
          for (int t = 0; t < 128; t++) owner[s][t] = null;
@@ -118,7 +121,7 @@
        end
        for (int l = 0; l < LANES; l++) begin
          kept_count[l] = 0;
-@@ -1030,13 +1100,15 @@
+@@ -1030,13 +1103,15 @@
      endtask
  
      // CORE STEP
@@ -136,7 +139,7 @@
        done_valid = seen_done_valid[s];
        done_warp = seen_done_warp[3*s +: 3];
        if (done_valid === 1'b1) begin
-@@ -1052,10 +1124,23 @@
+@@ -1052,10 +1127,23 @@
            fail($sformatf("issue_done_warp[%0d] is %0d, expected %0d for the issue of cycle %0d", s, done_warp, r.warp,
                           r.issue_cycle));
          end
@@ -161,7 +164,7 @@
          if (r.head != null && r.head.is_long) begin
            void'(token_instr[s].pop_front());
            if (seen_token_valid[s] !== 1'b1) begin
-@@ -1073,8 +1158,9 @@
+@@ -1073,8 +1161,9 @@
                                                           seen_token_valid[s]));
        end
  
@@ -173,7 +176,7 @@
          r = report_q[s].pop_front();
          lane = s * WARPS + r.warp;
          issue_open[lane]--;
-@@ -1170,6 +1256,7 @@
+@@ -1170,6 +1259,7 @@
                fail($sformatf("alloc_ready[%0d] rose %0d cycles after the core reset", s, c - release_cycle));
              end
              alloc_live[s] = 1;
@@ -181,7 +184,7 @@
            end else if (seen_alloc_ready[s] !== 1'b0) begin
              fail($sformatf("alloc_ready[%0d] unknown", s));
            end else if (c - release_cycle > SWEEP_MAX && !late_reported[s]) begin
-@@ -1182,7 +1269,9 @@
+@@ -1182,7 +1272,9 @@
              fail($sformatf("alloc_ready[%0d] is 1 with at most %0d tokens free at the slice", s,
                             tokens - count_held_lower(s, c)));
            end
@@ -192,7 +195,7 @@
              fail($sformatf("alloc_ready[%0d] is 0 with %0d tokens outstanding, %0d being given, %0d returned recently",
                             s, outstanding[s], token_instr[s].size(), tokens - outstanding[s] - token_instr[s].size()
                             - count_free_upper(s, c)));
-@@ -1191,6 +1280,35 @@
+@@ -1191,6 +1283,40 @@
        end
      endtask
  
@@ -208,6 +211,11 @@
 +      if (k < 0 || k >= HISTORY_CYCLES) return;
 +      hold_sure = pick_sure[s][k] && long_report_now[s];
 +      hold_possible = pick_possible[s][k] && (long_report_now[s] || write_may_hold(s, c - 2));
++      if (seen_alloc_ready[s] === 1'b0) begin
++        if (throttle_low[s][k]) low_backlog++;
++        else if (hold_possible || last_stage_hold[s] == c) low_hold++;
++        else low_other++;
++      end
 +      if (seen_alloc_ready[s] === 1'b1 && throttle_low[s][k]) begin
 +        fail($sformatf("alloc_ready[%0d] is 1 with at least %0d tokens in the clear queue in cycle %0d, not down to %0d since it reached %0d",
 +                       s, queue_low[s][k], k, QUEUE_LOW, QUEUE_HIGH));
@@ -228,7 +236,7 @@
      task schedule_return(Instr i, int c);
        ReturnEntry r;
        int lat;
-@@ -1503,6 +1621,68 @@
+@@ -1503,6 +1629,68 @@
        end
      endtask
  
@@ -297,7 +305,7 @@
      task accept_returns();
        for (int p = 0; p < PORTS; p++) begin
          int s;
-@@ -1524,6 +1704,11 @@
+@@ -1524,6 +1712,11 @@
            outstanding[s]--;
            recent_back[s].push_back(l);
            return_times[s].push_back(cycle);
@@ -309,7 +317,7 @@
            last_return[s] = cycle;
            drains_now[s]++;
            if (l.dst_valid) begin
-@@ -1595,6 +1780,9 @@
+@@ -1595,6 +1788,9 @@
        end
  
        check_outputs();
@@ -319,7 +327,7 @@
  
        for (int s = 0; s < SLICES; s++) begin
          return_error_now[s] = 0;
-@@ -1634,7 +1822,8 @@
+@@ -1634,7 +1830,8 @@
          end
        end
        accept_returns();
@@ -329,7 +337,7 @@
        retire_old();
        if (trace_slice >= 0 && trace_slice < SLICES) trace(trace_slice);
  
-@@ -2603,9 +2792,9 @@
+@@ -2603,9 +2800,9 @@
        wait_head(a);
        issue(s, 0, 0, 0, 1);
        wait_intake(c);
@@ -341,7 +349,7 @@
        end
        if (c.dropped) fail($sformatf("bench: slice %0d offer in the cycle of the report was taken as a rule break", s));
        wait_issue(c);
-@@ -3151,7 +3340,7 @@
+@@ -3151,7 +3348,7 @@
          fail($sformatf("bench: slice %0d long issues in cycles %0d and %0d, planned %0d and %0d", s, x.issue_cycle,
                         y.issue_cycle, at, at + 1));
        end
@@ -350,7 +358,7 @@
          fail($sformatf("bench: slice %0d tokens in cycles %0d and %0d for issues in %0d and %0d", s, x.token_cycle,
                         y.token_cycle, x.issue_cycle, y.issue_cycle));
        end
-@@ -4192,6 +4381,549 @@
+@@ -4192,6 +4389,549 @@
        wait_drained(4000);
        check_counters();
      endtask
@@ -900,7 +908,17 @@
    endclass
  
    Sequencer sequencer;
-@@ -4249,9 +4981,17 @@
+@@ -4199,6 +4939,9 @@
+   // INITIAL STATE
+   task automatic init_state();
+     errors = 0;
++    low_backlog = 0;
++    low_hold = 0;
++    low_other = 0;
+     tokens_known = 0;
+     max_errors = 25;
+     tokens = 64;
+@@ -4249,9 +4992,17 @@
        hold_share[s] = 0;
        fixed_latency[s] = 0;
        rise_cycle[s] = 0;
@@ -918,7 +936,7 @@
        read_free[s] = 0;
        backlog_end[s] = 0;
        outstanding[s] = 0;
-@@ -4292,7 +5032,16 @@
+@@ -4292,7 +5043,16 @@
        clear_at[x] = 0;
        reset_at[x] = 1;
        for (int n = 0; n < SLICES * KINDS; n++) events[n][x] = 0;
@@ -936,7 +954,7 @@
      end
      begin
        HeldSet held_set;
-@@ -4326,6 +5075,33 @@
+@@ -4326,6 +5086,33 @@
      $finish;
    end
  
@@ -970,7 +988,7 @@
    // MAIN
    initial begin
      logic [31:0] params;
-@@ -4357,20 +5133,22 @@
+@@ -4357,20 +5144,22 @@
      sequencer.core_reset_release();
      sequencer.wait_live();
  
@@ -1007,3 +1025,14 @@
  
      sequencer.flush_checks();
      $display("bench: %0d cycles, intake stall runs 1..8: %0d %0d %0d %0d %0d %0d %0d %0d, longer %0d", cycle,
+@@ -4383,6 +5172,10 @@
+              alloc_low_seen[6], alloc_low_seen[7], alloc_low_seen[8],
+              alloc_low_seen[9] + alloc_low_seen[10] + alloc_low_seen[11] + alloc_low_seen[12]
+              + alloc_low_seen[13] + alloc_low_seen[14] + alloc_low_seen[15]);
++    if (ECO) begin
++      $display("bench: alloc_ready 0 in %0d slice cycles with the backlog flag set, %0d on the hold term, %0d for tokens",
++               low_backlog, low_hold, low_other);
++    end
+     $display("FIGURE cycles %0d", cycle);
+     if (errors == 0) $display("BENCH PASS");
+     else $display("BENCH FAIL %0d errors", errors);
