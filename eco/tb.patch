@@ -403,9 +403,9 @@
 +      return c + QUEUE_LAG;
 +    endfunction
 +
-+    // Five queued tokens leave alloc_ready at 1. Four and four more in the next cycle are the example of
-+    // the specification. Six, then one return every other cycle, keep the queue between the two marks,
-+    // where the flag must hold alloc_ready at 0 until the queue is down to two.
++    // Five queued tokens leave alloc_ready at 1. Four returns and four more in the next cycle drop it from
++    // r + 7 to r + 13. Six, then one return every other cycle, keep the queue between the two marks, where
++    // the flag must hold alloc_ready at 0 until the queue is down to two.
 +    task q_marks(int s);
 +      Instr held[$];
 +      int x;
