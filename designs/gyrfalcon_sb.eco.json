@@ -54,19 +54,22 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
+    "defines": [
+      "ECO_REVISION"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=hazards",
-      "+test=conflicts",
+      "+test=conflicts,errors",
       "+test=stalls",
       "+test=tokens",
-      "+test=errors",
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=registers",
       "+test=columns",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=eco_queue,eco_clear_write,eco_held_lookup,eco_burst,eco_core_reset,eco_ahb_reset,eco_own_write,eco_report_wait,eco_hold_start"
     ]
   },
   "spec": "doc/interface.rst",
