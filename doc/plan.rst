@@ -202,6 +202,11 @@ Clock, power and scan
 * Clock gates (ASAP7 ICG with the test enable on ``scan_en``) cover the token
   records, the row metadata and each macro's read and write clocks, which are
   gated by their enables.
+* The slice's tree is built with the gated registers among its sinks, so that
+  its branches reach them. The registers then go back behind their gates,
+  leaf buffers left without registers are removed, and each gate hangs beside
+  the nearest leaf buffer, so gated and free registers see the same number of
+  stages.
 * The slice grid has M1 and M2 rails, dense M5 stripes over the macros' M4
   supply pins, and M6 straps outside the reserved bands as its block pins. The
   top adds M6 straps in the spine and M7 straps across the whole die, joined

@@ -30,20 +30,32 @@ set_wire_rc -clock -layer M5
 # CLOCK GATES OFF THE TREE
 # The tree builder puts clock gates on a shallow tree of their own, about 240 ps
 # ahead of the registers, which eats the enable's cycle and leaves the gated
-# registers early. The gates are taken off the clock, the tree is built for
-# the registers, and each gate is then hung one level above the leaf buffer
-# nearest to it, so that its own delay brings the gated registers and the
-# macros close to the free registers. A gate with more registers than a gate
-# cell can drive stays on the clock and gets its own tree below it.
+# registers early. The gates are taken off the clock and their registers put
+# on it instead, so that the tree's clusters and branches reach the gated
+# registers too. A gate with more registers than a gate cell can drive stays
+# on the clock and gets its own tree below it.
 set block [ord::get_db_block]
 set clock_net [$block findNet $clock_port]
 set gates {}
+set gated {}
 foreach iterm [$clock_net getITerms] {
   set gate [$iterm getInst]
-  if {[string match ICG* [[$gate getMaster] getName]] &&
-      [llength [[[$gate findITerm GCLK] getNet] getITerms]] <= $clock_gate_max_loads + 1} {
-    lappend gates $iterm
-    $iterm disconnect
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set output [[$gate findITerm GCLK] getNet]
+  if {[llength [$output getITerms]] > $clock_gate_max_loads + 1} {
+    continue
+  }
+  lappend gates $iterm
+  $iterm disconnect
+  foreach load [$output getITerms] {
+    set master [[$load getInst] getMaster]
+    if {[$load getIoType] eq "INPUT" && [$master isSequential] && ![$master isBlock]} {
+      lappend gated [list $load $gate $output]
+      $load disconnect
+      $load connect $clock_net
+    }
   }
 }
 
@@ -57,7 +69,51 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets {*}$tree_options
 
+# REGISTERS BACK BEHIND THEIR GATES
+# A leaf buffer left with no registers is removed, with its dummy loads.
+set emptied [dict create]
+foreach entry $gated {
+  lassign $entry load gate output
+  set driver [[$load getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    fail "[[$load getInst] getName] has no leaf buffer"
+  }
+  dict set emptied [[$driver getInst] getName] [$driver getInst]
+  $load disconnect
+  $load connect $output
+}
+set removed 0
+dict for {name leaf} $emptied {
+  set net [[$leaf findITerm Y] getNet]
+  set dummies {}
+  set live 0
+  foreach load [$net getITerms] {
+    if {[$load getIoType] ne "INPUT"} {
+      continue
+    }
+    if {[string match clkload* [[$load getInst] getName]]} {
+      lappend dummies [$load getInst]
+    } else {
+      set live 1
+    }
+  }
+  if {!$live} {
+    foreach dummy $dummies {
+      odb::dbInst_destroy $dummy
+    }
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+
 # GATES ON THE LEAVES
+# Each gate is hung one level above the leaf buffer nearest to it, beside it.
+# Hung so on a tree built for the free registers alone, up to 27 gates shared
+# one branch, 20 um from the record registers, and the gated registers and
+# macros saw the edge last (67.6 ps of skew at SS in run slice-8). Hung above
+# the leaf buffer that had driven most of its registers, the gates crowded
+# their branches again (48 ps at SS on placement, 63 ps on global route).
 set leaves {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_* [$inst getName]] || [string match clkload* [$inst getName]]} {
@@ -92,7 +148,7 @@ foreach iterm $gates {
   }
   $iterm connect $best
 }
-puts "[llength $gates] clock gates hung above [llength $leaves] leaf buffers"
+puts "[llength $gates] clock gates hung above [llength $leaves] leaf buffers, $removed leaf buffers removed"
 
 # A gate drives its registers, or a macro's 25 fF clock pin, without
 # buffers, so it takes a stronger cell.

@@ -19,8 +19,11 @@ set route_setup_margin 5                   ;# ps
 set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
   DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 set rcx_rules $platform_dir/rcx_patterns.rules
-set clock_gate_registers ICGx3_ASAP7_75t_R
-set clock_gate_macro ICGx5_ASAP7_75t_R
+# A gate stands in for a leaf buffer, so it is LVT like the tree. At SS the
+# RVT ICGx3 took 52 ps over its registers against a leaf buffer's 40, and the
+# RVT ICGx5 87 ps over a macro's clock pin.
+set clock_gate_registers ICGx5_ASAP7_75t_L
+set clock_gate_macro ICGx8DC_ASAP7_75t_L
 set clock_gate_max_loads 12                ;# registers a gate drives without buffers
 set block_delay_buffer BUFx4_ASAP7_75t_R   ;# in front of a hardened block's clock pin
 set block_delay_step 25                    ;# ps, about one such buffer at SS
