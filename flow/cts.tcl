@@ -124,8 +124,8 @@ if {[info exists spine_trunk_buffer]} {
       }
     }
     # A clock gate with a tree of its own below it hangs on a tap of its own on
-    # its column's node, one trunk buffer ahead of the other taps, to make up
-    # for that tree.
+    # its half's node, three trunk buffers ahead of the other taps, to make up
+    # for the gate and its tree.
     if {[string match ICG* [[$inst getMaster] getName]]} {
       lappend column_loads [list $iterm $column]
       continue
@@ -173,6 +173,7 @@ if {[info exists spine_trunk_buffer]} {
   foreach half {0 1} {
     set half_x [expr {([lindex $columns [expr {2 * $half}]] + [lindex $columns [expr {2 * $half + 1}]]) / 2.0}]
     set half_net [trunk_run clktrunk_h$half $pin_x $spine $half_x $spine $root]
+    dict set node h$half $half_net
     foreach column [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
       set column_x [lindex $columns $column]
       dict set node $column [trunk_run clktrunk_c$column $half_x $spine $column_x $spine $half_net]
@@ -234,7 +235,7 @@ if {[info exists spine_trunk_buffer]} {
     set xy [lmap iterm $column_gates {lrange [$iterm getAvgXY] 1 2}]
     set gate_x [expr {[tcl::mathop::+ {*}[lmap p $xy {lindex $p 0}]] / [llength $xy] / double($dbu)}]
     set gate_y [expr {[tcl::mathop::+ {*}[lmap p $xy {lindex $p 1}]] / [llength $xy] / double($dbu)}]
-    set tap [trunk_buffer clktap_c${column}_gates $gate_x $gate_y [dict get $node $column]]
+    set tap [trunk_buffer clktap_c${column}_gates $gate_x $gate_y [dict get $node h[expr {$column / 2}]]]
     foreach iterm $column_gates {
       $iterm connect $tap
     }
@@ -249,9 +250,9 @@ if {[info exists spine_trunk_buffer]} {
   # Gated clocks below the taps get their own trees only when listed.
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] ne "NULL"} {
-      set gated [[$inst findITerm GCLK] getNet]
-      if {$gated ne "NULL" && [llength [$gated getITerms]] > $clock_gate_max_loads + 1} {
-        lappend trunk_nets [$gated getName]
+      set gated_net [[$inst findITerm GCLK] getNet]
+      if {$gated_net ne "NULL" && [llength [$gated_net getITerms]] > $clock_gate_max_loads + 1} {
+        lappend trunk_nets [$gated_net getName]
       }
     }
   }
@@ -312,14 +313,21 @@ proc mean_arrival {pins} {
 # The trees below the taps differ in depth with the number of registers that
 # each half strip holds, the west end's most of all. Each tap whose registers
 # see the edge early gets delay buffers at its input, one a pass, until their
-# mean lies within half a step of the latest tap's. A few buffers at the taps
-# do what the leaf balance would do with many at the leaves.
+# mean lies within half a step of the latest tap's mean before the first pass.
+# A buffer at a tap's input costs more than its own delay, so measured
+# against a latest tap that moves, the passes chased each other (run top-10,
+# 449 buffers and 330 ps). A few buffers at the taps do what the leaf balance
+# would do with many at the leaves.
 if {[info exists spine_trunk_buffer]} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   proc tap_sinks {tap} {
     set sinks {}
-    set nets [list [[$tap findITerm Y] getNet]]
+    set output [$tap findITerm Y]
+    if {$output eq "NULL"} {
+      set output [$tap findITerm GCLK]
+    }
+    set nets [list [$output getNet]]
     while {[llength $nets] > 0} {
       set nets [lassign $nets net]
       foreach iterm [$net getITerms] {
@@ -341,26 +349,37 @@ if {[info exists spine_trunk_buffer]} {
     }
     return $sinks
   }
+  # A clock gate with its own tree counts as a tap of its own, since the trees
+  # of the gates differ with their registers (34 or 135 on the top).
   set taps {}
   foreach inst [$block getInsts] {
-    if {[string match clktap_* [$inst getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match clktap_*_gates [$inst getName]]} {
+      continue
+    } elseif {[string match clktap_* [$inst getName]]} {
       set sinks [tap_sinks $inst]
-      if {[llength $sinks] > 0} {
-        lappend taps [list $inst $sinks]
-      }
+      set input A
+    } elseif {[string match ICG* $master] && [lsearch -exact $trunk_nets [[[$inst findITerm GCLK] getNet] getName]] >= 0} {
+      set sinks [tap_sinks $inst]
+      set input CLK
+    } else {
+      continue
+    }
+    if {[llength $sinks] > 0} {
+      lappend taps [list $inst $sinks $input]
     }
   }
   set added 0
   for {set pass 0} {$pass < 20} {incr pass} {
     set means [lmap tap $taps {mean_arrival [lindex $tap 1]}]
-    set latest [tcl::mathfunc::max {*}$means]
     if {$pass == 0} {
+      set latest [tcl::mathfunc::max {*}$means]
       set tap_spread [expr {$latest - [tcl::mathfunc::min {*}$means]}]
       set stream [open $reports/cts_taps.rpt w]
       foreach tap $taps mean $means {
         lassign [[lindex $tap 0] getLocation] x y
         puts $stream [format "%-32s %8.1f %8.1f %4d %7.1f %7.1f" [[lindex $tap 0] getName] [ord::dbu_to_microns $x] \
-          [ord::dbu_to_microns $y] [llength [lindex $tap 1]] [get_property [get_pins [[lindex $tap 0] getName]/A] arrival_max_rise] $mean]
+          [ord::dbu_to_microns $y] [llength [lindex $tap 1]] [get_property [get_pins [[lindex $tap 0] getName]/[lindex $tap 2]] arrival_max_rise] $mean]
       }
       close $stream
     }
@@ -370,7 +389,7 @@ if {[info exists spine_trunk_buffer]} {
         set inst [lindex $tap 0]
         lassign [$inst getLocation] x y
         set name tap_delay_$added
-        insert_buffer -buffer_cell $block_delay_buffer -load_pins [get_pins [$inst getName]/A] -buffer_name $name \
+        insert_buffer -buffer_cell $block_delay_buffer -load_pins [get_pins [$inst getName]/[lindex $tap 2]] -buffer_name $name \
           -net_name $name -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
         incr added
         incr early

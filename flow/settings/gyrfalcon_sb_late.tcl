@@ -26,4 +26,4 @@ set leaf_balance_step 15                   ;# ps, about one such buffer at SS
 # Repeaters on the trunk stand every 35 um, a quarter of the column pitch.
 set spine_trunk_buffer BUFx12_ASAP7_75t_L
 set spine_trunk_step 35.1                  ;# um
-set spine_tap_loads 60                     ;# registers below one tap, three clusters
+set spine_tap_loads 32                     ;# registers below one tap, two clusters
