@@ -194,11 +194,21 @@ Clock, power and scan
   along the spine to the eight slice clock pins, each at the centre of the
   slice's port edge. The top's tree is balanced to the slices' own insertion
   delay.
-* The top's tree is buffered every 40 um along the spine. Leaf buffers and
-  clock gates whose registers see the edge early are delayed at their input
-  until the registers lie within about 30 ps of each other, because the port
-  budgets count from the mean arrival and the port registers must stay close
-  to it.
+* The top's trunk is built by the flow, not by the tree builder: a repeater
+  every 35 um from the clock pin up the centre channel to the spine's centre,
+  then to each half, each column and each strip of steering registers, so
+  every strip sees the same stages. The slices hang on their column's node.
+  Each half strip gets tap buffers for a few dozen registers each, the AHB
+  side's counter gates get a tap of their own ahead of them, and the tree
+  builder grows only the trees below the taps. The tree builder alone had
+  stopped its H-tree after two levels on the 12:1 strip region, leaving each
+  branch point to drive leaf buffers up to 180 um apart.
+* Taps, clock gates and leaf buffers whose registers see the edge early are
+  delayed at their input until the registers lie within about 30 ps of each
+  other, because the port budgets count from the mean arrival and the port
+  registers must stay close to it. The top's insertion delay is kept short,
+  because an input's hold and setup lose the 5% derate on the whole clock path
+  of its register.
 * Clock gates (ASAP7 ICG with the test enable on ``scan_en``) cover the token
   records, the row metadata and each macro's read and write clocks, which are
   gated by their enables.

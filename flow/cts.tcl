@@ -66,12 +66,11 @@ foreach iterm [$clock_net getITerms] {
 # levels, and each branch point drove 13 leaf buffers up to 180 um apart
 # through repair buffers. Here the top builds its own symmetric trunk along the
 # spine: from the clock pin up the centre channel to the spine's centre, then
-# halves, columns, strips and half strips, with a tap buffer for each half
-# strip. Every tap sees the same buffers and lengths of wire, and the tree
-# builder grows only the trees below the taps. The slices hang on their
-# column's node.
+# to the halves, the columns and the strips, with a repeater every trunk step.
+# Every strip sees the same buffers and lengths of wire. Each half strip gets
+# tap buffers, one for every few dozen registers, and the tree builder grows
+# only the trees below the taps. The slices hang on their column's node.
 set trunk_nets {}
-set trunk_registers {}
 if {[info exists spine_trunk_buffer]} {
   set dbu [$block getDbUnitsPerMicron]
   set trunk_master [[ord::get_db] findMaster $spine_trunk_buffer]
@@ -167,7 +166,6 @@ if {[info exists spine_trunk_buffer]} {
   }
   set pin_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-  set centre [expr {([lindex $columns 1] + [lindex $columns 2]) / 2.0}]
   set root [trunk_run clktrunk_root $pin_x 0 $pin_x $spine $clock_net]
   set node [dict create]
   foreach half {0 1} {
