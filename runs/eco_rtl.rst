@@ -140,5 +140,145 @@ new ``alloc_held``), at the slice (``write_held``, the OR of the four), and in
 and ``clear_backlog_reg``, and the AND at ``alloc_token_valid``), with
 ``u_clear.pick_valid_reg`` brought out as ``clear_pick_valid``.
 
+Workload goals
+--------------
+
+The ECO bench passes on this patch and misses both workload goals, at the top
+and at the slice alike. The base bench on the untouched base RTL meets them.
+
+.. code-block:: text
+
+   signoff run signoff/gyrfalcon_sb.eco.toml --only bench,goals --out build/eco_bench_0
+   PASS  bench        16 of 16 items passed, 97 s
+   figures: bench_lookups_per_kcycle=5409 bench_returns_per_kcycle=2691 bench_cycles=2890
+
+   signoff run signoff/sb_slice.eco.toml --only bench,goals --out build/eco_bench_1
+   PASS  bench        15 of 15 items passed, 89 s
+   figures: bench_lookups_per_kcycle=5409 bench_returns_per_kcycle=2691 bench_cycles=2890
+
+   signoff run signoff/gyrfalcon_sb.toml --only bench,goals --out build/base_bench_1
+   PASS  bench        16 of 16 items passed, 96 s
+   figures: bench_lookups_per_kcycle=8000 bench_returns_per_kcycle=3951 bench_cycles=2892
+
+The ``goals`` check also reports the die area as not measured, since none of
+these runs has a layout.
+
+In the base revision the workload takes one lookup and one issue per slice
+and cycle, so a cycle in which the allocation stage holds with an issue in it,
+or ``alloc_ready`` is 0, can cost an issue. The port clash itself sets the
+limit, not only the ``alloc_ready`` terms. Clears and allocation writes each
+come in 34 to 38% of the cycles, and destination groups of one, two and four
+registers share a bank in about three pairs out of four, so a clear holds the
+write in 12 to 18% of the slice cycles.
+
+We tried the two changes of the ``alloc_ready`` terms that keep every clear on
+its ports:
+
+* Hold term on the banks. ``alloc_ready`` falls only when the picked token's
+  record mask and the mask that the write register will hold share a bank,
+  which predicts the hold exactly (about 12 more gates).
+* Queue term from the free skid entries. ``alloc_ready`` stays 1 while the skid
+  queue after the edge, the issue at the slice's ``alloc_valid`` and
+  ``alloc_ready`` itself add up to at most 2, or 1 with the hold term. That is
+  the worst case of a hold of four cycles with every issue in flight, with the
+  issue of the pins' current cycle counted as arriving (about 10 more gates).
+
+Both together give 6,101 lookups per kcycle. A second flop holding the last
+cycle's ``alloc_ready`` removes the counted-as-arriving issue and gives 6,425,
+but the stage then holds in 19.6% of the cycles. Going further needs the clears
+to avoid the write. When the clear engine holds back a picked token whose banks
+meet the next cycle's write, the holds drop and the tokens stay longer in
+``clear_depth``, so the backlog flag takes over. Only with the flag's upper
+mark raised from six to ten do the figures come near the goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - lookups per kcycle
+     - returns per kcycle
+     - stage held with an issue in it
+     - backlog flag set
+     - ``alloc_ready`` 0
+   * - this patch
+     - 5,409
+     - 2,691
+     - 1,801
+     - 35
+     - 5,183
+   * - hold term on the banks
+     - 5,505
+     - 2,715
+     - 1,866
+     - 26
+     - 4,983
+   * - and queue term from the free entries
+     - 6,101
+     - 3,043
+     - 2,652
+     - 90
+     - 3,796
+   * - and a flop with the last ``alloc_ready``
+     - 6,425
+     - 3,248
+     - 3,134
+     - 63
+     - 3,148
+   * - clear engine holds a meeting token back once
+     - 6,919
+     - 3,436
+     - 973
+     - 588
+     - 2,163
+   * - clear engine holds it back while ``clear_depth`` is 3 or less
+     - 7,213
+     - 3,620
+     - 967
+     - 383
+     - 1,572
+   * - clear engine holds it back with no limit
+     - 7,194
+     - 3,568
+     - 0
+     - 1,606
+     - 1,607
+   * - base port priority, backlog flag only
+     - 7,140
+     - 3,533
+     - 0
+     - 1,715
+     - 1,716
+   * - no limit, upper mark 10
+     - 7,691
+     - 3,837
+     - 0
+     - 633
+     - 633
+   * - held back while ``clear_depth`` is 5 or less, upper mark 10
+     - 7,709
+     - 3,799
+     - 398
+     - 44
+     - 581
+
+The last three columns count slice cycles in the 2,000-cycle window of the
+workload over the eight slices (16,000 in all). No variant that keeps every
+clear on its ports and the marks at six and two meets either goal, so the
+patch is left as it was. Meeting the goals needs a change to what the ECO
+revision must do: the backlog marks, the clear engine's freedom to hold back a
+token, a second allocation write register, or the goals themselves.
+
+The variants were hand edits of the patched copy in ``build/eco``, compiled
+with the sign-off's Verilator command and run on the workload test (seed 1)
+with counters on the slices' internal signals. None of them is in the
+repository. The bench checks that a variant changes on purpose were switched
+off in the copy, which leaves the report order, token and data checks. The
+two ``alloc_ready`` changes passed the random runs of seeds 1 and 2 and the
+ECO directed cases with no lost or reordered report. The clear engine
+variants were run on the workload only. Those that hold a token back once
+fail the bench's report delay check, whose model of the clear queue has no
+such wait, and those with the upper mark at ten fail its backlog check, as
+they must. The reference and pipeline models have not seen any variant.
+
 Not run: coverage, mutants, gate simulation and equivalence of the ECO
 revision, and any layout of it.
