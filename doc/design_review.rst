@@ -117,21 +117,24 @@ test or run that covers the fix, and says where that is still to come.
      - Macro clocks are gated by their enables, the reserved M6 bands stay
        off the macro strip, M5 stripes over the macros are dense, and both
        grids are sized on sign-off's figure.
-     - sign-off ``ir`` at each level (to come)
+     - sign-off ``ir`` at each level: 0.43% in the slice (run slice-8) and
+       0.88% at the top, worst rail (run top-9)
    * - DR-12
      - high
      - With the parent's M8 straps at unstated positions, the M7 straps
        overhang their last feed by 47.5 um and drop 3.9%.
      - The integration note fixes the strap pitch (40 um at most) and a strap
        over each row of macro strips, and these are sign-off's power sources.
-     - sign-off ``ir`` at the top (to come)
+     - sign-off ``ir`` at the top with those sources: 0.88% worst rail
+       (run top-9)
    * - DR-13
      - medium
      - The slice resets from its port directly, so every register with a
        reset is a port register, held to the port skew window.
      - The slice registers ``rst_n`` once at its port edge and resets from
        that copy.
-     - sign-off ``clocks`` at the slice (to come)
+     - sign-off ``clocks`` at the slice passes, port-register skew
+       included (run slice-8)
    * - DR-14
      - high
      - In the ECO revision an allocation write is held behind clears while
@@ -141,8 +144,8 @@ test or run that covers the fix, and says where that is still to come.
        register.
      - slice pipeline model (``pipeline_eco``, ``pipeline_eco4`` pass and
        ``pipeline_eco_no_skip`` fails, with the ECO switch as the RTL patch);
-       reference model ``case_eco_skip`` and ECO random traffic; bench case in
-       the ECO revision (to come)
+       reference model ``case_eco_skip`` and ECO random traffic; ECO bench
+       case ``eco_own_write`` (ECO bench record)
    * - DR-15
      - high
      - All tokens of a slice are outstanding when warp 0 issues its ready
@@ -157,8 +160,8 @@ test or run that covers the fix, and says where that is still to come.
        ``alloc_ready`` is 0 while fewer than five tokens are free, so an
        accepted issue never waits.
      - bench assertions on the hold and on the report in every run;
-       ``test=tokens`` (all tokens outstanding); the changed revision's
-       bench (to come)
+       ``test=tokens`` (all tokens outstanding); the ECO bench's hold and
+       report checks in every run (ECO bench record)
    * - DR-16
      - high
      - Warp 0 holds A and B in its rows, and A's issue is accepted but
@@ -185,4 +188,5 @@ test or run that covers the fix, and says where that is still to come.
      - bench matches tokens by order and checks the four-cycle delay of the
        base revision; ``test=tokens`` (back-to-back long issues); reference
        model ``case_eco_order`` and ECO random traffic (reports in order, one
-       token mark each); bench case in the ECO revision (to come)
+       token mark each); ECO bench case ``eco_report_wait``
+       (ECO bench record)

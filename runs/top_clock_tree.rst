@@ -1,0 +1,120 @@
+Top clock tree: a trunk along the spine
+=======================================
+
+Run top-9 closed with its top registers 64.0 ps apart at SS on the routed
+wires, setup short by 9.8 ps and hold by 17.6 ps on the allocation inputs,
+and a clock slew of 64.5 ps at TT on ten return registers. Trials top-10a to
+top-10e built the top's tree again from top-9's placement, in a build folder
+of their own, through the clock tree, its repair and global routing.
+
+Cause
+-----
+
+The tree builder saw 980 register sinks and made 50 clusters of them. Its
+log for the register tree of run top-9:
+
+.. code-block:: text
+
+   [INFO CTS-0019]  Total number of sinks after clustering: 50.
+   [INFO CTS-0025]     Width:  363.3020.
+   [INFO CTS-0026]     Height: 31.3208.
+    Level 1
+       Direction: Horizontal
+       Sinks per sub-region: 25
+    Level 2
+       Direction: Vertical
+       Sinks per sub-region: 13
+   [INFO CTS-0032]  Stop criterion found. Max number of sinks is 15.
+
+The H-tree cuts its region alternately across and along, and stops once a
+branch holds 15 clusters or fewer. The steering strips make a region twelve
+times as wide as it is high, so the tree stopped after one useful cut, and
+each of its four branch points drove 13 leaf buffers spread over 180 um. The
+repair of the clock nets then put buffers on the longest leaf nets. On the
+routed database of top-9:
+
+.. code-block:: text
+
+   max_length2226 at (350.9, 99.5) driven by clkbuf_leaf_27_core_clk_regs
+   wire2225 at (429.4, 106.5) driving gen_slice[3].u_steer.issue_open[*]_reg at x = 500 to 515
+   max_length2224 at (452.7, 77.4) driven by clkbuf_leaf_28_core_clk_regs
+   wire2223 at (363.2, 84.9) driving slice_ret_valid_q[31]_reg, ret_token_q[9]_reg at x = 281
+
+A leaf 150 um from its registers clocked the allocation input's registers of
+slice 3 about 20 to 60 ps after the other leaves at SS on the extracted wires, and the
+return registers' leaf ran 170 um, which gave the clock slew miss. The
+placement estimate on which the leaf balance was judged (the M5 wire model)
+put the same leaves 63 to 94 ps later than the extracted wires and ordered
+them differently, so balancing on it could not remove the spread.
+
+Fix
+---
+
+``flow/cts.tcl`` builds the top's trunk itself (``SPINE TRUNK``): from the
+clock pin up the centre channel to the spine's centre, then to each half,
+each column and each strip, with a BUFx12 every 35 um, so that every strip
+sees the same stages and lengths of wire. The slices hang on their column's
+node. Each half strip gets tap buffers of at most 32 registers, and the
+tree builder grows only the trees below the taps (``-clk_nets``). The AHB
+side's counter gates get a tap of their own on their half's node, ahead of
+the others, to make up for the gate and the tree below it. A tap balance
+then delays early taps and gates at their input, against the latest tap's
+mean before the first pass, and the leaf balance takes what is left.
+
+Trials
+------
+
+All figures are the flow's own, at SS for setup and FF for hold; "leaves"
+is the spread of the leaf groups' mean arrivals after the tree builder, on
+the placement estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - leaves before balance (ps)
+     - balance buffers
+     - after the tree's repair: setup WNS, hold buffers
+   * - top-9
+     - tree builder alone
+     - about 80
+     - leaf balance only
+     - +5.4 ps, 28
+   * - top-10a
+     - trunk, counter gates on the taps
+     - 455 to 696
+     - 1,651
+     - not run
+   * - top-10b
+     - counter gates on the column node
+     - 455 to 616
+     - 1,157
+     - not run
+   * - top-10c
+     - tap balance against the latest tap of each pass
+     - 870 to 933 after the taps
+     - 188 + 863, insertion 940 ps
+     - -44.2 ps, 547
+   * - top-10d
+     - taps split to 60 registers
+     - taps 458 to 521
+     - 449 + 814
+     - not run
+   * - top-10e
+     - taps of 32, gates tap on the half node, gates balanced as taps, fixed target
+     - taps 458 to 521, leaves 558 to 588
+     - 207 + 267, insertion 592 ps
+     - +40.9 ps, 5
+
+Trial top-10c shows why the insertion must stay short. A tap buffer's delay
+buffer cost more than its own 25 ps, so each pass overshot the latest tap,
+the next pass chased it, and the registers ended at 940 ps. An input is timed
+from the mean arrival without any common path credit, so its hold and setup
+lose the 5% derate on the whole clock path of its register: with 940 ps of
+insertion the repair after the tree needed 547 hold buffers and still left
+setup 44 ps short. Trial top-10e measures against a fixed target and keeps
+the insertion at 592 ps on the placement estimate, about that of top-9.
+
+At global routing, trial top-10e repaired setup to +10.2 ps at SS, against
+-1.0 ps for top-9.
