@@ -10,11 +10,13 @@ TARGET_SELFTEST ?= $(BUILD_DIR)/targets_selftest
 
 TARGETS_PY := openroad -python -no_splash -exit scripts/targets.py
 CLOCK_TARGETS := openroad -no_init -no_splash -exit -threads 1 scripts/clock_targets.tcl
+MACRO_M4 := klayout -zz -r scripts/macro_m4.py -rd level=$(LEVEL) -rd macro=fakeregfile_64x64 \
+  -rd lef=$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 
 ifeq ($(LEVEL),sb_slice)
-TARGET_CHECKS := utilization slvt clock_SS clock_FF m6 ir spares
+TARGET_CHECKS := utilization slvt clock_SS clock_FF m6 ir spares macro_m4
 else
-TARGET_CHECKS := slvt clock_SS clock_FF m6 ir
+TARGET_CHECKS := slvt clock_SS clock_FF m6 ir macro_m4
 endif
 
 # CHECKS
@@ -26,8 +28,10 @@ check_spares = $(TARGETS_PY) spares $(LEVEL) $(1) $(2)
 check_ir = $(TARGETS_PY) ir $(LEVEL) $(1) $(BUILD_DIR)/reports $(2)
 check_clock_SS = env TARGET_CORNER=SS TARGET_DATABASE=$(1) TARGET_RESULT=$(2) $(CLOCK_TARGETS)
 check_clock_FF = env TARGET_CORNER=FF TARGET_DATABASE=$(1) TARGET_RESULT=$(2) $(CLOCK_TARGETS)
+check_macro_m4 = $(MACRO_M4) -rd gds=$(1) -rd out=$(2)
 input_utilization = $(TARGET_START_DB)
 input_ir = $(TARGET_SIGNOFF)
+input_macro_m4 = $(BUILD_DIR)/final.gds
 
 .PHONY: targets targets-selftest
 
@@ -43,10 +47,11 @@ $(TARGET_RESULTS)/%.tsv: FORCE
 	-@$(call check_$*,$(or $(input_$*),$(TARGET_DB)),$@) > $(basename $@).log 2>&1
 
 # SELF-TEST
-# Every check must report a miss on a bad input made from the placed database:
+# Every check must report a miss on a bad input, most made from the placed database:
 # cells grown by 5 points, SLVT on half the cells, no clock tree, a wire and a
-# strap in the M6 reservation, an IR figure over the level's share and a
-# missing spare.
+# strap in the M6 reservation, an IR figure over the level's share, a
+# missing spare, and a grid pad off the register file's pins in a small GDS
+# of its own.
 define expect_miss
 	@rm -f $(TARGET_SELFTEST)/$(1).tsv
 	-@$(call check_$(2),$(3),$(TARGET_SELFTEST)/$(1).tsv) > $(TARGET_SELFTEST)/$(1).log 2>&1
@@ -77,4 +82,6 @@ endif
 	$(call expect_miss,m6_strap,m6,$(TARGET_SELFTEST)/m6_strap.odb)
 	@python3 tests/cases/ir_over_share.py $(LEVEL) $(TARGET_SELFTEST)/ir_over_share.json >> $(TARGET_SELFTEST)/cases.log 2>&1
 	$(call expect_miss,ir_over_share,ir,$(TARGET_SELFTEST)/ir_over_share.json)
+	@klayout -zz -r tests/cases/pad_off_pin.py -rd top=$(LEVEL) -rd out=$(TARGET_SELFTEST)/pad_off_pin.gds >> $(TARGET_SELFTEST)/cases.log 2>&1
+	$(call expect_miss,pad_off_pin,macro_m4,$(TARGET_SELFTEST)/pad_off_pin.gds)
 	@echo "PASS: every target check reports a miss on its bad input"
