@@ -74,11 +74,14 @@ Open:
   spacing markers there that the router did not clear; the cause is not
   found.
 - The top's `drc` check finds 2,744 markers of rule M4.W.3 (M4 vertical
-  width an even multiple of its minimum) in the windows it sampled, all inside
-  the slices' register-file footprints, where the slice grid's vias land on
-  the macros' M4 supply pins and the macro has no layout. The slice's own run
-  shows none; why the two differ is not found. The row is pending, so the
-  next whole top run can end no better than SIGNOFF OPEN.
+  width an even multiple of its minimum) in the windows it sampled. Each is
+  an edge of a slice grid via's M4 pad on a register file's supply pin. The
+  slice cell in the top's GDS matches the slice's own GDS, but `signoff`
+  draws the register file's LEF pins only at the level that places it, so
+  at the top the pads reach the deck without the pin metal they join (see
+  `runs/drc_m4w3.rst`). The row is pending as a fault of the command, the
+  own target `macro_m4` stands in, and the next whole top run can end no
+  better than SIGNOFF OPEN.
 - Own targets that miss: clock skew at SS at both levels (67.6 ps and
   66.6 ps against 56 ps), and the balance of the top's registers against the
   slices' (141.3 ps at SS, 86.7 ps at FF), which the slice's own spread
