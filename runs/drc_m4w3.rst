@@ -1,0 +1,209 @@
+Top DRC: rule M4.W.3 over the slices' register files
+=====================================================
+
+The whole sign-off of run top-9 failed ``drc`` on one rule, in the 213 of
+the top's 1,064 windows that the deck sampled:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 2390 s
+           fail rule/M4.W.3: 2744 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (31.31, 7.15) in gyrfalcon_sb, (31.53, 7.15) in gyrfalcon_sb, (33.83, 7.15) in gyrfalcon_sb and 2741 more; stock blocks have none
+           note: the deck ran on 213 of the die's 1064 windows; --seed draws others
+
+The slice's own run (slice-8) passed ``drc`` on 36 of its 98 windows, with
+one note that the top's run does not print:
+
+.. code-block:: text
+
+   note: black boxes with no layout, taken as their LEF pins: fakeregfile_64x64
+
+We found that both runs see the same shapes, and that only the way the
+command draws the register file differs. The slice's layout and the GDS
+merge are right, and nothing in the flow was changed. The marker stays on
+the pending list as a fault of the command, and an own check stands in.
+
+The markers
+-----------
+
+The coordinates in ``violations.txt`` are the top's. Slice 4 is placed FS at
+1.296 2.700 um, which the GDS writes as a mirrored copy at 1.296 69.930 um,
+so the first marker (31.314 7.098 to 7.194 um) lies at 30.018 62.784 um in
+the slice, in bank 0 (placed at 25.218 38.112 um). Each of the 2,744
+markers lies on one of the register file's M4 supply pins (1,390 on VSS and
+1,354 on VDD), in 21 of the 32 register files.
+
+In the deck, ``M4.W.3`` takes the vertical edges of every M4 piece narrower
+than 481 nm and flags those 48, 96, ... 480 nm long, so a short piece of M4
+must be an odd multiple of 24 nm tall. At the first marker the M4 is the
+bottom pad of a ``via4_5_216_96_2_1_250_58`` of the slice's macro grid,
+216 nm wide and 96 nm tall (30.018 to 30.234 um by 62.736 to 62.832 um),
+with two V4 cuts under the M5 strap. It covers the full height of the VSS
+pin ``RECT 0.096 24.624 8.264 24.720``. Alone it is 96 nm (4 x 24 nm) tall
+and 216 nm wide, so both of its vertical edges are flagged, which gives two
+markers per pad. Joined to the pin's metal it is part of an 8.168 um strip,
+whose vertical edges are too far apart for the rule to pair them, so the
+rule has nothing to flag.
+
+The two GDS files
+-----------------
+
+The slice cell inside the top's GDS was compared with the slice's own GDS
+in KLayout, flattened, on every layer that either file holds (39 layers,
+M4, V3, V4, M5 and the pin layers among them). The XOR is empty on every
+layer. In a window of 3 x 1 um around the first marker both hold the same
+three M4 pads, six V4 cuts, six M5 straps and no V3, and the top adds no
+shape of its own there. The register file is an empty cell in both, since
+the kit ships no layout for it. The GDS merge in ``flow/gds.py`` is
+therefore not at fault.
+
+What each run gives the deck
+----------------------------
+
+The command cuts the GDS into window files that the deck reads. Its note
+says that it draws a black box as its LEF pins, and it does so for the
+cells that the checked database places. In the slice's run the register
+files are placed in the slice's database, so the pins are drawn on M4. In
+the top's run they are inside ``sb_slice``, a hardened block with a GDS, and
+no pin is drawn. The window files show this directly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window file
+     - M4 at the pad (slice coordinates)
+   * - slice, seed 0, window34 (bank 0, pad at 30.018 50.448 um)
+     - one piece, 25.314 to 33.482 um by 50.448 to 50.544 um (pin and pads)
+   * - top, window55 (bank 0 of slice 4, pad at 30.018 62.784 um)
+     - the pads alone, 216 x 96 nm each
+
+Raw ``M4.W.3`` items in the windows' marker databases, before the command's
+filtering:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - windows
+     - windows over a register file
+     - raw M4.W.3 items
+   * - slice-8 sign-off, seed 0
+     - 36 of 98
+     - 7 of 24
+     - 0
+   * - seeds 1, 2, 3, 4, 5, 7, 10 and 13
+     - 36 of 98 each
+     - 19 of 24 in all
+     - 0
+   * - top-9 sign-off
+     - 213 of 1,064
+     - not counted
+     - 3,580 in 41 windows, 2,744 once each window keeps only its own
+
+Windows checked in the slice
+----------------------------
+
+The slice's die is cut into 14 x 7 windows of 9.45 x 9.60 um. The four
+register files cover 24 of them (columns 2, 3, 6, 9, 10 and 13, rows 3 to
+6, counted from 0 at the lower left). We ran ``signoff run
+signoff/sb_slice.toml --only drc --seed N`` on the files of slice-8, with 4
+cores for seeds 1 to 4 and 3 cores after, and named each window file's
+square by the small shapes it holds. The draw favours windows with many
+signal wires, so the squares over the middle of the macros come up rarely.
+To choose seeds 5, 7, 10 and 13, seeds 5 to 37 were started, their window
+files read and the runs stopped before the deck ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - deck time (s)
+     - register-file windows drawn (column, row)
+     - new
+   * - 0
+     - 962 (slice-8)
+     - (2,3) (2,5) (3,5) (6,3) (9,3) (10,3) (10,6)
+     - (2,3) (2,5) (3,5) (6,3) (9,3) (10,3) (10,6)
+   * - 1
+     - 643
+     - (2,4) (2,5) (2,6) (6,3) (9,3) (9,5) (13,3) (13,6)
+     - (2,4) (2,6) (9,5) (13,3) (13,6)
+   * - 2
+     - 572
+     - (2,3) (2,4) (6,3) (9,3) (13,3)
+     - none
+   * - 3
+     - 652
+     - (9,3) (10,3)
+     - none
+   * - 4
+     - 580
+     - (2,3) (2,4) (3,3) (3,4) (9,5) (10,3) (13,3)
+     - (3,3) (3,4)
+   * - 5
+     - 679
+     - (2,6) (6,3) (9,4) (10,3) (13,3)
+     - (9,4)
+   * - 7
+     - 668
+     - (2,3) (2,5) (3,3) (3,5) (9,5) (9,6)
+     - (9,6)
+   * - 10
+     - 781
+     - (2,3) (2,4) (6,3) (10,5)
+     - (10,5)
+   * - 13
+     - 650
+     - (2,3) (3,6) (6,5) (9,3)
+     - (3,6) (6,5)
+
+Every run passed ``drc`` with no raw ``M4.W.3`` item, and 19 of the 24
+windows over the register files were checked. In the draws of seeds 0 to
+37, the squares (6,4), (6,6), (13,4) and (13,5) never came up, and (10,4)
+came up only in seeds 22, 24 and 26, whose decks were not run.
+
+Cause and what stands in
+------------------------
+
+The slice's layout does not break the rule: every pad lies on a pin and
+joins the pin's metal, which the slice's own run draws. The top's run sees
+the same pads without the pins, because it draws a kit macro without layout
+only where the checked database places it, and not inside a hardened block.
+No change to ``flow/gds.py`` or ``flow/pdn.tcl`` is made. A via with a
+72 nm pad would hide the markers, but it would change the grid to suit the
+command, and it was not tried.
+
+The row ``gyrfalcon_sb:drc:rule/M4.W.3`` in ``signoff/pending`` now starts
+with ``tool:``. The own target ``macro_m4`` (``scripts/macro_m4.py``, run by
+``make targets`` at both levels) stands in. It places the register file's
+LEF at every copy in the GDS, through the slice's placement in the top, and
+requires every M4 shape inside the macro's M4 obstruction to lie on one of
+its M4 pins. A pad on a pin joins the pin strip, so ``M4.W.3`` cannot flag
+it, and a pad off the pins is reported. The self-test writes a small GDS
+with a block placed mirrored, one pad on a VSS pin and one pad 384 nm off
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - slice-8 ``final.gds``
+     - PASS, 0 of 1,036 M4 shapes in 4 obstructions off the pins
+   * - top-9 ``final.gds``
+     - PASS, 0 of 8,288 M4 shapes in 32 obstructions off the pins
+   * - ``tests/cases/pad_off_pin.py`` (``make targets-selftest LEVEL=gyrfalcon_sb``)
+     - FAIL, 1 of 2 M4 shapes off the pins, at 32.466 6.714 um
+
+Not checked
+-----------
+
+- The top's ``drc`` was not run again. The next whole top run will end with
+  this row open.
+- The slice's deck did not check the windows (6,4), (6,6), (10,4), (13,4)
+  and (13,5). The own check reads all four register files whole.
+- Only M4 is held to the pins. Over the register files the only other
+  markers in either run are of the via rules V5.M6.AUX.2 and V6.M7.AUX.2,
+  which stock blocks break too and the command does not judge.
+- Of the targets, only ``macro_m4`` was run on the final GDS of both levels.
+  The self-test ran at the top level only, because the copy of the slice's
+  files used here holds no ``2_pdn.odb`` for the slice's other bad inputs.
