@@ -11,38 +11,72 @@ foreach {layer adjustment} $route_adjustments {
   }
 }
 
+proc report_slack {stream title} {
+  puts $stream $title
+  foreach corner {SS FF} {
+    puts $stream [format "%s setup WNS %.1f TNS %.1f hold WNS %.1f ps" $corner [worst_slack -max -corner $corner] \
+      [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# A Vt swap keeps the cell's pins and obstructions where they were, so its
+# wires still fit.
+proc master_layout {master} {
+  set layout [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend layout [$mterm getName] [lsort $shapes]
+  }
+  set shapes {}
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getType] in {ROUTING CUT}} {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  lappend layout OBS [lsort $shapes]
+  return $layout
+}
+
+proc same_layout {inst old_master} {
+  set master [$inst getMaster]
+  return [expr {[$master getName] eq $old_master ||
+                [master_layout $master] eq [master_layout [[ord::get_db] findMaster $old_master]]}]
+}
+
 # PARASITICS
 # The router's own wires, extracted in a session of their own.
 foreach corner {SS FF} {
   read_spef -corner $corner $build/5_route.spef
 }
 set stream [open $reports/route_wns.rpt w]
-puts $stream "before repair"
-foreach corner {SS FF} {
-  puts $stream [format "%s setup WNS %.1f TNS %.1f hold WNS %.1f ps" $corner [worst_slack -max -corner $corner] \
-    [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-}
-
-# A level with hardened blocks goes to the finish unrepaired. On the top (run
-# top-9) the repair touched 19 nets, but the detailed router then reported
-# 1,249 M1 and 446 M2 spacing markers, which two passes hardly reduced,
-# although the routed database had none. Its last misses stand in the
-# pending list instead.
-if {[llength $hard_blocks] > 0} {
-  puts $stream "no repair at this level, the routed database goes to the finish as it is"
-  close $stream
-  save_stage 5_3_route_repair
-  exit
-}
+report_slack $stream "before repair"
 
 # ECO REPAIR
-# Slew, capacitance and fanout first, then setup and hold. Cells that the
-# repair adds, resizes or moves take their nets with them: those nets lose
-# their wires and are routed again, and nothing else is touched.
+# Slew, capacitance and fanout first, then setup and hold.
 set block [ord::get_db_block]
 set placed [dict create]
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  dict set connections [$net getName] [net_pins $net]
 }
 # The hold margin covers what the block loses in the flat timing of the
 # whole hierarchy.
@@ -58,37 +92,100 @@ if {$repair_hold} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0
   set_dont_use $place_dont_use
 }
-legalize
 
-set touched [dict create]
+# LEGALIZATION
+# Every cell that kept its layout is locked, so that only new and resized
+# cells move, and only into free sites.
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {![dict exists $placed $name] || [dict get $placed $name] ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name] &&
+      [same_layout $inst [lindex [dict get $placed $name] 0]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+legalize
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+report_slack $stream "after repair, before the changed nets are routed again"
+
+# NETS ROUTED AGAIN
+# A net loses its wires when a cell on it is new, resized or moved, or when
+# its pins changed (a removed buffer, swapped pins). Nothing else is touched.
+set touched [dict create]
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name]} {
+    set reason "new cell $name"
+  } else {
+    lassign [dict get $placed $name] master location orient
+    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+      set reason "moved cell $name"
+    } elseif {![same_layout $inst $master]} {
+      set reason "resized cell $name"
+    } else {
+      incr swapped [expr {$master ne [[$inst getMaster] getName]}]
+      continue
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] $reason
     }
   }
 }
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] ni {POWER GROUND} && ![dict exists $touched $name] &&
+      (![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net])} {
+    dict set touched $name "pins changed"
   }
 }
-puts "[dict size $touched] nets routed again"
+set listing [open $reports/route_repair_nets.rpt w]
+dict for {name reason} $touched {
+  puts $listing "$name: $reason"
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+close $listing
+puts "[dict size $touched] nets routed again, see $reports/route_repair_nets.rpt; $swapped cells swapped Vt in place"
 
 # The router's own wires fill the global grid, so the few nets routed again may
 # show congestion there. The detailed router's count below is the check.
 global_route -end_incremental -allow_congestion
+
+# The router reads a kept wire back under its net's non-default rule, the
+# tapered vias and patches at the pins too, so every clock pin of the tree
+# showed M1 and M2 spacing markers that the first route never had. The rule
+# is taken off the nets that keep their wires for this route, and put back
+# after it.
+set held_rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && ![dict exists $touched [$net getName]]} {
+    lappend held_rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+puts "[expr {[llength $held_rules] / 2}] nets keep their wires without their non-default rule for this route"
 detailed_route -output_drc $reports/route_repair_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [drt::detailed_route_num_drvs]
+foreach {net rule} $held_rules {
+  $net setNonDefaultRule $rule
+}
 if {$violations > 0} {
   fail "$violations routing violations remain after the repair, see $reports/route_repair_drc.rpt"
 }
-puts $stream "[dict size $touched] nets routed again, timing after the repair is read from the final extraction"
+if {![design_is_routed]} {
+  fail "some nets are not routed after the repair"
+}
+puts $stream "[dict size $touched] nets routed again, timing with their new wires is read from the final extraction"
 close $stream
 
 save_stage 5_3_route_repair

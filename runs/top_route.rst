@@ -157,8 +157,9 @@ With the router's own wires extracted, setup at SS came to -24.6 ps (TNS
 changed 19 nets (one slew and four hold endpoints), but the detailed router
 that followed reported 1,249 M1 and 446 M2 spacing markers, which it brought
 only to 1,695 in two passes of about 20 minutes each, though the routed
-database had no marker. The run was stopped there, and the cause is not
-found. The route repair stage now leaves a level with hardened blocks as
+database had no marker. The run was stopped there. The cause, the clock
+tree's non-default rules as the router reads them back, was found later
+(``top_route_repair.rst``). The route repair stage now leaves a level with hardened blocks as
 routed (8c17b58), so the top went to fill and GDS without it. The stages up
 to detailed routing were not run again for that change: their inputs are
 unchanged, and their keys were brought back to the same content.

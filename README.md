@@ -69,10 +69,10 @@ Open:
 
 - The top misses setup by 9.8 ps and hold by 17.6 ps on a few input paths,
   slew by 70 ps on one net and clock slew at TT by 4.5 ps on 10 return
-  registers (see `signoff/pending` and `runs/top_route.rst`). The repair on
-  the routed database is skipped at the top, because its reroute left 1,249
-  spacing markers there that the router did not clear; the cause is not
-  found.
+  registers (see `signoff/pending` and `runs/top_route.rst`). Run top-9
+  skipped the repair on the routed database. That repair now routes clean at
+  the top as well (`runs/top_route_repair.rst`), but the final top has not
+  been rebuilt with it.
 - The top's `drc` check finds 2,744 markers of rule M4.W.3 (M4 vertical
   width an even multiple of its minimum) in the windows it sampled, all inside
   the slices' register-file footprints, where the slice grid's vias land on
