@@ -6,15 +6,16 @@ with the router's extracted wires, legalizes, takes the wires off the nets
 whose cells changed and routes those nets again. It worked on the slice, but
 on the top of run top-9 the detailed router reported 1,249 M1 and 446 M2
 spacing markers after a repair of 19 nets and left 1,695 after two passes of
-20 minutes, so the stage skipped levels with hardened blocks (8c17b58). The
+about 20 minutes, so the stage skipped levels with hardened blocks (8c17b58). The
 cause is the clock tree's non-default rules, as read back by the router.
 With those rules taken off the kept wires for the ECO route, the stage now
 ends with no marker at the top in two passes, and runs at both levels.
 
 All runs below start from run top-9's ``5_route.odb`` and ``5_route.spef``
 (copied into a build folder of their own) and from slice-8's for the slice.
-They ran on 6 threads on a machine shared with other jobs (load 20 to 30 on
-15 cores), so their times are longer than an idle machine gives.
+The stage ran on 6 threads on the top and on 5 on the slice, on a machine
+shared with other jobs (load 20 to 30 on 15 cores), so its times are longer
+than an idle machine gives.
 
 Diagnosis
 ---------
