@@ -110,6 +110,17 @@ after the last pass.
      - 0
      - 8,468
      - top_route
+   * - slice-9
+     - ``sb_slice``, 80 tokens
+     - RTL of 197f431, slice stages of 3687251
+     - routed, GDS, whole sign-off (SIGNOFF PASS)
+     - +8.7 (sign-off)
+     - 0
+     - +5.0 at FF (sign-off)
+     - 0
+     - 0
+     - 8,468
+     - slice_clock_skew
    * - top-1
      - ``gyrfalcon_sb``
      - RTL of b59dfd4, flow before 6c6c365

@@ -133,15 +133,21 @@ Attempts that were dropped
 * On top of that, the branch buffers that drive gates as BUFx12f: 45.4 ps,
   too little to keep.
 
-Open
-----
+Routed result
+-------------
 
-The fix has not been routed or extracted, so the target on the final slice
-(``slice_core_clk_ss`` among the pending items) is still to be judged by the
-next full run. The global-route estimate read 105.6 ps where slice-8's
-extraction read 67.6 ps, so 47.3 ps should land well inside 56 ps, but that
-is not shown. The latest registers (``u_sweep.word``) hang on branches that
-still carry 10 to 20 gates, each gate loading its branch more than twice
-as much as the leaf buffer it replaces. The top's tree hangs no gates and is
-unchanged apart from the gate cells, which it does not use; its clock stage
-was not run.
+Run slice-9 took the change through routing, route repair, fill and
+extraction (slice stages of 3687251). On its extracted wires the own clock
+target reads:
+
+.. code-block:: text
+
+   slice_core_clk_ss  skew 50.1 ps, insertion 166.8 to 216.9 ps over 3534 sinks (extracted)  PASS
+   slice_core_clk_ff  skew 38.4 ps, insertion 96.2 to 134.6 ps over 3534 sinks (extracted)   PASS
+
+against 67.6 ps and 31.4 ps for slice-8, so the pending row is removed. The
+whole ``signoff run`` of slice-9 ends in SIGNOFF PASS (29 checks, setup
++8.7 ps at SS and hold +5.0 ps at FF), the scan flush passes on all four
+chains, and all nine own targets are met. The latest registers
+(``u_sweep.word``) still hang on branches that carry 10 to 20 gates. The top
+does not use the gate cells, since its gates have trees of their own.
