@@ -1,0 +1,589 @@
+import glob
+import gzip
+import os
+import random
+import re
+import sys
+
+import odb
+import openroad
+from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import level  # noqa: E402
+
+BUFFER = re.compile(r"^BUFx\w+_ASAP7_75t_(R|L|SL)$")
+SCAN_FLOP = re.compile(r"^SDFHx\d_ASAP7_75t_(R|L|SL)$")
+WRITE_PINS = re.compile(r"^(wen_in|waddr_in|wdata_in|wmask_in)")
+CLEAR_SIDE = re.compile(r"^(u_clear|u_allocator)\.")
+WIDTH = 4096                               # patterns a simulation runs at once
+
+config = level.load()
+build = os.environ["BUILD_DIR"]
+base = os.environ["ECO_BASE"]
+report_lines = []
+
+
+def fail(message):
+    print(f"FAIL: {message}")
+    sys.exit(1)
+
+
+def note(line):
+    print(line)
+    report_lines.append(line)
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def escaped(name):
+    return re.sub(r"([\[\]])", r"\\\1", name)
+
+
+# SESSION
+# The edits run in the session that started the incremental global route, so
+# that the router sees every net whose pins they change.
+tech = Tech()
+design = Design(tech)
+tcl = design.evalTclString
+tcl("source flow/eco_route.tcl")
+tcl(f"eco_open {base}")
+db = openroad.get_db()
+block = openroad.get_db_block()
+dbu = block.getDbUnitsPerMicron()
+
+
+def inst(name):
+    found = block.findInst(escaped(name))
+    if found is None:
+        fail(f"no instance {name}")
+    return found
+
+
+def pin_net(instance, pin):
+    net = instance.findITerm(pin).getNet()
+    if net is None:
+        fail(f"{plain(instance.getName())}/{pin} is not connected")
+    return net
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def output_net(instance):
+    for iterm in instance.getITerms():
+        if iterm.isOutputSignal():
+            return iterm.getNet()
+    return None
+
+
+def loads(net):
+    return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+
+
+def through_buffers_back(net):
+    """The logic net behind a chain of buffers."""
+    while True:
+        source = driver(net)
+        if source is None or not BUFFER.match(source.getInst().getMaster().getName()):
+            return net
+        net = source.getInst().findITerm("A").getNet()
+
+
+# LIBERTY FUNCTIONS
+def liberty_functions():
+    functions = {}
+    pattern = re.compile(r'\bcell\s*\(\s*"?(\w+)"?\s*\)|\bpin\s*\(\s*"?(\w+)"?\s*\)|\bfunction\s*:\s*"([^"]*)"')
+    for path in glob.glob(os.path.join(config["lib_dir"], "asap7sc7p5t_*_SS_nldm_*.lib*")):
+        if not re.search(r"_(AO|OA|INVBUF|SIMPLE)_(RVT|LVT|SLVT)_", path):
+            continue
+        with (gzip.open(path, "rt") if path.endswith(".gz") else open(path)) as stream:
+            text = stream.read()
+        cell = pin = None
+        for match in pattern.finditer(text):
+            if match.group(1):
+                cell = match.group(1)
+            elif match.group(2):
+                pin = match.group(2)
+            else:
+                python = match.group(3).replace("!", "~").replace("*", "&").replace("+", "|")
+                functions.setdefault(cell, {})[pin] = compile(python, cell, "eval")
+    return functions
+
+
+FUNCTIONS = liberty_functions()
+MASK = (1 << WIDTH) - 1
+
+
+# SIMULATION
+# Random patterns on every register, macro and port, evaluated through the
+# logic in between. It serves to find nets by their function and to read how
+# a net depends on another, never as the proof, which sign-off's equivalence
+# check gives.
+class Simulation:
+    def __init__(self, seed, forced=None):
+        self.seed = seed
+        self.values = {}
+        self.forced = forced or {}
+
+    def value(self, net):
+        key = net.getId()
+        if key in self.forced:
+            return self.forced[key]
+        if key not in self.values:
+            source = driver(net)
+            master = source.getInst().getMaster() if source is not None else None
+            function = FUNCTIONS.get(master.getName(), {}).get(source.getMTerm().getName()) if master else None
+            if function is None:
+                self.values[key] = random.Random(self.seed * 1000003 + key).getrandbits(WIDTH)
+            else:
+                inputs = {iterm.getMTerm().getName(): self.value(iterm.getNet())
+                          for iterm in source.getInst().getITerms()
+                          if iterm.isInputSignal() and iterm.getNet() is not None}
+                self.values[key] = eval(function, {}, inputs) & MASK
+        return self.values[key]
+
+    def register(self, instance):
+        """The register's state, the complement of its QN."""
+        return ~self.value(pin_net(instance, "QN")) & MASK
+
+
+# Cones are evaluated recursively, some of them through long buffer chains.
+sys.setrecursionlimit(20000)
+
+
+# EDITS
+# Every net whose pins change is kept, so that only those lose their wires.
+touched = {}
+new_cells = []
+used_spares = []
+
+
+def connect(instance, pin, net):
+    iterm = instance.findITerm(pin)
+    old = iterm.getNet()
+    if old is not None:
+        touched[old.getName()] = old
+        iterm.disconnect()
+    iterm.connect(net)
+    touched[net.getName()] = net
+
+
+def new_net(name):
+    if block.findNet(escaped(name)) is not None:
+        fail(f"net {name} exists already")
+    return odb.dbNet_create(block, escaped(name))
+
+
+def spare(anchor, master_name):
+    """A placed spare of the cluster, freed from its tie, or None when the cluster has none left."""
+    prefix = f"spare_{anchor}_{master_name.split('_')[0]}_"
+    for candidate in block.getInsts():
+        if candidate.getName().startswith(prefix) and candidate.getName() not in used_spares:
+            candidate.setDoNotTouch(False)
+            for iterm in candidate.getITerms():
+                if iterm.isInputSignal() and iterm.getNet() is not None:
+                    iterm.getNet().setDoNotTouch(False)
+                    touched[iterm.getNet().getName()] = iterm.getNet()
+                    iterm.disconnect()
+            used_spares.append(candidate.getName())
+            return candidate
+    return None
+
+
+def supplies(instance):
+    for iterm in instance.getITerms():
+        if iterm.getSigType() == "POWER":
+            iterm.connect(block.findNet("VDD"))
+        elif iterm.getSigType() == "GROUND":
+            iterm.connect(block.findNet("VSS"))
+
+
+def gate(name, master_name, inputs, output, anchor=None):
+    """A spare of the anchor's cluster if one of that master is left, else a new cell named NAME."""
+    cell = spare(anchor, master_name) if anchor else None
+    if cell is None:
+        master = db.findMaster(master_name)
+        if master is None:
+            fail(f"no master {master_name}")
+        cell = odb.dbInst_create(block, master, escaped(name))
+        if cell is None:
+            fail(f"instance {name} exists already")
+        cell.setSourceType("NETLIST")
+        supplies(cell)
+        new_cells.append(cell)
+    for pin, net in inputs.items():
+        connect(cell, pin, net)
+    out_pin = [m.getName() for m in cell.getMaster().getMTerms()
+               if m.getSigType() == "SIGNAL" and m.getIoType() == "OUTPUT"][0]
+    connect(cell, out_pin, output)
+    kind = "spare" if cell not in new_cells else "new"
+    note(f"  {plain(cell.getName())} ({master_name.split('_')[0]}, {kind}) drives {plain(output.getName())}")
+    return cell
+
+
+def move_loads(iterms, net):
+    for iterm in iterms:
+        connect(iterm.getInst(), iterm.getMTerm().getName(), net)
+
+
+# WRITE PORTS
+# In the base revision alloc_select is alloc_enable itself, and the bank
+# computes clear_select from it. Handing the write-port loads of alloc_enable
+# the term alloc_enable & ~clear_enable gives both new selects at once, while
+# the write bypass keeps reading alloc_enable.
+def cone_ends(iterm, bank):
+    ends = set()
+    stack = [iterm]
+    seen = set()
+    while stack:
+        current = stack.pop()
+        cell = current.getInst()
+        master = cell.getMaster()
+        pin = current.getMTerm().getName()
+        if master.isBlock():
+            ends.add("write port" if WRITE_PINS.match(pin) else f"macro {pin}")
+            continue
+        if master.isSequential():
+            inside = plain(cell.getName()).startswith(bank)
+            ends.add("write clock gate" if inside and "u_write_gate" in cell.getName()
+                     else f"register {plain(cell.getName())}")
+            continue
+        if not BUFFER.match(master.getName()) and not plain(cell.getName()).startswith(bank):
+            ends.add("clear grant" if CLEAR_SIDE.match(plain(cell.getName())) else f"cell {plain(cell.getName())}")
+            continue
+        if cell.getId() in seen:
+            continue
+        seen.add(cell.getId())
+        net = output_net(cell)
+        if net is not None:
+            if list(net.getBTerms()):
+                ends.add(f"port {net.getName()}")
+            stack += loads(net)
+    return ends
+
+
+def split_loads(net, bank):
+    """Write-port loads and bypass loads of alloc_enable. A buffer whose loads
+    all go one way moves as a whole, else its loads move one by one."""
+    write, bypass = [], []
+    for iterm in loads(net):
+        cell = iterm.getInst()
+        if BUFFER.match(cell.getMaster().getName()):
+            below_write, below_bypass = split_loads(output_net(cell), bank)
+            if not below_bypass:
+                write.append(iterm)
+            elif not below_write:
+                bypass.append(iterm)
+            else:
+                write += below_write
+                bypass += below_bypass
+            continue
+        ends = cone_ends(iterm, bank)
+        write_side = ends <= {"write port", "write clock gate", "clear grant"}
+        bypass_side = all(end.startswith(("register " + bank, "cell u_lane")) for end in ends)
+        if write_side == bypass_side:
+            fail(f"{plain(cell.getName())} of {bank} reaches {sorted(ends)}")
+        (write if write_side else bypass).append(iterm)
+    return write, bypass
+
+
+note("write ports")
+request_valid = pin_net(inst("u_clear.request_valid_reg"), "QN")
+write_valid_reg = inst("u_allocator.write_valid_reg")
+check = Simulation(1)
+held_n = []
+for b in range(4):
+    bank = f"g_bank[{b}].u_bank."
+    anchor = f"write_port_{b}"
+    macro = inst(bank + "u_ram.u_macro")
+    alloc_enable = through_buffers_back(pin_net(macro, "wdata_in[7]"))
+    expected = check.register(write_valid_reg) & check.register(inst(f"u_allocator.write_mask[{b}]_reg"))
+    if check.value(alloc_enable) != expected:
+        fail(f"{alloc_enable.getName()} behind {bank}u_ram.u_macro/wdata_in[7] is not write_valid & write_mask[{b}]")
+    write_loads, bypass_loads = split_loads(alloc_enable, bank)
+    note(f" {bank[:-1]}: alloc_enable is {alloc_enable.getName()}, {len(write_loads)} write-port loads, "
+         f"{len(bypass_loads)} bypass loads")
+
+    clear_enable = new_net(bank + "clear_enable_eco")
+    gate(bank + "eco_clear_enable", "NOR2x1_ASAP7_75t_R",
+         {"A": request_valid, "B": pin_net(inst(f"u_clear.request_mask[{b}]_reg"), "QN")}, clear_enable, anchor)
+    alloc_enable_n = new_net(bank + "alloc_enable_n")
+    gate(bank + "eco_alloc_enable_n", "INVx1_ASAP7_75t_R", {"A": alloc_enable}, alloc_enable_n, anchor)
+    alloc_select = new_net(bank + "alloc_select")
+    gate(bank + "eco_alloc_select", "NOR2x1_ASAP7_75t_R", {"A": alloc_enable_n, "B": clear_enable}, alloc_select, anchor)
+    move_loads(write_loads, alloc_select)
+    held = new_net(bank + "alloc_held_n")
+    gate(bank + "eco_alloc_held", "NAND2x1_ASAP7_75t_R", {"A": alloc_enable, "B": clear_enable}, held, anchor)
+    held_n.append(held)
+
+# STAGE HOLD
+# The base hold is the head's long issue with no free token, and the zero
+# test of free_count feeds nothing else. Its logic is followed forward to the
+# first nets that fan out, each of which is then a function of the hold:
+# advance-like nets fall with it and take ~write_held, issue-like nets rise
+# with it and take write_held.
+note("stage hold")
+write_held_n = new_net("write_held_n")
+gate("u_allocator.eco_write_held_n", "AND4x1_ASAP7_75t_R",
+     dict(zip("ABCD", held_n)), write_held_n)
+write_held = new_net("write_held")
+gate("u_allocator.eco_write_held", "INVx1_ASAP7_75t_R", {"A": write_held_n}, write_held, "alloc_ready")
+
+free_count = [inst(f"u_allocator.free_count[{k}]_reg") for k in range(7)]
+count_nets = [pin_net(flop, "QN") for flop in free_count]
+patterns = list(range(128)) * (WIDTH // 128)
+forced = {}
+for k, net in enumerate(count_nets):
+    forced[net.getId()] = sum(1 << i for i, p in enumerate(patterns) if not (p >> k) & 1)
+exhaustive = Simulation(2, forced)
+zero_expected = sum(1 << i for i, p in enumerate(patterns) if p == 0)
+zero = None
+frontier = [iterm.getInst() for net in count_nets for iterm in loads(net)]
+for depth in range(4):
+    following = []
+    for cell in frontier:
+        net = output_net(cell)
+        if net is None or cell.getMaster().isSequential():
+            continue
+        if exhaustive.value(net) == zero_expected:
+            zero = net
+            break
+        following += [iterm.getInst() for iterm in loads(net)]
+    if zero is not None:
+        break
+    frontier = following
+if zero is None:
+    fail("no net of the free_count registers is their zero test")
+note(f" free_count == 0 is {zero.getName()}")
+
+hold_nets = []
+for iterm in loads(zero):
+    cell = iterm.getInst()
+    net = output_net(cell)
+    while len(loads(net)) == 1 and not BUFFER.match(loads(net)[0].getInst().getMaster().getName()) \
+            and not loads(net)[0].getInst().getMaster().isSequential():
+        net = output_net(loads(net)[0].getInst())
+    hold_nets.append(net)
+for index, net in enumerate(hold_nets):
+    low = Simulation(3, {zero.getId(): 0}).value(net)
+    high = Simulation(3, {zero.getId(): MASK}).value(net)
+    falls = high & ~low == 0
+    rises = low & ~high == 0
+    if falls == rises:
+        fail(f"{net.getName()} is not monotone in the hold")
+    held_loads = loads(net)
+    if falls:
+        patched = new_net(f"u_allocator.stage_advance_{index}")
+        gate(f"u_allocator.eco_stage_advance_{index}", "AND2x2_ASAP7_75t_R", {"A": net, "B": write_held_n}, patched)
+    else:
+        patched = new_net(f"u_allocator.stage_hold_{index}")
+        gate(f"u_allocator.eco_stage_hold_{index}", "OR2x2_ASAP7_75t_R", {"A": net, "B": write_held}, patched)
+    move_loads(held_loads, patched)
+    note(f" {net.getName()} {'falls' if falls else 'rises'} with the hold, {len(held_loads)} loads moved")
+
+# CLEAR BACKLOG
+# Set from six draining tokens, cleared at two, with the synchronous reset of
+# the other allocator registers. Only QN is on the flops, so the terms are
+# built from the complements.
+note("clear backlog")
+depth_n = [pin_net(inst(f"u_allocator.clear_depth[{k}]_reg"), "QN") for k in range(7)]
+reset_n_n = pin_net(inst("reset_n_reg"), "QN")
+backlog_n = new_net("u_allocator.clear_backlog_n")
+upper_n = new_net("u_allocator.clear_depth_below_8")
+gate("u_allocator.eco_depth_below_8", "AND4x1_ASAP7_75t_R",
+     {"A": depth_n[3], "B": depth_n[4], "C": depth_n[5], "D": depth_n[6]}, upper_n)
+below_6 = new_net("u_allocator.clear_depth_below_6")
+gate("u_allocator.eco_depth_below_6", "OA21x2_ASAP7_75t_R",
+     {"A1": depth_n[2], "A2": depth_n[1], "B": upper_n}, below_6, "alloc_ready")
+below_3 = new_net("u_allocator.clear_depth_below_3")
+gate("u_allocator.eco_depth_below_3", "OA211x2_ASAP7_75t_R",
+     {"A1": depth_n[1], "A2": depth_n[0], "B": depth_n[2], "C": upper_n}, below_3)
+stays_clear = new_net("u_allocator.clear_backlog_next_n")
+gate("u_allocator.eco_backlog_next_n", "OA21x2_ASAP7_75t_R",
+     {"A1": backlog_n, "A2": below_3, "B": below_6}, stays_clear, "alloc_ready")
+backlog_next = new_net("u_allocator.clear_backlog_next")
+gate("u_allocator.eco_backlog_next", "NOR2x1_ASAP7_75t_R", {"A": reset_n_n, "B": stays_clear}, backlog_next,
+     "alloc_ready")
+
+# The flop stands among the clear_depth registers, on the clock leaf that
+# drives most of the allocator registers nearest to it, and follows the
+# nearest scan flop of the allocator in its chain.
+flop = odb.dbInst_create(block, db.findMaster("SDFHx1_ASAP7_75t_R"), "u_allocator.clear_backlog_reg")
+flop.setSourceType("NETLIST")
+supplies(flop)
+new_cells.append(flop)
+depth_flops = [inst(f"u_allocator.clear_depth[{k}]_reg") for k in range(7)]
+x = sum(cell.getLocation()[0] for cell in depth_flops) // 7
+y = sum(cell.getLocation()[1] for cell in depth_flops) // 7
+
+
+def distance(cell):
+    return abs(cell.getLocation()[0] - x) + abs(cell.getLocation()[1] - y)
+
+
+neighbours = sorted((cell for cell in block.getInsts()
+                     if plain(cell.getName()).startswith("u_allocator.") and SCAN_FLOP.match(cell.getMaster().getName())
+                     and cell.getId() != flop.getId()), key=distance)
+leaves = {}
+for cell in neighbours[:8]:
+    net = pin_net(cell, "CLK")
+    leaves[net.getName()] = leaves.get(net.getName(), 0) + 1
+leaf = block.findNet(max(leaves, key=leaves.get))
+connect(flop, "CLK", leaf)
+connect(flop, "D", backlog_next)
+connect(flop, "QN", backlog_n)
+note(f"  u_allocator.clear_backlog_reg (SDFHx1, new) on clock leaf {leaf.getName()}, "
+     f"which drives {leaves[leaf.getName()]} of its 8 nearest allocator flops")
+
+
+def successor(cell):
+    following = [iterm for iterm in loads(pin_net(cell, "QN"))
+                 if iterm.getMTerm().getName() == "SI" and SCAN_FLOP.match(iterm.getInst().getMaster().getName())]
+    return following[0] if len(following) == 1 else None
+
+
+def chain_of(cell):
+    """The chain number, from the scan input port behind the flop, through
+    flops, buffers and inverters."""
+    net = cell.findITerm("SI").getNet()
+    for _ in range(20000):
+        ports = [bterm.getName() for bterm in net.getBTerms()]
+        if ports:
+            return int(re.search(r"\[(\d+)\]", ports[0]).group(1))
+        cell = driver(net).getInst()
+        net = cell.findITerm("SI" if SCAN_FLOP.match(cell.getMaster().getName()) else "A").getNet()
+    fail(f"no scan input behind {plain(cell.getName())}")
+
+
+previous = next(cell for cell in neighbours if successor(cell) is not None)
+following = successor(previous)
+connect(flop, "SI", pin_net(previous, "QN"))
+connect(flop, "SE", pin_net(previous, "SE"))
+connect(following.getInst(), "SI", backlog_n)
+chain = chain_of(previous)
+note(f"  scan chain {chain}: {plain(previous.getName())} -> u_allocator.clear_backlog_reg -> "
+     f"{plain(following.getInst().getName())}")
+
+with open(os.path.join(os.path.dirname(base), "reports", "scan_stitch.rpt")) as stream:
+    stitch = stream.read()
+stitch = re.sub(rf"^chain {chain} (\d+) flops", lambda m: f"chain {chain} {int(m.group(1)) + 1} flops", stitch, flags=re.M)
+with open(os.path.join(build, "reports", "scan_stitch.rpt"), "w") as stream:
+    stream.write(stitch)
+
+# ALLOC_READY
+# hold_ahead is clear_pick_valid & write_valid_next, and write_valid_next is
+# the D input of write_valid_reg, whose reset term alloc_ready shares.
+note("alloc_ready")
+ready_reg = inst("u_allocator.alloc_ready_reg")
+ready_d = pin_net(ready_reg, "D")
+write_next_n = new_net("u_allocator.write_valid_next_n")
+gate("u_allocator.eco_write_valid_next_n", "INVx1_ASAP7_75t_R", {"A": pin_net(write_valid_reg, "D")}, write_next_n,
+     "alloc_ready")
+ready_next = new_net("u_allocator.alloc_ready_next")
+gate("u_allocator.eco_alloc_ready_next", "OA211x2_ASAP7_75t_R",
+     {"A1": pin_net(inst("u_clear.pick_valid_reg"), "QN"), "A2": write_next_n, "B": ready_d, "C": backlog_n},
+     ready_next, "alloc_ready")
+connect(ready_reg, "D", ready_next)
+
+# ALLOC_TOKEN_VALID
+note("alloc_token_valid")
+port = block.findBTerm("alloc_token_valid")
+port_buffer = driver(port.getNet()).getInst()
+token_valid = new_net("u_allocator.alloc_token_valid")
+gate("u_allocator.eco_alloc_token_valid", "NOR2x1_ASAP7_75t_R",
+     {"A": pin_net(write_valid_reg, "QN"), "B": pin_net(inst("u_allocator.issue_done_valid_reg"), "QN")},
+     token_valid, "alloc_ready")
+connect(port_buffer, "A", token_valid)
+
+# DEAD LOGIC
+# Buffers that only carried write_valid to the port are left without loads.
+removed = []
+
+
+def sweep(net):
+    while not loads(net) and not list(net.getBTerms()):
+        source = driver(net)
+        cell = source.getInst() if source is not None else None
+        if cell is not None and (cell.getName().startswith("spare_") or cell in new_cells
+                                 or source.getMTerm().getName() not in FUNCTIONS.get(cell.getMaster().getName(), {})):
+            return
+        touched.pop(net.getName(), None)
+        odb.dbNet_destroy(net)
+        if cell is None:
+            return
+        inputs = [iterm.getNet() for iterm in cell.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None]
+        removed.append(f"{plain(cell.getName())} ({cell.getMaster().getName().split('_')[0]})")
+        odb.dbInst_destroy(cell)
+        for other in inputs:
+            touched[other.getName()] = other
+            sweep(other)
+        return
+
+
+for name in list(touched):
+    net = block.findNet(name)
+    if net is not None and net.getSigType() not in ("POWER", "GROUND"):
+        sweep(net)
+note(f"removed without loads: {', '.join(removed) if removed else 'none'}")
+
+# Tie nets that still hold spares stay untouchable.
+for net in block.getNets():
+    if net.getName().startswith("spare_") and loads(net):
+        net.setDoNotTouch(True)
+
+# PLACEMENT
+# New cells start at the middle of the cells they connect to, ignoring nets
+# with many pins, and the legalizer moves them alone into free sites.
+for cell in new_cells:
+    points = []
+    for iterm in cell.getITerms():
+        net = iterm.getNet()
+        if net is None or iterm.getSigType() != "SIGNAL" or net.getITermCount() > 16 or net.getSigType() == "CLOCK":
+            continue
+        for other in net.getITerms():
+            if other.getInst().getId() != cell.getId() and other.getInst().isPlaced():
+                points.append(other.getInst().getLocation())
+    if not points:
+        points = [(x, y)]
+    cell.setLocation(sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+    cell.setPlacementStatus("PLACED")
+
+status = {}
+new_ids = {cell.getId() for cell in new_cells}
+for cell in block.getInsts():
+    if cell.getId() not in new_ids:
+        status[cell.getId()] = cell.getPlacementStatus()
+        if cell.isPlaced() and not cell.isFixed():
+            cell.setPlacementStatus("LOCKED")
+tcl("legalize")
+for cell in block.getInsts():
+    if cell.getId() in status:
+        cell.setPlacementStatus(status[cell.getId()])
+for cell in new_cells:
+    note(f"  placed {plain(cell.getName())} at {cell.getLocation()[0] / dbu:.3f} {cell.getLocation()[1] / dbu:.3f}")
+
+# ROUTING
+for cell in new_cells:
+    for iterm in cell.getITerms():
+        if iterm.getNet() is not None and iterm.getNet().getSigType() not in ("POWER", "GROUND"):
+            touched[iterm.getNet().getName()] = iterm.getNet()
+signal_nets = sorted({net.getName(): net for net in touched.values()
+                      if net.getSigType() not in ("POWER", "GROUND")}.items())
+for name, net in signal_nets:
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+note(f"{len(new_cells)} new cells, {len(used_spares)} spares used, {len(signal_nets)} nets routed again")
+with open(os.path.join(build, "reports", "eco.rpt"), "w") as stream:
+    stream.write("\n".join(report_lines) + "\n")
+    stream.write("nets routed again\n")
+    for name, _ in signal_nets:
+        stream.write(f"  {plain(name)}\n")
+
+tcl("eco_route")
