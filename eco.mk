@@ -66,3 +66,22 @@ $(ECO_BUILD)/views/sb_slice.lef: $(ECO_BUILD)/final.gds flow/views.tcl
 eco-views: $(ECO_BUILD)/views/sb_slice.lef
 
 eco-slice: eco-views
+
+# CHECKS OF THE ECO SLICE
+# Each sign-off group runs with its own output folder. The scan flush reads
+# the ECO's own chain counts and writes nothing into the base build.
+.PHONY: eco-scan-flush eco-equiv eco-frozen eco-signoff
+
+eco-scan-flush:
+	python3 scripts/scan_flush.py --level sb_slice --db $(ECO_BUILD)/final.odb \
+	  --stitch-report $(ECO_BUILD)/reports/scan_stitch.rpt --simulator $(SCAN_SIM) \
+	  --work $(ECO_DIR)/scan_work --report $(ECO_BUILD)/reports/scan_flush.rpt
+
+eco-equiv:
+	signoff run signoff/sb_slice.eco.toml --only equiv --out $(ECO_DIR)/signoff_equiv
+
+eco-frozen:
+	signoff run signoff/sb_slice.eco.toml --only frozen --out $(ECO_DIR)/signoff_frozen
+
+eco-signoff:
+	signoff run signoff/sb_slice.eco.toml -j $(THREADS) --out $(ECO_DIR)/signoff

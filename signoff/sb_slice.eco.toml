@@ -5,15 +5,23 @@ design = "designs/sb_slice.$rev.json"
 [vars]
 rev = "eco"
 
+# The ECO script edits the routed base slice (make eco-slice), and the ECO
+# RTL is synthesized by the flow's own script (make eco-synth).
 [files]
 synth = "build/$rev/sb_slice/1_synth.v"
 odb = "build/$rev/sb_slice/final.odb"
+def = "build/$rev/sb_slice/final.def"
 gds = "build/$rev/sb_slice/final.gds"
 
 # FROZEN
-# The [frozen] table, with the routed base database as its start, and the
-# layout files above come with the ECO script. Until then only the function
-# checks (lock, design, bench) run on this configuration.
+# Placement and the clock tree stay as routed in the base revision. The new
+# register joins a clock leaf, and a buffer that only carried write_valid to
+# alloc_token_valid is removed.
+[frozen]
+start = "build/sb_slice/5_3_route_repair.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_allocator.clear_backlog_reg", "place2701"]
+reason = "the ECO revision adds the clear backlog register on an existing leaf of the tree, and alloc_token_valid no longer takes write_valid through place2701"
 
 [[macro]]
 name = "fakeregfile_64x64"
