@@ -47,10 +47,6 @@ def escaped(name):
 # that the router sees every net whose pins they change.
 tech = Tech()
 design = Design(tech)
-
-# OpenROAD leaves -threads unapplied in Python mode, and the router then runs
-# on one thread, so the count is set here.
-openroad.set_thread_count(int(os.environ["THREADS"]))
 tcl = design.evalTclString
 tcl("source flow/eco_route.tcl")
 tcl(f"eco_open {base}")

@@ -1,7 +1,10 @@
 source flow/common.tcl
 
+# In Python mode OpenROAD applies -threads to the Python side only, and the
+# Tcl commands of the session run on one thread unless it is set here.
 proc eco_open {odb} {
   global clock_port min_layer max_layer clock_min_layer route_adjustments layers
+  set_thread_count $::env(THREADS)
   load_stage_corners $odb
   set ::clock_tree_built 1
   read_constraints $::env(SDC)
