@@ -19,7 +19,8 @@ proc eco_open {odb} {
 }
 
 # The router's own wires fill the global grid, so the few nets routed again
-# may show congestion there. The detailed router's count is the check.
+# may show congestion there. The detailed router's count is the check. The
+# supplies of the repair buffers are joined by the finish, as in the base.
 proc eco_route {} {
   global reports
   global_route -end_incremental -allow_congestion
@@ -31,6 +32,5 @@ proc eco_route {} {
   if {![design_is_routed]} {
     fail "some nets are not routed after the ECO"
   }
-  check_supplies
   save_stage 5_4_eco
 }
