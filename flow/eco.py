@@ -295,7 +295,6 @@ def split_loads(net, bank):
 
 
 note("write ports")
-request_valid = pin_net(inst("u_clear.request_valid_reg"), "QN")
 write_valid_reg = inst("u_allocator.write_valid_reg")
 check = Simulation(1)
 held_n = []
@@ -311,13 +310,28 @@ for b in range(4):
     note(f" {bank[:-1]}: alloc_enable is {alloc_enable.getName()}, {len(write_loads)} write-port loads, "
          f"{len(bypass_loads)} bypass loads")
 
-    clear_enable = new_net(bank + "clear_enable_eco")
-    gate(bank + "eco_clear_enable", "NOR2x1_ASAP7_75t_R",
-         {"A": request_valid, "B": pin_net(inst(f"u_clear.request_mask[{b}]_reg"), "QN")}, clear_enable, anchor)
+    # clear_enable is taken where the bank already reads it. Built afresh from
+    # request_valid_reg, the four banks' loads on that register's output broke
+    # the slew limit and cost 418 ps of setup (run eco-slice-1).
+    expected = check.register(inst("u_clear.request_valid_reg")) & check.register(inst(f"u_clear.request_mask[{b}]_reg"))
+    clear_enable = None
+    for cell in block.getInsts():
+        if plain(cell.getName()).startswith(bank) and clear_enable is None:
+            for iterm in cell.getITerms():
+                if iterm.isInputSignal() and iterm.getNet() is not None:
+                    net = through_buffers_back(iterm.getNet())
+                    if check.value(net) == expected:
+                        clear_enable = net
+                        break
+    if clear_enable is None:
+        fail(f"no input of {bank[:-1]} is request_valid & request_mask[{b}]")
+    note(f" {bank[:-1]}: clear_enable is {clear_enable.getName()}")
     alloc_enable_n = new_net(bank + "alloc_enable_n")
     gate(bank + "eco_alloc_enable_n", "INVx1_ASAP7_75t_R", {"A": alloc_enable}, alloc_enable_n, anchor)
+
+    # The spares' x1 drive is too weak for the write port's loads.
     alloc_select = new_net(bank + "alloc_select")
-    gate(bank + "eco_alloc_select", "NOR2x1_ASAP7_75t_R", {"A": alloc_enable_n, "B": clear_enable}, alloc_select, anchor)
+    gate(bank + "eco_alloc_select", "NOR2x2_ASAP7_75t_R", {"A": alloc_enable_n, "B": clear_enable}, alloc_select)
     move_loads(write_loads, alloc_select)
     held = new_net(bank + "alloc_held_n")
     gate(bank + "eco_alloc_held", "NAND2x1_ASAP7_75t_R", {"A": alloc_enable, "B": clear_enable}, held, anchor)
