@@ -7,9 +7,11 @@ rather than by a new pass of the flow. ``flow/eco.py`` reads
 changes by its register, macro or port name or by its function, adds the
 gates and the new register, and routes again only the nets whose pins it
 changed. The finish, the GDS and the four views then ran exactly as for the
-base. Run eco-slice-1 used the script of commit db92477 with 4 threads
-(``make eco-slice THREADS=4``), and wrote everything to ``build/eco/sb_slice``.
-The synthesized netlist of the ECO revision came from ``make eco-synth``
+base. Two runs were made with 4 threads (``make eco-slice THREADS=4``), each
+writing everything to ``build/eco/sb_slice``: eco-slice-1 with the script of
+commit db92477, and eco-slice-2 with that of commit 3880485, which answers
+the slew and setup misses of the first in part. The figures below are
+eco-slice-2's unless a table says otherwise. The synthesized netlist of the ECO revision came from ``make eco-synth``
 (``flow/synth.tcl`` on the patched copy, ``designs/sb_slice.eco.json``).
 
 What the script changed
@@ -24,10 +26,13 @@ follows.
   ``wdata_in[7]``, which is ``alloc_select`` in the base revision. A
   simulation of random patterns confirms that it equals ``write_valid &
   write_mask[b]``, read from those registers.
-* Its loads are split by where their logic ends. Those that reach the macro's
-  write pins, the write clock gate or the clear grant (``u_clear`` and the
-  allocator's ``written_mask``) take the new ``alloc_select``, and the two
-  that reach the bypass (``early_hit_reg`` and the lane data) keep
+* ``clear_enable`` of each bank is the input of the bank that equals
+  ``request_valid & request_mask[b]`` (``_00001_`` for bank 0). Run
+  eco-slice-1 built it afresh from the two registers instead, see below.
+* The loads of ``alloc_enable`` are split by where their logic ends. Those
+  that reach the macro's write pins, the write clock gate or the clear grant
+  (``u_clear`` and the allocator's ``written_mask``) take the new
+  ``alloc_select``, and the two that reach the bypass (``early_hit_reg`` and the lane data) keep
   ``alloc_enable``. Since the bank derives ``clear_select`` from
   ``alloc_select``, this one substitution gives both new selects and the new
   ``clear_grant``.
@@ -48,10 +53,10 @@ follows.
      - cells
      - spares used
      - new cells
-   * - per bank: ``clear_enable``, ``~alloc_enable``, ``alloc_select``, ``~alloc_held``
-     - 4 x 4
-     - 16 (NOR2, INV, NOR2, NAND2 of each write-port cluster)
-     - 0
+   * - per bank: ``~alloc_enable``, ``alloc_select``, ``~alloc_held``
+     - 3 x 4
+     - 8 (INV and NAND2 of each write-port cluster)
+     - 4 (NOR2x2 for ``alloc_select``)
    * - ``write_held``, from the four ``alloc_held``
      - 2
      - 1 (INV)
@@ -73,16 +78,16 @@ follows.
      - 1 (NOR2)
      - 0
    * - total
-     - 28 gates and 1 flop
-     - 21 of 45
-     - 8
+     - 24 gates and 1 flop
+     - 13 of 45
+     - 12
 
 ``clear_pick_valid`` is the QN of ``u_clear.pick_valid_reg`` itself, so it
 needs no cell. The buffer ``place2701``, which only carried ``write_valid``
 to the ``alloc_token_valid`` port buffer, was left without loads and removed.
 The RTL change counts 44 generic two-input gates. The script needs fewer
-because the spares and new cells have up to four inputs and the register
-outputs are used in their complemented form.
+because the cells have up to four inputs, the register outputs are used in
+their complemented form, and ``clear_enable`` already exists.
 
 The new register stands among the ``clear_depth`` registers. It hangs on
 ``clknet_leaf_71_core_clk``, which clocks 6 of the 8 allocator registers
@@ -92,27 +97,27 @@ chain 0, ahead of ``u_matrix.row_vector[564]_reg``.
 Placement and routing
 ---------------------
 
-Every cell but the 8 new ones was locked around ``detailed_placement``, which
-moved the new cells by 7.0 um at most from the middle of the cells they
+Every cell but the new ones was locked around ``detailed_placement``, which
+moved the new cells by 10.6 um at most from the middle of the cells they
 connect to. The reused spares stayed where ``flow/spares.py`` had placed
-them. The script destroyed the wires of the 65 nets whose pins changed and
+them. The script destroyed the wires of the 60 nets whose pins changed and
 routed them with ``global_route -start_incremental`` and
 ``-end_incremental`` in the same session and a ``detailed_route``, whose
 markers fell by pass as follows.
 
 .. code-block:: text
 
-   [INFO DRT-0199]   Number of violations = 517.
-   [INFO DRT-0199]   Number of violations = 32.
-   [INFO DRT-0199]   Number of violations = 24.
+   [INFO DRT-0199]   Number of violations = 473.
+   [INFO DRT-0199]   Number of violations = 40.
+   [INFO DRT-0199]   Number of violations = 26.
    [INFO DRT-0199]   Number of violations = 0.
 
-Pin access took 3.5 min and the detailed route 16 min on 4 threads. The
-first pass covers the whole slice however few nets are open. The first two
-attempts were lost: OpenROAD in Python mode applies ``-threads`` to the
-Python side only, so the router ran on one thread until the count was set
-on the Tcl side, and a supply check before the save stopped the run on the
-repair buffers, whose supplies the base leaves to the finish's
+Pin access took 3.0 min and the detailed route 14.5 min on 4 threads, most
+of it in the first two passes, which cover the whole slice however few nets
+are open. Two earlier attempts were lost. OpenROAD in Python mode applies
+``-threads`` to the Python side only, so the router ran on one thread until
+the count was set on the Tcl side, and a supply check before the save stopped
+a run on the repair buffers, whose supplies the base leaves to the finish's
 ``global_connect``.
 
 Checks
@@ -121,57 +126,140 @@ Checks
 .. code-block:: text
 
    signoff run signoff/sb_slice.eco.toml --only equiv --out build/eco/signoff_equiv
-   PASS  equiv        6 of 6 items passed, 35 s
+   PASS  equiv        6 of 6 items passed, 33 s
            note: compared only with scan_en = 0
            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
 
    signoff run signoff/sb_slice.eco.toml --only frozen --out build/eco/signoff_frozen
-   PASS  frozen       7 of 7 items passed, 69 s
+   PASS  frozen       7 of 7 items passed, 68 s
            note: placement: frozen.except allows 1 changes
            note: clock_tree: frozen.except allows 1 changes
 
 The same equivalence check on the unchanged base database against the ECO
 netlist failed, as it should (``alloc_token_valid``, 2,935 register next
 states and 536 macro inputs differ, and ``clear_backlog_reg`` has no
-partner). The script's logic had been checked that way on a copy of the
-edited database before routing, with the same result as above.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure (sign-off ``frozen``)
-     - eco-slice-1
-   * - cells added
-     - 8
-   * - cells removed
-     - 1
-   * - cells resized
-     - 0
-   * - cells moved
-     - 0
-   * - added, removed, resized and moved, against 150
-     - 9
-   * - nets routed again
-     - 79
-
-The router counts 79 nets, 14 more than the script destroyed, because it
-also moved wires of neighbouring nets to clear its markers. Fill cells are
-not counted.
+partner). The script's logic was checked in the same way on a copy of the
+edited database before each route.
 
 ``make eco-scan-flush`` passed on ``build/eco/sb_slice/final.odb``. Chain 0
 now holds 883 flops, and the ECO's stitch report carries the new count.
+Chain 0 now inverts, since it has an odd number of flops with QN outputs.
 
 .. code-block:: text
 
    PASS sb_slice chain 0 against the stitch report: 883 own flops traced, 883 in build/eco/sb_slice/reports/scan_stitch.rpt
    PASS sb_slice chain membership: 3527 scan flops, 0 on no chain, 0 on two
    PASS flush chain 0: 883 cycles, inverting, traced 883 flops and 883 inversions
-   PASS scan flush of build/eco/sb_slice/final.odb, 58 s
+   PASS scan flush of build/eco/sb_slice/final.odb, 44 s
 
-Chain 0 now inverts, since it has an odd number of flops with QN outputs.
+Runs
+----
+
+Run eco-slice-1 built ``clear_enable`` of each bank from ``request_valid_reg``
+and ``request_mask_reg`` with a NOR2 spare, and drove ``alloc_select`` from
+the NOR2x1 spare. Its whole sign-off run missed setup on the paths behind
+``request_valid_reg``, whose output then also drove four spares up to 90 um
+apart, and broke the slew limit there and at the write-port loads of
+``alloc_select``:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 329 s
+           fail slew/func/SS: 58 pins over; worst spare_write_port_0_NOR2x1_1/A 0.432 ns (at most 0.32), spare_write_port_1_NOR2x1_1/A 0.4306 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed, 331 s
+           fail setup/func/SS: -0.41757 ns (at least 0), u_clear.request_valid_reg/QN to u_matrix.row_vector[506]_reg/D; 2306 of 7722 endpoints miss, by 739.2 ns in all
+
+Run eco-slice-2 takes the bank's existing ``clear_enable`` and puts
+``alloc_select`` on a new NOR2x2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eco-slice-1
+     - eco-slice-2
+   * - spares used, new cells
+     - 21, 8
+     - 13, 12
+   * - cells added, removed, resized, moved (sign-off ``frozen``)
+     - 8, 1, 0, 0
+     - 12, 1, 0, 0
+   * - cells counted against the limit of 150
+     - 9
+     - 13
+   * - nets routed again (script, sign-off ``frozen``)
+     - 65, 79
+     - 60, 74
+   * - router markers by pass
+     - 517, 32, 24, 0
+     - 473, 40, 26, 0
+   * - setup WNS at SS, sign-off ``slack``
+     - -417.6 ps on 2,306 endpoints
+     - -365.3 ps on 2,205 endpoints
+   * - hold WNS, sign-off ``slack``
+     - +5.1 ps
+     - +5.1 ps
+   * - slew over the limit, sign-off ``electrical``
+     - 58 pins
+     - 6 pins
+   * - ``equiv``, ``frozen``, scan flush
+     - pass
+     - pass
+
+Run eco-slice-2 still misses setup by 365 ps. Its worst path is the one that
+the ECO revision adds from the clear request into the allocation stage:
+``request_valid_reg`` to ``clear_enable`` of bank 0 (0.51 ns), the NAND2x1
+spare of ``alloc_held`` beside the macro, the AND4 of ``write_held`` about
+30 um away in the middle of the slice (0.21 ns with 18 fF), its inverter and
+the OR2 of ``issue_go`` at the allocator, which is then 1.00 ns into the
+cycle. From ``issue_go`` the existing path into the wake matrix
+(``u_matrix.row_vector[506]_reg``) takes another 0.53 ns. Better cells and
+places on the four new stages cannot recover 365 ps, so the path needs a
+timing repair after the ECO or a change of the RTL (for example
+``write_held`` from registered terms); neither is done. The remaining slew
+misses are the ``clear_depth`` register outputs, which reach the spares of
+the ``alloc_ready`` cluster about 70 um away.
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 375 s
+           fail setup/func/SS: -0.36531 ns (at least 0), u_clear.request_valid_reg/QN to u_matrix.row_vector[506]_reg/D; 2205 of 7722 endpoints miss, by 612.4 ns in all
+   FAIL  electrical   11 of 13 items passed, 373 s
+           fail slew/func/SS: 6 pins over; worst spare_alloc_ready_OA21x2_0/A1 0.3812 ns (at most 0.32), u_allocator.eco_depth_below_3/B 0.3616 ns (at most 0.32)
+
+The sign-off ``frozen`` count includes the new register and the removed
+buffer, which ``frozen.except`` allows in ``placement`` and ``clock_tree``.
+It counts more nets than the script destroyed because the router also moved
+wires of neighbouring nets to clear its markers. Fill cells are not counted.
+
+Whole sign-off
+--------------
+
+``make eco-signoff THREADS=4`` (``signoff run signoff/sb_slice.eco.toml -j 4
+--out build/eco/signoff``) ran on both runs, and ended the same way on each
+(run eco-slice-2 shown):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1098 s
+   PASS  rtl          6 of 6 items passed, 1126 s
+   figures: bench_cycles=799 synth_cells=36538 die_area_um2=8894.5 core_area_um2=8468.2 cell_area_um2=3385.6 wire_length_um=1.8652e+05 period_ns=1.111 setup_slack_ns=-0.36531 hold_slack_ns=0.005077 timed_endpoints=15514 exceptions=1 excepted_endpoints=0
+   SIGNOFF FAIL sb_slice-eco (not signed off): 21 passed; failed: bench, coverage, mutants, gatesim, power, ir, slack, electrical, record; not applicable: antenna, rebuilt, levels, faults
+
+Besides ``equiv`` and ``frozen``, the layout checks (``placement``,
+``grid``, ``routing``, ``drc``, ``lvs``, ``macros``), ``structure``,
+``crossings``, the constraint checks and ``rtl`` (the final netlist against
+the ECO RTL) pass. ``slack`` and ``electrical`` fail as described above. The
+others fail for want of the ECO bench, see below.
 
 Not run or open
 ---------------
 
-* Timing was not repaired after the ECO, and the new cells are the spares'
-  x1 drives. The whole sign-off run below gives the slack.
+* The bench of the base revision stops on the ECO's intended behaviour
+  (the ECO revision record), so ``bench``, ``gatesim``, ``coverage``,
+  ``mutants``, ``power`` and ``ir`` fail on both runs until the ECO bench
+  exists. ``record`` fails because ``runs/signoff.csv`` has no row for the
+  ECO configuration, and none was recorded.
+* Setup misses by 365 ps and 6 pins break the slew limit (run eco-slice-2).
+  Timing was not repaired after the ECO beyond the choice of cells.
+* The top was not rebuilt with the ECO slice's views.
