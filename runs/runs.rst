@@ -208,6 +208,27 @@ after the last pass.
      - 0
      - 101,552
      - top_route
-
+   * - top-10c
+     - ``gyrfalcon_sb``
+     - trial of the spine trunk on top-9's placement and slice-8's views (a working state before 7754432)
+     - clock tree and repair
+     - -44.2 (estimated)
+     - -1,898.9 (estimated)
+     - +9.6 at FF after 547 hold buffers (estimated)
+     - not routed
+     - not routed
+     - 101,552
+     - top_clock_tree
+   * - top-10e
+     - ``gyrfalcon_sb``
+     - trial of the spine trunk on top-9's placement and slice-8's views (7754432)
+     - clock tree, repair and global route
+     - +40.9 after the tree, +10.2 after global route before hold repair (estimated)
+     - 0
+     - +9.6 at FF after 5 hold buffers (estimated)
+     - 0
+     - not routed
+     - 101,552
+     - top_clock_tree
 Run top-2 stopped in detailed placement and has no figures. The top's core
 area includes the slices.
