@@ -18,15 +18,30 @@ gyrfalcon_sb,wire_length_um,193583
 sb_slice,bench_cycles,2892
 sb_slice,bench_lookups_per_kcycle,8000
 sb_slice,bench_returns_per_kcycle,3951
-sb_slice,cell_area_um2,3384.02
+sb_slice,cell_area_um2,3393.45
 sb_slice,core_area_um2,8468.21
 sb_slice,die_area_um2,8894.53
 sb_slice,excepted_endpoints,0
 sb_slice,exceptions,1
-sb_slice,hold_slack_ns,0.00499
+sb_slice,hold_slack_ns,0.005019
 sb_slice,period_ns,1.111
-sb_slice,power_mw,26.1032
-sb_slice,setup_slack_ns,0.007349
+sb_slice,power_mw,26.2951
+sb_slice,setup_slack_ns,0.008683
 sb_slice,synth_cells,37044
 sb_slice,timed_endpoints,15510
-sb_slice,wire_length_um,185059
+sb_slice,wire_length_um,185476
+sb_slice-eco,bench_cycles,2890
+sb_slice-eco,bench_lookups_per_kcycle,5409
+sb_slice-eco,bench_returns_per_kcycle,2691
+sb_slice-eco,cell_area_um2,3395.04
+sb_slice-eco,core_area_um2,8468.21
+sb_slice-eco,die_area_um2,8894.53
+sb_slice-eco,excepted_endpoints,0
+sb_slice-eco,exceptions,1
+sb_slice-eco,hold_slack_ns,0.005018
+sb_slice-eco,period_ns,1.111
+sb_slice-eco,power_mw,23.0221
+sb_slice-eco,setup_slack_ns,-0.296731
+sb_slice-eco,synth_cells,36538
+sb_slice-eco,timed_endpoints,15514
+sb_slice-eco,wire_length_um,186877
