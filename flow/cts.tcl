@@ -134,12 +134,15 @@ if {[info exists spine_trunk_buffer]} {
     dict lappend tap_loads [list $column $side $half] [list $iterm $y]
   }
 
+  # A net must not share its buffer's name: a SPEF reader then takes the
+  # buffer's input pin for a node of the net, and the pin goes unannotated
+  # (run top-11, 68 trunk nets).
   proc trunk_buffer {name x y input} {
     global block trunk_master dbu
     set inst [odb::dbInst_create $block $trunk_master $name]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_output]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output
@@ -183,9 +186,9 @@ if {[info exists spine_trunk_buffer]} {
     set loads [dict get $tap_loads $key]
     set column_x [lindex $columns $column]
     set tap_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
-    set strip_net_name clktrunk_c${column}_$side
-    if {[$block findNet ${strip_net_name}_1] eq "NULL"} {
-      set strip [trunk_run $strip_net_name $column_x $spine $column_x $tap_y [dict get $node $column]]
+    set strip_name clktrunk_c${column}_$side
+    if {[$block findInst ${strip_name}_1] eq "NULL"} {
+      set strip [trunk_run $strip_name $column_x $spine $column_x $tap_y [dict get $node $column]]
       dict set node $column$side $strip
     }
     # A half strip with more registers than a tap's tree takes in two levels is
