@@ -263,3 +263,36 @@ Not run or open
 * Setup misses by 365 ps and 6 pins break the slew limit (run eco-slice-2).
   Timing was not repaired after the ECO beyond the choice of cells.
 * The top was not rebuilt with the ECO slice's views.
+
+Run eco-slice-3: the script on slice-9
+--------------------------------------
+
+After the ECO bench (``eco/tb.patch``) and the ECO design files' test lists
+were merged, and the base slice was rebuilt as slice-9, ``make eco-synth``
+and ``make eco-slice THREADS=4`` ran the same script (flow of ae1e9b0) on
+slice-9's routed database, then ``make eco-scan-flush`` and ``make
+eco-signoff THREADS=4``:
+
+.. code-block:: text
+
+   12 new cells, 13 spares used, 60 nets routed again
+   PASS scan flush of build/eco/sb_slice/final.odb, 49 s
+   PASS  frozen       7 of 7 items passed, 91 s
+   PASS  equiv        6 of 6 items passed, 620 s
+   PASS  bench        15 of 15 items passed, 740 s
+   FAIL  gatesim      22 of 24 items passed, 1000 s
+   FAIL  slack        35 of 36 items passed, 686 s
+           fail setup/func/SS: -0.29673 ns (at least 0), u_clear.request_valid_reg/QN to u_matrix.row_vector[948]_reg/D; 2175 of 7722 endpoints miss, by 457.4 ns in all
+   FAIL  electrical   11 of 13 items passed, 684 s
+           fail slew/func/SS: 4 pins over; worst spare_alloc_ready_NOR2x1_1/A 0.4074 ns (at most 0.32), c31/A 0.3996 ns (at most 0.32)
+   figures: bench_lookups_per_kcycle=5409 bench_returns_per_kcycle=2691 ... setup_slack_ns=-0.29673 hold_slack_ns=0.005018
+   SIGNOFF FAIL sb_slice-eco (not signed off): 26 passed; failed: gatesim, slack, electrical, record
+
+With the ECO bench, ``bench``, ``coverage``, ``mutants``, ``power`` and
+``ir`` now pass. ``gatesim`` fails on the run of the ECO cases in both the
+synthesized and the final netlist when the registers start at random or
+all-one values (``alloc_ready stayed 1 with seven tokens queued`` at cycle
+1,622), although the RTL simulation of the same cases passes; the cause is
+not found. ``record`` failed because ``runs/signoff.csv`` had no ECO row;
+the figures of this run are now recorded there. The setup miss is 68 ps
+smaller than on slice-8, and the misses stand in ``signoff/pending``.

@@ -118,3 +118,65 @@ the insertion at 592 ps on the placement estimate, about that of top-9.
 
 At global routing, trial top-10e repaired setup to +10.2 ps at SS, against
 -1.0 ps for top-9.
+
+Run top-11
+----------
+
+Run top-11 built the top again from floorplan to GDS with the trunk, on the
+views of slice-9 (whose own tree changed too), and went through the repair on
+the routed database (flow of ae1e9b0). At the tree, the flow reported:
+
+.. code-block:: text
+
+   spine trunk: 4 columns, 16 taps, 80 nets for the tree builder
+   tap balance: 204 buffers in 3 passes, 79 taps spread 107.7 ps, now 25.2 ps
+   leaf balance: 312 buffers in 2 passes, 368 groups from 560.2 to 588.7 ps, now 581.2 to 607.8 ps
+
+Setup after the tree's repair was +28.6 ps at SS, and the repair at global
+route left +13.0 ps before and -1.0 ps after hold repair (235 hold buffers,
+hold +8.4 ps at FF, no endpoint left short, against 153 left short in
+top-9). The repair on the routed database found no setup miss, fixed 34 hold
+endpoints with 19 buffers, and routed 170 nets again to zero markers.
+
+The trunk's nets carried their buffers' names, and a SPEF reader then takes
+a buffer's input pin for a node of the net of that name. Sign-off's
+``parasitics`` check failed on the 68 trunk nets, partially annotated, and
+the flow's own timing of the routed top had the same fault. The flow now
+names each trunk net apart from its buffer (commit 29768fb); the
+fix takes effect at the next run from the clock tree. With the nets renamed
+in a copy of top-11's final database and extracted again, the flow's timing
+and the own clock target read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-9 (flow's SPEF)
+     - top-11, copy with the trunk nets renamed
+   * - setup WNS at SS
+     - -9.8 ps (sign-off)
+     - +8.9 ps (flow's timing)
+   * - hold WNS at FF
+     - -17.6 ps (sign-off)
+     - +2.0 ps (flow's timing)
+   * - slew violations
+     - 1 (0.390 ns)
+     - 0
+   * - skew of the top's registers, SS / FF
+     - 64.0 / 39.5 ps
+     - 59.5 / 33.4 ps
+   * - top against slice registers, SS / FF
+     - 110.7 / 86.7 ps
+     - 103.7 / 70.2 ps
+   * - top insertion at SS
+     - 547.1 to 611.1 ps
+     - 485.2 to 544.8 ps
+
+The leaves lay within 27 ps on the placement estimate and 59.5 ps on the
+extracted wires, so the estimate still does not track the routed clock, and
+the skew target is still missed at SS. The balance against the slices is
+bound by the slices' own spread (their registers lie 137 to 256 ps after
+the pin in slice-8's view, and 100 ps apart in slice-9's). The next step is
+to judge and balance the leaves on the extracted wires in the repair on the
+routed database.
+

@@ -24,74 +24,75 @@ because the macros' Liberty view is typical only.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock, slice | 900 MHz at SS | setup WNS +7.3 ps, hold WNS +5.0 ps, after extraction (sign-off `slack`) | slice-8, ee38f61 |
-| clock, top | 900 MHz at SS | setup WNS -9.8 ps at SS on 2 of 7,112 endpoints, hold WNS -17.6 ps at FF on 2 endpoints, after extraction (sign-off `slack`) | top-9, 32ee267 |
-| lookups per kcycle | at least 7,800 | 8,000 | bench `test=workload`, 197f431 |
-| returns per kcycle | at least 3,800 | 3,951 | bench `test=workload`, 197f431 |
+| clock, slice | 900 MHz at SS | setup WNS +8.7 ps, hold WNS +5.0 ps, after extraction (sign-off `slack`) | slice-9, 3687251 |
+| clock, top | 900 MHz at SS | sign-off: setup met, hold -0.4 ps at FF on 2 endpoints, but 68 clock trunk nets were only partly annotated (see Open); with those nets renamed in a copy and extracted again, the flow's timing reads setup +8.9 ps and hold +2.0 ps | top-11, ae1e9b0 |
+| lookups per kcycle | at least 7,800 | base 8,000; ECO revision 5,409 | bench `test=workload`, 197f431 and `eco/` |
+| returns per kcycle | at least 3,800 | base 3,951; ECO revision 2,691 | bench `test=workload`, 197f431 and `eco/` |
 | return pins to `warp_ready` | at most 5 cycles | 4 | bench, every run |
 | intake pins to `warp_ready` | at most 7 cycles | 6 | bench, every run |
-| cells per slice | about 22,000 | 21,896 synthesized without buffers, 25,305 placed and routed | cell_count, slice-8 |
-| cells at the top | about 12,000 | 10,990 synthesized without buffers (cell_count, top-4), 16,141 placed and routed (own SLVT count) | top-4, top-9 |
-| slice outline | 2:1 at 48% | 130.14 x 65.07 um core, 48.3% at the start of placement | slice-8, own check |
-| top outline | 3:1, channels at most 10 um | 556.1 x 185.5 um die, 8.1 um channels | top-9, own floorplan check |
-| M6 tracks kept free in the slice | a third | 350 of 1,050, in three full-width bands, no slice metal inside | slice-8, own check |
-| top's M6 over the slices | inside the reserved bands | no top shape outside the bands of the eight slices | top-9, own check |
-| SLVT share | at most 25% | slice 1.04% (263 of 25,305 cells), top 0.66% (107 of 16,141 cells) | slice-8, top-9, own check |
-| static IR drop | 1% slice, 2% top, per rail | slice 0.43% VDD and 0.35% VSS, top 0.62% VDD and 0.88% VSS (sign-off `ir`, fed at the parent's strap crossings) | slice-8, top-9 |
+| cells per slice | about 22,000 | 21,896 synthesized without buffers, 25,303 placed and routed | cell_count, slice-9 |
+| cells at the top | about 12,000 | 10,990 synthesized without buffers (cell_count, top-4) | top-4 |
+| slice outline | 2:1 at 48%, at most 8,900 um2 | 132.30 x 67.23 um die (8,894.5 um2), 48.3% at the start of placement | slice-9, own check and sign-off `goals` |
+| top outline | 3:1, channels at most 10 um, at most 103,200 um2 | 556.1 x 185.5 um die, 8.1 um channels | top-11, own floorplan check |
+| M6 tracks kept free in the slice | a third | 350 of 1,050, in three full-width bands, no slice metal inside | slice-9, own check |
+| SLVT share | at most 25% | slice 0.83% (211 of 25,303 cells) | slice-9, own check |
+| static IR drop | 1% slice, 2% top, per rail | slice 0.87% VDD and 0.30% VSS (sign-off `ir`) | slice-9 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, seven points excluded | sign-off `coverage`, 197f431 |
 | bench mutants | 26 of 30, 14 of 20 | slice 29 of 30 and 20 of 20, top 30 of 30 and 18 of 20 | sign-off `mutants`, 197f431 |
-| scan chains | flushed at both levels | slice: 4 chains of 880 to 882 flops; top: 6 chains, 4 of them through the slices (7,040 to 7,056 flops) and one for each clock (3,146 and 53 flops), on the final netlists | own check, slice-8, top-9 |
-| clock skew | at most 56 ps (own target) | slice 67.6 ps at SS and 31.4 ps at FF; top 66.6 ps at SS and 39.5 ps at FF; top against slice registers 141.3 ps at SS | own check, slice-8, top-9 |
-| flat timing | met across the hierarchy | across the slice edge every worst slack is positive (hold 9.7 ps at FF from slice to top); inside the top, hold misses by 17.6 ps at FF and setup by 1.7 ps at SS | own check, top-9 |
-| four-state after reset | no unknown control output | none unknown in 361 `core_clk` cycles | own check, 197f431 |
-| sign-off | SIGNOFF PASS | slice: SIGNOFF PASS (all 27 checks). Top: SIGNOFF FAIL, 25 checks pass, `slack`, `clocks` and `electrical` are open on pending rows, and `drc` fails on 2,744 markers of one rule inside the slices' register-file footprints (now a pending row too) | slice-8, top-9 |
+| scan chains | flushed at both levels | slice: 4 chains of 880 to 882 flops on slice-9; top-11: Verilator rejects its netlist (the trunk naming fault), and a copy with the nets renamed flushes all 6 chains | own check, slice-9, top-11 |
+| clock skew | at most 56 ps (own target) | slice 50.1 ps at SS and 38.4 ps at FF; top 59.5 ps at SS and 33.4 ps at FF, and 103.7 ps against the slices' registers at SS (copy with the trunk nets renamed) | own check, slice-9, top-11 |
+| ECO cells | at most 150 added or moved per slice | 12 added and 1 removed, equivalence proved, scan flush passes | sign-off `frozen` and `equiv`, eco-slice-3 |
+| sign-off | SIGNOFF PASS | slice: SIGNOFF PASS (29 checks); top: @TOPVERDICT@; ECO slice: SIGNOFF FAIL, 26 checks pass, setup, slew and gate simulation miss | slice-9, top-11, eco-slice-3 |
 
 ## Status
 
-RTL is frozen at 197f431 (see `runs/rtl_freeze.rst`). Both levels have been
-taken through every stage to GDS and a whole `signoff run`. The slice's run
-ends in SIGNOFF PASS. The top's run ends in SIGNOFF FAIL on one DRC rule, with
-its timing misses on the pending list (see below and
-`runs/signoff_gyrfalcon_sb.txt`). Nothing is signed off as a whole, because
-the top is not.
+RTL is frozen at 197f431 (see `runs/rtl_freeze.rst`). The slice signs off
+(run slice-9, SIGNOFF PASS), with its clock skew now within the own target.
+The top has been rebuilt from floorplan to GDS with its own clock trunk along
+the spine and with the repair on the routed database (run top-11). Its timing
+closes in the flow, but its trunk nets shared their buffers' names, which
+left 68 clock nets partly annotated for sign-off; the flow is fixed and the
+next top run takes the fix. Nothing is signed off as a whole, because the top
+is not.
 
-Closed: the specification, the Murphi models and the reference model, the
-RTL of both levels with `TOKENS` = 80, the self-checking testbench (12 runs)
-with 100% line and branch coverage and mutants at both levels, the
-constraints of both modes, the flow from synthesis through clock tree,
-routing, route repair, fill, extraction and GDS at both levels, with block
-views written from the routed slice, and the own checks (scan flush,
-four-state, flat timing, floorplan and targets), each seen to fail on its bad
-input. The scan flush, the targets and the flat timing have run on the final
-databases of both levels. `make handoff` has written the base revision's views
-from copies of the slice-8 and top-9 products, with every resolved SDC read
-back and checked against the signed-off constraints.
+Closed: the specification of both revisions, the Murphi models and the
+reference model with the revision as a switch, the RTL of both levels with
+`TOKENS` = 80 and the ECO as a patch in `eco/`, the self-checking testbench
+with the ECO cases, 100% line and branch coverage and mutants at both
+levels, the constraints of both modes, the flow from synthesis through clock
+tree, routing, route repair, fill, extraction and GDS at both levels, the
+ECO script on the routed slice with its equivalence proof and frozen count,
+the hand-off views (`make handoff`), and the own checks (scan flush,
+four-state, flat timing, floorplan, targets and the register files' M4), each
+seen to fail on its bad input.
 
 Open:
 
-- The top misses setup by 9.8 ps and hold by 17.6 ps on a few input paths,
-  slew by 70 ps on one net and clock slew at TT by 4.5 ps on 10 return
-  registers (see `signoff/pending` and `runs/top_route.rst`). Run top-9
-  skipped the repair on the routed database. That repair now routes clean at
-  the top as well (`runs/top_route_repair.rst`), but the final top has not
-  been rebuilt with it.
-- The top's `drc` check finds 2,744 markers of rule M4.W.3 (M4 vertical
-  width an even multiple of its minimum) in the windows it sampled. Each is
-  an edge of a slice grid via's M4 pad on a register file's supply pin. The
-  slice cell in the top's GDS matches the slice's own GDS, but `signoff`
-  draws the register file's LEF pins only at the level that places it, so
-  at the top the pads reach the deck without the pin metal they join (see
-  `runs/drc_m4w3.rst`). The row is pending as a fault of the command, the
-  own target `macro_m4` stands in, and the next whole top run can end no
-  better than SIGNOFF OPEN.
-- Own targets that miss: clock skew at SS at both levels (67.6 ps and
-  66.6 ps against 56 ps), and the balance of the top's registers against the
-  slices' (141.3 ps at SS, 86.7 ps at FF), which the slice's own spread
-  dominates.
-- The ECO revision has its specification, models and RTL patch
-  (`runs/eco_rtl.rst`), and the base bench fails on it where the ECO changes
-  `alloc_ready` and the report delay on purpose. Its bench, layout and
-  sign-off are not started.
+- Run top-11's 68 clock trunk nets had their buffers' names. A SPEF reader
+  then takes a buffer's input pin for a node of the net, so sign-off's
+  `parasitics` check fails and Verilator rejects the netlist for the scan
+  flush. The flow now names the nets apart (`runs/top_clock_tree.rst`). On a
+  copy of top-11 with the nets renamed, setup, hold, slew and the scan flush
+  pass in the flow's own checks.
+- The own clock targets still miss at the top: 59.5 ps of skew at SS, and
+  103.7 ps at SS and 70.2 ps at FF against the slices' registers. The leaf
+  balance is judged on the placement estimate, which does not track the
+  routed clock.
+- The top's `drc` check finds markers of rule M4.W.3 on the register files'
+  supply pins inside the slices, because `signoff` draws the register file's
+  LEF pins only at the level that places it (`runs/drc_m4w3.rst`). The row is
+  pending as a fault of the command, and the own target `macro_m4` stands
+  in, so the top can end no better than SIGNOFF OPEN.
+- The ECO revision misses the workload goals (5,409 and 2,691 per kcycle
+  against 7,800 and 3,800): with clears first at the write ports, a clear
+  holds the allocation write in 12 to 18% of slice cycles, and no design of
+  the hold and ready terms recovered it (`runs/eco_rtl.rst`). This is the
+  figure that the review of texture-burst traffic awaits.
+- The ECO slice (`runs/eco_slice.rst`) misses setup by 297 ps on the path
+  that the ECO adds (a clear's bank request through the stage hold into row
+  insertion), slew on four pins, and its gate-level simulation of the ECO
+  cases from random initial values. The ECO top has not been built or
+  signed off, and `make signoff` does not build the ECO revision yet.
 - Icarus 13 cannot compile 12 lines of the RTL (a variable index on the outer
   dimension of a packed array followed by a select), so the four-state check
   simulates, in Icarus, the RTL as Yosys elaborates it (`read_slang` and
@@ -99,14 +100,14 @@ Open:
 - Mutants that no input at the pins can reach survive: the allocation hold
   that the base keeps for the ECO, and a follows record whose warp empties
   first; one at the top needs 2^32 counted events.
-- The top's timing models give `core_clk` a clock tree path of 338.5 to
-  375.2 ps at SS, about 210 ps short of the mean arrival of 567.7 ps that
-  the port budgets count from (top-9). A parent must balance to the mean
-  arrival (see `doc/integration.rst`, Clocks).
 - The top reads the slice through an abstract without M6 obstructions and
   lays them over each slice itself (see `doc/plan.rst`). A parent that places
   the top reads the top's own abstract, which `make views` writes with the
   tool's obstructions; it has not been tried in a parent.
+- The slice's stage keys in a build folder from before ae1e9b0 are stale: the
+  repair on the routed database now locks unchanged cells and lifts the
+  clock nets' rules while it routes, so the next `make` routes slice-9's
+  repair again.
 
 ## Layout of the repository
 
