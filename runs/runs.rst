@@ -230,5 +230,49 @@ after the last pass.
      - not routed
      - 101,552
      - top_clock_tree
+   * - top-11
+     - ``gyrfalcon_sb``
+     - ae1e9b0, on slice-9's views
+     - routed, route repair, GDS, whole sign-off
+     - met in sign-off with 68 clock nets partly annotated; +8.9 in the flow's timing of a copy with those nets renamed
+     - 0
+     - -0.4 at FF (sign-off); +2.0 at FF on the renamed copy
+     - 0
+     - 0
+     - 101,552
+     - top_clock_tree
+   * - eco-slice-1
+     - ``sb_slice``, ECO revision
+     - ECO script of db92477 on slice-8
+     - ECO, routed, GDS, whole sign-off
+     - -418 (sign-off)
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - 8,468
+     - eco_slice
+   * - eco-slice-2
+     - ``sb_slice``, ECO revision
+     - ECO script of 3880485 on slice-8
+     - ECO, routed, GDS, whole sign-off
+     - -365.3 (sign-off)
+     - not recorded
+     - +5.1 at FF (sign-off)
+     - 0
+     - 0
+     - 8,468
+     - eco_slice
+   * - eco-slice-3
+     - ``sb_slice``, ECO revision
+     - ECO script of ae1e9b0 on slice-9
+     - ECO, routed, GDS, whole sign-off
+     - -296.7 (sign-off)
+     - -457,400 over 2,175 endpoints (sign-off)
+     - +5.0 at FF (sign-off)
+     - 0
+     - 0
+     - 8,468
+     - eco_slice
 Run top-2 stopped in detailed placement and has no figures. The top's core
 area includes the slices.

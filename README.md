@@ -8,9 +8,9 @@ returns to the slices, assembles the 64-bit ready vector and holds the
 AHB-Lite status registers and stall counters. The design is built in ASAP7
 and closed at 900 MHz at the SS corner.
 
-![routed top, run top-9](runs/gyrfalcon_sb_route.png)
+![routed top, run top-11](runs/gyrfalcon_sb_route.png)
 
-The routed top (run top-9, commit 32ee267), drawn in metal layers M3 to M7.
+The routed top (run top-11, flow of ae1e9b0), drawn in metal layers M3 to M7.
 The eight slices stand in two rows with their ports facing the spine, the
 steering registers, the return broadcast and the status registers lie in the
 spine, and the scheduler wires cross the south row on M7.
