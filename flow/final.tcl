@@ -16,6 +16,21 @@ if {[catch {check_placement -verbose -report_file_name $reports/final_check_plac
 }
 global_connect
 check_supplies
+
+# NET NAMES
+# A net that carries an instance's name breaks the readers downstream: Yosys
+# and Verilator refuse the netlist, and a SPEF reader takes the instance's pin
+# for a node of the net (run top-11, 68 clock trunk nets). Such a net is
+# renamed here, whatever stage named it.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    $net rename ${name}_output
+    incr renamed
+  }
+}
+puts "$renamed nets renamed apart from the instances of the same name"
 save_stage final
 
 # NETLIST AND DEF
