@@ -138,45 +138,18 @@ hold +8.4 ps at FF, no endpoint left short, against 153 left short in
 top-9). The repair on the routed database found no setup miss, fixed 34 hold
 endpoints with 19 buffers, and routed 170 nets again to zero markers.
 
-The trunk's nets carried their buffers' names, and a SPEF reader then takes
-a buffer's input pin for a node of the net of that name. Sign-off's
-``parasitics`` check failed on the 68 trunk nets, partially annotated, and
-the flow's own timing of the routed top had the same fault. The flow now
-names each trunk net apart from its buffer (commit 29768fb); the
-fix takes effect at the next run from the clock tree. With the nets renamed
-in a copy of top-11's final database and extracted again, the flow's timing
-and the own clock target read:
+The trunk's nets carried their buffers' names. In the first finish (flow of
+ae1e9b0) a SPEF reader took each buffer's input pin for a node of the net of
+that name, so sign-off's ``parasitics`` check failed on the 68 trunk nets,
+and Yosys and Verilator refused the netlist (``Cannot add cell
+`\clktap_c0_gates' because a signal with the same name was already
+created``), which stopped ``structure``, ``crossings``, ``equiv``, ``rtl``,
+``gatesim``, ``power`` and ``ir`` and the scan flush. The flow now names
+each trunk net apart from its buffer (29768fb), and the finish renames any
+net that carries an instance's name (41762e9). The finish of top-11 was run
+again with the finish of 41762e9 on the same routed and repaired database,
+by hand with the commands of the make rule, because the stage keys then
+named the new clock tree script and make would have built the top again from
+the tree. It renamed the 68 nets.
 
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - top-9 (flow's SPEF)
-     - top-11, copy with the trunk nets renamed
-   * - setup WNS at SS
-     - -9.8 ps (sign-off)
-     - +8.9 ps (flow's timing)
-   * - hold WNS at FF
-     - -17.6 ps (sign-off)
-     - +2.0 ps (flow's timing)
-   * - slew violations
-     - 1 (0.390 ns)
-     - 0
-   * - skew of the top's registers, SS / FF
-     - 64.0 / 39.5 ps
-     - 59.5 / 33.4 ps
-   * - top against slice registers, SS / FF
-     - 110.7 / 86.7 ps
-     - 103.7 / 70.2 ps
-   * - top insertion at SS
-     - 547.1 to 611.1 ps
-     - 485.2 to 544.8 ps
-
-The leaves lay within 27 ps on the placement estimate and 59.5 ps on the
-extracted wires, so the estimate still does not track the routed clock, and
-the skew target is still missed at SS. The balance against the slices is
-bound by the slices' own spread (their registers lie 137 to 256 ps after
-the pin in slice-8's view, and 100 ps apart in slice-9's). The next step is
-to judge and balance the leaves on the extracted wires in the repair on the
-routed database.
-
+@TOP11@
