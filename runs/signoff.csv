@@ -2,19 +2,19 @@ name,figure,value
 gyrfalcon_sb,bench_cycles,2892
 gyrfalcon_sb,bench_lookups_per_kcycle,8000
 gyrfalcon_sb,bench_returns_per_kcycle,3951
-gyrfalcon_sb,cell_area_um2,2395.8
+gyrfalcon_sb,cell_area_um2,2374.11
 gyrfalcon_sb,core_area_um2,101552
 gyrfalcon_sb,die_area_um2,103150
 gyrfalcon_sb,excepted_endpoints,3334
 gyrfalcon_sb,exceptions,8
-gyrfalcon_sb,hold_slack_ns,-0.017622
+gyrfalcon_sb,hold_slack_ns,0.001102
 gyrfalcon_sb,max_delays_ns,1.111
 gyrfalcon_sb,period_ns,1.111
-gyrfalcon_sb,power_mw,213.604
-gyrfalcon_sb,setup_slack_ns,-0.009836
+gyrfalcon_sb,power_mw,216.078
+gyrfalcon_sb,setup_slack_ns,0.0261
 gyrfalcon_sb,synth_cells,22665
 gyrfalcon_sb,timed_endpoints,14659
-gyrfalcon_sb,wire_length_um,193583
+gyrfalcon_sb,wire_length_um,191129
 sb_slice,bench_cycles,2892
 sb_slice,bench_lookups_per_kcycle,8000
 sb_slice,bench_returns_per_kcycle,3951
