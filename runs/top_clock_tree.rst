@@ -152,4 +152,47 @@ by hand with the commands of the make rule, because the stage keys then
 named the new clock tree script and make would have built the top again from
 the tree. It renamed the 68 nets.
 
-@TOP11@
+The whole ``signoff run`` of top-11 on that finish (``-j 12 --record``,
+``runs/signoff_gyrfalcon_sb.txt``) ends in SIGNOFF OPEN: 28 checks pass, and
+``drc`` is open on the command's M4.W.3 row alone. The scan flush passes on
+all six chains, flat timing passes at SS and FF in both modes, and the own
+targets meet 8 of 11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-9
+     - top-11
+   * - setup WNS at SS (sign-off)
+     - -9.8 ps
+     - +26.1 ps
+   * - hold WNS at FF (sign-off)
+     - -17.6 ps
+     - +1.1 ps
+   * - slew and clock slew (sign-off)
+     - 0.390 ns on one net, 64.5 ps on 10 clock pins
+     - met
+   * - verdict
+     - SIGNOFF FAIL, 25 checks pass
+     - SIGNOFF OPEN, 28 checks pass
+   * - skew of the top's registers, SS / FF (own, extracted)
+     - 64.0 / 39.5 ps
+     - 59.5 / 33.4 ps
+   * - top against slice registers, SS / FF (own)
+     - 110.7 / 86.7 ps
+     - 103.7 / 70.2 ps
+   * - top insertion at SS (own)
+     - 547.1 to 611.1 ps
+     - 485.2 to 544.8 ps
+   * - flat timing inside the top, SS setup / FF hold
+     - -1.7 / -17.6 ps
+     - +8.7 / +2.0 ps
+
+The top-9 figures of the own clock target are those of its SPEF, read again
+with the corrected target script. The leaves lay within 27 ps on the
+placement estimate and 59.5 ps on the extracted wires, so the estimate still
+does not track the routed clock, and the skew target is still missed at SS.
+The balance against the slices is bound by the slices' own spread. The next
+step is to judge and balance the leaves on the extracted wires in the repair
+on the routed database.
