@@ -189,8 +189,8 @@ targets meet 8 of 11.
      - -1.7 / -17.6 ps
      - +8.7 / +2.0 ps
 
-The top-9 figures of the own clock target are those of its SPEF, read again
-with the corrected target script. The leaves lay within 27 ps on the
+The top-9 figures of the own clock target at SS are those of its SPEF, read
+again with the corrected target script; its FF figures are the old script's. The leaves lay within 27 ps on the
 placement estimate and 59.5 ps on the extracted wires, so the estimate still
 does not track the routed clock, and the skew target is still missed at SS.
 The balance against the slices is bound by the slices' own spread. The next

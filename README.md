@@ -25,36 +25,36 @@ because the macros' Liberty view is typical only.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | clock, slice | 900 MHz at SS | setup WNS +8.7 ps, hold WNS +5.0 ps, after extraction (sign-off `slack`) | slice-9, 3687251 |
-| clock, top | 900 MHz at SS | sign-off: setup met, hold -0.4 ps at FF on 2 endpoints, but 68 clock trunk nets were only partly annotated (see Open); with those nets renamed in a copy and extracted again, the flow's timing reads setup +8.9 ps and hold +2.0 ps | top-11, ae1e9b0 |
+| clock, top | 900 MHz at SS | setup WNS +26.1 ps, hold WNS +1.1 ps, after extraction (sign-off `slack`) | top-11, ae1e9b0 and 41762e9 |
 | lookups per kcycle | at least 7,800 | base 8,000; ECO revision 5,409 | bench `test=workload`, 197f431 and `eco/` |
 | returns per kcycle | at least 3,800 | base 3,951; ECO revision 2,691 | bench `test=workload`, 197f431 and `eco/` |
 | return pins to `warp_ready` | at most 5 cycles | 4 | bench, every run |
 | intake pins to `warp_ready` | at most 7 cycles | 6 | bench, every run |
 | cells per slice | about 22,000 | 21,896 synthesized without buffers, 25,303 placed and routed | cell_count, slice-9 |
-| cells at the top | about 12,000 | 10,990 synthesized without buffers (cell_count, top-4) | top-4 |
+| cells at the top | about 12,000 | 10,990 synthesized without buffers (cell_count, top-4), 15,733 placed and routed (own SLVT count) | top-4, top-11 |
 | slice outline | 2:1 at 48%, at most 8,900 um2 | 132.30 x 67.23 um die (8,894.5 um2), 48.3% at the start of placement | slice-9, own check and sign-off `goals` |
 | top outline | 3:1, channels at most 10 um, at most 103,200 um2 | 556.1 x 185.5 um die, 8.1 um channels | top-11, own floorplan check |
 | M6 tracks kept free in the slice | a third | 350 of 1,050, in three full-width bands, no slice metal inside | slice-9, own check |
-| SLVT share | at most 25% | slice 0.83% (211 of 25,303 cells) | slice-9, own check |
-| static IR drop | 1% slice, 2% top, per rail | slice 0.87% VDD and 0.30% VSS (sign-off `ir`) | slice-9 |
+| top's M6 over the slices | inside the reserved bands | no top shape outside the bands of the eight slices | top-11, own check |
+| SLVT share | at most 25% | slice 0.83% (211 of 25,303 cells), top 0.89% (140 of 15,733 cells) | slice-9, top-11, own check |
+| static IR drop | 1% slice, 2% top, per rail | slice 0.87% VDD and 0.30% VSS, top 0.62% VDD and 0.89% VSS (sign-off `ir`, fed at the parent's strap crossings) | slice-9, top-11 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, seven points excluded | sign-off `coverage`, 197f431 |
 | bench mutants | 26 of 30, 14 of 20 | slice 29 of 30 and 20 of 20, top 30 of 30 and 18 of 20 | sign-off `mutants`, 197f431 |
 | scan chains | flushed at both levels | slice: 4 chains of 880 to 882 flops; top: 6 chains, 4 through the slices (7,040 to 7,056 flops) and one for each clock (3,146 and 53 flops), on the final netlists | own check, slice-9, top-11 |
-| clock skew | at most 56 ps (own target) | slice 50.1 ps at SS and 38.4 ps at FF; top 59.5 ps at SS and 33.4 ps at FF, and 103.7 ps against the slices' registers at SS (copy with the trunk nets renamed) | own check, slice-9, top-11 |
+| clock skew | at most 56 ps (own target) | slice 50.1 ps at SS and 38.4 ps at FF; top 59.5 ps at SS and 33.4 ps at FF; top against slice registers 103.7 ps at SS and 70.2 ps at FF | own check, slice-9, top-11 |
 | flat timing | met across the hierarchy | met at SS and FF in both modes: setup +8.7 ps and hold +2.0 ps inside the top, and across the slice edge hold at least 16.8 ps | own check, top-11 |
 | ECO cells | at most 150 added or moved per slice | 12 added and 1 removed, equivalence proved, scan flush passes | sign-off `frozen` and `equiv`, eco-slice-3 |
-| sign-off | SIGNOFF PASS | slice: SIGNOFF PASS (29 checks); top: @TOPVERDICT@; ECO slice: SIGNOFF FAIL, 26 checks pass, setup, slew and gate simulation miss | slice-9, top-11, eco-slice-3 |
+| sign-off | SIGNOFF PASS | slice: SIGNOFF PASS (29 checks); top: SIGNOFF OPEN (28 checks pass, `drc` open on the command's M4.W.3 row alone); ECO slice: SIGNOFF FAIL, 26 checks pass, setup, slew and gate simulation miss | slice-9, top-11, eco-slice-3 |
 
 ## Status
 
 RTL is frozen at 197f431 (see `runs/rtl_freeze.rst`). The slice signs off
 (run slice-9, SIGNOFF PASS), with its clock skew now within the own target.
-The top has been rebuilt from floorplan to GDS with its own clock trunk along
-the spine and with the repair on the routed database (run top-11). Its timing
-closes in the flow, but its trunk nets shared their buffers' names, which
-left 68 clock nets partly annotated for sign-off; the flow is fixed and the
-next top run takes the fix. Nothing is signed off as a whole, because the top
-is not.
+The top was rebuilt from floorplan to GDS with its own clock trunk along the
+spine and the repair on the routed database (run top-11). Its whole
+`signoff run` ends in SIGNOFF OPEN: every check passes but `drc`, which is
+open on one pending row that is a fault of the command. Nothing is signed
+off as a whole, because the top is not.
 
 Closed: the specification of both revisions, the Murphi models and the
 reference model with the revision as a switch, the RTL of both levels with
@@ -69,12 +69,13 @@ seen to fail on its bad input.
 
 Open:
 
-- Run top-11's 68 clock trunk nets had their buffers' names. A SPEF reader
-  then takes a buffer's input pin for a node of the net, so sign-off's
-  `parasitics` check fails and Verilator rejects the netlist for the scan
-  flush. The flow now names the nets apart (`runs/top_clock_tree.rst`). On a
-  copy of top-11 with the nets renamed, setup, hold, slew and the scan flush
-  pass in the flow's own checks.
+- Run top-11's first finish failed several sign-off checks because its 68
+  clock trunk nets had their buffers' names, which SPEF, Yosys and Verilator
+  readers confuse. The finish now renames such nets and the trunk names them
+  apart; top-11's finish was run again on the same routed database, by hand
+  with the make rule's commands, since the stage keys already named the new
+  clock tree script (`runs/top_clock_tree.rst`). The next `make` builds the
+  top again from the clock tree.
 - The own clock targets still miss at the top: 59.5 ps of skew at SS, and
   103.7 ps at SS and 70.2 ps at FF against the slices' registers. The leaf
   balance is judged on the placement estimate, which does not track the
