@@ -134,9 +134,9 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, and `rumur` for the models.
 
 ## Commands
 
-The test command is `make ci`, which `.ci/run` calls. It took 13 min 9 s on
-15 cores from a clean checkout of d543f46 with an empty HOME, beside a flow
-run of the top.
+The test command is `make ci`, which `.ci/run` calls. It took 14 min 51 s on
+15 cores from a clean checkout of 41762e9 with an empty HOME, beside a
+sign-off run of the top.
 
 | command | what it does |
 |---|---|
@@ -152,4 +152,7 @@ run of the top.
 | `make targets LEVEL=...` | utilization, SLVT share, clock skew and insertion, M6 reservation, IR split and ECO spares |
 | `make check LEVEL=...` | the floorplan and scan targets of the placed level |
 | `make scan-selftest four-state-selftest flat-timing-selftest targets-selftest check-top-selftest handoff-selftest` | each own check on its bad input, where it must fail |
+| `make eco-rtl` | the ECO revision's RTL and bench: `eco/rtl.patch` and `eco/tb.patch` applied to copies in `build/eco/` |
+| `make eco-synth eco-slice` | the ECO revision synthesized, and the ECO script (`flow/eco.py`) run on the routed base slice, then routed, filled, extracted, streamed and its views written, in `build/eco/sb_slice/` |
+| `make eco-scan-flush eco-equiv eco-frozen eco-signoff` | the ECO slice's scan flush and its sign-off (`signoff/sb_slice.eco.toml`), each in its own folder |
 | `make model` | the Murphi models and the reference model's self-test (not in CI) |
