@@ -132,13 +132,27 @@ route: $(BUILD_DIR)/5_route.odb
 
 # The last timing misses are repaired on the routed database, with extracted
 # parasitics, and only the nets of the cells that changed are routed again.
+# The top balances its clock on the extracted wires first, in a session with
+# the slow corner alone, and the repair applies the threshold swaps chosen there.
+ifeq ($(LEVEL),gyrfalcon_sb)
+CLOCK_BALANCE := flow/clock_balance.tcl
+CLOCK_SWAPS := $(BUILD_DIR)/5_3_clock_swaps.txt
+else
+CLOCK_BALANCE :=
+CLOCK_SWAPS :=
+endif
+
 $(KEYS)/route_repair.key: $(KEYS)/route.key FORCE
-	$(call stage_key,$(CONSTRAINTS) flow/common.tcl flow/extract.tcl flow/route_repair.tcl $(SETTINGS) $(LATE_SETTINGS))
+	$(call stage_key,$(CONSTRAINTS) flow/common.tcl flow/extract.tcl flow/route_repair.tcl $(CLOCK_BALANCE) $(SETTINGS) $(LATE_SETTINGS))
 
 $(BUILD_DIR)/5_3_route_repair.odb: $(KEYS)/route_repair.key | $(BUILD_DIR)/5_route.odb
 	$(call logged,5_3_extract,env EXTRACT_DB=$(BUILD_DIR)/5_route.odb EXTRACT_SPEF=$(BUILD_DIR)/5_route.spef \
 	  $(OPENROAD) flow/extract.tcl)
-	$(call logged,5_3_route_repair,$(OPENROAD) flow/route_repair.tcl)
+ifneq ($(CLOCK_BALANCE),)
+	$(call logged,5_3_clock_balance,env BALANCE_DB=$(BUILD_DIR)/5_route.odb BALANCE_SPEF=$(BUILD_DIR)/5_route.spef \
+	  BALANCE_SWAPS=$(CLOCK_SWAPS) $(OPENROAD) $(CLOCK_BALANCE))
+endif
+	$(call logged,5_3_route_repair,env BALANCE_SWAPS=$(CLOCK_SWAPS) $(OPENROAD) flow/route_repair.tcl)
 
 route-repair: $(BUILD_DIR)/5_3_route_repair.odb
 

@@ -1,0 +1,260 @@
+source flow/common.tcl
+load_stage $::env(BALANCE_DB)
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+read_spef $::env(BALANCE_SPEF)
+set block [ord::get_db_block]
+set clock [get_clocks $clock_port]
+set window [expr {0.05 * [get_property $clock period]}]
+set margin 3                               ;# ps kept inside each bound
+
+# Each sink counts at the mean of its early and late arrival, as the own clock
+# targets count it.
+proc mid_arrival {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+
+proc clock_input {cell} {
+  set pins [get_pins -of_objects $cell -filter "direction == input"]
+  foreach pin $pins {
+    if {[get_name $pin] eq "CLK"} {
+      return $pin
+    }
+  }
+  return [lindex $pins 0]
+}
+
+# The cells between a sink and the clock port, nearest first, or only up to the
+# trunk.
+proc tree_path {pin {through_trunk 1}} {
+  set path {}
+  while {1} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      break
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {!$through_trunk && [string match clktrunk_* [get_full_name $cell]]} {
+      break
+    }
+    lappend path [get_full_name $cell]
+    set pin [clock_input $cell]
+  }
+  return $path
+}
+
+# VT STEPS
+# A cell swapped for its twin of another threshold keeps its footprint, pins
+# and wires, so the routed clock stays as it is and the extracted parasitics
+# still hold. The steps run from the slow RVT to the fast SLVT.
+set vt_order {R L SL}
+proc vt_step {master direction} {
+  global vt_order
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} {
+    return ""
+  }
+  set index [expr {[lsearch $vt_order $vt] + $direction}]
+  if {$index < 0 || $index >= [llength $vt_order]} {
+    return ""
+  }
+  set twin $stem[lindex $vt_order $index]
+  if {[get_lib_cells -quiet */$twin] eq ""} {
+    return ""
+  }
+  return $twin
+}
+
+set report [open $reports/clock_balance.rpt w]
+set original [dict create]
+proc swap {name master} {
+  global original
+  if {![dict exists $original $name]} {
+    dict set original $name [master_of $name]
+  }
+  replace_cell [sta::find_instance $name] $master
+}
+
+proc master_of {name} {
+  get_property [sta::find_instance $name] ref_name
+}
+
+proc spread {values} {
+  list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+# SINKS
+set registers {}
+set slices {}
+foreach pin [all_registers -clock $clock -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {$master ni $hard_blocks} {
+    lappend registers $pin
+  }
+}
+foreach master $hard_blocks {
+  foreach cell [get_cells -quiet -filter "ref_name == $master" *] {
+    lappend slices [get_pins [get_full_name $cell]/$clock_port]
+  }
+}
+if {[llength $registers] == 0 || [llength $slices] == 0} {
+  fail "no registers or no hardened blocks on $clock_port"
+}
+
+# A hardened block's registers lie between its clock tree paths at this corner.
+proc block_paths {master} {
+  foreach lib [macro_views SS] {
+    set text [read [open $lib]]
+    if {[string first "cell (\"$master\")" $text] < 0 && [string first "cell(\"$master\")" $text] < 0} {
+      continue
+    }
+    set found {}
+    foreach side {min max} {
+      set pattern [format {timing_type\s*:\s*%s_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE+]+)"\)} $side]
+      if {[regexp $pattern $text -> value]} {
+        lappend found $value
+      }
+    }
+    if {[llength $found] == 2} {
+      return $found
+    }
+  }
+  fail "no clock tree paths for $master in its slow view"
+}
+lassign [block_paths [lindex $hard_blocks 0]] block_min block_max
+
+proc summary {title} {
+  global registers slices block_min block_max report
+  lassign [spread [lmap pin $registers {mid_arrival $pin}]] low high
+  lassign [spread [lmap pin $slices {mid_arrival $pin}]] pin_low pin_high
+  set line [format "%s: registers %.1f to %.1f ps, block pins %.1f to %.1f ps, block registers %.1f to %.1f ps" \
+    $title $low $high $pin_low $pin_high [expr {$pin_low + $block_min}] [expr {$pin_high + $block_max}]]
+  puts $line
+  puts $report $line
+  return [list $low $high $pin_low $pin_high]
+}
+lassign [summary "before"] low high pin_low pin_high
+
+# BLOCK PINS
+# The delay chains in front of the blocks were sized on the placement estimate
+# and leave the pins up to 40 ps apart once routed (run top-11). A late pin's
+# chain is made faster, one threshold step a cell, until the pin lies within
+# the margin of the earliest pin, or of the pin that centres a block's
+# registers on the top's own registers if that is later.
+set centred [expr {($low + $high) / 2.0 - ($block_min + $block_max) / 2.0}]
+set pin_target [expr {max($pin_low, $centred)}]
+foreach pin $slices {
+  set name [get_full_name $pin]
+  set path [tree_path $pin 0]
+  set changed 1
+  while {$changed && [mid_arrival $pin] > $pin_target + $margin} {
+    set changed 0
+    foreach cell $path {
+      set before [mid_arrival $pin]
+      set master [master_of $cell]
+      set faster [vt_step $master 1]
+      if {$faster eq ""} {
+        continue
+      }
+      swap $cell $faster
+      set after [mid_arrival $pin]
+      if {$after < $pin_target} {
+        swap $cell $master
+        continue
+      }
+      puts $report [format "block pin %s: %s to %s, %.1f -> %.1f ps" $name $cell $faster $before $after]
+      set changed 1
+      break
+    }
+  }
+}
+lassign [summary "block pins aligned"] low high pin_low pin_high
+
+# TOP REGISTERS
+# Every register of the top should lie within the window of every block
+# register and of every other top register. Whole subtrees move first, nearest
+# the root, and a cell moves only if none of its registers leaves the bounds
+# and their clock-pin slew stays low. Cells that also clock a block stay.
+set slice_low [expr {$pin_low + $block_min}]
+set slice_high [expr {$pin_high + $block_max}]
+set upper [expr {min($high, $slice_low + $window) - $margin}]
+# The early side takes twice the margin, since at FF the pairs of the earliest
+# top registers with the latest block registers bind (run top-11).
+set lower [expr {max($slice_high - $window, $upper - $window) + 2 * $margin}]
+if {$lower > $upper - 3 * $margin} {
+  puts $report [format "no common window with the blocks (%.1f above %.1f ps), skew alone is balanced" $lower $upper]
+  set lower [expr {$upper - $window + 3 * $margin}]
+}
+puts $report [format "top registers aimed at %.1f to %.1f ps" $lower $upper]
+
+set slew_max 50                            ;# ps at SS, against the 60 ps clock-pin limit at TT
+set block_cells [dict create]
+foreach pin $slices {
+  foreach cell [tree_path $pin] {
+    dict set block_cells $cell 1
+  }
+}
+set below [dict create]
+foreach pin $registers {
+  foreach cell [tree_path $pin] {
+    if {![dict exists $block_cells $cell]} {
+      dict lappend below $cell $pin
+    }
+  }
+}
+set cells [lsort -command {apply {{a b} {
+  global below
+  expr {[llength [dict get $below $b]] - [llength [dict get $below $a]]}
+}}} [dict keys $below]]
+
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set moved 0
+  foreach cell $cells {
+    set sinks [dict get $below $cell]
+    lassign [spread [lmap pin $sinks {mid_arrival $pin}]] first last
+    if {$first < $lower} {
+      set direction -1
+    } elseif {$last > $upper} {
+      set direction 1
+    } else {
+      continue
+    }
+    set master [master_of $cell]
+    set twin [vt_step $master $direction]
+    if {$twin eq ""} {
+      continue
+    }
+    swap $cell $twin
+    lassign [spread [lmap pin $sinks {mid_arrival $pin}]] new_first new_last
+    set slew [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin slew_max}]]
+    if {($direction < 0 && $new_last > $upper) || ($direction > 0 && $new_first < $lower) || $slew > $slew_max} {
+      swap $cell $master
+      continue
+    }
+    puts $report [format "pass %d, %d registers below %s: %s to %s, %.1f..%.1f -> %.1f..%.1f ps" \
+      $pass [llength $sinks] $cell $master $twin $first $last $new_first $new_last]
+    incr moved
+  }
+  if {$moved == 0} {
+    break
+  }
+}
+summary "after"
+
+# SWAP LIST
+# The repair on the routed database applies the swaps before its own repairs.
+set stream [open $::env(BALANCE_SWAPS) w]
+set count 0
+dict for {name master} $original {
+  if {[master_of $name] ne $master} {
+    puts $stream [list $name [master_of $name]]
+    incr count
+  }
+}
+close $stream
+puts $report "$count clock cells swapped"
+close $report
+puts "$count clock cells swapped, see $reports/clock_balance.rpt"
