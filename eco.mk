@@ -85,3 +85,42 @@ eco-frozen:
 
 eco-signoff:
 	signoff run signoff/sb_slice.eco.toml -j $(THREADS) --out $(ECO_DIR)/signoff
+
+# ECO TOP
+# The top keeps its routed layout. Only the slice cell inside it changes, so
+# the top's final database, netlist and extraction are taken as they are, and
+# its GDS is streamed again around the ECO slice's own. A slice abstract that
+# differs from the base one stops the rule, because the top would then need an
+# ECO of its own.
+ECO_TOP := $(ECO_DIR)/gyrfalcon_sb
+BASE_TOP := $(CURDIR)/build/gyrfalcon_sb
+BASE_SLICE_VIEWS := $(CURDIR)/build/sb_slice/views
+TOP_GDS_LEFS := $(ECO_BUILD)/views/sb_slice.lef $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TOP_GDS_INPUTS := $(ECO_BUILD)/final.gds $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: eco-top eco-top-synth eco-top-signoff
+
+eco-top-synth: eco-rtl
+	$(MAKE) synth LEVEL=gyrfalcon_sb BUILD_DIR=$(ECO_TOP) DESIGN_JSON=designs/gyrfalcon_sb.eco.json
+
+# The copied database is the rule's target, since the flow's own rules already
+# name final.gds under a level's build folder.
+$(ECO_TOP)/final.odb: $(BASE_TOP)/final.odb $(ECO_BUILD)/views/sb_slice.lef $(ECO_BUILD)/final.gds flow/gds.py
+	@for view in sb_slice.lef sb_slice_no_m6.lef; do \
+	  cmp -s $(BASE_SLICE_VIEWS)/$$view $(ECO_BUILD)/views/$$view \
+	    || { echo "FAIL: the ECO slice's $$view differs from the base one"; exit 1; }; \
+	done
+	@mkdir -p $(ECO_TOP)/logs
+	cp $(BASE_TOP)/final.spef $(BASE_TOP)/final.v $(BASE_TOP)/final.def $(ECO_TOP)/
+	@echo "eco top stream: flow/gds.py"
+	@klayout -zz -r flow/gds.py -rd tech_file=$(ASAP7)/KLayout/asap7.lyt \
+	  -rd def_file=$(ECO_TOP)/final.def -rd top=gyrfalcon_sb -rd out=$(ECO_TOP)/final.gds -rd empty='fakeregfile_64x64' \
+	  -rd lefs="$(TOP_GDS_LEFS)" -rd gds="$(TOP_GDS_INPUTS)" > $(ECO_TOP)/logs/6_2_gds.log 2>&1 \
+	  || { tail -30 $(ECO_TOP)/logs/6_2_gds.log; exit 1; }
+	cp $(BASE_TOP)/final.odb $@
+
+eco-top: eco-top-synth $(ECO_TOP)/final.odb
+
+eco-top-signoff:
+	signoff run signoff/gyrfalcon_sb.eco.toml -j $(THREADS) --out $(ECO_DIR)/signoff_top

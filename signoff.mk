@@ -7,14 +7,21 @@ SIGNOFF_LEVELS := sb_slice gyrfalcon_sb
 
 .PHONY: signoff signoff-build signoff-checks handoff handoff-selftest
 
+# Both revisions at both levels: the ECO revision's slice is the ECO script's
+# edit of the routed base slice, and its top is the base top around it.
+SIGNOFF_CONFIGS := $(SIGNOFF_LEVELS) $(addsuffix .eco,$(SIGNOFF_LEVELS))
+
 signoff-build:
 	$(MAKE) final views LEVEL=sb_slice
 	$(MAKE) final views LEVEL=gyrfalcon_sb
+	$(MAKE) eco-synth
+	$(MAKE) eco-slice
+	$(MAKE) eco-top
 
 signoff: signoff-build
 	@status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	$(MAKE) signoff-checks || status=1; \
 	exit $$status
@@ -24,7 +31,7 @@ signoff-checks:
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) scan-flush targets LEVEL=$$level || status=1; \
 	done; \
-	$(MAKE) four-state flat-timing || status=1; \
+	$(MAKE) eco-scan-flush four-state flat-timing || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS
