@@ -207,3 +207,21 @@ Not checked
 - Of the targets, only ``macro_m4`` was run on the final GDS of both levels.
   The self-test ran at the top level only, because the copy of the slice's
   files used here holds no ``2_pdn.odb`` for the slice's other bad inputs.
+
+Retry with signoff 1.6d
+-----------------------
+
+The command's notes for closing ask that every ``tool:`` row be tried again
+with its newer version. ``signoff run --only drc`` (signoff 1.6d, ``-j 6``,
+own output folder) ran on run top-11's final database and GDS, with slice-9's
+views and GDS, unchanged from the whole run of top-11 (commit bd0499b):
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 2401 s
+           fail rule/M4.W.3: 2650 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (32.47, 5.61) in gyrfalcon_sb, (32.68, 5.61) in gyrfalcon_sb, (31.31, 7.15) in gyrfalcon_sb and 2647 more; stock blocks have none
+           note: the deck ran on 213 of the die's 1064 windows; --seed draws others
+
+The count and the first places are those of the earlier whole run of
+top-11, so the command still draws the register file's pins only at the
+level that places it, and the row stays pending as a fault of the command.
