@@ -120,7 +120,21 @@ $(ECO_TOP)/final.odb: $(BASE_TOP)/final.odb $(ECO_BUILD)/views/sb_slice.lef $(EC
 	  || { tail -30 $(ECO_TOP)/logs/6_2_gds.log; exit 1; }
 	cp $(BASE_TOP)/final.odb $@
 
-eco-top: eco-top-synth $(ECO_TOP)/final.odb
+# The top's own views, timed with the ECO slice's views, one corner a session.
+ECO_TOP_VIEW_ENV := env LEVEL=gyrfalcon_sb BUILD_DIR=$(ECO_TOP) DESIGN_JSON=designs/gyrfalcon_sb.eco.json \
+  SDC=constraints/gyrfalcon_sb.func.sdc SLICE_VIEWS=$(ECO_BUILD)/views VIEW_SOURCE=$(ECO_TOP)/final.odb \
+  VIEW_DIR=$(ECO_TOP)/views VIEW_SPEF=$(ECO_TOP)/final.spef
+
+$(ECO_TOP)/views/gyrfalcon_sb.lef: $(ECO_TOP)/final.odb flow/views.tcl
+	@echo "eco top views: flow/views.tcl"
+	@$(ECO_TOP_VIEW_ENV) $(OPENROAD) flow/views.tcl > $(ECO_TOP)/logs/views_lef.log 2>&1 \
+	  || { tail -30 $(ECO_TOP)/logs/views_lef.log; exit 1; }
+	@for corner in SS FF TT; do \
+	  $(ECO_TOP_VIEW_ENV) VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(ECO_TOP)/logs/views_lib_$$corner.log 2>&1 \
+	    || { tail -30 $(ECO_TOP)/logs/views_lib_$$corner.log; exit 1; }; \
+	done
+
+eco-top: eco-top-synth $(ECO_TOP)/views/gyrfalcon_sb.lef
 
 eco-top-signoff:
 	signoff run signoff/gyrfalcon_sb.eco.toml -j $(THREADS) --out $(ECO_DIR)/signoff_top

@@ -1,4 +1,7 @@
 source flow/common.tcl
+if {[info exists ::env(SLICE_VIEWS)]} {
+  set slice_views $::env(SLICE_VIEWS)
+}
 set views $::env(VIEW_DIR)
 file mkdir $views
 read_db $::env(VIEW_SOURCE)
