@@ -121,6 +121,17 @@ after the last pass.
      - 0
      - 8,468
      - slice_clock_skew
+   * - slice-10
+     - ``sb_slice``, 80 tokens
+     - RTL of 197f431, slice stages of bd0499b (finish of 41762e9)
+     - routed, GDS, whole sign-off (SIGNOFF PASS)
+     - +7.8 (sign-off)
+     - 0
+     - +5.0 at FF (sign-off)
+     - 0
+     - 0
+     - 8,468
+     - slice_clock_skew
    * - top-1
      - ``gyrfalcon_sb``
      - RTL of b59dfd4, flow before 6c6c365

@@ -23,13 +23,13 @@ sb_slice,core_area_um2,8468.21
 sb_slice,die_area_um2,8894.53
 sb_slice,excepted_endpoints,0
 sb_slice,exceptions,1
-sb_slice,hold_slack_ns,0.005019
+sb_slice,hold_slack_ns,0.005018
 sb_slice,period_ns,1.111
-sb_slice,power_mw,26.2951
-sb_slice,setup_slack_ns,0.008683
+sb_slice,power_mw,26.2952
+sb_slice,setup_slack_ns,0.007802
 sb_slice,synth_cells,37044
 sb_slice,timed_endpoints,15510
-sb_slice,wire_length_um,185476
+sb_slice,wire_length_um,185475
 sb_slice-eco,bench_cycles,2890
 sb_slice-eco,bench_lookups_per_kcycle,5409
 sb_slice-eco,bench_returns_per_kcycle,2691

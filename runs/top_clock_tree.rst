@@ -196,3 +196,65 @@ does not track the routed clock, and the skew target is still missed at SS.
 The balance against the slices is bound by the slices' own spread. The next
 step is to judge and balance the leaves on the extracted wires in the repair
 on the routed database.
+
+Balance on the extracted wires
+------------------------------
+
+The leaves and the slices' delay chains were balanced at the tree on the
+placement estimate. Read on top-11's final SPEF at SS, the spread has two
+causes:
+
+- The slice pins lie 39 ps apart (344.6 to 383.8 ps). The block balance gave
+  slices 0, 1 and 4 one delay buffer, 2 and 3 two, and 5, 6 and 7 two or
+  three (BUFx4 RVT), and the chains' last wires to the pins differ.
+- The top's leaves lie in two groups: the strips of columns 2 and 3 from
+  485 ps, and the stall counters behind their clock gates up to 545 ps. Within
+  one leaf the registers lie within 1 ps.
+
+A cell swapped for its twin of another threshold keeps its footprint, pins
+and wires, so it needs no new route and the extracted parasitics still hold.
+On a BUFx12 leaf, LVT to RVT adds about 7 ps and LVT to SLVT takes 3.5 ps;
+on a BUFx4 delay buffer driving a slice pin, RVT to SLVT takes 11 to 15 ps.
+``flow/clock_balance.tcl`` now runs before the repair on the routed top, in a
+session with SS alone, on the router's extraction:
+
+1. Each slice pin later than the earliest is brought down, one threshold
+   step a delay buffer, until it lies within 3 ps of the earliest, never
+   below it.
+2. The top's registers are aimed at the window that keeps them within 56 ps
+   of every slice register (the slices' clock tree paths from their slow
+   view) and of each other, with 3 ps kept inside the late bound and 6 ps
+   inside the early one. Subtrees move first, nearest the root: a cell is
+   swapped only if none of its registers leaves the window and their
+   clock-pin slew stays under 50 ps at SS. Cells that also clock a slice
+   stay.
+
+The repair stage applies the swaps before its own repairs, so hold and
+setup are repaired with the balanced clock. Applied to top-11's final
+database and read with its final SPEF by the own clock targets (trial, no
+new route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-11
+     - top-11 with the swaps
+   * - slice pins at SS
+     - 344.6 to 383.8 ps
+     - 344.5 to 357.9 ps
+   * - top registers at SS / FF
+     - 485.2 to 544.8 / 288.0 to 321.4 ps
+     - 513.6 to 539.3 / 294.9 to 318.2 ps
+   * - skew of the top's registers, SS / FF
+     - 59.5 / 33.4 ps
+     - 25.7 / 23.4 ps
+   * - top against slice registers, SS / FF
+     - 103.7 / 70.2 ps
+     - 52.4 / 55.1 ps
+
+64 cells were swapped: 9 delay buffers of slices 0, 4, 5, 6 and 7, and 55
+cells of the register tree, trunk repeaters of the columns' strips among
+them. Slice 5's pin cannot come lower than 357.9 ps, since both its delay
+buffers are then SLVT, and the FF pair of 55.1 ps is close to the limit,
+because the session judges SS alone.
