@@ -1,16 +1,17 @@
 diff -ru a/rtl/sb_allocator.sv b/rtl/sb_allocator.sv
 --- a/rtl/sb_allocator.sv
 +++ b/rtl/sb_allocator.sv
-@@ -33,6 +33,8 @@
+@@ -33,6 +33,9 @@
    input  logic [6:0]             complete_token,
    input  logic                   release_valid,
    input  logic [6:0]             release_token,
-+  input  logic                   write_held,          // a clear took a bank that the allocation write needs
 +  input  logic                   clear_pick_valid,
++  input  logic [3:0]             clear_mask_next,
++  output logic                   write_held,          // a clear takes a bank that the allocation write needs
  
    // ISSUE AND TOKEN
    output logic                   issue_go,
-@@ -103,12 +105,13 @@
+@@ -103,12 +106,13 @@
    );
  
    // ALLOCATION STAGE
@@ -26,7 +27,7 @@ diff -ru a/rtl/sb_allocator.sv b/rtl/sb_allocator.sv
    assign advance       = ~hold;
    assign issue_go      = head_active & head_valid[issue_warp] & ~hold;
    assign token_go      = issue_go & head_long[issue_warp];
-@@ -150,6 +153,26 @@
+@@ -150,6 +154,41 @@
      end
    end
  
@@ -50,10 +51,25 @@ diff -ru a/rtl/sb_allocator.sv b/rtl/sb_allocator.sv
 +  assign write_valid_next = advance ? token_go : write_valid;
 +  assign hold_ahead       = clear_pick_valid & write_valid_next;
 +
++  // WRITE HOLD
++  // The banks' hold is registered from next cycle's allocation write and clear request, so that the clear
++  // request never reaches the stage hold and issue_go in the cycle it is presented.
++  logic [3:0] write_mask_next;
++
++  assign write_mask_next = (advance && token_go) ? head_mask[issue_warp] : write_mask;
++
++  always_ff @(posedge clk) begin
++    if (!reset_n) begin
++      write_held <= 1'b0;
++    end else begin
++      write_held <= write_valid_next & clear_pick_valid & ((write_mask_next & clear_mask_next) != 4'b0000);
++    end
++  end
++
    // Five free tokens cover the allocation on this edge, the issue in the port register and the three
    // that the round trip through the top can still deliver, so an accepted issue never waits for a token.
    always_ff @(posedge clk) begin
-@@ -168,7 +191,7 @@
+@@ -168,7 +207,7 @@
        free        <= (free & ~taken) | release_onehot;
        free_count  <= free_count - 7'(token_go) + 7'(release_valid);
        clear_depth <= clear_depth + 7'(return_count) - 7'(complete_valid);
@@ -62,7 +78,7 @@ diff -ru a/rtl/sb_allocator.sv b/rtl/sb_allocator.sv
      end
    end
  
-@@ -190,7 +213,8 @@
+@@ -190,7 +229,8 @@
      end
    end
  
@@ -75,16 +91,17 @@ diff -ru a/rtl/sb_allocator.sv b/rtl/sb_allocator.sv
 diff -ru a/rtl/sb_clear_engine.sv b/rtl/sb_clear_engine.sv
 --- a/rtl/sb_clear_engine.sv
 +++ b/rtl/sb_clear_engine.sv
-@@ -25,6 +25,8 @@
+@@ -25,6 +25,9 @@
    output logic [3:0]        request_mask,
    input  logic [3:0]        grant,
  
 +  output logic              pick_valid,
++  output logic [3:0]        request_mask_next,
 +
    // RESULTS
    output logic              written_valid,
    output logic [6:0]        written_token,
-@@ -37,7 +39,6 @@
+@@ -37,7 +40,6 @@
  
    localparam int INDEX_BITS = (TOKENS > 64) ? 7 : 6;
  
@@ -92,20 +109,39 @@ diff -ru a/rtl/sb_clear_engine.sv b/rtl/sb_clear_engine.sv
    logic [6:0]        pick_token;
    logic [6:0]        request_token;
    logic [TOKENS-1:0] upper;
+@@ -115,6 +117,8 @@
+   assign pick_mask  = record_mask[pick_index];
+   assign strip_pick = write_valid & (pick_warp == write_warp) & (pick_block == write_block);
+ 
++  assign request_mask_next = pick_mask & ~(strip_pick ? write_mask : 4'b0000);
++
+   always_ff @(posedge clk) begin
+     if (!reset_n) begin
+       request_valid <= 1'b0;
+@@ -127,7 +131,7 @@
+     request_token <= pick_token;
+     request_warp  <= pick_warp;
+     request_block <= pick_block;
+-    request_mask  <= pick_mask & ~(strip_pick ? write_mask : 4'b0000);
++    request_mask  <= request_mask_next;
+   end
+ 
+   // WRITE AND COMPLETION
 diff -ru a/rtl/sb_slice.sv b/rtl/sb_slice.sv
 --- a/rtl/sb_slice.sv
 +++ b/rtl/sb_slice.sv
-@@ -135,6 +135,9 @@
+@@ -135,6 +135,10 @@
    logic [5:0]      request_block;
    logic [3:0]      request_mask;
    logic [3:0]      grant;
 +  logic [3:0]      alloc_held;
 +  logic            write_held;
 +  logic            clear_pick_valid;
++  logic [3:0]      clear_mask_next;
    logic [3:0][3:0][7:0] bank_lane;
  
    for (genvar b = 0; b < 4; b++) begin : g_bank
-@@ -154,10 +157,13 @@
+@@ -154,10 +158,20 @@
        .clear_enable (request_valid & request_mask[b]),
        .clear_word   ({request_warp, request_block[5:3]}),
        .clear_lane   (request_block[2:0]),
@@ -115,25 +151,34 @@ diff -ru a/rtl/sb_slice.sv b/rtl/sb_slice.sv
      );
    end
  
-+  assign write_held = |alloc_held;
++  // The allocator's registered write_held must equal the banks' own hold in every cycle. Both are compared
++  // on the falling edge, after the same rising edge has loaded them, so that no start value is judged.
++`ifndef SYNTHESIS
++  always @(negedge core_clk) begin
++    assert (write_held == |alloc_held)
++      else $error("write_held is %b while the banks hold %b", write_held, alloc_held);
++  end
++`endif
 +
    // LANE REGISTER
    logic            insert_valid;
    logic [2:0]      insert_warp;
-@@ -297,6 +303,8 @@
+@@ -297,6 +311,9 @@
      .complete_token    (complete_token),
      .release_valid     (release_valid),
      .release_token     (release_token),
-+    .write_held        (write_held),
 +    .clear_pick_valid  (clear_pick_valid),
++    .clear_mask_next   (clear_mask_next),
++    .write_held        (write_held),
      .issue_go          (issue_go),
      .issue_warp        (issue_warp),
      .issue_error       (issue_error),
-@@ -336,6 +344,7 @@
+@@ -336,6 +353,8 @@
      .request_block  (request_block),
      .request_mask   (request_mask),
      .grant          (grant),
 +    .pick_valid     (clear_pick_valid),
++    .request_mask_next (clear_mask_next),
      .written_valid  (written_valid),
      .written_token  (written_token),
      .written_mask   (written_mask),

@@ -358,7 +358,7 @@
          fail($sformatf("bench: slice %0d tokens in cycles %0d and %0d for issues in %0d and %0d", s, x.token_cycle,
                         y.token_cycle, x.issue_cycle, y.issue_cycle));
        end
-@@ -4192,6 +4389,549 @@
+@@ -4192,6 +4389,551 @@
        wait_drained(4000);
        check_counters();
      endtask
@@ -560,6 +560,8 @@
 +          fail($sformatf("slice %0d issue behind the held write reported after %0d cycles", s, c.report_cycle - c.issue_cycle));
 +        end
 +      end
++      // The window is read only once it has passed, since alloc_seen holds nothing yet for later cycles.
++      wait_until(r + 21);
 +      low = 0;
 +      for (int x = r; x <= r + 20; x++) if (alloc_seen[s][x] === 1'b0) low++;
 +      if (low == 0) fail($sformatf("slice %0d alloc_ready stayed 1 with seven tokens queued", s));
@@ -908,7 +910,7 @@
    endclass
  
    Sequencer sequencer;
-@@ -4199,6 +4939,9 @@
+@@ -4199,6 +4941,9 @@
    // INITIAL STATE
    task automatic init_state();
      errors = 0;
@@ -918,7 +920,7 @@
      tokens_known = 0;
      max_errors = 25;
      tokens = 64;
-@@ -4249,9 +4992,17 @@
+@@ -4249,9 +4994,17 @@
        hold_share[s] = 0;
        fixed_latency[s] = 0;
        rise_cycle[s] = 0;
@@ -936,7 +938,7 @@
        read_free[s] = 0;
        backlog_end[s] = 0;
        outstanding[s] = 0;
-@@ -4292,7 +5043,16 @@
+@@ -4292,7 +5045,16 @@
        clear_at[x] = 0;
        reset_at[x] = 1;
        for (int n = 0; n < SLICES * KINDS; n++) events[n][x] = 0;
@@ -954,7 +956,7 @@
      end
      begin
        HeldSet held_set;
-@@ -4326,6 +5086,33 @@
+@@ -4326,6 +5088,33 @@
      $finish;
    end
  
@@ -988,7 +990,7 @@
    // MAIN
    initial begin
      logic [31:0] params;
-@@ -4357,20 +5144,22 @@
+@@ -4357,20 +5146,22 @@
      sequencer.core_reset_release();
      sequencer.wait_live();
  
@@ -1025,7 +1027,7 @@
  
      sequencer.flush_checks();
      $display("bench: %0d cycles, intake stall runs 1..8: %0d %0d %0d %0d %0d %0d %0d %0d, longer %0d", cycle,
-@@ -4383,6 +5172,10 @@
+@@ -4383,6 +5174,10 @@
               alloc_low_seen[6], alloc_low_seen[7], alloc_low_seen[8],
               alloc_low_seen[9] + alloc_low_seen[10] + alloc_low_seen[11] + alloc_low_seen[12]
               + alloc_low_seen[13] + alloc_low_seen[14] + alloc_low_seen[15]);
