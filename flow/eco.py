@@ -17,6 +17,7 @@ SCAN_FLOP = re.compile(r"^SDFHx\d_ASAP7_75t_(R|L|SL)$")
 WRITE_PINS = re.compile(r"^(wen_in|waddr_in|wdata_in|wmask_in)")
 CLEAR_SIDE = re.compile(r"^(u_clear|u_allocator)\.")
 WIDTH = 4096                               # patterns a simulation runs at once
+SPARE_REACH = 15.0                         # um from the middle of a gate's pins to a spare it may use
 
 config = level.load()
 build = os.environ["BUILD_DIR"]
@@ -163,6 +164,7 @@ sys.setrecursionlimit(20000)
 touched = {}
 new_cells = []
 used_spares = []
+spotted = set()
 
 
 def connect(instance, pin, net):
@@ -181,20 +183,42 @@ def new_net(name):
     return odb.dbNet_create(block, escaped(name))
 
 
-def spare(anchor, master_name):
-    """A placed spare of the cluster, freed from its tie, or None when the cluster has none left."""
+def pin_middle(nets):
+    """The middle of the placed cells on the nets, or None. A net with many
+    pins counts by its driver alone."""
+    points = []
+    for net in nets:
+        if net.getSigType() == "CLOCK":
+            continue
+        iterms = net.getITerms() if net.getITermCount() <= 16 else [driver(net)] if driver(net) else []
+        points += [iterm.getInst().getLocation() for iterm in iterms if iterm.getInst().isPlaced()]
+    if not points:
+        return None
+    return sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points)
+
+
+def spare(anchor, master_name, middle):
+    """The nearest free spare of the cluster, freed from its tie, or None when
+    none is left within SPARE_REACH of the middle of the gate's pins. A spare
+    further away would put a long wire on a weak drive (slew in run eco-slice-3)."""
     prefix = f"spare_{anchor}_{master_name.split('_')[0]}_"
-    for candidate in block.getInsts():
-        if candidate.getName().startswith(prefix) and candidate.getName() not in used_spares:
-            candidate.setDoNotTouch(False)
-            for iterm in candidate.getITerms():
-                if iterm.isInputSignal() and iterm.getNet() is not None:
-                    iterm.getNet().setDoNotTouch(False)
-                    touched[iterm.getNet().getName()] = iterm.getNet()
-                    iterm.disconnect()
-            used_spares.append(candidate.getName())
-            return candidate
-    return None
+    candidates = [cell for cell in block.getInsts()
+                  if cell.getName().startswith(prefix) and cell.getName() not in used_spares]
+    if not candidates or middle is None:
+        return None
+    candidate = min(candidates, key=lambda cell: abs(cell.getLocation()[0] - middle[0]) + abs(cell.getLocation()[1] - middle[1]))
+    reach = (abs(candidate.getLocation()[0] - middle[0]) + abs(candidate.getLocation()[1] - middle[1])) / dbu
+    if reach > SPARE_REACH:
+        note(f"  spare {candidate.getName()} lies {reach:.1f} um from the pins, a new cell is used")
+        return None
+    candidate.setDoNotTouch(False)
+    for iterm in candidate.getITerms():
+        if iterm.isInputSignal() and iterm.getNet() is not None:
+            iterm.getNet().setDoNotTouch(False)
+            touched[iterm.getNet().getName()] = iterm.getNet()
+            iterm.disconnect()
+    used_spares.append(candidate.getName())
+    return candidate
 
 
 def supplies(instance):
@@ -205,9 +229,11 @@ def supplies(instance):
             iterm.connect(block.findNet("VSS"))
 
 
-def gate(name, master_name, inputs, output, anchor=None):
-    """A spare of the anchor's cluster if one of that master is left, else a new cell named NAME."""
-    cell = spare(anchor, master_name) if anchor else None
+def gate(name, master_name, inputs, output, anchor=None, spot=None):
+    """A spare of the anchor's cluster near the gate's pins if one of that master is left, else a new cell named NAME,
+    which is placed at SPOT if one is given and else among its pins."""
+    middle = spot or pin_middle(list(inputs.values()) + [output])
+    cell = spare(anchor, master_name, middle) if anchor else None
     if cell is None:
         master = db.findMaster(master_name)
         if master is None:
@@ -218,6 +244,10 @@ def gate(name, master_name, inputs, output, anchor=None):
         cell.setSourceType("NETLIST")
         supplies(cell)
         new_cells.append(cell)
+        if spot is not None:
+            cell.setLocation(*spot)
+            cell.setPlacementStatus("PLACED")
+            spotted.add(cell.getId())
     for pin, net in inputs.items():
         connect(cell, pin, net)
     out_pin = [m.getName() for m in cell.getMaster().getMTerms()
@@ -297,7 +327,6 @@ def split_loads(net, bank):
 note("write ports")
 write_valid_reg = inst("u_allocator.write_valid_reg")
 check = Simulation(1)
-held_n = []
 for b in range(4):
     bank = f"g_bank[{b}].u_bank."
     anchor = f"write_port_{b}"
@@ -333,9 +362,94 @@ for b in range(4):
     alloc_select = new_net(bank + "alloc_select")
     gate(bank + "eco_alloc_select", "NOR2x2_ASAP7_75t_R", {"A": alloc_enable_n, "B": clear_enable}, alloc_select)
     move_loads(write_loads, alloc_select)
-    held = new_net(bank + "alloc_held_n")
-    gate(bank + "eco_alloc_held", "NAND2x1_ASAP7_75t_R", {"A": alloc_enable, "B": clear_enable}, held, anchor)
-    held_n.append(held)
+
+# SCAN FLOPS
+# A new register joins the clock leaf that drives most of the 8 allocator
+# registers nearest to its place, and follows the nearest of them in its scan
+# chain.
+chains_grown = {}
+
+
+def successor(cell):
+    following = [iterm for iterm in loads(pin_net(cell, "QN"))
+                 if iterm.getMTerm().getName() == "SI" and SCAN_FLOP.match(iterm.getInst().getMaster().getName())]
+    return following[0] if len(following) == 1 else None
+
+
+def chain_of(cell):
+    """The chain number, from the scan input port behind the flop, through
+    flops, buffers and inverters."""
+    net = cell.findITerm("SI").getNet()
+    for _ in range(20000):
+        ports = [bterm.getName() for bterm in net.getBTerms()]
+        if ports:
+            return int(re.search(r"\[(\d+)\]", ports[0]).group(1))
+        cell = driver(net).getInst()
+        net = cell.findITerm("SI" if SCAN_FLOP.match(cell.getMaster().getName()) else "A").getNet()
+    fail(f"no scan input behind {plain(cell.getName())}")
+
+
+def scan_flop(name, d_net, qn_net, spot):
+    flop = odb.dbInst_create(block, db.findMaster("SDFHx1_ASAP7_75t_R"), escaped(name))
+    flop.setSourceType("NETLIST")
+    supplies(flop)
+    new_cells.append(flop)
+    flop.setLocation(*spot)
+    flop.setPlacementStatus("PLACED")
+    spotted.add(flop.getId())
+
+    def distance(cell):
+        return abs(cell.getLocation()[0] - spot[0]) + abs(cell.getLocation()[1] - spot[1])
+
+    neighbours = sorted((cell for cell in block.getInsts()
+                         if plain(cell.getName()).startswith("u_allocator.") and SCAN_FLOP.match(cell.getMaster().getName())
+                         and cell.getId() != flop.getId()), key=distance)
+    leaves = {}
+    for cell in neighbours[:8]:
+        net = pin_net(cell, "CLK")
+        leaves[net.getName()] = leaves.get(net.getName(), 0) + 1
+    leaf = block.findNet(max(leaves, key=leaves.get))
+    connect(flop, "CLK", leaf)
+    connect(flop, "D", d_net)
+    connect(flop, "QN", qn_net)
+    note(f"  {name} (SDFHx1, new) on clock leaf {leaf.getName()}, "
+         f"which drives {leaves[leaf.getName()]} of its 8 nearest allocator flops")
+
+    previous = next(cell for cell in neighbours if successor(cell) is not None)
+    following = successor(previous)
+    connect(flop, "SI", pin_net(previous, "QN"))
+    connect(flop, "SE", pin_net(previous, "SE"))
+    connect(following.getInst(), "SI", qn_net)
+    chain = chain_of(previous)
+    chains_grown[chain] = chains_grown.get(chain, 0) + 1
+    note(f"  scan chain {chain}: {plain(previous.getName())} -> {name} -> {plain(following.getInst().getName())}")
+    return flop
+
+
+# WRITE HOLD
+# The banks' hold is registered. Its next state is taken from the next states
+# of the registers that it reads, the D inputs of write_valid_reg,
+# request_valid_reg and the write_mask and request_mask registers, which hold
+# their load enables and resets. The register stands beside write_valid_reg.
+note("write hold")
+write_mask_next = [pin_net(inst(f"u_allocator.write_mask[{b}]_reg"), "D") for b in range(4)]
+request_mask_next = [pin_net(inst(f"u_clear.request_mask[{b}]_reg"), "D") for b in range(4)]
+banks_low = new_net("u_allocator.write_held_banks_01")
+gate("u_allocator.eco_write_held_banks_01", "AO22x1_ASAP7_75t_R",
+     {"A1": write_mask_next[0], "A2": request_mask_next[0], "B1": write_mask_next[1], "B2": request_mask_next[1]},
+     banks_low)
+banks_high = new_net("u_allocator.write_held_banks_23")
+gate("u_allocator.eco_write_held_banks_23", "AO22x1_ASAP7_75t_R",
+     {"A1": write_mask_next[2], "A2": request_mask_next[2], "B1": write_mask_next[3], "B2": request_mask_next[3]},
+     banks_high)
+write_held_next = new_net("u_allocator.write_held_next")
+gate("u_allocator.eco_write_held_next", "OA211x2_ASAP7_75t_R",
+     {"A1": banks_low, "A2": banks_high, "B": pin_net(write_valid_reg, "D"),
+      "C": pin_net(inst("u_clear.request_valid_reg"), "D")}, write_held_next)
+write_held_n = new_net("u_allocator.write_held_n")
+scan_flop("u_allocator.write_held_reg", write_held_next, write_held_n, write_valid_reg.getLocation())
+write_held = new_net("u_allocator.write_held")
+gate("u_allocator.eco_write_held", "INVx1_ASAP7_75t_R", {"A": write_held_n}, write_held, "alloc_ready")
 
 # STAGE HOLD
 # The base hold is the head's long issue with no free token, and the zero
@@ -344,12 +458,6 @@ for b in range(4):
 # advance-like nets fall with it and take ~write_held, issue-like nets rise
 # with it and take write_held.
 note("stage hold")
-write_held_n = new_net("write_held_n")
-gate("u_allocator.eco_write_held_n", "AND4x1_ASAP7_75t_R",
-     dict(zip("ABCD", held_n)), write_held_n)
-write_held = new_net("write_held")
-gate("u_allocator.eco_write_held", "INVx1_ASAP7_75t_R", {"A": write_held_n}, write_held, "alloc_ready")
-
 free_count = [inst(f"u_allocator.free_count[{k}]_reg") for k in range(7)]
 count_nets = [pin_net(flop, "QN") for flop in free_count]
 patterns = list(range(128)) * (WIDTH // 128)
@@ -426,68 +534,17 @@ backlog_next = new_net("u_allocator.clear_backlog_next")
 gate("u_allocator.eco_backlog_next", "NOR2x1_ASAP7_75t_R", {"A": reset_n_n, "B": stays_clear}, backlog_next,
      "alloc_ready")
 
-# The flop stands among the clear_depth registers, on the clock leaf that
-# drives most of the allocator registers nearest to it, and follows the
-# nearest scan flop of the allocator in its chain.
-flop = odb.dbInst_create(block, db.findMaster("SDFHx1_ASAP7_75t_R"), "u_allocator.clear_backlog_reg")
-flop.setSourceType("NETLIST")
-supplies(flop)
-new_cells.append(flop)
+# The flop stands among the clear_depth registers.
 depth_flops = [inst(f"u_allocator.clear_depth[{k}]_reg") for k in range(7)]
 x = sum(cell.getLocation()[0] for cell in depth_flops) // 7
 y = sum(cell.getLocation()[1] for cell in depth_flops) // 7
-
-
-def distance(cell):
-    return abs(cell.getLocation()[0] - x) + abs(cell.getLocation()[1] - y)
-
-
-neighbours = sorted((cell for cell in block.getInsts()
-                     if plain(cell.getName()).startswith("u_allocator.") and SCAN_FLOP.match(cell.getMaster().getName())
-                     and cell.getId() != flop.getId()), key=distance)
-leaves = {}
-for cell in neighbours[:8]:
-    net = pin_net(cell, "CLK")
-    leaves[net.getName()] = leaves.get(net.getName(), 0) + 1
-leaf = block.findNet(max(leaves, key=leaves.get))
-connect(flop, "CLK", leaf)
-connect(flop, "D", backlog_next)
-connect(flop, "QN", backlog_n)
-note(f"  u_allocator.clear_backlog_reg (SDFHx1, new) on clock leaf {leaf.getName()}, "
-     f"which drives {leaves[leaf.getName()]} of its 8 nearest allocator flops")
-
-
-def successor(cell):
-    following = [iterm for iterm in loads(pin_net(cell, "QN"))
-                 if iterm.getMTerm().getName() == "SI" and SCAN_FLOP.match(iterm.getInst().getMaster().getName())]
-    return following[0] if len(following) == 1 else None
-
-
-def chain_of(cell):
-    """The chain number, from the scan input port behind the flop, through
-    flops, buffers and inverters."""
-    net = cell.findITerm("SI").getNet()
-    for _ in range(20000):
-        ports = [bterm.getName() for bterm in net.getBTerms()]
-        if ports:
-            return int(re.search(r"\[(\d+)\]", ports[0]).group(1))
-        cell = driver(net).getInst()
-        net = cell.findITerm("SI" if SCAN_FLOP.match(cell.getMaster().getName()) else "A").getNet()
-    fail(f"no scan input behind {plain(cell.getName())}")
-
-
-previous = next(cell for cell in neighbours if successor(cell) is not None)
-following = successor(previous)
-connect(flop, "SI", pin_net(previous, "QN"))
-connect(flop, "SE", pin_net(previous, "SE"))
-connect(following.getInst(), "SI", backlog_n)
-chain = chain_of(previous)
-note(f"  scan chain {chain}: {plain(previous.getName())} -> u_allocator.clear_backlog_reg -> "
-     f"{plain(following.getInst().getName())}")
+scan_flop("u_allocator.clear_backlog_reg", backlog_next, backlog_n, (x, y))
 
 with open(os.path.join(os.path.dirname(base), "reports", "scan_stitch.rpt")) as stream:
     stitch = stream.read()
-stitch = re.sub(rf"^chain {chain} (\d+) flops", lambda m: f"chain {chain} {int(m.group(1)) + 1} flops", stitch, flags=re.M)
+for chain, grown in chains_grown.items():
+    stitch = re.sub(rf"^chain {chain} (\d+) flops", lambda m: f"chain {chain} {int(m.group(1)) + grown} flops", stitch,
+                    flags=re.M)
 with open(os.path.join(build, "reports", "scan_stitch.rpt"), "w") as stream:
     stream.write(stitch)
 
@@ -498,12 +555,20 @@ note("alloc_ready")
 ready_reg = inst("u_allocator.alloc_ready_reg")
 ready_d = pin_net(ready_reg, "D")
 write_next_n = new_net("u_allocator.write_valid_next_n")
-gate("u_allocator.eco_write_valid_next_n", "INVx1_ASAP7_75t_R", {"A": pin_net(write_valid_reg, "D")}, write_next_n,
-     "alloc_ready")
+gate("u_allocator.eco_write_valid_next_n", "INVx2_ASAP7_75t_R", {"A": pin_net(write_valid_reg, "D")}, write_next_n)
+
+# The gate stands beside alloc_ready_reg. Placed among its pins, it put about
+# 60 um of wire on the late base term, and only the early terms should cross
+# the slice.
+# pick_valid_reg starts the clear engine's own worst path, so its long wire
+# to alloc_ready hangs on a buffer beside the register.
+pick_valid_reg = inst("u_clear.pick_valid_reg")
+pick_valid_n = new_net("u_allocator.clear_pick_valid_n")
+gate("u_allocator.eco_clear_pick_valid_n", "BUFx4f_ASAP7_75t_R", {"A": pin_net(pick_valid_reg, "QN")}, pick_valid_n,
+     spot=pick_valid_reg.getLocation())
 ready_next = new_net("u_allocator.alloc_ready_next")
 gate("u_allocator.eco_alloc_ready_next", "OA211x2_ASAP7_75t_R",
-     {"A1": pin_net(inst("u_clear.pick_valid_reg"), "QN"), "A2": write_next_n, "B": ready_d, "C": backlog_n},
-     ready_next, "alloc_ready")
+     {"A1": pick_valid_n, "A2": write_next_n, "B": ready_d, "C": backlog_n}, ready_next, spot=ready_reg.getLocation())
 connect(ready_reg, "D", ready_next)
 
 # ALLOC_TOKEN_VALID
@@ -556,6 +621,8 @@ for net in block.getNets():
 # New cells start at the middle of the cells they connect to, ignoring nets
 # with many pins, and the legalizer moves them alone into free sites.
 for cell in new_cells:
+    if cell.getId() in spotted:
+        continue
     points = []
     for iterm in cell.getITerms():
         net = iterm.getNet()

@@ -15,13 +15,13 @@ gds = "build/$rev/sb_slice/final.gds"
 
 # FROZEN
 # Placement and the clock tree stay as routed in the base revision. The new
-# register joins a clock leaf, and a buffer that only carried write_valid to
+# registers join clock leaves, and a buffer that only carried write_valid to
 # alloc_token_valid is removed.
 [frozen]
 start = "build/sb_slice/5_3_route_repair.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_allocator.clear_backlog_reg", "place2701"]
-reason = "the ECO revision adds the clear backlog register on an existing leaf of the tree, and alloc_token_valid no longer takes write_valid through place2701"
+except = ["u_allocator.clear_backlog_reg", "u_allocator.write_held_reg", "place2701"]
+reason = "the ECO revision adds the clear backlog and write hold registers on existing leaves of the tree, and alloc_token_valid no longer takes write_valid through place2701"
 
 [[macro]]
 name = "fakeregfile_64x64"
