@@ -6,7 +6,7 @@ diff -ru a/rtl/sb_allocator.sv b/rtl/sb_allocator.sv
    input  logic                   release_valid,
    input  logic [6:0]             release_token,
 +  input  logic                   clear_pick_valid,
-+  input  logic [3:0]             clear_mask_next,
++  input  logic [3:0]             clear_mask,          // banks of the clear request at the ports
 +  output logic                   write_held,          // a clear takes a bank that the allocation write needs
  
    // ISSUE AND TOKEN
@@ -27,7 +27,7 @@ diff -ru a/rtl/sb_allocator.sv b/rtl/sb_allocator.sv
    assign advance       = ~hold;
    assign issue_go      = head_active & head_valid[issue_warp] & ~hold;
    assign token_go      = issue_go & head_long[issue_warp];
-@@ -150,6 +154,41 @@
+@@ -150,6 +154,44 @@
      end
    end
  
@@ -52,24 +52,27 @@ diff -ru a/rtl/sb_allocator.sv b/rtl/sb_allocator.sv
 +  assign hold_ahead       = clear_pick_valid & write_valid_next;
 +
 +  // WRITE HOLD
-+  // The banks' hold is registered from next cycle's allocation write and clear request, so that the clear
-+  // request never reaches the stage hold and issue_go in the cycle it is presented.
++  // The banks of next cycle's allocation write are registered while a clear is picked, so that write_held
++  // is one AND-OR of registers, with no clear logic in front of it. It equals the banks' own hold.
 +  logic [3:0] write_mask_next;
++  logic [3:0] hold_mask;
 +
 +  assign write_mask_next = (advance && token_go) ? head_mask[issue_warp] : write_mask;
 +
 +  always_ff @(posedge clk) begin
 +    if (!reset_n) begin
-+      write_held <= 1'b0;
++      hold_mask <= 4'b0000;
 +    end else begin
-+      write_held <= write_valid_next & clear_pick_valid & ((write_mask_next & clear_mask_next) != 4'b0000);
++      hold_mask <= (write_valid_next & clear_pick_valid) ? write_mask_next : 4'b0000;
 +    end
 +  end
++
++  assign write_held = (hold_mask & clear_mask) != 4'b0000;
 +
    // Five free tokens cover the allocation on this edge, the issue in the port register and the three
    // that the round trip through the top can still deliver, so an accepted issue never waits for a token.
    always_ff @(posedge clk) begin
-@@ -168,7 +207,7 @@
+@@ -168,7 +210,7 @@
        free        <= (free & ~taken) | release_onehot;
        free_count  <= free_count - 7'(token_go) + 7'(release_valid);
        clear_depth <= clear_depth + 7'(return_count) - 7'(complete_valid);
@@ -78,7 +81,7 @@ diff -ru a/rtl/sb_allocator.sv b/rtl/sb_allocator.sv
      end
    end
  
-@@ -190,7 +229,8 @@
+@@ -190,7 +232,8 @@
      end
    end
  
@@ -91,17 +94,16 @@ diff -ru a/rtl/sb_allocator.sv b/rtl/sb_allocator.sv
 diff -ru a/rtl/sb_clear_engine.sv b/rtl/sb_clear_engine.sv
 --- a/rtl/sb_clear_engine.sv
 +++ b/rtl/sb_clear_engine.sv
-@@ -25,6 +25,9 @@
+@@ -25,6 +25,8 @@
    output logic [3:0]        request_mask,
    input  logic [3:0]        grant,
  
 +  output logic              pick_valid,
-+  output logic [3:0]        request_mask_next,
 +
    // RESULTS
    output logic              written_valid,
    output logic [6:0]        written_token,
-@@ -37,7 +40,6 @@
+@@ -37,7 +39,6 @@
  
    localparam int INDEX_BITS = (TOKENS > 64) ? 7 : 6;
  
@@ -109,39 +111,20 @@ diff -ru a/rtl/sb_clear_engine.sv b/rtl/sb_clear_engine.sv
    logic [6:0]        pick_token;
    logic [6:0]        request_token;
    logic [TOKENS-1:0] upper;
-@@ -115,6 +117,8 @@
-   assign pick_mask  = record_mask[pick_index];
-   assign strip_pick = write_valid & (pick_warp == write_warp) & (pick_block == write_block);
- 
-+  assign request_mask_next = pick_mask & ~(strip_pick ? write_mask : 4'b0000);
-+
-   always_ff @(posedge clk) begin
-     if (!reset_n) begin
-       request_valid <= 1'b0;
-@@ -127,7 +131,7 @@
-     request_token <= pick_token;
-     request_warp  <= pick_warp;
-     request_block <= pick_block;
--    request_mask  <= pick_mask & ~(strip_pick ? write_mask : 4'b0000);
-+    request_mask  <= request_mask_next;
-   end
- 
-   // WRITE AND COMPLETION
 diff -ru a/rtl/sb_slice.sv b/rtl/sb_slice.sv
 --- a/rtl/sb_slice.sv
 +++ b/rtl/sb_slice.sv
-@@ -135,6 +135,10 @@
+@@ -135,6 +135,9 @@
    logic [5:0]      request_block;
    logic [3:0]      request_mask;
    logic [3:0]      grant;
 +  logic [3:0]      alloc_held;
 +  logic            write_held;
 +  logic            clear_pick_valid;
-+  logic [3:0]      clear_mask_next;
    logic [3:0][3:0][7:0] bank_lane;
  
    for (genvar b = 0; b < 4; b++) begin : g_bank
-@@ -154,10 +158,20 @@
+@@ -154,10 +157,20 @@
        .clear_enable (request_valid & request_mask[b]),
        .clear_word   ({request_warp, request_block[5:3]}),
        .clear_lane   (request_block[2:0]),
@@ -151,7 +134,7 @@ diff -ru a/rtl/sb_slice.sv b/rtl/sb_slice.sv
      );
    end
  
-+  // The allocator's registered write_held must equal the banks' own hold in every cycle. Both are compared
++  // The allocator's write_held must equal the banks' own hold in every cycle. Both are compared
 +  // on the falling edge, after the same rising edge has loaded them, so that no start value is judged.
 +`ifndef SYNTHESIS
 +  always @(negedge core_clk) begin
@@ -163,22 +146,21 @@ diff -ru a/rtl/sb_slice.sv b/rtl/sb_slice.sv
    // LANE REGISTER
    logic            insert_valid;
    logic [2:0]      insert_warp;
-@@ -297,6 +311,9 @@
+@@ -297,6 +310,9 @@
      .complete_token    (complete_token),
      .release_valid     (release_valid),
      .release_token     (release_token),
 +    .clear_pick_valid  (clear_pick_valid),
-+    .clear_mask_next   (clear_mask_next),
++    .clear_mask        (request_mask),
 +    .write_held        (write_held),
      .issue_go          (issue_go),
      .issue_warp        (issue_warp),
      .issue_error       (issue_error),
-@@ -336,6 +353,8 @@
+@@ -336,6 +352,7 @@
      .request_block  (request_block),
      .request_mask   (request_mask),
      .grant          (grant),
 +    .pick_valid     (clear_pick_valid),
-+    .request_mask_next (clear_mask_next),
      .written_valid  (written_valid),
      .written_token  (written_token),
      .written_mask   (written_mask),

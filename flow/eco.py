@@ -114,6 +114,8 @@ def liberty_functions():
                 pin = match.group(2)
             else:
                 python = match.group(3).replace("!", "~").replace("*", "&").replace("+", "|")
+                if python.strip() == "1":
+                    python = "-1"
                 functions.setdefault(cell, {})[pin] = compile(python, cell, "eval")
     return functions
 
@@ -363,8 +365,29 @@ for b in range(4):
     gate(bank + "eco_alloc_select", "NOR2x2_ASAP7_75t_R", {"A": alloc_enable_n, "B": clear_enable}, alloc_select)
     move_loads(write_loads, alloc_select)
 
+    # The clear grant is clear_enable alone in this revision. Where the bank
+    # forms it as clear_enable & ~alloc_select, that input is tied high, so
+    # that the grant keeps its base depth. Through the new select it missed
+    # by 135 ps at the record_mask registers.
+    for iterm in loads(alloc_select):
+        inverter = iterm.getInst()
+        if not inverter.getMaster().getName().startswith("INVx") or "clear grant" not in cone_ends(iterm, bank):
+            continue
+        select_n = output_net(inverter)
+        for grant_pin in loads(select_n):
+            if cone_ends(grant_pin, bank) != {"clear grant"}:
+                continue
+            grant = output_net(grant_pin.getInst())
+            if Simulation(4, {select_n.getId(): MASK}).value(grant) != Simulation(4).value(clear_enable):
+                fail(f"{grant.getName()} is not clear_enable with {select_n.getName()} high")
+            tie = new_net(bank + "grant_tie")
+            gate(bank + "eco_grant_tie", "TIEHIx1_ASAP7_75t_R", {}, tie, spot=grant_pin.getInst().getLocation())
+            connect(grant_pin.getInst(), grant_pin.getMTerm().getName(), tie)
+            note(f"  {plain(grant_pin.getInst().getName())}/{grant_pin.getMTerm().getName()} tied high, "
+                 f"{grant.getName()} is clear_enable")
+
 # SCAN FLOPS
-# A new register joins the clock leaf that drives most of the 8 allocator
+# A new register joins the clock tree leaf that drives most of the 8 allocator
 # registers nearest to its place, and follows the nearest of them in its scan
 # chain.
 chains_grown = {}
@@ -401,9 +424,11 @@ def scan_flop(name, d_net, qn_net, spot):
     def distance(cell):
         return abs(cell.getLocation()[0] - spot[0]) + abs(cell.getLocation()[1] - spot[1])
 
+    # Flops behind the record clock gates are left out, since their clock is gated.
     neighbours = sorted((cell for cell in block.getInsts()
                          if plain(cell.getName()).startswith("u_allocator.") and SCAN_FLOP.match(cell.getMaster().getName())
-                         and cell.getId() != flop.getId()), key=distance)
+                         and cell.getId() != flop.getId() and pin_net(cell, "CLK").getName().startswith("clknet_")),
+                        key=distance)
     leaves = {}
     for cell in neighbours[:8]:
         net = pin_net(cell, "CLK")
@@ -427,29 +452,43 @@ def scan_flop(name, d_net, qn_net, spot):
 
 
 # WRITE HOLD
-# The banks' hold is registered. Its next state is taken from the next states
-# of the registers that it reads, the D inputs of write_valid_reg,
-# request_valid_reg and the write_mask and request_mask registers, which hold
-# their load enables and resets. The register stands beside write_valid_reg.
+# The banks of next cycle's allocation write are registered while a clear is
+# picked (hold_mask), from the D inputs of write_valid_reg and the write_mask
+# registers, which hold their load enables and resets. write_held is their
+# match with the request_mask registers, one OAI22 level from the flops.
 note("write hold")
-write_mask_next = [pin_net(inst(f"u_allocator.write_mask[{b}]_reg"), "D") for b in range(4)]
-request_mask_next = [pin_net(inst(f"u_clear.request_mask[{b}]_reg"), "D") for b in range(4)]
-banks_low = new_net("u_allocator.write_held_banks_01")
-gate("u_allocator.eco_write_held_banks_01", "AO22x1_ASAP7_75t_R",
-     {"A1": write_mask_next[0], "A2": request_mask_next[0], "B1": write_mask_next[1], "B2": request_mask_next[1]},
-     banks_low)
-banks_high = new_net("u_allocator.write_held_banks_23")
-gate("u_allocator.eco_write_held_banks_23", "AO22x1_ASAP7_75t_R",
-     {"A1": write_mask_next[2], "A2": request_mask_next[2], "B1": write_mask_next[3], "B2": request_mask_next[3]},
-     banks_high)
-write_held_next = new_net("u_allocator.write_held_next")
-gate("u_allocator.eco_write_held_next", "OA211x2_ASAP7_75t_R",
-     {"A1": banks_low, "A2": banks_high, "B": pin_net(write_valid_reg, "D"),
-      "C": pin_net(inst("u_clear.request_valid_reg"), "D")}, write_held_next)
-write_held_n = new_net("u_allocator.write_held_n")
-scan_flop("u_allocator.write_held_reg", write_held_next, write_held_n, write_valid_reg.getLocation())
+write_next_n = new_net("u_allocator.write_valid_next_n")
+gate("u_allocator.eco_write_valid_next_n", "INVx2_ASAP7_75t_R", {"A": pin_net(write_valid_reg, "D")}, write_next_n)
+
+# pick_valid_reg starts the clear engine's own worst path, so its long wire
+# to the allocator hangs on a buffer beside the register.
+pick_valid_reg = inst("u_clear.pick_valid_reg")
+pick_valid_n = new_net("u_allocator.clear_pick_valid_n")
+gate("u_allocator.eco_clear_pick_valid_n", "BUFx4f_ASAP7_75t_R", {"A": pin_net(pick_valid_reg, "QN")}, pick_valid_n,
+     spot=pick_valid_reg.getLocation())
+hold_load = new_net("u_allocator.hold_mask_load")
+gate("u_allocator.eco_hold_mask_load", "NOR2x2_ASAP7_75t_R", {"A": write_next_n, "B": pick_valid_n}, hold_load)
+
+hold_n = []
+for b in range(4):
+    write_mask_reg = inst(f"u_allocator.write_mask[{b}]_reg")
+    hold_next = new_net(f"u_allocator.hold_mask_next[{b}]")
+    gate(f"u_allocator.eco_hold_mask_next_{b}", "AND2x2_ASAP7_75t_R", {"A": pin_net(write_mask_reg, "D"), "B": hold_load},
+         hold_next)
+    hold_n.append(new_net(f"u_allocator.hold_mask_n[{b}]"))
+    scan_flop(f"u_allocator.hold_mask[{b}]_reg", hold_next, hold_n[b], write_mask_reg.getLocation())
+
+request_n = [pin_net(inst(f"u_clear.request_mask[{b}]_reg"), "QN") for b in range(4)]
+held_low = new_net("u_allocator.write_held_banks_01")
+gate("u_allocator.eco_write_held_banks_01", "OAI22x1_ASAP7_75t_R",
+     {"A1": hold_n[0], "A2": request_n[0], "B1": hold_n[1], "B2": request_n[1]}, held_low)
+held_high = new_net("u_allocator.write_held_banks_23")
+gate("u_allocator.eco_write_held_banks_23", "OAI22x1_ASAP7_75t_R",
+     {"A1": hold_n[2], "A2": request_n[2], "B1": hold_n[3], "B2": request_n[3]}, held_high)
 write_held = new_net("u_allocator.write_held")
-gate("u_allocator.eco_write_held", "INVx1_ASAP7_75t_R", {"A": write_held_n}, write_held, "alloc_ready")
+gate("u_allocator.eco_write_held", "OR2x2_ASAP7_75t_R", {"A": held_low, "B": held_high}, write_held)
+write_held_n = new_net("u_allocator.write_held_n")
+gate("u_allocator.eco_write_held_n", "NOR2x1_ASAP7_75t_R", {"A": held_low, "B": held_high}, write_held_n)
 
 # STAGE HOLD
 # The base hold is the head's long issue with no free token, and the zero
@@ -503,10 +542,10 @@ for index, net in enumerate(hold_nets):
     held_loads = loads(net)
     if falls:
         patched = new_net(f"u_allocator.stage_advance_{index}")
-        gate(f"u_allocator.eco_stage_advance_{index}", "AND2x2_ASAP7_75t_R", {"A": net, "B": write_held_n}, patched)
+        gate(f"u_allocator.eco_stage_advance_{index}", "AND2x2_ASAP7_75t_SL", {"A": net, "B": write_held_n}, patched)
     else:
         patched = new_net(f"u_allocator.stage_hold_{index}")
-        gate(f"u_allocator.eco_stage_hold_{index}", "OR2x2_ASAP7_75t_R", {"A": net, "B": write_held}, patched)
+        gate(f"u_allocator.eco_stage_hold_{index}", "OR2x2_ASAP7_75t_SL", {"A": net, "B": write_held}, patched)
     move_loads(held_loads, patched)
     note(f" {net.getName()} {'falls' if falls else 'rises'} with the hold, {len(held_loads)} loads moved")
 
@@ -554,18 +593,10 @@ with open(os.path.join(build, "reports", "scan_stitch.rpt"), "w") as stream:
 note("alloc_ready")
 ready_reg = inst("u_allocator.alloc_ready_reg")
 ready_d = pin_net(ready_reg, "D")
-write_next_n = new_net("u_allocator.write_valid_next_n")
-gate("u_allocator.eco_write_valid_next_n", "INVx2_ASAP7_75t_R", {"A": pin_net(write_valid_reg, "D")}, write_next_n)
 
 # The gate stands beside alloc_ready_reg. Placed among its pins, it put about
 # 60 um of wire on the late base term, and only the early terms should cross
 # the slice.
-# pick_valid_reg starts the clear engine's own worst path, so its long wire
-# to alloc_ready hangs on a buffer beside the register.
-pick_valid_reg = inst("u_clear.pick_valid_reg")
-pick_valid_n = new_net("u_allocator.clear_pick_valid_n")
-gate("u_allocator.eco_clear_pick_valid_n", "BUFx4f_ASAP7_75t_R", {"A": pin_net(pick_valid_reg, "QN")}, pick_valid_n,
-     spot=pick_valid_reg.getLocation())
 ready_next = new_net("u_allocator.alloc_ready_next")
 gate("u_allocator.eco_alloc_ready_next", "OA211x2_ASAP7_75t_R",
      {"A1": pick_valid_n, "A2": write_next_n, "B": ready_d, "C": backlog_n}, ready_next, spot=ready_reg.getLocation())

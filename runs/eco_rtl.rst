@@ -140,6 +140,19 @@ new ``alloc_held``), at the slice (``write_held``, the OR of the four), and in
 and ``clear_backlog_reg``, and the AND at ``alloc_token_valid``), with
 ``u_clear.pick_valid_reg`` brought out as ``clear_pick_valid``.
 
+For run eco-slice-4, the hold term was taken from registers alone
+(``write_held`` had reached the stage hold and ``issue_go`` through the
+banks' clear select). The allocator registers ``hold_mask``, the banks of the
+next cycle's allocation write while a clear is picked (``write_valid_next``,
+``clear_pick_valid`` and the write mask that the allocation write register
+will hold), and ``write_held`` is its AND with the clear engine's
+``request_mask`` register, ORed over the four banks. This is the banks' own
+hold in every cycle, so the revision is unchanged cycle for cycle and the
+interface note and the models stand as they were. The banks still compute
+``alloc_held``, and an assertion in the slice compares its OR with
+``write_held`` on every falling clock edge. The counts above are those of the
+first patch.
+
 Workload goals
 --------------
 

@@ -20,8 +20,9 @@ gds = "build/$rev/sb_slice/final.gds"
 [frozen]
 start = "build/sb_slice/5_3_route_repair.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_allocator.clear_backlog_reg", "u_allocator.write_held_reg", "place2701"]
-reason = "the ECO revision adds the clear backlog and write hold registers on existing leaves of the tree, and alloc_token_valid no longer takes write_valid through place2701"
+except = ["u_allocator.clear_backlog_reg", "u_allocator.hold_mask[0]_reg", "u_allocator.hold_mask[1]_reg",
+          "u_allocator.hold_mask[2]_reg", "u_allocator.hold_mask[3]_reg", "place2701"]
+reason = "the ECO revision adds the clear backlog and hold mask registers on existing leaves of the tree, and alloc_token_valid no longer takes write_valid through place2701"
 
 [[macro]]
 name = "fakeregfile_64x64"
