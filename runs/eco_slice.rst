@@ -296,3 +296,194 @@ all-one values (``alloc_ready stayed 1 with seven tokens queued`` at cycle
 not found. ``record`` failed because ``runs/signoff.csv`` had no ECO row;
 the figures of this run are now recorded there. The setup miss is 68 ps
 smaller than on slice-8, and the misses stand in ``signoff/pending``.
+
+Run eco-slice-4: the hold term from registers
+---------------------------------------------
+
+Run eco-slice-4 answers the three misses of eco-slice-3. It ran the ECO
+script of commit 3295c81 with the RTL and bench patches of that commit on a
+snapshot of slice-9's routed database and stitch report, then ``make
+eco-synth``, ``make eco-slice THREADS=4``, ``make eco-scan-flush`` and ``make
+eco-signoff THREADS=4``.
+
+Setup
+~~~~~
+
+In eco-slice-3 the clear request reached the stage hold in the cycle in which
+it was presented: ``request_valid_reg``, the bank's ``clear_enable``, the
+``alloc_held`` NAND2 beside each macro, the AND4 of ``write_held`` and the
+OR2 into ``issue_go``, which then feeds row insertion. The RTL patch now takes
+the term from registers. The allocator registers ``hold_mask``, the banks of
+the next cycle's allocation write while a clear is picked, and ``write_held``
+is the AND of ``hold_mask`` with the clear engine's ``request_mask``
+register, ORed over the four banks. This is the banks' own hold in every
+cycle, so neither the interface note nor the models change, and the bench
+figures stay at 5,409 lookups and 2,691 returns per kcycle. An assertion in
+the slice compares ``write_held`` with the OR of the banks' ``alloc_held`` on
+every falling clock edge. It fired on a copy whose ``hold_mask`` took the
+current write mask instead of the next one, and passes on the patch.
+
+A first version (script of 89e9c06) registered ``write_held`` itself, from the
+next states at the D inputs of the write and request registers. Routed and
+extracted, its D
+input missed by 181.5 ps, because the next state of ``request_mask`` is one of
+the clear engine's latest nets (1.24 ns at SS). The same route showed two
+misses that eco-slice-3's larger one had hidden. The banks' clear grant
+(``clear_enable & ~alloc_select`` in ``c801``) passed through the new NOR2x2
+of ``alloc_select``, which drives 21 write-port loads, and 291
+``record_mask`` registers missed by up to 135.8 ps behind it. The OR2 of the
+stage hold added 50 ps to the base's own worst path into the wake matrix
+(-10.6 ps). The script now ties the grant's ``alloc_select`` input high,
+since the grant is ``clear_enable`` alone in this revision, and builds the
+stage gates in SLVT.
+
+.. code-block:: text
+
+   own STA on final.odb and final.spef (SS, the method gives +8.68 ps on slice-9 as sign-off does)
+   single write_held register:  worst slack max -181.49, tns max -13938.69, 317 endpoints
+   hold_mask (this run):        worst slack max 0.27, tns max 0.00, worst slack min 5.01
+
+Slew
+~~~~
+
+The script used a spare of the named cluster wherever one of the master was
+left, so the ``clear_backlog`` gates sat in the ``alloc_ready`` cluster about
+90 um from the ``clear_depth`` registers they read. A gate now takes the
+nearest spare of its cluster only within 15 um of the middle of its placed
+pins, and is a new cell otherwise. ``alloc_ready``'s OA211 stands beside
+``alloc_ready_reg``, and ``pick_valid_reg``'s output reaches it through a
+BUFx4f beside the register, since that register also starts the clear
+engine's own worst path.
+
+.. code-block:: text
+
+   spare spare_alloc_ready_OA21x2_0 lies 87.6 um from the pins, a new cell is used
+   spare spare_alloc_ready_NOR2x1_1 lies 93.2 um from the pins, a new cell is used
+   34 new cells, 3 spares used, 92 nets routed again
+
+The four ``hold_mask`` registers stand beside the ``write_mask`` registers,
+each on the clock tree leaf that drives most of its eight nearest allocator
+registers (``clknet_leaf_56``, ``34``, ``35`` and ``35``), and follow their
+``write_mask`` register in its chain. Flops behind the record clock gates are
+left out of that choice, because a trial placement had put
+``hold_mask[0]_reg`` on a gated record clock. ``clear_backlog_reg`` stays on ``clknet_leaf_108`` in
+chain 0.
+
+Gate simulation
+~~~~~~~~~~~~~~~
+
+The gate-level miss was a flaw of the bench. The held-lookup case counted
+the cycles in which ``alloc_ready`` was 0 from cycle r to r + 20 right after
+the reader's intake, at about r + 4 for slices 0 and 2, so most of the window
+was read from the history array before the bench had written it. Verilator
+starts that array at zero in the RTL runs, which made the check pass without
+looking at the slice. Sign-off's gate simulation fills the bench's variables
+at random or with ones, and the check failed. The RTL behaved the same way
+from those starts: the RTL bench built with ``--x-initial unique`` failed with
+``+verilator+rand+reset+1`` and ``+verilator+rand+reset+2``, with the same
+message at cycle 1,622. The case now waits until cycle r + 21 before it
+reads the window. Every run of the bench then passed in the RTL from zeros,
+ones and two random starts, the twelve of the ECO revision and the eleven of
+the base revision with the ECO bench.
+
+Results
+~~~~~~~
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 536.
+   [INFO DRT-0199]   Number of violations = 43.
+   [INFO DRT-0199]   Number of violations = 34.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   PASS flush chain 0: 883 cycles, inverting, traced 883 flops and 883 inversions
+   PASS flush chain 2: 885 cycles, inverting, traced 885 flops and 885 inversions
+   PASS flush chain 3: 881 cycles, inverting, traced 881 flops and 881 inversions
+   PASS scan flush of build/eco/sb_slice/final.odb, 53 s
+
+The whole sign-off ran with the three rows still in ``signoff/pending``. Every
+check passed but four: ``slack``, ``electrical`` and ``gatesim`` failed only
+because nothing failed under their pending rows any more, and ``record``
+because ``runs/signoff.csv`` still holds eco-slice-3's setup figure. The rows
+are removed, and ``slack`` and ``electrical`` were run again on their own
+with their own output folder, and passed:
+
+.. code-block:: text
+
+   signoff run signoff/sb_slice.eco.toml --only slack,electrical -j 4 --out build/eco/signoff_timing
+   PASS  electrical   13 of 13 items passed, 125 s
+   PASS  slack        36 of 36 items passed, 125 s
+   figures: period_ns=1.111 setup_slack_ns=0.000269 hold_slack_ns=0.005013
+
+Nothing was recorded. The whole run's lines:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 131 s
+           note: placement: frozen.except allows 1 changes
+           note: clock_tree: frozen.except allows 5 changes
+   PASS  equiv        6 of 6 items passed, 179 s
+   FAIL  electrical   13 of 14 items passed, 227 s
+           fail pending/slew/*: nothing fails under the pending row sb_slice-eco:electrical:slew/*: remove the row
+   FAIL  slack        36 of 37 items passed, 228 s
+           fail pending/setup/func/SS: nothing fails under the pending row sb_slice-eco:slack:setup/func/SS: remove the row
+   PASS  bench        15 of 15 items passed, 658 s
+   PASS  coverage     3 of 3 items passed, 1017 s
+   FAIL  gatesim      24 of 25 items passed, 1161 s
+           fail pending/*: nothing fails under the pending row sb_slice-eco:gatesim:*: remove the row
+   PASS  rtl          6 of 6 items passed, 1285 s
+   PASS  mutants      2 of 2 items passed, 1307 s
+   FAIL  record       16 of 17 items passed, 0 s
+           fail setup_slack_ns: 0.000269, recorded as -0.29673 (within 0.0222)
+   figures: ... synth_cells=36822 ... cell_area_um2=3398 ... power_mw=23.027 period_ns=1.111 setup_slack_ns=0.000269 hold_slack_ns=0.005013
+   SIGNOFF FAIL sb_slice-eco (not signed off): 26 passed; failed: gatesim, slack, electrical, record; not applicable: antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eco-slice-3
+     - eco-slice-4
+   * - spares used, new cells
+     - 13, 12
+     - 3, 34
+   * - cells added, removed, resized, moved (sign-off ``frozen``)
+     - 12, 1, 0, 0
+     - 34, 1, 0, 0
+   * - new registers
+     - ``clear_backlog_reg``
+     - ``clear_backlog_reg`` and four ``hold_mask`` registers
+   * - nets routed again (script, sign-off ``frozen``)
+     - 60, not recorded
+     - 92, 112
+   * - router markers by pass
+     - not recorded
+     - 536, 43, 34, 1, 1, 0
+   * - setup WNS at SS, sign-off ``slack``
+     - -296.7 ps on 2,175 endpoints
+     - +0.27 ps
+   * - hold WNS at FF, sign-off ``slack``
+     - +5.0 ps
+     - +5.0 ps
+   * - slew over the limit, sign-off ``electrical``
+     - 4 pins, worst 0.407 ns
+     - none
+   * - gate simulation, sign-off ``gatesim``
+     - ECO cases fail from random and all-one starts
+     - every run passes
+   * - scan chains (flops)
+     - 883, 882, 882, 880
+     - 883, 882, 885, 881
+
+Not run or open
+~~~~~~~~~~~~~~~
+
+* The setup margin is 0.27 ps, on the base's own worst path from
+  ``u_matrix.head[7]_reg`` through the stage hold into the wake matrix, which
+  the ECO lengthens by one SLVT OR2. Any later change on that path needs a
+  timing repair after the ECO.
+* ``record`` fails until the figures of this run are recorded.
+* The base was a snapshot of slice-9's routed database and stitch report, not
+  a build of the flow in this tree.
+* The ECO top has not been built with this slice's views.

@@ -274,5 +274,16 @@ after the last pass.
      - 0
      - 8,468
      - eco_slice
+   * - eco-slice-4
+     - ``sb_slice``, ECO revision
+     - ECO script and patches of 3295c81 on slice-9
+     - ECO, routed, GDS, whole sign-off
+     - +0.27 (sign-off)
+     - 0 (sign-off)
+     - +5.0 at FF (sign-off)
+     - 0
+     - 0
+     - 8,468
+     - eco_slice
 Run top-2 stopped in detailed placement and has no figures. The top's core
 area includes the slices.
