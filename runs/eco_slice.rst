@@ -416,6 +416,9 @@ with their own output folder, and passed:
    PASS  slack        36 of 36 items passed, 125 s
    figures: period_ns=1.111 setup_slack_ns=0.000269 hold_slack_ns=0.005013
 
+   signoff run signoff/sb_slice.eco.toml --only gatesim -j 4 --out build/eco/signoff_gatesim
+   PASS  gatesim      24 of 24 items passed, 185 s
+
 Nothing was recorded. The whole run's lines:
 
 .. code-block:: text
