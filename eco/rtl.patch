@@ -1,16 +1,17 @@
 diff -ru a/rtl/sb_allocator.sv b/rtl/sb_allocator.sv
 --- a/rtl/sb_allocator.sv
 +++ b/rtl/sb_allocator.sv
-@@ -33,6 +33,8 @@
+@@ -33,6 +33,9 @@
    input  logic [6:0]             complete_token,
    input  logic                   release_valid,
    input  logic [6:0]             release_token,
-+  input  logic                   write_held,          // a clear took a bank that the allocation write needs
 +  input  logic                   clear_pick_valid,
++  input  logic [3:0]             clear_mask,          // banks of the clear request at the ports
++  output logic                   write_held,          // a clear takes a bank that the allocation write needs
  
    // ISSUE AND TOKEN
    output logic                   issue_go,
-@@ -103,12 +105,13 @@
+@@ -103,12 +106,13 @@
    );
  
    // ALLOCATION STAGE
@@ -26,7 +27,7 @@ diff -ru a/rtl/sb_allocator.sv b/rtl/sb_allocator.sv
    assign advance       = ~hold;
    assign issue_go      = head_active & head_valid[issue_warp] & ~hold;
    assign token_go      = issue_go & head_long[issue_warp];
-@@ -150,6 +153,26 @@
+@@ -150,6 +154,44 @@
      end
    end
  
@@ -50,10 +51,28 @@ diff -ru a/rtl/sb_allocator.sv b/rtl/sb_allocator.sv
 +  assign write_valid_next = advance ? token_go : write_valid;
 +  assign hold_ahead       = clear_pick_valid & write_valid_next;
 +
++  // WRITE HOLD
++  // The banks of next cycle's allocation write are registered while a clear is picked, so that write_held
++  // is one AND-OR of registers, with no clear logic in front of it. It equals the banks' own hold.
++  logic [3:0] write_mask_next;
++  logic [3:0] hold_mask;
++
++  assign write_mask_next = (advance && token_go) ? head_mask[issue_warp] : write_mask;
++
++  always_ff @(posedge clk) begin
++    if (!reset_n) begin
++      hold_mask <= 4'b0000;
++    end else begin
++      hold_mask <= (write_valid_next & clear_pick_valid) ? write_mask_next : 4'b0000;
++    end
++  end
++
++  assign write_held = (hold_mask & clear_mask) != 4'b0000;
++
    // Five free tokens cover the allocation on this edge, the issue in the port register and the three
    // that the round trip through the top can still deliver, so an accepted issue never waits for a token.
    always_ff @(posedge clk) begin
-@@ -168,7 +191,7 @@
+@@ -168,7 +210,7 @@
        free        <= (free & ~taken) | release_onehot;
        free_count  <= free_count - 7'(token_go) + 7'(release_valid);
        clear_depth <= clear_depth + 7'(return_count) - 7'(complete_valid);
@@ -62,7 +81,7 @@ diff -ru a/rtl/sb_allocator.sv b/rtl/sb_allocator.sv
      end
    end
  
-@@ -190,7 +213,8 @@
+@@ -190,7 +232,8 @@
      end
    end
  
@@ -105,7 +124,7 @@ diff -ru a/rtl/sb_slice.sv b/rtl/sb_slice.sv
    logic [3:0][3:0][7:0] bank_lane;
  
    for (genvar b = 0; b < 4; b++) begin : g_bank
-@@ -154,10 +157,13 @@
+@@ -154,10 +157,20 @@
        .clear_enable (request_valid & request_mask[b]),
        .clear_word   ({request_warp, request_block[5:3]}),
        .clear_lane   (request_block[2:0]),
@@ -115,21 +134,29 @@ diff -ru a/rtl/sb_slice.sv b/rtl/sb_slice.sv
      );
    end
  
-+  assign write_held = |alloc_held;
++  // The allocator's write_held must equal the banks' own hold in every cycle. Both are compared
++  // on the falling edge, after the same rising edge has loaded them, so that no start value is judged.
++`ifndef SYNTHESIS
++  always @(negedge core_clk) begin
++    assert (write_held == |alloc_held)
++      else $error("write_held is %b while the banks hold %b", write_held, alloc_held);
++  end
++`endif
 +
    // LANE REGISTER
    logic            insert_valid;
    logic [2:0]      insert_warp;
-@@ -297,6 +303,8 @@
+@@ -297,6 +310,9 @@
      .complete_token    (complete_token),
      .release_valid     (release_valid),
      .release_token     (release_token),
-+    .write_held        (write_held),
 +    .clear_pick_valid  (clear_pick_valid),
++    .clear_mask        (request_mask),
++    .write_held        (write_held),
      .issue_go          (issue_go),
      .issue_warp        (issue_warp),
      .issue_error       (issue_error),
-@@ -336,6 +344,7 @@
+@@ -336,6 +352,7 @@
      .request_block  (request_block),
      .request_mask   (request_mask),
      .grant          (grant),
