@@ -133,13 +133,13 @@ route: $(BUILD_DIR)/5_route.odb
 # The last timing misses are repaired on the routed database, with extracted
 # parasitics, and only the nets of the cells that changed are routed again.
 # The top balances its clock on the extracted wires first, in a session with
-# the slow corner alone, and the repair applies the threshold swaps chosen there.
+# the slow corner alone, and the repair starts from the balanced copy.
 ifeq ($(LEVEL),gyrfalcon_sb)
 CLOCK_BALANCE := flow/clock_balance.tcl
-CLOCK_SWAPS := $(BUILD_DIR)/5_3_clock_swaps.txt
+REPAIR_SOURCE := $(BUILD_DIR)/5_3_balanced.odb
 else
 CLOCK_BALANCE :=
-CLOCK_SWAPS :=
+REPAIR_SOURCE :=
 endif
 
 $(KEYS)/route_repair.key: $(KEYS)/route.key FORCE
@@ -150,9 +150,9 @@ $(BUILD_DIR)/5_3_route_repair.odb: $(KEYS)/route_repair.key | $(BUILD_DIR)/5_rou
 	  $(OPENROAD) flow/extract.tcl)
 ifneq ($(CLOCK_BALANCE),)
 	$(call logged,5_3_clock_balance,env BALANCE_DB=$(BUILD_DIR)/5_route.odb BALANCE_SPEF=$(BUILD_DIR)/5_route.spef \
-	  BALANCE_SWAPS=$(CLOCK_SWAPS) $(OPENROAD) $(CLOCK_BALANCE))
+	  BALANCE_DB_OUT=$(REPAIR_SOURCE) $(OPENROAD) $(CLOCK_BALANCE))
 endif
-	$(call logged,5_3_route_repair,env BALANCE_SWAPS=$(CLOCK_SWAPS) $(OPENROAD) flow/route_repair.tcl)
+	$(call logged,5_3_route_repair,env REPAIR_SOURCE=$(REPAIR_SOURCE) $(OPENROAD) flow/route_repair.tcl)
 
 route-repair: $(BUILD_DIR)/5_3_route_repair.odb
 

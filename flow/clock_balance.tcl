@@ -47,7 +47,7 @@ proc tree_path {pin {through_trunk 1}} {
   return $path
 }
 
-# VT STEPS
+# THRESHOLD STEPS
 # A cell swapped for its twin of another threshold keeps its footprint, pins
 # and wires, so the routed clock stays as it is and the extracted parasitics
 # still hold. The steps run from the slow RVT to the fast SLVT.
@@ -244,17 +244,17 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 summary "after"
 
-# SWAP LIST
-# The repair on the routed database applies the swaps before its own repairs.
-set stream [open $::env(BALANCE_SWAPS) w]
+# BALANCED DATABASE
+# The repair on the routed database starts from this copy, and reads its SDC
+# only then, because the budgets' mean arrival moves with the swaps. Read
+# before the swaps, it left 9 input hold misses at FF in run top-12.
 set count 0
 dict for {name master} $original {
   if {[master_of $name] ne $master} {
-    puts $stream [list $name [master_of $name]]
     incr count
   }
 }
-close $stream
 puts $report "$count clock cells swapped"
 close $report
+write_db $::env(BALANCE_DB_OUT)
 puts "$count clock cells swapped, see $reports/clock_balance.rpt"

@@ -1,5 +1,12 @@
 source flow/common.tcl
-load_stage_corners $build/5_route.odb
+# The top starts from its routed database with the clock balanced on the
+# extracted wires, which keeps every wire. The SDC is read after that, so that
+# the input and output budgets count from the balanced mean arrival.
+if {[info exists ::env(REPAIR_SOURCE)] && $::env(REPAIR_SOURCE) ne ""} {
+  load_stage_corners $::env(REPAIR_SOURCE)
+} else {
+  load_stage_corners $build/5_route.odb
+}
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_platform_rc
@@ -66,26 +73,6 @@ foreach corner {SS FF} {
 }
 set stream [open $reports/route_wns.rpt w]
 report_slack $stream "before repair"
-
-# CLOCK BALANCE
-# Where the level balances its clock on the extracted wires, the clock cells
-# chosen there are swapped for their twins of another threshold. They keep
-# their footprints and wires.
-if {[info exists ::env(BALANCE_SWAPS)] && $::env(BALANCE_SWAPS) ne ""} {
-  set swaps [open $::env(BALANCE_SWAPS)]
-  set swap_count 0
-  while {[gets $swaps line] >= 0} {
-    lassign $line name master
-    set cell [sta::find_instance $name]
-    if {$cell eq "NULL" || $cell eq ""} {
-      fail "clock cell $name of $::env(BALANCE_SWAPS) not found"
-    }
-    replace_cell $cell $master
-    incr swap_count
-  }
-  close $swaps
-  report_slack $stream "after $swap_count clock cells swapped Vt"
-}
 
 # ECO REPAIR
 # Slew, capacitance and fanout first, then setup and hold.
