@@ -258,3 +258,36 @@ cells of the register tree, trunk repeaters of the columns' strips among
 them. Slice 5's pin cannot come lower than 357.9 ps, since both its delay
 buffers are then SLVT, and the FF pair of 55.1 ps is close to the limit,
 because the session judges SS alone.
+
+Run top-12
+----------
+
+Run top-12 built the top again from floorplan to GDS (flow of bd0499b) on
+slice-10's views, with the balance on the extracted wires before the repair.
+The balance reported:
+
+.. code-block:: text
+
+   before: registers 479.5 to 540.9 ps, block pins 340.5 to 376.4 ps, block registers 483.2 to 581.9 ps
+   top registers aimed at 506.5 to 535.7 ps
+   after: registers 506.5 to 535.5 ps, block pins 340.4 to 350.4 ps, block registers 483.0 to 555.9 ps
+   50 clock cells swapped
+
+The repair on the routed database routed 32 nets again (104, 1, then 0
+markers). On the final database the own targets meet 11 of 11: skew 29.1 ps
+at SS (506.5 to 535.6 ps) and 25.1 ps at FF, and 52.5 ps at SS and 55.1 ps
+at FF against the slices' registers.
+
+Sign-off's ``slack`` failed on hold at every corner in both modes, on 8 to 9
+inputs into slice 3's steering registers (``alloc_warp[9]`` to
+``gen_slice[3].u_steer.slice_alloc_warp[0]_reg/D``, -6.4 ps at SS, -2.8 ps
+at FF), while the repair's own report read hold +5.7 ps at SS and +6.0 ps at
+FF. The input budgets count from the mean clock arrival, which the SDC finds
+when it is read. The repair read the SDC first and swapped the clock cells
+after, so its reference lay where the stall counters had been, about 10 ps
+later than once they were sped up, and the registers of column 3 that the
+balance had slowed looked safe. The repair now starts from a copy of the
+routed database that the balance session writes with the swaps in place,
+and reads the SDC after loading it (689e998). The whole run was stopped
+after 27 checks had passed and ``slack`` had failed, since the top was to
+be rebuilt from the repair.
