@@ -289,5 +289,5 @@ later than once they were sped up, and the registers of column 3 that the
 balance had slowed looked safe. The repair now starts from a copy of the
 routed database that the balance session writes with the swaps in place,
 and reads the SDC after loading it (689e998). The whole run was stopped
-after 27 checks had passed and ``slack`` had failed, since the top was to
+after 24 checks had passed and ``slack`` had failed, since the top was to
 be rebuilt from the repair.
