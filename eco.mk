@@ -40,9 +40,19 @@ $(ECO_BUILD)/5_4_eco.odb: flow/eco.py flow/eco_route.tcl $(ECO_BASE) $(dir $(ECO
 
 eco-script: $(ECO_BUILD)/5_4_eco.odb
 
+# The last setup misses are mended by threshold swaps on the routed ECO, timed
+# with its own extraction.
+$(ECO_BUILD)/5_5_eco_timing.odb: $(ECO_BUILD)/5_4_eco.odb flow/eco_timing.tcl flow/extract.tcl
+	@echo "eco extract: flow/extract.tcl"
+	@$(ECO_ENV) EXTRACT_DB=$< EXTRACT_SPEF=$(ECO_BUILD)/5_4_eco.spef $(OPENROAD) flow/extract.tcl \
+	  > $(ECO_LOGS)/5_5_extract.log 2>&1 || { tail -30 $(ECO_LOGS)/5_5_extract.log; exit 1; }
+	@echo "eco timing: flow/eco_timing.tcl"
+	@$(ECO_ENV) ECO_TIMING_DB=$< ECO_TIMING_SPEF=$(ECO_BUILD)/5_4_eco.spef $(OPENROAD) flow/eco_timing.tcl \
+	  > $(ECO_LOGS)/5_5_eco_timing.log 2>&1 || { tail -30 $(ECO_LOGS)/5_5_eco_timing.log; exit 1; }
+
 # The finish reads the routed database under the route-repair stage's name.
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/5_4_eco.odb flow/final.tcl flow/gds.py
-	ln -sf 5_4_eco.odb $(ECO_BUILD)/5_3_route_repair.odb
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/5_5_eco_timing.odb flow/final.tcl flow/gds.py
+	ln -sf 5_5_eco_timing.odb $(ECO_BUILD)/5_3_route_repair.odb
 	@echo "eco finish: flow/final.tcl"
 	@$(ECO_ENV) $(OPENROAD) flow/final.tcl > $(ECO_LOGS)/6_1_final.log 2>&1 || { tail -30 $(ECO_LOGS)/6_1_final.log; exit 1; }
 	@echo "eco stream: flow/gds.py"

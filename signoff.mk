@@ -2,7 +2,8 @@
 # Every level from the checkout to GDS, then the sign-off command at each
 # level and the project's own checks. A failing step does not stop the others,
 # and the target fails at the end if any did.
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 4                          # cores for each of the four runs
+SIGNOFF_FLAGS ?=                           # --release for the release run, --record to keep the figures
 SIGNOFF_LEVELS := sb_slice gyrfalcon_sb
 
 .PHONY: signoff signoff-build signoff-checks handoff handoff-selftest
@@ -18,11 +19,15 @@ signoff-build:
 	$(MAKE) eco-slice
 	$(MAKE) eco-top
 
+# The four runs go side by side, each with its console in build/signoff_CONFIG.log.
 signoff: signoff-build
-	@status=0; \
+	@status=0; pids=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$$config.log 2>&1 & \
+	  pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do echo "$$config: $$(tail -n 1 build/signoff_$$config.log)"; done; \
 	$(MAKE) signoff-checks || status=1; \
 	exit $$status
 
