@@ -1,13 +1,29 @@
 source flow/common.tcl
+proc read_parasitics {} {
+  global build
+  foreach corner {SS FF} {
+    read_spef -corner $corner $build/5_route.spef
+  }
+}
+
 # The top starts from its routed database with the clock balanced on the
-# extracted wires, which keeps every wire. The SDC is read after that, so that
-# the input and output budgets count from the balanced mean arrival.
-if {[info exists ::env(REPAIR_SOURCE)] && $::env(REPAIR_SOURCE) ne ""} {
+# extracted wires, which keeps every wire. The SDC takes the register nearest
+# the mean clock arrival as the budgets' reference when it is read, so the top
+# reads it after the swaps and after the router's extraction, as sign-off
+# does. Read before them, the reference sat up to 10 ps off the mean, and
+# sign-off found input hold misses of 6.4 ps (run top-12) and 3.0 ps (run
+# top-13) that the repair had not seen. The slice keeps the order with which
+# it was signed off (run slice-10).
+set balanced [expr {[info exists ::env(REPAIR_SOURCE)] && $::env(REPAIR_SOURCE) ne ""}]
+if {$balanced} {
   load_stage_corners $::env(REPAIR_SOURCE)
 } else {
   load_stage_corners $build/5_route.odb
 }
 set ::clock_tree_built 1
+if {$balanced} {
+  read_parasitics
+}
 read_constraints $::env(SDC)
 set_platform_rc
 set_dont_use $place_dont_use
@@ -68,8 +84,8 @@ proc same_layout {inst old_master} {
 
 # PARASITICS
 # The router's own wires, extracted in a session of their own.
-foreach corner {SS FF} {
-  read_spef -corner $corner $build/5_route.spef
+if {!$balanced} {
+  read_parasitics
 }
 set stream [open $reports/route_wns.rpt w]
 report_slack $stream "before repair"
