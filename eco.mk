@@ -32,7 +32,18 @@ ECO_LOGS := $(ECO_BUILD)/logs
 eco-synth: eco-rtl
 	$(MAKE) synth LEVEL=sb_slice BUILD_DIR=$(ECO_BUILD) DESIGN_JSON=designs/sb_slice.eco.json
 
-$(ECO_BUILD)/5_4_eco.odb: flow/eco.py flow/eco_route.tcl $(ECO_BASE) $(dir $(ECO_BASE))reports/scan_stitch.rpt
+# STAGE KEYS
+# As in the flow, an ECO stage runs again when the content of its inputs
+# changes, not their dates. The routed base slice is hashed itself, and the
+# ECO synthesis key stands for the ECO netlist, named by absolute path so that
+# no rule remakes it from here.
+ECO_KEYS := $(ECO_BUILD)/keys
+
+$(ECO_KEYS)/eco.key: $(CURDIR)/$(ECO_KEYS)/synth.key FORCE
+	$(call stage_key,$(ECO_BASE) $(dir $(ECO_BASE))reports/scan_stitch.rpt flow/eco.py flow/eco_route.tcl flow/level.py \
+	  flow/common.tcl $(CONSTRAINTS) $(SETTINGS) $(LATE_SETTINGS))
+
+$(ECO_BUILD)/5_4_eco.odb: $(ECO_KEYS)/eco.key
 	@mkdir -p $(ECO_LOGS) $(ECO_BUILD)/reports
 	@echo "eco: openroad -python flow/eco.py"
 	@$(ECO_ENV) ECO_BASE=$(ECO_BASE) openroad -python -no_splash -exit -threads $(THREADS) flow/eco.py \
@@ -42,38 +53,51 @@ eco-script: $(ECO_BUILD)/5_4_eco.odb
 
 # The last setup misses are mended by threshold swaps on the routed ECO, timed
 # with its own extraction.
-$(ECO_BUILD)/5_5_eco_timing.odb: $(ECO_BUILD)/5_4_eco.odb flow/eco_timing.tcl flow/extract.tcl
+$(ECO_KEYS)/eco_timing.key: $(ECO_KEYS)/eco.key FORCE
+	$(call stage_key,flow/eco_timing.tcl flow/extract.tcl flow/common.tcl)
+
+$(ECO_BUILD)/5_5_eco_timing.odb: $(ECO_KEYS)/eco_timing.key | $(ECO_BUILD)/5_4_eco.odb
 	@echo "eco extract: flow/extract.tcl"
-	@$(ECO_ENV) EXTRACT_DB=$< EXTRACT_SPEF=$(ECO_BUILD)/5_4_eco.spef $(OPENROAD) flow/extract.tcl \
+	@$(ECO_ENV) EXTRACT_DB=$(ECO_BUILD)/5_4_eco.odb EXTRACT_SPEF=$(ECO_BUILD)/5_4_eco.spef $(OPENROAD) flow/extract.tcl \
 	  > $(ECO_LOGS)/5_5_extract.log 2>&1 || { tail -30 $(ECO_LOGS)/5_5_extract.log; exit 1; }
 	@echo "eco timing: flow/eco_timing.tcl"
-	@$(ECO_ENV) ECO_TIMING_DB=$< ECO_TIMING_SPEF=$(ECO_BUILD)/5_4_eco.spef $(OPENROAD) flow/eco_timing.tcl \
+	@$(ECO_ENV) ECO_TIMING_DB=$(ECO_BUILD)/5_4_eco.odb ECO_TIMING_SPEF=$(ECO_BUILD)/5_4_eco.spef $(OPENROAD) flow/eco_timing.tcl \
 	  > $(ECO_LOGS)/5_5_eco_timing.log 2>&1 || { tail -30 $(ECO_LOGS)/5_5_eco_timing.log; exit 1; }
 
 # The finish reads the routed database under the route-repair stage's name.
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/5_5_eco_timing.odb flow/final.tcl flow/gds.py
+# The copied database is the rule's target, since the flow's own rules already
+# name final.gds under a level's build folder.
+$(ECO_KEYS)/eco_final.key: $(ECO_KEYS)/eco_timing.key FORCE
+	$(call stage_key,flow/final.tcl flow/gds.py flow/common.tcl)
+
+$(ECO_BUILD)/eco_final.done: $(ECO_KEYS)/eco_final.key | $(ECO_BUILD)/5_5_eco_timing.odb
 	ln -sf 5_5_eco_timing.odb $(ECO_BUILD)/5_3_route_repair.odb
 	@echo "eco finish: flow/final.tcl"
 	@$(ECO_ENV) $(OPENROAD) flow/final.tcl > $(ECO_LOGS)/6_1_final.log 2>&1 || { tail -30 $(ECO_LOGS)/6_1_final.log; exit 1; }
 	@echo "eco stream: flow/gds.py"
 	@klayout -zz -r flow/gds.py -rd tech_file=$(ASAP7)/KLayout/asap7.lyt \
-	  -rd def_file=$(ECO_BUILD)/final.def -rd top=sb_slice -rd out=$@ -rd empty='fakeregfile_64x64' \
+	  -rd def_file=$(ECO_BUILD)/final.def -rd top=sb_slice -rd out=$(ECO_BUILD)/final.gds -rd empty='fakeregfile_64x64' \
 	  -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_INPUTS)" > $(ECO_LOGS)/6_2_gds.log 2>&1 || { tail -30 $(ECO_LOGS)/6_2_gds.log; exit 1; }
+	@touch $@
 
-eco-finish: $(ECO_BUILD)/final.gds
+eco-finish: $(ECO_BUILD)/eco_final.done
 
 # One corner a session, as for the base views.
 ECO_VIEW_ENV := $(ECO_ENV) VIEW_SOURCE=$(ECO_BUILD)/final.odb VIEW_DIR=$(ECO_BUILD)/views VIEW_SPEF=$(ECO_BUILD)/final.spef
 
-$(ECO_BUILD)/views/sb_slice.lef: $(ECO_BUILD)/final.gds flow/views.tcl
+$(ECO_KEYS)/eco_views.key: $(ECO_KEYS)/eco_final.key FORCE
+	$(call stage_key,flow/views.tcl flow/common.tcl)
+
+$(ECO_BUILD)/eco_views.done: $(ECO_KEYS)/eco_views.key | $(ECO_BUILD)/eco_final.done
 	@echo "eco views: flow/views.tcl"
 	@$(ECO_VIEW_ENV) $(OPENROAD) flow/views.tcl > $(ECO_LOGS)/views_lef.log 2>&1 || { tail -30 $(ECO_LOGS)/views_lef.log; exit 1; }
 	@for corner in SS FF TT; do \
 	  $(ECO_VIEW_ENV) VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(ECO_LOGS)/views_lib_$$corner.log 2>&1 \
 	    || { tail -30 $(ECO_LOGS)/views_lib_$$corner.log; exit 1; }; \
 	done
+	@touch $@
 
-eco-views: $(ECO_BUILD)/views/sb_slice.lef
+eco-views: $(ECO_BUILD)/eco_views.done
 
 eco-slice: eco-views
 
@@ -114,28 +138,28 @@ TOP_GDS_INPUTS := $(ECO_BUILD)/final.gds $(foreach vt,R L SL,$(ASAP7)/gds/asap7s
 eco-top-synth: eco-rtl
 	$(MAKE) synth LEVEL=gyrfalcon_sb BUILD_DIR=$(ECO_TOP) DESIGN_JSON=designs/gyrfalcon_sb.eco.json
 
-# The copied database is the rule's target, since the flow's own rules already
-# name final.gds under a level's build folder.
-$(ECO_TOP)/final.odb: $(BASE_TOP)/final.odb $(ECO_BUILD)/views/sb_slice.lef $(ECO_BUILD)/final.gds flow/gds.py
+$(ECO_KEYS)/eco_top.key: $(ECO_KEYS)/eco_views.key FORCE
+	$(call stage_key,$(addprefix $(BASE_TOP)/final.,odb spef v def) $(addprefix $(BASE_SLICE_VIEWS)/,sb_slice.lef sb_slice_no_m6.lef) \
+	  flow/gds.py flow/views.tcl flow/common.tcl flow/settings/gyrfalcon_sb.tcl constraints/gyrfalcon_sb.func.sdc \
+	  constraints/gyrfalcon_sb.common.sdc)
+
+# The top's own views are timed with the ECO slice's views, one corner a session.
+ECO_TOP_VIEW_ENV := env LEVEL=gyrfalcon_sb BUILD_DIR=$(ECO_TOP) DESIGN_JSON=designs/gyrfalcon_sb.eco.json \
+  SDC=constraints/gyrfalcon_sb.func.sdc SLICE_VIEWS=$(ECO_BUILD)/views VIEW_SOURCE=$(ECO_TOP)/final.odb \
+  VIEW_DIR=$(ECO_TOP)/views VIEW_SPEF=$(ECO_TOP)/final.spef
+
+$(ECO_TOP)/eco_top.done: $(ECO_KEYS)/eco_top.key | $(ECO_BUILD)/eco_views.done
 	@for view in sb_slice.lef sb_slice_no_m6.lef; do \
 	  cmp -s $(BASE_SLICE_VIEWS)/$$view $(ECO_BUILD)/views/$$view \
 	    || { echo "FAIL: the ECO slice's $$view differs from the base one"; exit 1; }; \
 	done
 	@mkdir -p $(ECO_TOP)/logs
-	cp $(BASE_TOP)/final.spef $(BASE_TOP)/final.v $(BASE_TOP)/final.def $(ECO_TOP)/
+	cp $(BASE_TOP)/final.odb $(BASE_TOP)/final.spef $(BASE_TOP)/final.v $(BASE_TOP)/final.def $(ECO_TOP)/
 	@echo "eco top stream: flow/gds.py"
 	@klayout -zz -r flow/gds.py -rd tech_file=$(ASAP7)/KLayout/asap7.lyt \
 	  -rd def_file=$(ECO_TOP)/final.def -rd top=gyrfalcon_sb -rd out=$(ECO_TOP)/final.gds -rd empty='fakeregfile_64x64' \
 	  -rd lefs="$(TOP_GDS_LEFS)" -rd gds="$(TOP_GDS_INPUTS)" > $(ECO_TOP)/logs/6_2_gds.log 2>&1 \
 	  || { tail -30 $(ECO_TOP)/logs/6_2_gds.log; exit 1; }
-	cp $(BASE_TOP)/final.odb $@
-
-# The top's own views, timed with the ECO slice's views, one corner a session.
-ECO_TOP_VIEW_ENV := env LEVEL=gyrfalcon_sb BUILD_DIR=$(ECO_TOP) DESIGN_JSON=designs/gyrfalcon_sb.eco.json \
-  SDC=constraints/gyrfalcon_sb.func.sdc SLICE_VIEWS=$(ECO_BUILD)/views VIEW_SOURCE=$(ECO_TOP)/final.odb \
-  VIEW_DIR=$(ECO_TOP)/views VIEW_SPEF=$(ECO_TOP)/final.spef
-
-$(ECO_TOP)/views/gyrfalcon_sb.lef: $(ECO_TOP)/final.odb flow/views.tcl
 	@echo "eco top views: flow/views.tcl"
 	@$(ECO_TOP_VIEW_ENV) $(OPENROAD) flow/views.tcl > $(ECO_TOP)/logs/views_lef.log 2>&1 \
 	  || { tail -30 $(ECO_TOP)/logs/views_lef.log; exit 1; }
@@ -143,8 +167,9 @@ $(ECO_TOP)/views/gyrfalcon_sb.lef: $(ECO_TOP)/final.odb flow/views.tcl
 	  $(ECO_TOP_VIEW_ENV) VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(ECO_TOP)/logs/views_lib_$$corner.log 2>&1 \
 	    || { tail -30 $(ECO_TOP)/logs/views_lib_$$corner.log; exit 1; }; \
 	done
+	@touch $@
 
-eco-top: eco-top-synth $(ECO_TOP)/views/gyrfalcon_sb.lef
+eco-top: eco-top-synth $(ECO_TOP)/eco_top.done
 
 eco-top-signoff:
 	signoff run signoff/gyrfalcon_sb.eco.toml -j $(THREADS) --out $(ECO_DIR)/signoff_top
