@@ -109,7 +109,7 @@ test or run that covers the fix, and says where that is still to come.
      - The base allocation write is one register with a valid bit and a load
        enable, compared by the bypass and the clear engine while valid, and
        the allocation stage can already hold.
-     - the ECO record's generic synthesis of both revisions (44 two-input gates and one flop added per slice); equivalence proof of the ECO netlist (to come)
+     - the ECO record's generic synthesis of both revisions (44 two-input gates and one flop added per slice); sign-off ``equiv`` and ``frozen`` of the ECO slice (run eco-slice-6: the script's netlist proved equivalent to the ECO RTL, 34 cells added and 1 removed)
    * - DR-11
      - high
      - Each macro draws about 7 mW with both clocks free-running, and a
@@ -145,7 +145,8 @@ test or run that covers the fix, and says where that is still to come.
      - slice pipeline model (``pipeline_eco``, ``pipeline_eco4`` pass and
        ``pipeline_eco_no_skip`` fails, with the ECO switch as the RTL patch);
        reference model ``case_eco_skip`` and ECO random traffic; ECO bench
-       case ``eco_own_write`` (ECO bench record)
+       case ``eco_own_write`` (ECO bench record), in sign-off ``bench`` and
+       ``gatesim`` of the ECO slice (run eco-slice-6)
    * - DR-15
      - high
      - All tokens of a slice are outstanding when warp 0 issues its ready

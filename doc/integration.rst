@@ -7,9 +7,11 @@ Integration notes
 multiprocessor around the block must provide and keep. The port behaviour is
 in the interface note.
 
-Figures named slice-8 and top-9 come from those runs' final databases
-(table of runs), read by the hand-off scripts or taken from the sign-off
-reports of the same runs.
+Figures name the run whose final database they come from (table of runs),
+read by the hand-off scripts or taken from the sign-off reports of the same
+run. The clock figures are those of the release runs (slice-10, top-14). The
+port timing and the checks of the hand-off SDC were last run on slice-8 and
+top-9.
 
 Hand-off views
 --------------
@@ -64,12 +66,13 @@ revision that is not built fails:
 
 The ECO changes cells inside the slices only, so both revisions have the same
 outline, pins and power feed. Their netlists, SPEF, timing models and SDC
-differ, and the ECO revision's figures are to be filled from its release run.
+differ. The ECO revision's top has the base top's clock tree, so its
+insertion delays are those of the base.
 
 Pins
 ----
 
-The top's signal pins are 32 nm wide and 256 nm deep (top-9 abstract).
+The top's signal pins are 32 nm wide and 256 nm deep (top-14 abstract).
 
 .. list-table::
    :header-rows: 1
@@ -134,10 +137,10 @@ Clocks
 The port budgets count from the mean clock arrival at the top's own
 registers. The parent's registers that exchange data with the block must
 therefore see each edge when the block's clock pin sees it plus this
-insertion delay. The table gives it for ``func`` mode (top-9, as sign-off
-measures it, with the SPEF and the SDC's driving cell on the clock port). At
-SS it equals sign-off's ``clock_latency_ns`` of 0.568 ns, and sign-off gives
-a skew of 64 ps among these registers (``clock_skew_ns``).
+insertion delay. The table gives it for ``func`` mode (top-14, with the SPEF
+and the SDC's driving cell on the clock port, by the mean arrival that the
+SDC itself uses). The top's registers lie within 29.1 ps of each other at
+SS and 25.1 ps at FF (own clock targets, top-14).
 
 .. list-table::
    :header-rows: 1
@@ -148,34 +151,36 @@ a skew of 64 ps among these registers (``clock_skew_ns``).
      - clock tree path in the timing model (ps)
    * - ``core_clk``
      - SS
-     - 567.7
-     - 338.5 to 375.2
+     - 520.2
+     - 322.6 to 338.8
    * - ``core_clk``
      - TT
-     - 419.2
-     - 253.7 to 288.5
+     - 382.1
+     - 239.5 to 255.7
    * - ``core_clk``
      - FF
-     - 335.5
-     - 203.2 to 236.4
+     - 304.0
+     - 192.1 to 208.8
    * - ``hclk``
      - SS
-     - 71.5
-     - 67.8 to 76.3
+     - 70.9
+     - 68.1 to 73.1
    * - ``hclk``
      - TT
-     - 52.3
-     - 49.1 to 56.3
+     - 51.7
+     - 49.6 to 53.5
    * - ``hclk``
      - FF
-     - 41.9
-     - 39.0 to 45.5
+     - 41.2
+     - 39.4 to 42.7
 
-Note that the timing models give ``core_clk`` a clock tree path about 210 ps
+Note that the timing models give ``core_clk`` a clock tree path about 190 ps
 shorter than the mean arrival at SS. A parent tool that balances on the
 model's figure places the top's registers that much later than the budgets
 assume, so the parent must be balanced to the mean arrival. In ``shift``
-mode the means differ by less than 1.2 ps.
+mode the mean of ``core_clk`` is 513.8 ps at SS, 376.9 ps at TT and 299.1 ps
+at FF, up to 6.4 ps earlier than in ``func``, and that of ``hclk`` is the
+same.
 
 Port timing
 -----------

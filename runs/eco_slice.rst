@@ -490,3 +490,45 @@ Not run or open
 * The base was a snapshot of slice-9's routed database and stitch report, not
   a build of the flow in this tree.
 * The ECO top has not been built with this slice's views.
+
+Run eco-slice-5: the same script on slice-10
+--------------------------------------------
+
+Run eco-slice-5 ran the script and patches of eco-slice-4 on slice-10's own
+routed database (``make eco-synth``, ``make eco-slice THREADS=4``,
+``make eco-scan-flush``, then ``signoff run signoff/sb_slice.eco.toml -j 4
+--record``). The script added 34 cells, used 3 spares and routed 92 nets
+again, with no marker left. The scan flush passed. Sign-off ended in SIGNOFF
+FAIL with 28 checks passed and ``slack`` failed, on the path that
+eco-slice-4 had left with 0.27 ps:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 95 s
+           fail setup/func/SS: -0.000302 ns (at least 0), u_matrix.head[7]_reg/QN to u_matrix.row_vector[1066]_reg/D; 2 of 7730 endpoints miss, by 0.000549 ns in all
+
+The base's own margin on that path is 7.8 ps in slice-10 against 8.7 ps in
+slice-9, and the ECO's SLVT OR2 of the stage hold takes the rest.
+
+Run eco-slice-6: threshold touch-up on the routed ECO
+-----------------------------------------------------
+
+The last setup misses of the ECO are now mended on the routed database by
+threshold swaps (``flow/eco_timing.tcl``, a stage of its own between the
+script and the finish). A session with both corners reads the routed ECO and
+its own extraction, then swaps cells on the worst setup path, from the
+endpoint back, for their faster twins. A swap keeps the footprint, pins and
+wires, so nothing is routed again, and it stands only if setup improves and
+hold at FF keeps its 5 ps. The ECO stages are now keyed by content like the
+flow's, with the routed base slice hashed itself, so run eco-slice-6 redid
+the script at the default 8 threads. It again added 34 cells, used 3 spares
+and routed 92 nets again, and its own extraction timed the path at -0.30 ps,
+as sign-off had timed eco-slice-5.
+
+.. code-block:: text
+
+   before: setup -0.30 ps at SS, hold 5.01 ps at FF
+   place3172: BUFx3_ASAP7_75t_L to BUFx3_ASAP7_75t_SL, setup -0.30 -> 1.36 ps
+   u_matrix.c7514: OA21x2_ASAP7_75t_R to OA21x2_ASAP7_75t_L, setup 1.36 -> 1.76 ps
+   u_matrix.c5059: OA21x2_ASAP7_75t_R to OA21x2_ASAP7_75t_L, setup 1.76 -> 5.15 ps
+   after 3 swaps: setup 5.15 ps at SS, hold 5.01 ps at FF

@@ -2,19 +2,19 @@ name,figure,value
 gyrfalcon_sb,bench_cycles,2892
 gyrfalcon_sb,bench_lookups_per_kcycle,8000
 gyrfalcon_sb,bench_returns_per_kcycle,3951
-gyrfalcon_sb,cell_area_um2,2374.11
+gyrfalcon_sb,cell_area_um2,2378.96
 gyrfalcon_sb,core_area_um2,101552
 gyrfalcon_sb,die_area_um2,103150
 gyrfalcon_sb,excepted_endpoints,3334
 gyrfalcon_sb,exceptions,8
-gyrfalcon_sb,hold_slack_ns,0.001102
+gyrfalcon_sb,hold_slack_ns,0.004981
 gyrfalcon_sb,max_delays_ns,1.111
 gyrfalcon_sb,period_ns,1.111
-gyrfalcon_sb,power_mw,216.078
-gyrfalcon_sb,setup_slack_ns,0.0261
+gyrfalcon_sb,power_mw,5.72917
+gyrfalcon_sb,setup_slack_ns,0.038353
 gyrfalcon_sb,synth_cells,22665
 gyrfalcon_sb,timed_endpoints,14659
-gyrfalcon_sb,wire_length_um,191129
+gyrfalcon_sb,wire_length_um,191904
 sb_slice,bench_cycles,2892
 sb_slice,bench_lookups_per_kcycle,8000
 sb_slice,bench_returns_per_kcycle,3951
@@ -33,15 +33,15 @@ sb_slice,wire_length_um,185475
 sb_slice-eco,bench_cycles,2890
 sb_slice-eco,bench_lookups_per_kcycle,5409
 sb_slice-eco,bench_returns_per_kcycle,2691
-sb_slice-eco,cell_area_um2,3395.04
+sb_slice-eco,cell_area_um2,3398.03
 sb_slice-eco,core_area_um2,8468.21
 sb_slice-eco,die_area_um2,8894.53
 sb_slice-eco,excepted_endpoints,0
 sb_slice-eco,exceptions,1
-sb_slice-eco,hold_slack_ns,0.005018
+sb_slice-eco,hold_slack_ns,0.005008
 sb_slice-eco,period_ns,1.111
-sb_slice-eco,power_mw,23.0221
-sb_slice-eco,setup_slack_ns,-0.296731
-sb_slice-eco,synth_cells,36538
-sb_slice-eco,timed_endpoints,15514
-sb_slice-eco,wire_length_um,186877
+sb_slice-eco,power_mw,23.027
+sb_slice-eco,setup_slack_ns,0.005154
+sb_slice-eco,synth_cells,36822
+sb_slice-eco,timed_endpoints,15530
+sb_slice-eco,wire_length_um,186345
