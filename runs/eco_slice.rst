@@ -532,3 +532,31 @@ as sign-off had timed eco-slice-5.
    u_matrix.c7514: OA21x2_ASAP7_75t_R to OA21x2_ASAP7_75t_L, setup 1.36 -> 1.76 ps
    u_matrix.c5059: OA21x2_ASAP7_75t_R to OA21x2_ASAP7_75t_L, setup 1.76 -> 5.15 ps
    after 3 swaps: setup 5.15 ps at SS, hold 5.01 ps at FF
+
+The ECO top, run eco-top-1
+--------------------------
+
+``make eco-top`` (a4d523c) took top-14's final database, netlist, DEF and
+extraction as they are, after comparing the ECO slice's abstracts with the
+base's (equal), streamed the top's GDS again around eco-slice-6's GDS, and
+wrote the top's own views with the ECO slice's timing views. The recorded
+whole run (``signoff run signoff/gyrfalcon_sb.eco.toml -j 4 --record``)
+passed 27 checks, ``frozen`` (against top-14's routed and repaired
+database), ``equiv``, ``bench``, ``gatesim``, ``coverage`` and ``mutants`` of
+the ECO revision among them, and ``slack`` with setup +38.4 ps and hold
++5.0 ps, as in the base: the ECO's ``alloc_ready`` timing needs no change at
+the top.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 4137 s
+           fail rule/M4.W.3: 2650 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (32.47, 5.61) in gyrfalcon_sb, (32.68, 5.61) in gyrfalcon_sb, (31.31, 7.15) in gyrfalcon_sb and 2647 more; stock blocks have none
+   FAIL  levels       0 of 1 items passed, 0 s
+   OPEN  goals        1 of 3 items passed, 0 s
+   SIGNOFF FAIL gyrfalcon_sb-eco (not signed off): 27 passed; failed: drc, levels; open: goals; not applicable: antenna, rebuilt, faults, record
+
+``drc`` shows the base top's markers of the command's fault. Its pending row
+for this configuration was added while the run was going, and the run did
+not take it. ``levels`` failed because the ECO
+slice's own run was still going when this one started. The release run
+followed both.

@@ -252,6 +252,50 @@ after the last pass.
      - 0
      - 101,552
      - top_clock_tree
+   * - top-12
+     - ``gyrfalcon_sb``
+     - bd0499b, on slice-10's views
+     - routed, clock balance on the extracted wires, route repair, GDS, sign-off stopped after ``slack``
+     - +27.1 (flow, after the repair); sign-off's figure not kept
+     - 0
+     - -6.4 at SS, -2.8 at FF (sign-off, input ports)
+     - 0
+     - 0
+     - 101,552
+     - top_clock_tree
+   * - top-13
+     - ``gyrfalcon_sb``
+     - 689e998, top-12 from the route repair
+     - route repair from the balanced copy, GDS, sign-off ``slack``, ``clocks`` and ``electrical``
+     - +38.4 (sign-off)
+     - 0
+     - -3.0 at SS, -2.3 at FF (sign-off, input ports)
+     - 0
+     - 0
+     - 101,552
+     - top_clock_tree
+   * - top-14
+     - ``gyrfalcon_sb``
+     - 99ae4fe, top-12 from the route repair
+     - route repair with the SDC read after the extraction, GDS, whole sign-off (recorded and release runs)
+     - +38.4 (sign-off)
+     - 0
+     - +5.0 at FF (sign-off)
+     - 0
+     - 0
+     - 101,552
+     - top_clock_tree
+   * - eco-top-1
+     - ``gyrfalcon_sb``, ECO revision
+     - ECO top of a4d523c: top-14's layout around eco-slice-6
+     - GDS, views, whole sign-off (recorded and release runs)
+     - +38.4 (sign-off)
+     - 0
+     - +5.0 at FF (sign-off)
+     - 0
+     - 0
+     - 101,552
+     - eco_slice
    * - eco-slice-1
      - ``sb_slice``, ECO revision
      - ECO script of db92477 on slice-8
@@ -290,6 +334,28 @@ after the last pass.
      - ECO script and patches of 3295c81 on slice-9
      - ECO, routed, GDS, whole sign-off
      - +0.27 (sign-off)
+     - 0 (sign-off)
+     - +5.0 at FF (sign-off)
+     - 0
+     - 0
+     - 8,468
+     - eco_slice
+   * - eco-slice-5
+     - ``sb_slice``, ECO revision
+     - ECO script and patches of 3295c81 on slice-10
+     - ECO, routed, GDS, whole sign-off (SIGNOFF FAIL on ``slack``)
+     - -0.3 (sign-off)
+     - -0.5 over 2 endpoints (sign-off)
+     - +5.0 at FF (sign-off)
+     - 0
+     - 0
+     - 8,468
+     - eco_slice
+   * - eco-slice-6
+     - ``sb_slice``, ECO revision
+     - ECO stages of a4d523c on slice-10, with the threshold touch-up
+     - ECO, touch-up, routed, GDS, whole sign-off (SIGNOFF PASS), release run
+     - +5.2 (sign-off)
      - 0 (sign-off)
      - +5.0 at FF (sign-off)
      - 0

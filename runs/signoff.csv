@@ -15,6 +15,22 @@ gyrfalcon_sb,setup_slack_ns,0.038353
 gyrfalcon_sb,synth_cells,22665
 gyrfalcon_sb,timed_endpoints,14659
 gyrfalcon_sb,wire_length_um,191904
+gyrfalcon_sb-eco,bench_cycles,2890
+gyrfalcon_sb-eco,bench_lookups_per_kcycle,5409
+gyrfalcon_sb-eco,bench_returns_per_kcycle,2691
+gyrfalcon_sb-eco,cell_area_um2,2378.96
+gyrfalcon_sb-eco,core_area_um2,101552
+gyrfalcon_sb-eco,die_area_um2,103150
+gyrfalcon_sb-eco,excepted_endpoints,3334
+gyrfalcon_sb-eco,exceptions,8
+gyrfalcon_sb-eco,hold_slack_ns,0.004981
+gyrfalcon_sb-eco,max_delays_ns,1.111
+gyrfalcon_sb-eco,period_ns,1.111
+gyrfalcon_sb-eco,power_mw,5.85876
+gyrfalcon_sb-eco,setup_slack_ns,0.038353
+gyrfalcon_sb-eco,synth_cells,22665
+gyrfalcon_sb-eco,timed_endpoints,14659
+gyrfalcon_sb-eco,wire_length_um,191904
 sb_slice,bench_cycles,2892
 sb_slice,bench_lookups_per_kcycle,8000
 sb_slice,bench_returns_per_kcycle,3951

@@ -291,3 +291,65 @@ routed database that the balance session writes with the swaps in place,
 and reads the SDC after loading it (689e998). The whole run was stopped
 after 24 checks had passed and ``slack`` had failed, since the top was to
 be rebuilt from the repair.
+
+Runs top-13 and top-14
+----------------------
+
+Run top-13 took top-12 again from the repair, now starting from the balanced
+copy. ``signoff run --only slack,clocks,electrical`` still found input hold
+misses of 3.0 ps at SS and 2.3 ps at FF (``intake_long[3]`` and
+``ret_token[12]``), while the repair had read +5.8 ps and +5.1 ps. The SDC
+takes, when it is read, the register nearest the mean arrival as each
+budget's reference pin (``at_mean_arrival``). The repair read it before the
+router's extraction, so it chose that register on ideal wires, and the
+register that it chose lay up to 10 ps from the mean that sign-off finds on
+the extracted wires. Run top-14 took top-12 again from the repair with the
+SDC read after the extraction (99ae4fe). The slice keeps the order with which
+slice-10 was signed off.
+
+.. code-block:: text
+
+   before repair
+   SS setup WNS 38.6 TNS 0.0 hold WNS -15.7 ps
+   FF setup WNS 268.1 TNS 0.0 hold WNS -7.8 ps
+   after repair, before the changed nets are routed again
+   SS setup WNS 38.6 TNS 0.0 hold WNS 8.9 ps
+   FF setup WNS 268.1 TNS 0.0 hold WNS 5.1 ps
+   84 nets routed again, timing with their new wires is read from the final extraction
+
+The repair now sees the input hold misses that sign-off sees, and fixed 42
+endpoints with 39 buffers. The router left 0 markers.
+
+The recorded whole run of top-14 (``signoff run -j 5 --record``,
+``runs/signoff_gyrfalcon_sb.txt``) passed ``slack`` at every corner in both
+modes (setup +38.4 ps at SS, hold +5.0 ps at FF), and ``clocks``,
+``electrical`` and 24 other checks. ``drc`` stays open on its tool row, and
+``levels`` failed because the slice's own run was still going when this run
+started. The scan flush passes on six chains, flat timing passes at SS and FF
+in both modes (setup +7.8 ps, hold +5.0 ps inside the top, hold at least
+30.2 ps across the slice edge), and the own targets meet 11 of 11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-11
+     - top-14
+   * - setup WNS at SS (sign-off)
+     - +26.1 ps
+     - +38.4 ps
+   * - hold WNS at FF (sign-off)
+     - +1.1 ps
+     - +5.0 ps
+   * - skew of the top's registers, SS / FF (own, extracted)
+     - 59.5 / 33.4 ps
+     - 29.1 / 25.1 ps
+   * - top against slice registers, SS / FF (own)
+     - 103.7 / 70.2 ps
+     - 52.6 / 55.1 ps
+   * - slice pins at SS
+     - 344.6 to 383.8 ps
+     - 340.4 to 350.4 ps
+   * - own targets met
+     - 8 of 11
+     - 11 of 11
