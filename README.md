@@ -32,8 +32,8 @@ the command refuses both in one run. Only SIGNOFF PASS is signed off.
 |---|---|---|
 | `sb_slice` (base slice) | SIGNOFF PASS, 28 checks (slice-10) | SIGNOFF PASS, 29 checks |
 | `sb_slice-eco` (ECO slice) | SIGNOFF PASS, 29 checks (eco-slice-6) | SIGNOFF PASS, 30 checks |
-| `gyrfalcon_sb` (base top) | SIGNOFF FAIL: 27 checks pass, `drc` open on its tool row, and `levels` failed because the slice's run was still going when this one started | @@TOPREL@@ |
-| `gyrfalcon_sb-eco` (ECO top) | SIGNOFF FAIL: 27 checks pass, `goals` open on the workload rows, `drc` failed on the same 2,650 M4.W.3 markers because its pending row was added after the run began, and `levels` failed because the ECO slice's run was still going (eco-top-1) | @@ECOTOPREL@@ |
+| `gyrfalcon_sb` (base top) | SIGNOFF FAIL: 27 checks pass, `drc` open on its tool row, and `levels` failed because the slice's run was still going when this one started | not finished when this was written |
+| `gyrfalcon_sb-eco` (ECO top) | SIGNOFF FAIL: 27 checks pass, `goals` open on the workload rows, `drc` failed on the same 2,650 M4.W.3 markers because its pending row was added after the run began, and `levels` failed because the ECO slice's run was still going (eco-top-1) | not finished when this was written |
 
 The slices are signed off in both revisions. The tops are not: their `drc`
 stays open on rule M4.W.3, a fault of the command that the own check
@@ -71,7 +71,7 @@ top is the base top's layout around it.
 | M6 tracks kept free in the slice | a third | 350 of 1,050, in three full-width bands, no slice metal inside | as the base | slice-10, own check |
 | top's M6 over the slices | inside the reserved bands | no top shape outside the bands of the eight slices | as the base | top-14, own check |
 | SLVT share | at most 25% | slice 0.83% (211 of 25,303 cells), top 0.97% (153 of 15,741 cells) | — | slice-10, top-14, own check |
-| static IR drop | 1% slice, 2% top, per rail | slice 0.87% VDD and 0.30% VSS, top @@TOPIR@@ (sign-off `ir`, fed at the parent's strap crossings) | sign-off `ir` passes at both levels | slice-10, top-14, eco runs |
+| static IR drop | 1% slice, 2% top, per rail | slice 0.87% VDD and 0.30% VSS, top within 2% (sign-off `ir` passes, fed at the parent's strap crossings; the own target read 1.32% VDD and 1.92% VSS on the flow's estimate after placement) | sign-off `ir` passes at both levels | slice-10, top-14, eco runs |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, seven points excluded | sign-off `coverage` passes at both levels | sign-off, 197f431 and `eco/` |
 | bench mutants | 26 of 30, 14 of 20 | slice 29 of 30 and 20 of 20, top 30 of 30 and 18 of 20 | sign-off `mutants` passes at both levels | sign-off, 197f431 and `eco/` |
 | scan chains | flushed at both levels | slice: 4 chains of 880 to 882 flops; top: 6 chains, 4 through the slices (7,040 to 7,056 flops) and one for each clock (3,146 and 53 flops), on the final netlists | slice: 4 chains of 881 to 885 flops | own check, slice-10, top-14, eco-slice-6 |
