@@ -9,9 +9,8 @@ in the interface note.
 
 Figures name the run whose final database they come from (table of runs),
 read by the hand-off scripts or taken from the sign-off reports of the same
-run. The clock figures are those of the release runs (slice-10, top-14). The
-port timing and the checks of the hand-off SDC were last run on slice-8 and
-top-9.
+run. The clock figures and the hand-off checks are those of the release
+(slice-10, top-14, eco-slice-6 and eco-top-1).
 
 Hand-off views
 --------------
@@ -231,16 +230,17 @@ corner because the arrival differs. Its delays count from the clock's edge at
 the port. An input's ``-max`` delay is its budget plus the late arrival at a
 reference register near the mean, and its ``-min`` delay is the early
 arrival. An output's delays are its budget less the same arrivals. In
-``func`` at SS, for example, the intake inputs read 1003.3 ps (-max, 400 plus
-603.3) and 532.1 ps (-min), and ``intake_ready`` reads -103.3 ps and
--532.1 ps. Each file names its reference registers and arrivals in its first
+``func`` at SS, for example, the intake inputs read 957.4 ps (-max, 400 plus
+557.4) and 483.0 ps (-min), and ``intake_ready`` reads -57.4 ps and
+-483.0 ps (top-14). Each file names its reference registers and arrivals in its first
 lines.
 
 ``make handoff`` reads every hand-off SDC back on the routed database and
 checks that each port's setup and hold slack, at both edges, is within
 0.01 ps of the original's, and that every other constraint reads back the
-same. It passed on all 12 files of both levels (slice-8, top-9), and
-``make handoff-selftest`` shows it failing on budgets left bare.
+same. It passed on all 24 files of both levels and both revisions (slice-10,
+top-14, eco-slice-6 and eco-top-1), and ``make handoff-selftest`` shows it
+failing on budgets left bare.
 
 Power feed
 ----------
@@ -406,6 +406,8 @@ What is estimated
   ``fakeregfile_64x64`` at each of its 32 places, for the macro's own layout
   to fill, and its LEF is the kit's.
 * The top's abstract and timing models have not been read by a parent.
-* The top is not signed off. Run top-9 ends in SIGNOFF FAIL on one DRC rule,
-  and its hold and setup misses are listed as pending, so the hand-off views
-  of the base revision are those of a design that is not signed off.
+* The top is not signed off. Run top-14, the release's, passes every
+  sign-off check but ``drc``, which stays open on rule M4.W.3, a fault of the
+  ``signoff`` command that the own check ``macro_m4`` stands in for (README).
+  The hand-off views of both revisions are those of a top that is not signed
+  off as a whole.

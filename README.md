@@ -147,9 +147,10 @@ Open:
 - The top reads the slice through an abstract without M6 obstructions and
   lays them over each slice itself (see `doc/plan.rst`). A parent that places
   the top reads the top's own abstract, which has not been tried in a parent.
-- `doc/integration.rst` gives the clock insertion of top-14, but its port
-  timing and hand-off SDC checks are still those of slice-8 and top-9: `make
-  handoff` was not run again on the release databases.
+- `doc/integration.rst` quotes the power figures, IR shares and slice
+  abstract of slice-8 and top-9, which were not read again from the release
+  runs. `make handoff` ran on the release databases of both revisions, and
+  all 24 resolved SDC files passed their check.
 
 ## Layout of the repository
 
