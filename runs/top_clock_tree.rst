@@ -353,3 +353,18 @@ in both modes (setup +7.8 ps, hold +5.0 ps inside the top, hold at least
    * - own targets met
      - 8 of 11
      - 11 of 11
+
+The release run of top-14 (``signoff run -j 8 --release``), started once the
+slices' runs had ended, passed 28 checks, ``levels`` among them:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 2309 s
+           fail rule/M4.W.3: 2650 of 'M4 vertical width may not be an even integer multiple of its minimum width' ... [open: tool: ...]
+   FAIL  record       17 of 18 items passed, 0 s
+           fail power_mw: 216.09, recorded as 5.7292 (within 0.115)
+   SIGNOFF FAIL gyrfalcon_sb (not signed off): 28 passed; failed: drc, record; not applicable: frozen, antenna, rebuilt, faults
+
+``--release`` fails the open ``drc`` row. The recorded power left out the
+eight slices, because ``levels`` had failed in the recorded run, so
+``record`` fails until the top is recorded again after its slices.
