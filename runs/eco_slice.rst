@@ -560,3 +560,10 @@ for this configuration was added while the run was going, and the run did
 not take it. ``levels`` failed because the ECO
 slice's own run was still going when this one started. The release run
 followed both.
+
+The release run of the ECO top (``signoff run -j 7 --release``), started once
+the ECO slice's runs had ended, passed 28 checks, ``levels`` among them, and
+ended in SIGNOFF FAIL: ``drc`` and ``goals`` fail on their open rows, as
+``--release`` fails every open item, and ``record`` fails on ``power_mw``
+(190.07 mW against the 5.86 mW recorded, which left out the slices because
+``levels`` had failed in the recorded run).

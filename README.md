@@ -33,7 +33,7 @@ the command refuses both in one run. Only SIGNOFF PASS is signed off.
 | `sb_slice` (base slice) | SIGNOFF PASS, 28 checks (slice-10) | SIGNOFF PASS, 29 checks |
 | `sb_slice-eco` (ECO slice) | SIGNOFF PASS, 29 checks (eco-slice-6) | SIGNOFF PASS, 30 checks |
 | `gyrfalcon_sb` (base top) | SIGNOFF FAIL: 27 checks pass, `drc` open on its tool row, and `levels` failed because the slice's run was still going when this one started | SIGNOFF FAIL: 28 checks pass, `levels` among them; `drc` fails on its open tool row, and `record` on `power_mw` (216.09 mW against the 5.73 mW recorded, which left out the slices because `levels` had failed in the recorded run) |
-| `gyrfalcon_sb-eco` (ECO top) | SIGNOFF FAIL: 27 checks pass, `goals` open on the workload rows, `drc` failed on the same 2,650 M4.W.3 markers because its pending row was added after the run began, and `levels` failed because the ECO slice's run was still going (eco-top-1) | not finished when this was written |
+| `gyrfalcon_sb-eco` (ECO top) | SIGNOFF FAIL: 27 checks pass, `goals` open on the workload rows, `drc` failed on the same 2,650 M4.W.3 markers because its pending row was added after the run began, and `levels` failed because the ECO slice's run was still going (eco-top-1) | SIGNOFF FAIL: 28 checks pass, `levels` among them; `drc` and `goals` fail on their open rows, and `record` on `power_mw` (190.07 mW against the 5.86 mW recorded, for the base top's reason) |
 
 The slices are signed off in both revisions. The tops are not: their `drc`
 stays open on rule M4.W.3, a fault of the command that the own check
