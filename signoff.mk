@@ -19,14 +19,19 @@ signoff-build:
 	$(MAKE) eco-slice
 	$(MAKE) eco-top
 
-# The four runs go side by side, each with its console in build/signoff_CONFIG.log.
+# The two slices' runs go side by side, then the two tops', each with its
+# console in build/signoff_CONFIG.log. A top's run reads its slice's finished
+# run (check levels, and the slices' power), so it starts only after it.
 signoff: signoff-build
-	@status=0; pids=""; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$$config.log 2>&1 & \
-	  pids="$$pids $$!"; \
+	@status=0; \
+	for configs in "sb_slice sb_slice.eco" "gyrfalcon_sb gyrfalcon_sb.eco"; do \
+	  pids=""; \
+	  for config in $$configs; do \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$$config.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
 	for config in $(SIGNOFF_CONFIGS); do echo "$$config: $$(tail -n 1 build/signoff_$$config.log)"; done; \
 	$(MAKE) signoff-checks || status=1; \
 	exit $$status

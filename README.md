@@ -22,9 +22,10 @@ M7.
 
 Release 1.0 is tag `v1.0`. Its products were built by `make` with the RTL,
 constraints and flow of commit a4d523c, which the later commits up to the tag
-leave unchanged (they add records, pending rows and documents), in a build folder whose
-stages are keyed by content: slice-10, top-14, eco-slice-6 and eco-top-1. Each level of
-each revision was signed off twice with the `signoff` command, first with
+leave unchanged (they add records, pending rows, documents and the order of
+the runs in `make signoff`), in a build folder whose stages are keyed by
+content: slice-10, top-14, eco-slice-6 and eco-top-1. Each level of each
+revision was signed off twice with the `signoff` command, first with
 `--record` (the figures in `runs/signoff.csv`), then with `--release`, since
 the command refuses both in one run. Only SIGNOFF PASS is signed off.
 
@@ -40,9 +41,10 @@ stays open on rule M4.W.3, a fault of the command that the own check
 `macro_m4` stands in for, and the ECO top also misses the workload goals.
 `--release` fails every open item. The release was not one `make signoff`
 from a clean checkout: the four pairs of runs were started by hand on the
-built products, to fit the session. `make signoff SIGNOFF_FLAGS=--record`,
-then `make signoff SIGNOFF_FLAGS=--release`, runs the same pairs side by
-side.
+built products, for time, and the tops' recorded runs started before the
+slices' runs had ended. `make signoff SIGNOFF_FLAGS=--record`, then `make
+signoff SIGNOFF_FLAGS=--release`, runs the slices' runs side by side and then
+the tops'.
 
 ## Targets and results
 
