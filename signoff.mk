@@ -2,8 +2,9 @@
 # Every level from the checkout to GDS, then the sign-off command at each
 # level and the project's own checks. A failing step does not stop the others,
 # and the target fails at the end if any did.
-SIGNOFF_JOBS ?= 4                          # cores for each of the four runs
-SIGNOFF_FLAGS ?=                           # --release for the release run, --record to keep the figures
+# Cores for each of the four runs, and --record or --release for all four.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS := sb_slice gyrfalcon_sb
 
 .PHONY: signoff signoff-build signoff-checks handoff handoff-selftest
@@ -22,19 +23,22 @@ signoff-build:
 # The two slices' runs go side by side, then the two tops', each with its
 # console in build/signoff_CONFIG.log. A top's run reads its slice's finished
 # run (check levels, and the slices' power), so it starts only after it.
+# The sign-off commands stand on recipe lines of their own, without $(MAKE),
+# so that make -n prints them and starts nothing; a failure is kept in
+# build/signoff.failed until the last line.
 signoff: signoff-build
-	@status=0; \
-	for configs in "sb_slice sb_slice.eco" "gyrfalcon_sb gyrfalcon_sb.eco"; do \
+	@rm -f build/signoff.failed
+	@for configs in "sb_slice sb_slice.eco" "gyrfalcon_sb gyrfalcon_sb.eco"; do \
 	  pids=""; \
 	  for config in $$configs; do \
 	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$$config.log 2>&1 & \
 	    pids="$$pids $$!"; \
 	  done; \
-	  for pid in $$pids; do wait $$pid || status=1; done; \
-	done; \
-	for config in $(SIGNOFF_CONFIGS); do echo "$$config: $$(tail -n 1 build/signoff_$$config.log)"; done; \
-	$(MAKE) signoff-checks || status=1; \
-	exit $$status
+	  for pid in $$pids; do wait $$pid || echo "sign-off run $$pid failed" >> build/signoff.failed; done; \
+	done
+	@for config in $(SIGNOFF_CONFIGS); do echo "$$config: $$(tail -n 1 build/signoff_$$config.log)"; done
+	$(MAKE) signoff-checks || echo "own checks failed" >> build/signoff.failed
+	@if test -e build/signoff.failed; then cat build/signoff.failed; exit 1; fi
 
 signoff-checks:
 	@status=0; \
