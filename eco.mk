@@ -7,12 +7,20 @@ ECO_PATCH := patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reje
 
 .PHONY: eco-rtl
 
-eco-rtl:
+# The copy is made again only when the sources or patches change, so that a
+# later target never removes it under a sign-off run that reads it.
+$(ECO_DIR)/keys/rtl.key: FORCE
+	$(call stage_key,$(sort $(wildcard rtl/*.sv rtl/sim/*.sv tb/*.sv)) $(wildcard eco/*.patch))
+
+$(ECO_DIR)/rtl.done: $(ECO_DIR)/keys/rtl.key
 	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
 	mkdir -p $(ECO_DIR)
 	cp -r rtl tb $(ECO_DIR)/
 	$(ECO_PATCH) -d $(ECO_DIR) < eco/rtl.patch
 	if [ -f eco/tb.patch ]; then $(ECO_PATCH) -d $(ECO_DIR) < eco/tb.patch; fi
+	@touch $@
+
+eco-rtl: $(ECO_DIR)/rtl.done
 
 # ECO SLICE
 # The ECO script edits the routed base slice before fill, and routes again

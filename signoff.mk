@@ -1,41 +1,57 @@
 # SIGN-OFF
 # Every level from the checkout to GDS, then the sign-off command at each
-# level and the project's own checks. A failing step does not stop the others,
-# and the target fails at the end if any did.
-# Cores for each of the four runs, and --record or --release for all four.
-SIGNOFF_JOBS ?= 4
+# level and the project's own checks. A failing run or check does not stop the
+# others, and the target fails at the end if any did.
+# Cores for the slices' two runs, which go beside the top's build, and for
+# the tops' two runs; --record or --release for all four.
+SIGNOFF_SLICE_JOBS ?= 3
+SIGNOFF_TOP_JOBS ?= 7
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS := sb_slice gyrfalcon_sb
 
-.PHONY: signoff signoff-build signoff-checks handoff handoff-selftest
+.PHONY: signoff signoff-build signoff-slices signoff-slice-runs signoff-top-build signoff-top-runs signoff-checks
+.PHONY: handoff handoff-selftest
 
 # Both revisions at both levels: the ECO revision's slice is the ECO script's
 # edit of the routed base slice, and its top is the base top around it.
 SIGNOFF_CONFIGS := $(SIGNOFF_LEVELS) $(addsuffix .eco,$(SIGNOFF_LEVELS))
 
-signoff-build:
+signoff-slices:
 	$(MAKE) final views LEVEL=sb_slice
-	$(MAKE) final views LEVEL=gyrfalcon_sb
 	$(MAKE) eco-synth
 	$(MAKE) eco-slice
+
+signoff-top-build: signoff-slices
+	$(MAKE) final views LEVEL=gyrfalcon_sb
 	$(MAKE) eco-top
 
-# The two slices' runs go side by side, then the two tops', each with its
-# console in build/signoff_CONFIG.log. A top's run reads its slice's finished
-# run (check levels, and the slices' power), so it starts only after it.
-# The sign-off commands stand on recipe lines of their own, without $(MAKE),
-# so that make -n prints them and starts nothing; a failure is kept in
-# build/signoff.failed until the last line.
-signoff: signoff-build
-	@rm -f build/signoff.failed
-	@for configs in "sb_slice sb_slice.eco" "gyrfalcon_sb gyrfalcon_sb.eco"; do \
-	  pids=""; \
-	  for config in $$configs; do \
-	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$$config.log 2>&1 & \
-	    pids="$$pids $$!"; \
-	  done; \
-	  for pid in $$pids; do wait $$pid || echo "sign-off run $$pid failed" >> build/signoff.failed; done; \
-	done
+signoff-build: signoff-top-build
+
+# RUNS
+# The two slices' runs go side by side while the tops are built, then the two
+# tops' runs. A top's run reads its slice's finished run (check levels, and
+# the slices' power), so it starts only after it. Each run's console is in
+# build/signoff_CONFIG.log, and a failed run is noted in build/signoff.failed.
+# The sign-off commands stand on recipe lines without $(MAKE), so that make -n
+# prints them and starts nothing.
+define signoff_pair
+	@pids=""; \
+	for config in $(1); do \
+	  signoff run signoff/$$config.toml -j $(2) $(SIGNOFF_FLAGS) > build/signoff_$$config.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || echo "a sign-off run of $(1) failed" >> build/signoff.failed; done
+endef
+
+signoff-slice-runs: signoff-slices
+	$(call signoff_pair,sb_slice sb_slice.eco,$(SIGNOFF_SLICE_JOBS))
+
+signoff-top-runs: signoff-slice-runs signoff-top-build
+	$(call signoff_pair,gyrfalcon_sb gyrfalcon_sb.eco,$(SIGNOFF_TOP_JOBS))
+
+signoff:
+	@mkdir -p build && rm -f build/signoff.failed
+	$(MAKE) -j2 signoff-top-runs
 	@for config in $(SIGNOFF_CONFIGS); do echo "$$config: $$(tail -n 1 build/signoff_$$config.log)"; done
 	$(MAKE) signoff-checks || echo "own checks failed" >> build/signoff.failed
 	@if test -e build/signoff.failed; then cat build/signoff.failed; exit 1; fi

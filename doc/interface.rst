@@ -586,6 +586,23 @@ register's valid bit and the issue report register (``issue_done_valid``), so
 a held write is marked once. The top's ``alloc_token_valid`` is a register in
 both revisions.
 
+Throughput
+~~~~~~~~~~
+
+The ECO revision's workload throughput is not bound. It is the figure that the
+performance review of texture-burst traffic reads before the changed
+write-port rule is taken up, and sign-off computes and records it with no bar
+(``bench_lookups_per_kcycle`` and ``bench_returns_per_kcycle``). The base
+revision keeps its bars of 7,800 lookups and 3,800 returns per kcycle.
+
+In the last bench run of the workload, the ECO revision gave 5,409 lookups
+and 2,691 returns per kcycle, against 8,000 and 3,951 in the base revision.
+The port clash sets this figure. Clears and allocation writes each come in
+about a third of the cycles, and destination groups share a bank in about
+three pairs out of four, so a clear holds the allocation write in 12 to 18% of
+the slice cycles. The variants of the hold and ready terms that were tried,
+and what each gave, are listed in ``runs/eco_rtl.rst``.
+
 Resets
 ------
 

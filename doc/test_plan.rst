@@ -74,7 +74,7 @@ Runs
      - traffic
      - review row
    * - ``test=workload``
-     - every slice offered one instruction a cycle, half of them long, returns after 20 to 60 cycles, snapshots meanwhile. Prints the figures ``lookups_per_kcycle`` (at least 7,800) and ``returns_per_kcycle`` (at least 3,800) over 2,000 cycles.
+     - every slice offered one instruction a cycle, half of them long, returns after 20 to 60 cycles, snapshots meanwhile. Prints the figures ``lookups_per_kcycle`` (at least 7,800) and ``returns_per_kcycle`` (at least 3,800) over 2,000 cycles. In the ECO revision both are recorded with no bound.
      -
    * - ``test=hazards``
      - directed dependency cases in every slice, then again with tokens 64 and up
