@@ -173,3 +173,64 @@ eco-top: eco-top-synth $(ECO_TOP)/eco_top.done
 
 eco-top-signoff:
 	signoff run signoff/gyrfalcon_sb.eco.toml -j $(THREADS) --out $(ECO_DIR)/signoff_top
+
+# CHECKS OF THE ECO REVISION
+# The project's own checks on the ECO products, with reports and work folders
+# under build/eco. The ECO top's netlist, SPEF and database are the base top's
+# copies, so only the slice inside them differs from the base run.
+.PHONY: eco-flat-timing eco-top-scan-flush eco-four-state eco-targets
+
+# FLAT TIMING
+ECO_FLAT_TOP_NETLIST ?= $(ECO_TOP)/final.v
+ECO_FLAT_SLICE_NETLIST ?= $(ECO_BUILD)/final.v
+ECO_FLAT_TOP_SPEF ?= $(ECO_TOP)/final.spef
+ECO_FLAT_SLICE_SPEF ?= $(ECO_BUILD)/final.spef
+
+eco-flat-timing:
+	python3 scripts/flat_timing.py --top-netlist $(ECO_FLAT_TOP_NETLIST) --slice-netlist $(ECO_FLAT_SLICE_NETLIST) \
+	  --top-spef $(ECO_FLAT_TOP_SPEF) --slice-spef $(ECO_FLAT_SLICE_SPEF) --corners "$(FLAT_CORNERS)" \
+	  --modes "$(FLAT_MODES)" --paths $(FLAT_PATHS) --jobs $(FLAT_JOBS) \
+	  --reports $(ECO_TOP)/reports --logs $(ECO_TOP)/logs
+
+# SCAN FLUSH OF THE TOP
+# The top's own chains are stitched as in the base top, whose layout the ECO
+# top keeps, so their counts come from the base top's stitch report.
+ECO_SCAN_DB ?= $(ECO_TOP)/final.odb
+ECO_SCAN_SLICE_DB ?= $(ECO_BUILD)/final.odb
+
+eco-top-scan-flush:
+	python3 scripts/scan_flush.py --level gyrfalcon_sb --db $(ECO_SCAN_DB) --slice-db $(ECO_SCAN_SLICE_DB) \
+	  --stitch-report build/gyrfalcon_sb/reports/scan_stitch.rpt --slice-stitch-report $(ECO_BUILD)/reports/scan_stitch.rpt \
+	  --simulator $(SCAN_SIM) --work $(ECO_DIR)/scan_work --report $(ECO_TOP)/reports/scan_flush.rpt
+
+# FOUR-STATE RESET
+# The ECO RTL and its bench are made afresh from the patches, as for the ECO
+# synthesis.
+ECO_FOUR_STATE_DESIGN ?= designs/gyrfalcon_sb.eco.json
+
+eco-four-state: eco-rtl
+	python3 scripts/four_state.py --design $(ECO_FOUR_STATE_DESIGN) --sources $(ECO_DIR) --front $(FOUR_STATE_FRONT) \
+	  --work $(ECO_DIR)/scan_work/four_state --report $(ECO_TOP)/reports/four_state.rpt
+
+# OWN TARGETS
+# The ECO keeps the base placement, so the slice's utilization at the start of
+# placement is read from the base grid database. The spare-cell target is the
+# base layout's: the ECO takes spares by design, and eco.rpt lists them. The IR shares come from the
+# ECO sign-off runs, against the limits file that each ECO configuration
+# includes.
+ECO_SLICE_START_DB ?= build/sb_slice/2_pdn.odb
+ECO_SLICE_TARGET_CHECKS := utilization slvt clock_SS clock_FF m6 ir macro_m4
+ECO_SLICE_SIGNOFF ?= build/signoff/sb_slice-eco/report.json
+ECO_TOP_SIGNOFF ?= build/signoff/gyrfalcon_sb-eco/report.json
+eco_limits = $(shell python3 -c 'import sys, tomllib; print(*[path for path in tomllib.load(open(sys.argv[1], "rb"))["include"] \
+  if path.endswith(".limits.toml")])' signoff/$(1).eco.toml)
+
+eco-targets:
+	@status=0; \
+	$(MAKE) targets LEVEL=sb_slice BUILD_DIR=$(ECO_BUILD) DESIGN_JSON=designs/sb_slice.eco.json \
+	  TARGET_CHECKS="$(ECO_SLICE_TARGET_CHECKS)" TARGET_START_DB=$(ECO_SLICE_START_DB) TARGET_SIGNOFF=$(ECO_SLICE_SIGNOFF) \
+	  TARGET_LIMITS=$(call eco_limits,sb_slice) || status=1; \
+	$(MAKE) targets LEVEL=gyrfalcon_sb BUILD_DIR=$(ECO_TOP) DESIGN_JSON=designs/gyrfalcon_sb.eco.json \
+	  TARGET_SIGNOFF=$(ECO_TOP_SIGNOFF) TARGET_LIMITS=$(call eco_limits,gyrfalcon_sb) \
+	  TARGET_SLICE_VIEWS=$(ECO_BUILD)/views || status=1; \
+	exit $$status

@@ -46,6 +46,9 @@ signoff-checks:
 	  $(MAKE) scan-flush targets LEVEL=$$level || status=1; \
 	done; \
 	$(MAKE) eco-scan-flush four-state flat-timing || status=1; \
+	for check in eco-top-scan-flush eco-four-state eco-flat-timing eco-targets; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
 	exit $$status
 
 # HAND-OFF VIEWS

@@ -5,6 +5,9 @@
 TARGET_DB ?= $(BUILD_DIR)/final.odb
 TARGET_START_DB ?= $(BUILD_DIR)/2_pdn.odb
 TARGET_SIGNOFF ?= build/signoff/$(LEVEL)/report.json
+TARGET_LIMITS ?= signoff/$(LEVEL).limits.toml
+# The top's checks read the slice's abstract and timing views from here.
+TARGET_SLICE_VIEWS ?= build/sb_slice/views
 TARGET_RESULTS ?= $(BUILD_DIR)/targets
 TARGET_SELFTEST ?= $(BUILD_DIR)/targets_selftest
 
@@ -23,11 +26,11 @@ endif
 # Each takes its input and its result file.
 check_utilization = $(TARGETS_PY) utilization $(LEVEL) $(1) $(2)
 check_slvt = $(TARGETS_PY) slvt $(LEVEL) $(1) $(2)
-check_m6 = $(TARGETS_PY) m6 $(LEVEL) $(1) $(2)
+check_m6 = env SLICE_VIEWS=$(TARGET_SLICE_VIEWS) $(TARGETS_PY) m6 $(LEVEL) $(1) $(2)
 check_spares = $(TARGETS_PY) spares $(LEVEL) $(1) $(2)
-check_ir = $(TARGETS_PY) ir $(LEVEL) $(1) $(BUILD_DIR)/reports $(2)
-check_clock_SS = env TARGET_CORNER=SS TARGET_DATABASE=$(1) TARGET_RESULT=$(2) $(CLOCK_TARGETS)
-check_clock_FF = env TARGET_CORNER=FF TARGET_DATABASE=$(1) TARGET_RESULT=$(2) $(CLOCK_TARGETS)
+check_ir = $(TARGETS_PY) ir $(LEVEL) $(TARGET_LIMITS) $(1) $(BUILD_DIR)/reports $(2)
+check_clock_SS = env TARGET_CORNER=SS SLICE_VIEWS=$(TARGET_SLICE_VIEWS) TARGET_DATABASE=$(1) TARGET_RESULT=$(2) $(CLOCK_TARGETS)
+check_clock_FF = env TARGET_CORNER=FF SLICE_VIEWS=$(TARGET_SLICE_VIEWS) TARGET_DATABASE=$(1) TARGET_RESULT=$(2) $(CLOCK_TARGETS)
 check_macro_m4 = $(MACRO_M4) -rd gds=$(1) -rd out=$(2)
 input_utilization = $(TARGET_START_DB)
 input_ir = $(TARGET_SIGNOFF)

@@ -1,4 +1,7 @@
 source flow/common.tcl
+if {[info exists ::env(SLICE_VIEWS)] && $::env(SLICE_VIEWS) ne ""} {
+  set slice_views $::env(SLICE_VIEWS)
+}
 set corner $::env(TARGET_CORNER)
 set database $::env(TARGET_DATABASE)
 set result $::env(TARGET_RESULT)

@@ -27,13 +27,13 @@ def run(command, log, timeout, env=None):
     return None if done.returncode == 0 else f"exit {done.returncode}, see {log}"
 
 
-def rejected_lines(log):
+def rejected_lines(log, files):
     """The RTL lines that Icarus stopped on, each with its text."""
     found = {}
     with open(log) as stream:
         for line in stream:
-            match = re.match(r"^(rtl/\S+?):(\d+): (error|sorry): (.*)", line)
-            if match and match.group(3) == "error":
+            match = re.match(r"^(\S+?):(\d+): (error|sorry): (.*)", line)
+            if match and match.group(1) in files and match.group(3) == "error":
                 found.setdefault((match.group(1), int(match.group(2))), match.group(4).strip())
     lines = []
     for (path, number), message in sorted(found.items()):
@@ -48,6 +48,9 @@ def main():
     parser.add_argument("--front", default="yosys", choices=["yosys", "icarus"],
                         help="yosys: Icarus runs the RTL as Yosys elaborates it; icarus: Icarus reads the RTL files")
     parser.add_argument("--case", help="a test case added to the bench as a second root module")
+    parser.add_argument("--design", default="design.json", help="the top's design file, which lists its RTL")
+    parser.add_argument("--sources", default=".",
+                        help="the folder that holds the revision's rtl/sim and tb, for the bench and the macro model")
     parser.add_argument("--work", default="build/scan_work/four_state")
     parser.add_argument("--report", default="build/scan_work/four_state/four_state.rpt")
     parser.add_argument("--timeout", type=int, default=900)
@@ -68,8 +71,15 @@ def main():
         sys.exit(0 if passed else 1)
 
     # SOURCES
-    with open("design.json") as stream:
+    if not os.path.isfile(args.design):
+        finish(False, f"no design file {args.design}")
+    with open(args.design) as stream:
         design = json.load(stream)
+    bench = os.path.normpath(os.path.join(args.sources, BENCH))
+    macro_model = os.path.normpath(os.path.join(args.sources, MACRO_MODEL))
+    missing = [path for path in design["files"] + [bench, macro_model] if not os.path.isfile(path)]
+    if missing:
+        finish(False, f"{len(missing)} sources missing, first {missing[0]}")
     config = level.load(design["top"])
     stdcell_models = os.path.join(config["platform_dir"], "verilog/stdcell")
     clock_gate_models = sorted(glob.glob(os.path.join(stdcell_models, "asap7sc7p5t_SEQ_RVT_TT_*.v")))
@@ -87,13 +97,13 @@ def main():
         error = run(["yosys", "-q", "-p", script], elaborated + ".log", args.timeout, dict(os.environ, TMPDIR="/tmp"))
         if error:
             finish(False, f"yosys elaboration: {error}")
-        lines.append(f"elaborated {len(design['files'])} RTL files into {elaborated}")
+        lines.append(f"elaborated {len(design['files'])} RTL files of {args.design} into {elaborated}")
         sources = [elaborated]
     else:
         sources = list(design["files"])
 
     # Each Liberate model carries its own timescale directive, so it comes last.
-    sources += [MACRO_MODEL, BENCH] + ([args.case] if args.case else []) + clock_gate_models[:1]
+    sources += [macro_model, bench] + ([args.case] if args.case else []) + clock_gate_models[:1]
     roots = ["-s", "four_state_tb"]
     if args.case:
         with open(args.case) as stream:
@@ -107,7 +117,7 @@ def main():
     compile_log = os.path.join(args.work, "compile.log")
     error = run(["iverilog", "-g2012", "-o", image] + roots + sources, compile_log, args.timeout)
     if error:
-        rejected = rejected_lines(compile_log)
+        rejected = rejected_lines(compile_log, design["files"])
         if rejected:
             lines.append(f"Icarus rejects {len(rejected)} RTL lines:")
             lines += rejected
@@ -117,7 +127,7 @@ def main():
     with open(simulation_log) as stream:
         output = stream.read().splitlines()
     verdict = [line for line in output if line.startswith(("PASS four-state", "FAIL four-state"))]
-    lines += [line for line in output if line not in verdict and not line.startswith(("VCD", "tb/"))]
+    lines += [line for line in output if line not in verdict and not line.startswith(("VCD", bench))]
     if error or len(verdict) != 1:
         finish(False, f"vvp: {error or 'no verdict in ' + simulation_log}")
     finish(verdict[0].startswith("PASS"), verdict[0].split(": ", 1)[1])

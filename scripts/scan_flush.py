@@ -583,6 +583,8 @@ def main():
     parser.add_argument("--work", default="build/scan_work")
     parser.add_argument("--report", help="default build/LEVEL/reports/scan_flush.rpt")
     parser.add_argument("--stitch-report", help="the flow's chain counts, default build/LEVEL/reports/scan_stitch.rpt")
+    parser.add_argument("--slice-stitch-report",
+                        help="the slice's chain counts for the top, default build/sb_slice/reports/scan_stitch.rpt")
     parser.add_argument("--simulator", default="verilator", choices=["verilator", "icarus"])
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--seed", type=int, default=1)
@@ -611,6 +613,15 @@ def main():
     if args.level == "gyrfalcon_sb":
         slice_db = args.slice_db or os.path.join("build/sb_slice", os.path.basename(database))
         levels.insert(0, ("sb_slice", slice_db))
+    stitch_reports = {name: f"build/{name}/reports/scan_stitch.rpt" for name, _ in levels}
+    if args.stitch_report:
+        stitch_reports[args.level] = args.stitch_report
+    if args.slice_stitch_report and args.level == "gyrfalcon_sb":
+        stitch_reports["sb_slice"] = args.slice_stitch_report
+    for name, path in stitch_reports.items():
+        if not os.path.exists(path):
+            lines.append(check(f"{name} stitch report", False, f"{path} does not exist"))
+            finish()
     modules = {}
     netlists = []
     for name, path in levels:
@@ -635,9 +646,7 @@ def main():
             chains = sorted({int(k) for k, _ in config.pairs("scan_chain_clocks")} | set(range(4)))
         else:
             chains = list(range(int(config["scan_chains"])))
-        stitch = args.stitch_report if name == args.level and args.stitch_report else \
-            f"build/{name}/reports/scan_stitch.rpt"
-        blocks[name] = trace_level(name, modules[name], blocks, config, chains, stitch, lines)
+        blocks[name] = trace_level(name, modules[name], blocks, config, chains, stitch_reports[name], lines)
     config = level.load(args.level)
     traced = blocks[args.level]
     count = len(traced)
@@ -650,7 +659,7 @@ def main():
     if error:
         finish()
     known = [chain["length"] for chain in traced.values() if not chain["error"]]
-    known += list(stitch_report(f"build/{args.level}/reports/scan_stitch.rpt").values())
+    known += list(stitch_report(stitch_reports[args.level]).values())
     if not known:
         lines.append(check("flush length", False, "no chain length known to size the run"))
         finish()

@@ -174,10 +174,14 @@ def m6_top(block, config, tag):
     pins = []
     bands = 0
     # The top reads the slice without its M6 obstructions, so they are taken
-    # from the hand-off abstract.
+    # from the hand-off abstract, in SLICE_VIEWS when that is set.
     dbu = block.getDbUnitsPerMicron()
+    slice_lef = os.path.join(os.environ["SLICE_VIEWS"], "sb_slice.lef") if os.environ.get("SLICE_VIEWS") \
+        else config["slice_lef"]
+    if not os.path.exists(slice_lef):
+        return [(name, f"no slice abstract at {slice_lef}", limit, False)]
     obstructions = [tuple(int(round(value * dbu)) for value in box)
-                    for box in level.lef_obstructions(config["slice_lef"], "M6")]
+                    for box in level.lef_obstructions(slice_lef, "M6")]
     for inst in slices:
         bands = max(bands, len(obstructions) - 1)
         blocked += [placed(inst, box) for box in obstructions]
@@ -272,14 +276,16 @@ def spares(block, config, tag):
 
 
 # IR DROP SHARE
-def ir(level_name, tag, signoff_report, flow_reports):
-    with open(f"signoff/{level_name}.limits.toml", "rb") as stream:
+def ir(tag, limits, signoff_report, flow_reports):
+    with open(limits, "rb") as stream:
         limit_pct = tomllib.load(stream)["limits"]["ir_drop_pct"]
     limit = f"at most {limit_pct:g}% of the supply"
     ir_check = None
     if os.path.exists(signoff_report):
         with open(signoff_report) as stream:
-            ir_check = json.load(stream).get("checks", {}).get("ir")
+            signoff = json.load(stream)
+        ir_check = signoff.get("checks", {}).get("ir")
+        run_name = signoff.get("name", "unnamed")
     rows = []
     for net in ("VDD", "VSS"):
         name = f"{tag}_ir_share_{net}"
@@ -291,7 +297,7 @@ def ir(level_name, tag, signoff_report, flow_reports):
                 rows.append((name, f"sign-off ir gave no figure: {text}", limit, False))
                 continue
             share = float(found.group(1))
-            rows.append((name, f"{share:.2f}% (sign-off ir)", limit, share <= limit_pct))
+            rows.append((name, f"{share:.2f}% (sign-off ir of {run_name})", limit, share <= limit_pct))
             continue
         path = os.path.join(flow_reports, f"place_ir_{net}.rpt")
         found = re.search(r"Percentage drop\s*:\s*([-+0-9.eE]+)\s*%", open(path).read()) if os.path.exists(path) else None
@@ -345,9 +351,9 @@ def main():
     if command == "report":
         level_name, results, output = sys.argv[2:5]
         sys.exit(0 if report(level_name, results, output, sys.argv[5:]) else 1)
-    if command == "ir" and len(sys.argv) == 6:
-        level_name, signoff_report, flow_reports, output = sys.argv[2:6]
-        rows = ir(level_name, LEVEL_TAGS[level_name], signoff_report, flow_reports)
+    if command == "ir" and len(sys.argv) == 7:
+        level_name, limits, signoff_report, flow_reports, output = sys.argv[2:7]
+        rows = ir(LEVEL_TAGS[level_name], limits, signoff_report, flow_reports)
     elif command in ("utilization", "slvt", "spares", "m6") and len(sys.argv) == 5:
         level_name, database, output = sys.argv[2:5]
         config = level.load(level_name)
@@ -356,7 +362,7 @@ def main():
         rows = check(block, config, LEVEL_TAGS[level_name])
     else:
         sys.exit("usage: targets.py utilization|slvt|spares|m6 LEVEL DATABASE RESULT\n"
-                 "       targets.py ir LEVEL SIGNOFF_REPORT FLOW_REPORTS RESULT\n"
+                 "       targets.py ir LEVEL LIMITS SIGNOFF_REPORT FLOW_REPORTS RESULT\n"
                  "       targets.py report LEVEL RESULTS OUTPUT CHECK...")
     with open(output, "w") as stream:
         for name, figure, limit, passed in rows:
