@@ -225,3 +225,64 @@ views and GDS, unchanged from the whole run of top-11 (commit bd0499b):
 The count and the first places are those of the earlier whole run of
 top-11, so the command still draws the register file's pins only at the
 level that places it, and the row stays pending as a fault of the command.
+
+A landing that is legal by itself
+---------------------------------
+
+A production block's GDS should hold no shape whose legality rests on an
+abstract it does not own, so the slice's grid was changed after all. The
+grid stage (``flow/pdn.tcl``, commit 2ca38a8) now replaces each of pdngen's
+two-cut landings on a register file's M4 supply pin by a via of its own,
+``via4_5_rf_216_72_1_1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - before (``via4_5_216_96_2_1_250_58``)
+     - after (``via4_5_rf_216_72_1_1``)
+   * - M4 pad
+     - 216 x 96 nm, the pin's full height (4 x 24 nm)
+     - 216 x 72 nm (3 x 24 nm), 12 nm inside the pin on either side
+   * - V4
+     - two cuts of 216 x 24 nm
+     - one cut of 216 x 24 nm, as wide as the strap (V4.M5.AUX.2)
+   * - M4 enclosure of the cut
+     - 7 nm above and below
+     - 24 nm above and below (V4.M4.EN.1 asks 11 nm on two opposite sides)
+   * - M5 pad
+     - 216 x 82 nm
+     - 216 x 72 nm, inside the strap
+
+All 1,036 landings were replaced. The via is a block via with the kit's rule
+``M5_M4widePWR0p864`` and its own cut count and enclosures, so the DEF carries
+it whole. pdngen's unused two-cut via stays in the DEF's via list, since the
+database cannot delete a via, and the GDS holds no cell for it. Placement
+did not move: the placed database of the new grid matches slice-10's
+instance for instance, and the router's and the repair's figures are those
+of slice-10 (setup -23.4 ps before the repair and +7.7 ps after it).
+
+Run slice-11 (``make signoff``, products of bed7958) ended in SIGNOFF PASS
+with the same figures as slice-10: setup +7.8 ps, hold +5.0 ps, power
+26.30 mW. The worst static IR drop is unchanged, because it lies at a clock
+buffer, not at a register file. The register files' own supply nodes moved
+as one cut per landing would suggest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off ``ir``
+     - slice-10 (two cuts)
+     - slice-11 (one cut)
+   * - worst drop, VDD
+     - 6.11 mV (0.87%)
+     - 6.11 mV (0.87%)
+   * - worst drop, VSS
+     - 2.08 mV (0.30%)
+     - 2.08 mV (0.30%)
+   * - worst register-file node, VDD
+     - 0.46 mV
+     - 0.59 mV
+   * - worst register-file node, VSS
+     - 0.76 mV
+     - 0.85 mV

@@ -567,3 +567,22 @@ ended in SIGNOFF FAIL: ``drc`` and ``goals`` fail on their open rows, as
 ``--release`` fails every open item, and ``record`` fails on ``power_mw``
 (190.07 mW against the 5.86 mW recorded, which left out the slices because
 ``levels`` had failed in the recorded run).
+
+Run eco-slice-7, on the new grid
+--------------------------------
+
+The base slice was rebuilt by ``make signoff`` with the register-file
+landings of one cut (run slice-11, see ``drc_m4w3.rst``), and the ECO stages
+ran on it unchanged. The script made the same 34 additions and one removal,
+and the touch-up stage again needed three swaps, the same three cells:
+
+.. code-block:: text
+
+   before: setup -0.30 ps at SS, hold 5.01 ps at FF
+   place3172: BUFx3_ASAP7_75t_L to BUFx3_ASAP7_75t_SL, setup -0.30 -> 1.36 ps
+   u_matrix.c7514: OA21x2_ASAP7_75t_R to OA21x2_ASAP7_75t_L, setup 1.36 -> 1.76 ps
+   u_matrix.c5059: OA21x2_ASAP7_75t_R to OA21x2_ASAP7_75t_L, setup 1.76 -> 5.15 ps
+   after 3 swaps: setup 5.15 ps at SS, hold 5.01 ps at FF
+
+The recorded run ended in SIGNOFF PASS (29 checks) with setup +5.2 ps and
+hold +5.0 ps, as eco-slice-6 did. The margin still rests on the three swaps.

@@ -187,7 +187,7 @@ sign-off runs of the top.
 | `make final LEVEL=sb_slice` | the slice from synthesis through clock tree, routing, route repair, fill, extraction and GDS |
 | `make views LEVEL=sb_slice` | the slice's abstract and timing views (SS, FF, TT) for the top, from the final database |
 | `make final LEVEL=gyrfalcon_sb` | the top, with the slice's views |
-| `make signoff` | both revisions at both levels from the checkout to GDS, the four `signoff run`s side by side (`SIGNOFF_FLAGS=--record` or `--release`, `SIGNOFF_JOBS` cores each), and the own checks below (hours) |
+| `make signoff` | both revisions at both levels from the checkout to GDS, the slices' two `signoff run`s beside the tops' build, then the tops' two runs (`SIGNOFF_FLAGS=--record` or `--release`; `SIGNOFF_SLICE_JOBS` and `SIGNOFF_TOP_JOBS` cores for each run), and the own checks of both revisions (hours) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and corner and the routed database of each level and revision in `build/handoff/`, from the built products (`REVISIONS=base` or `eco`) |
 | `make scan-flush LEVEL=...` | shifts a pattern through every chain of the final netlist and compares it with the traced chains |
 | `make four-state` | a short Icarus simulation in which no control output may be unknown after reset |
@@ -198,5 +198,6 @@ sign-off runs of the top.
 | `make eco-rtl` | the ECO revision's RTL and bench: `eco/rtl.patch` and `eco/tb.patch` applied to copies in `build/eco/` |
 | `make eco-synth eco-slice` | the ECO revision synthesized, and the ECO script (`flow/eco.py`) run on the routed base slice, its setup touched up by threshold swaps (`flow/eco_timing.tcl`), then filled, extracted, streamed and its views written, in `build/eco/sb_slice/` |
 | `make eco-top` | the ECO top: the base top's routed layout around the ECO slice, its GDS and views, in `build/eco/gyrfalcon_sb/` |
+| `make eco-flat-timing eco-top-scan-flush eco-four-state eco-targets` | the own checks on the ECO revision's products, with reports in `build/eco/` |
 | `make eco-scan-flush eco-equiv eco-frozen eco-signoff eco-top-signoff` | the ECO slice's scan flush and its sign-off (`signoff/sb_slice.eco.toml`), and the ECO top's sign-off (`signoff/gyrfalcon_sb.eco.toml`), each in its own folder |
 | `make model` | the Murphi models and the reference model's self-test (not in CI) |
