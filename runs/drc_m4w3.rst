@@ -286,3 +286,47 @@ as one cut per landing would suggest:
    * - worst register-file node, VSS
      - 0.76 mV
      - 0.85 mV
+
+The slice's ``drc`` ran on slice-11's files with the seeds of the record,
+with 38 and 79 added, found among seeds 38 to 100 by reading their window
+files before the deck ran (``signoff run signoff/sb_slice.toml --only drc
+--seed N -j 3``, own output folder each). Every run passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - deck time (s)
+     - register-file windows drawn (column, row)
+   * - 0 (the recorded run)
+     - see the run
+     - (2,3) (2,5) (3,5) (6,3) (9,3) (10,3) (10,6)
+   * - 1
+     - 548
+     - (2,4) (2,5) (2,6) (6,3) (9,3) (9,5) (13,3)
+   * - 4
+     - 566
+     - (2,3) (2,4) (3,3) (3,4) (9,5) (10,3) (13,3)
+   * - 5
+     - 514
+     - (2,6) (6,3) (9,4) (10,3) (13,3)
+   * - 7
+     - 543
+     - (2,3) (2,5) (3,3) (9,5) (9,6)
+   * - 10
+     - 485
+     - (2,3) (2,4) (6,3) (10,5)
+   * - 13
+     - 483
+     - (2,3) (3,6) (6,5) (9,3)
+   * - 38
+     - 565
+     - (2,4) (6,3) (6,4)
+   * - 79
+     - 593
+     - (6,6) (10,3) (10,4) (13,3)
+
+Together they cover 21 of the 24 windows over the register files. The three
+over the middle and top of bank 3, (13,4), (13,5) and (13,6), came up in
+none of seeds 0 to 100 on this layout, so the deck has not checked them. The
+own check ``macro_m4`` reads all four register files whole.
