@@ -326,7 +326,9 @@ files before the deck ran (``signoff run signoff/sb_slice.toml --only drc
      - 593
      - (6,6) (10,3) (10,4) (13,3)
 
-Together they cover 21 of the 24 windows over the register files. The three
-over the middle and top of bank 3, (13,4), (13,5) and (13,6), came up in
-none of seeds 0 to 100 on this layout, so the deck has not checked them. The
-own check ``macro_m4`` reads all four register files whole.
+Together they cover 21 of the 24 windows over the register files. The
+deck has not checked the three over the middle and top of bank 3. (13,4) and
+(13,5) came up in no draw of seeds 0 to 100 (seeds 38 to 100 were drawn on
+slice-10's files, whose draws matched slice-11's in seeds 0, 38 and 79), and
+(13,6) came up only in seed 1 on slice-8's files, not on slice-11's. The own
+check ``macro_m4`` reads all four register files whole.
