@@ -10,7 +10,7 @@ gyrfalcon_sb,exceptions,8
 gyrfalcon_sb,hold_slack_ns,0.004981
 gyrfalcon_sb,max_delays_ns,1.111
 gyrfalcon_sb,period_ns,1.111
-gyrfalcon_sb,power_mw,5.72917
+gyrfalcon_sb,power_mw,216.091
 gyrfalcon_sb,setup_slack_ns,0.038353
 gyrfalcon_sb,synth_cells,22665
 gyrfalcon_sb,timed_endpoints,14659
@@ -26,7 +26,7 @@ gyrfalcon_sb-eco,exceptions,8
 gyrfalcon_sb-eco,hold_slack_ns,0.004981
 gyrfalcon_sb-eco,max_delays_ns,1.111
 gyrfalcon_sb-eco,period_ns,1.111
-gyrfalcon_sb-eco,power_mw,5.85876
+gyrfalcon_sb-eco,power_mw,190.075
 gyrfalcon_sb-eco,setup_slack_ns,0.038353
 gyrfalcon_sb-eco,synth_cells,22665
 gyrfalcon_sb-eco,timed_endpoints,14659
