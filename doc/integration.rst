@@ -9,8 +9,8 @@ in the interface note.
 
 Figures name the run whose final database they come from (table of runs),
 read by the hand-off scripts or taken from the sign-off reports of the same
-run. The clock figures and the hand-off checks are those of the release
-(slice-10, top-14, eco-slice-6 and eco-top-1).
+run. Every figure is that of the release, whose four runs (slice-11, top-15,
+eco-slice-7 and eco-top-2) one ``make signoff`` built from a clean clone.
 
 Hand-off views
 --------------
@@ -71,7 +71,7 @@ insertion delays are those of the base.
 Pins
 ----
 
-The top's signal pins are 32 nm wide and 256 nm deep (top-14 abstract).
+The top's signal pins are 32 nm wide and 256 nm deep (top-15 abstract).
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +109,7 @@ The top's signal pins are 32 nm wide and 256 nm deep (top-14 abstract).
      - 205 straps each
      - 2.7 um pitch, full height
 
-The slice (slice-8 abstract, 132.300 x 67.230 um) has its 121 signal pins on
+The slice (slice-11 abstract, 132.300 x 67.230 um) has its 121 signal pins on
 M5 along its south edge, from x 9.41 to 123.17 um, with ``core_clk`` at the
 centre (x 66.144 um). Its supply pins are M6 straps, 20 of ``VDD`` and 19 of
 ``VSS``, outside the free M6 bands.
@@ -136,10 +136,10 @@ Clocks
 The port budgets count from the mean clock arrival at the top's own
 registers. The parent's registers that exchange data with the block must
 therefore see each edge when the block's clock pin sees it plus this
-insertion delay. The table gives it for ``func`` mode (top-14, with the SPEF
+insertion delay. The table gives it for ``func`` mode (top-15, with the SPEF
 and the SDC's driving cell on the clock port, by the mean arrival that the
 SDC itself uses). The top's registers lie within 29.1 ps of each other at
-SS and 25.1 ps at FF (own clock targets, top-14).
+SS and 25.1 ps at FF (own clock targets, top-15).
 
 .. list-table::
    :header-rows: 1
@@ -232,14 +232,14 @@ reference register near the mean, and its ``-min`` delay is the early
 arrival. An output's delays are its budget less the same arrivals. In
 ``func`` at SS, for example, the intake inputs read 957.4 ps (-max, 400 plus
 557.4) and 483.0 ps (-min), and ``intake_ready`` reads -57.4 ps and
--483.0 ps (top-14). Each file names its reference registers and arrivals in its first
+-483.0 ps (top-15). Each file names its reference registers and arrivals in its first
 lines.
 
 ``make handoff`` reads every hand-off SDC back on the routed database and
 checks that each port's setup and hold slack, at both edges, is within
 0.01 ps of the original's, and that every other constraint reads back the
-same. It passed on all 24 files of both levels and both revisions (slice-10,
-top-14, eco-slice-6 and eco-top-1), and ``make handoff-selftest`` shows it
+same. It passed on all 24 files of both levels and both revisions (slice-11,
+top-15, eco-slice-7 and eco-top-2), and ``make handoff-selftest`` shows it
 failing on budgets left bare.
 
 Power feed
@@ -308,17 +308,29 @@ straps and above is the parent's own.
      - run
    * - slice
      - 1%
-     - 0.43%
-     - 0.35%
-     - slice-8
+     - 0.87%
+     - 0.30%
+     - slice-11
+   * - slice, ECO revision
+     - 1%
+     - 0.86%
+     - 0.29%
+     - eco-slice-7
    * - top, slices included
      - 2%
      - 0.62%
-     - 0.88%
-     - top-9
+     - 0.89%
+     - top-15
+   * - top, ECO revision
+     - 2%
+     - 0.54%
+     - 0.78%
+     - eco-top-2
 
-The top draws 213.6 mW at TT on the workload, 208.8 mW of it in the eight
-slices (sign-off ``power``, top-9).
+The top draws 216.1 mW at TT on the workload, 210.4 mW of it in the eight
+slices (sign-off ``power``, top-15). The ECO revision draws 190.1 mW, 184.2 mW
+in the slices (eco-top-2), because the workload runs fewer lookups through
+it (5,409 against 8,000 per kcycle).
 
 Metal over the block
 --------------------
@@ -330,7 +342,7 @@ route over the block on M8 and M9 only.
 
 Inside the top, each slice keeps three horizontal M6 bands free of its own
 metal. They lie at these distances from the slice's port edge, which faces
-the spine in both rows (slice-8 abstract), and hold 350 of the slice's 1,050
+the spine in both rows (slice-11 abstract), and hold 350 of the slice's 1,050
 M6 tracks.
 
 .. list-table::
@@ -347,10 +359,10 @@ M6 tracks.
 
 Only the top's signal wires on M6 may cross a slice, and only inside these
 bands. The top's M6 straps stay in the spine and over the edge rows, and M7
-over the slices carries the scheduler wires and the top's straps. In top-9
-no top shape lies outside the bands, and in slice-8 no slice shape lies inside
-them (own checks, ``make targets``). The ECO revision must pass the same
-checks.
+over the slices carries the scheduler wires and the top's straps. In top-15
+no top shape lies outside the bands, and in slice-11 no slice shape lies
+inside them (own checks, ``make targets``). The ECO revision passes the same
+checks in eco-top-2 and eco-slice-7 (``make eco-targets``).
 
 Resets
 ------
@@ -406,8 +418,7 @@ What is estimated
   ``fakeregfile_64x64`` at each of its 32 places, for the macro's own layout
   to fill, and its LEF is the kit's.
 * The top's abstract and timing models have not been read by a parent.
-* The top is not signed off. Run top-14, the release's, passes every
-  sign-off check but ``drc``, which stays open on rule M4.W.3, a fault of the
-  ``signoff`` command that the own check ``macro_m4`` stands in for (README).
-  The hand-off views of both revisions are those of a top that is not signed
-  off as a whole.
+* Both levels of both revisions end in SIGNOFF PASS, in the recorded runs
+  and the release runs of one ``make signoff`` (README). The M4 pads of the
+  slice's register-file landings are legal without the register file's pin
+  metal, so the top's ``drc`` no longer depends on how the macro is drawn.

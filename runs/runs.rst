@@ -132,6 +132,17 @@ after the last pass.
      - 0
      - 8,468
      - slice_clock_skew
+   * - slice-11
+     - ``sb_slice``, 80 tokens
+     - ``make signoff`` from a clean clone of bed7958 (register-file landings of one cut)
+     - routed, GDS, whole sign-off (recorded and release runs)
+     - +7.8 (sign-off)
+     - 0
+     - +5.0 at FF (sign-off)
+     - 0
+     - 0
+     - 8,468
+     - drc_m4w3
    * - top-1
      - ``gyrfalcon_sb``
      - RTL of b59dfd4, flow before 6c6c365
@@ -296,6 +307,28 @@ after the last pass.
      - 0
      - 101,552
      - eco_slice
+   * - top-15
+     - ``gyrfalcon_sb``
+     - ``make signoff`` from a clean clone of bed7958, on slice-11's views
+     - routed, clock balance, route repair, GDS, whole sign-off (recorded and release runs)
+     - +38.4 (sign-off)
+     - 0
+     - +5.0 at FF (sign-off)
+     - 0
+     - 0
+     - 101,552
+     - drc_m4w3
+   * - eco-top-2
+     - ``gyrfalcon_sb``, ECO revision
+     - ECO top of bed7958: top-15's layout around eco-slice-7, in the same ``make signoff``
+     - GDS, views, whole sign-off (recorded and release runs)
+     - +38.4 (sign-off)
+     - 0
+     - +5.0 at FF (sign-off)
+     - 0
+     - 0
+     - 101,552
+     - eco_slice
    * - eco-slice-1
      - ``sb_slice``, ECO revision
      - ECO script of db92477 on slice-8
@@ -362,5 +395,17 @@ after the last pass.
      - 0
      - 8,468
      - eco_slice
+   * - eco-slice-7
+     - ``sb_slice``, ECO revision
+     - ECO stages of bed7958 on slice-11, in the same ``make signoff``
+     - ECO, touch-up (3 swaps), routed, GDS, whole sign-off (recorded and release runs)
+     - +5.2 (sign-off)
+     - 0 (sign-off)
+     - +5.0 at FF (sign-off)
+     - 0
+     - 0
+     - 8,468
+     - eco_slice
+
 Run top-2 stopped in detailed placement and has no figures. The top's core
 area includes the slices.
