@@ -332,3 +332,24 @@ deck has not checked the three over the middle and top of bank 3. (13,4) and
 slice-10's files, whose draws matched slice-11's in seeds 0, 38 and 79), and
 (13,6) came up only in seed 1 on slice-8's files, not on slice-11's. The own
 check ``macro_m4`` reads all four register files whole.
+
+The top's ``drc`` was first tried on a copy: top-14's final database and
+DEF, streamed again by ``flow/gds.py`` around slice-11's GDS, with slice-11's
+views (equal to slice-10's) and ``--only drc -j 4`` in its own output
+folder. It passed, with no ``M4.W.3`` item, and noted that nothing failed
+under the pending row. The row was then removed for both revisions before
+the tops' recorded runs began. In those runs (top-15 and eco-top-2, one
+``make signoff``) ``drc`` passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2103 s
+           note: the deck ran on 213 of the die's 1064 windows; --seed draws others
+           note: 139841 markers lie in 17 rules that stock blocks break too, and are not judged
+
+The command's way of drawing a black box only where the checked database
+places it is unchanged, and it no longer matters here, since the slice's
+layout is legal with or without the register file's pins. ``macro_m4``
+stays among the own targets as a check that no M4 of the slice lies in a
+register file's obstruction off its pins (0 of 1,036 pads in slice-11, 0 of
+8,288 in top-15).
