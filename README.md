@@ -36,6 +36,12 @@ one run. Each make also ran the own checks of both revisions.
 | `gyrfalcon_sb` (base top, top-15) | SIGNOFF PASS, 29 checks | RELEASE_TOP |
 | `gyrfalcon_sb-eco` (ECO top, eco-top-2) | SIGNOFF PASS, 30 checks | RELEASE_TOP_ECO |
 
+![routed slice, run slice-11](runs/sb_slice_route.png)
+
+The routed slice of the release (run slice-11), drawn in M3 to M7. The four
+register files lie in its north half under the macro grid's straps, and its
+ports lie along the south edge.
+
 `signoff/pending` is empty. The flow, constraints, RTL and ECO patches are
 those of bed7958 in every later commit. Four things about the build are
 worth knowing:
