@@ -27,14 +27,14 @@ built both revisions at both levels and ran the four sign-off runs with
 `--record` (the figures in `runs/signoff.csv`), and `make signoff
 SIGNOFF_FLAGS=--release` then ran them again on the same build with
 `--release`, which fails every open item. The command refuses both flags in
-one run. Each make also ran the own checks of both revisions.
+one run. The release make also ran the own checks of both revisions.
 
 | configuration | recorded run | release run |
 |---|---|---|
-| `sb_slice` (base slice, slice-11) | SIGNOFF PASS, 28 checks | RELEASE_SB_SLICE |
-| `sb_slice-eco` (ECO slice, eco-slice-7) | SIGNOFF PASS, 29 checks | RELEASE_SB_SLICE_ECO |
-| `gyrfalcon_sb` (base top, top-15) | SIGNOFF PASS, 29 checks | RELEASE_TOP |
-| `gyrfalcon_sb-eco` (ECO top, eco-top-2) | SIGNOFF PASS, 30 checks | RELEASE_TOP_ECO |
+| `sb_slice` (base slice, slice-11) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks (`record` among them) |
+| `sb_slice-eco` (ECO slice, eco-slice-7) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (`record` among them) |
+| `gyrfalcon_sb` (base top, top-15) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (`levels` and `record` among them) |
+| `gyrfalcon_sb-eco` (ECO top, eco-top-2) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (`levels` and `record` among them) |
 
 ![routed slice, run slice-11](runs/sb_slice_route.png)
 
@@ -109,7 +109,8 @@ of 50 stand as placed.
 ## Status
 
 RTL is frozen at 197f431 (`runs/rtl_freeze.rst`), and the ECO revision is
-the patch in `eco/`. STATUS_LINE
+the patch in `eco/`. Both revisions are signed off at both levels: one `make signoff`,
+recorded and then released, ends in SIGNOFF PASS for all four configurations.
 
 Closed:
 
