@@ -189,9 +189,9 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, and `rumur` for the models.
 
 ## Commands
 
-The test command is `make ci`, which `.ci/run` calls. It took 13 min 17 s on
-15 cores from a clean checkout of 1ac7c8a with an empty HOME, beside the
-build of the release.
+The test command is `make ci`, which `.ci/run` calls. It took 11 min 34 s on
+15 cores from a clean checkout of 00da370 with an empty HOME, beside the
+release make's own checks.
 
 | command | what it does |
 |---|---|
