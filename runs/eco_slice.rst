@@ -586,3 +586,12 @@ and the touch-up stage again needed three swaps, the same three cells:
 
 The recorded run ended in SIGNOFF PASS (29 checks) with setup +5.2 ps and
 hold +5.0 ps, as eco-slice-6 did. The margin still rests on the three swaps.
+
+The ECO top of the same ``make signoff``, run eco-top-2, took top-15's
+layout around eco-slice-7 in the same way. Both its recorded run and its
+release run ended in SIGNOFF PASS, with ``drc`` passing now that the slice's
+register-file landings are legal by themselves, setup +38.4 ps and hold
++5.0 ps. Its own checks, first run here, pass: flat timing at SS and FF in
+both modes (setup +5.2 ps, hold +5.0 ps, across the slice edge hold at least
+31.6 ps), the scan flush of its six chains, four-state on the ECO RTL, and
+11 of 11 own targets.
