@@ -49,10 +49,12 @@ worth knowing:
 - The first start, at 2ca38a8, was stopped in the slice's global routing, to
   take the order of runs of bed7958, and the second start went on from the
   stages that were built. Stages are keyed by the content of their inputs,
-  and the two commits differ only in the make files of sign-off and ECO.
+  and the two commits differ only in the make files of sign-off and ECO and
+  in two documents.
 - Before the tops' runs began, the clone was brought to 29cd712. This added
   the ECO revision's own checks to `make signoff` and emptied the pending
-  list. Neither changes the input of any stage.
+  list. Neither changes the input of any stage. The release make ran at
+  a76f0d5, which adds only the recorded figures and records.
 - In the recorded make, the own checks passed for scan flush and targets at
   both base levels, the ECO slice's scan flush and four-state. The rest
   (flat timing and the ECO top's checks) were stopped, to start the release
