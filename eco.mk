@@ -47,6 +47,11 @@ eco-synth: eco-rtl
 # no rule remakes it from here.
 ECO_KEYS := $(ECO_BUILD)/keys
 
+# eco-synth writes this key before eco-slice runs. In a dry run of a fresh
+# checkout it is not there yet, and this rule prints the synthesis instead.
+$(CURDIR)/$(ECO_KEYS)/synth.key: | eco-rtl
+	$(MAKE) synth LEVEL=sb_slice BUILD_DIR=$(ECO_BUILD) DESIGN_JSON=designs/sb_slice.eco.json
+
 $(ECO_KEYS)/eco.key: $(CURDIR)/$(ECO_KEYS)/synth.key FORCE
 	$(call stage_key,$(ECO_BASE) $(dir $(ECO_BASE))reports/scan_stitch.rpt flow/eco.py flow/eco_route.tcl flow/level.py \
 	  flow/common.tcl $(CONSTRAINTS) $(SETTINGS) $(LATE_SETTINGS))
@@ -222,12 +227,12 @@ eco-four-state: eco-rtl
 
 # OWN TARGETS
 # The ECO keeps the base placement, so the slice's utilization at the start of
-# placement is read from the base grid database. The spare-cell target is the
-# base layout's: the ECO takes spares by design, and eco.rpt lists them. The IR shares come from the
-# ECO sign-off runs, against the limits file that each ECO configuration
-# includes.
+# placement is read from the base grid database. The spare check compares each
+# level with its base list of groups, and the slice also with the spares that
+# the ECO script took. The IR shares come from the ECO sign-off runs, against
+# the limits file that each ECO configuration includes.
 ECO_SLICE_START_DB ?= build/sb_slice/2_pdn.odb
-ECO_SLICE_TARGET_CHECKS := utilization slvt clock_SS clock_FF m6 ir macro_m4
+ECO_SLICE_TARGET_CHECKS := utilization slvt clock_SS clock_FF m6 ir spares macro_m4
 ECO_SLICE_SIGNOFF ?= build/signoff/sb_slice-eco/report.json
 ECO_TOP_SIGNOFF ?= build/signoff/gyrfalcon_sb-eco/report.json
 eco_limits = $(shell python3 -c 'import sys, tomllib; print(*[path for path in tomllib.load(open(sys.argv[1], "rb"))["include"] \
@@ -237,8 +242,9 @@ eco-targets:
 	@status=0; \
 	$(MAKE) targets LEVEL=sb_slice BUILD_DIR=$(ECO_BUILD) DESIGN_JSON=designs/sb_slice.eco.json \
 	  TARGET_CHECKS="$(ECO_SLICE_TARGET_CHECKS)" TARGET_START_DB=$(ECO_SLICE_START_DB) TARGET_SIGNOFF=$(ECO_SLICE_SIGNOFF) \
-	  TARGET_LIMITS=$(call eco_limits,sb_slice) || status=1; \
+	  TARGET_LIMITS=$(call eco_limits,sb_slice) TARGET_SPARES_REPORT=build/sb_slice/reports/spares.rpt \
+	  TARGET_SPARES_TAKEN=$(ECO_BUILD)/reports/eco_spares.rpt || status=1; \
 	$(MAKE) targets LEVEL=gyrfalcon_sb BUILD_DIR=$(ECO_TOP) DESIGN_JSON=designs/gyrfalcon_sb.eco.json \
 	  TARGET_SIGNOFF=$(ECO_TOP_SIGNOFF) TARGET_LIMITS=$(call eco_limits,gyrfalcon_sb) \
-	  TARGET_SLICE_VIEWS=$(ECO_BUILD)/views || status=1; \
+	  TARGET_SLICE_VIEWS=$(ECO_BUILD)/views TARGET_SPARES_REPORT=build/gyrfalcon_sb/reports/spares.rpt || status=1; \
 	exit $$status

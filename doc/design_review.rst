@@ -191,3 +191,56 @@ test or run that covers the fix, and says where that is still to come.
        model ``case_eco_order`` and ECO random traffic (reports in order, one
        token mark each); ECO bench case ``eco_report_wait``
        (ECO bench record)
+   * - DR-18
+     - high
+     - About 28 spare scan flops stand on no chain. The floorplan check of
+       the placed slice needs every scan flop on a chain and fails in CI,
+       and the scan flush finds flops outside its traced chains after
+       routing.
+     - The spare flops are made before the scan stitch, with D tied low,
+       and the stitch puts them on the chains by location, with their scan
+       enable on ``scan_en``.
+     - CI floorplan check of the placed slice; scan flush of both levels
+       and revisions (runs slice-12, top-16, eco-slice-8, eco-top-3)
+   * - DR-19
+     - high
+     - Every spare is dont_touch from the start, flops included. The tree
+       builder stops on a dont_touch sink (ODB-0370) at both levels, so the
+       flops are left on the clock root, and a later change has to draw an
+       unbalanced clock wire by hand.
+     - The spare flops stay free until the clock tree and its repair are
+       built, and the tree's repair stage then makes them dont_touch.
+     - clock tree stage logs; own clock skew target and fabric check
+       (flops on clock leaves) at both levels
+   * - DR-20
+     - high
+     - At the top, the port and hold buffers in the edge rows lie over 68 um
+       from any group along the spine. A regular grid that reaches them
+       within 30 um needs about 51 groups, 4.2% of the top's cells, above a
+       3% share.
+     - Full groups stand in two rows along the spine, and small groups
+       (ties, INV, NAND2 and a buffer) every 60 um at most in the port rows.
+       The top's share may reach 4.5%.
+     - own fabric check at the top (reach, count and share)
+   * - DR-21
+     - high
+     - The 1.0 ECO needs five flops in the allocator, and its setup closed
+       only with three threshold swaps (+7.8 ps in the base, -0.3 ps after
+       an added gate). One flop a group on a 20 um grid gives at most two
+       flops within 15 um, and a metal-only change cannot swap a threshold.
+     - Two flops a group, further groups over the allocator and the four
+       write ports, x2 and SLVT select gates in those, and a setup reserve
+       of about 25 ps on the paths that the known changes touch.
+     - the ECO revision rebuilt on the fabric, with spares taken against new
+       cells and swaps in its record; own reserve target of the slice
+   * - DR-22
+     - medium
+     - The fabric check requires every spare tied and driving nothing, but
+       the ECO revision takes spares by design, so the check fails there.
+       Release 1.0 left the spare target out of the ECO revision for this
+       reason.
+     - On the ECO revision the check reads the spares taken from the ECO
+       script's report, requires exactly those to be connected and every
+       other intact, and counts reach over the groups that were not taken.
+     - own fabric check on the ECO revision, and its self-test with a taken
+       spare that is still tied

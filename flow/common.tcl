@@ -105,6 +105,51 @@ proc free_scan_enable {} {
   set_input_delay 0 -clock [get_clocks $clock_port] $port
 }
 
+# SETUP RESERVE
+# The paths that later metal-only changes will lengthen are closed with a
+# reserve: the flow's repairs see them as max delay exceptions of the period
+# less the reserve. Only the flow reads these, never sign-off or the views.
+proc match_pins {pattern} {
+  set pins {}
+  if {$pattern eq ""} {
+    return $pins
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp $pattern $name/$pin]} {
+        set found [get_pins -quiet [$inst getName]/$pin]
+        if {$found eq ""} {
+          fail "no timing pin [$inst getName]/$pin"
+        }
+        lappend pins $found
+      }
+    }
+  }
+  return $pins
+}
+
+proc reserve_setup {} {
+  global setup_reserve reserve_paths clock_period
+  if {![info exists setup_reserve]} {
+    return
+  }
+  foreach {name spec} $reserve_paths {
+    set options {}
+    foreach {side pattern} $spec {
+      if {$pattern ne ""} {
+        set pins [match_pins $pattern]
+        if {[llength $pins] == 0} {
+          fail "reserve $name: $side $pattern matches no pin"
+        }
+        lappend options -$side $pins
+      }
+    }
+    set_max_delay [expr {$clock_period - $setup_reserve}] {*}$options
+  }
+}
+
 proc check_constraints {report} {
   tee -file $report [list check_setup -verbose -unconstrained_endpoints -no_clock \
     -multiple_clock -loops -generated_clocks]

@@ -11,6 +11,7 @@ free_scan_enable
 # like every other input. Counted from the clock's source it would ask for
 # hold buffers worth the whole insertion delay on every scan enable pin.
 set_input_delay {*}[at_mean_arrival $clock_port] 0 [get_ports $scan_enable]
+reserve_setup
 set_platform_rc
 set_wire_rc -clock -layer M5
 set_dont_use $place_dont_use
@@ -49,5 +50,17 @@ report_checks -path_delay min -corner FF -group_path_count 10 -sort_by_slack -fo
   -fields {slew cap input_pins fanout} -digits 1 > $reports/cts_repair_hold_paths.rpt
 report_clock_skew > $reports/cts_repair_skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_repair_drv.rpt
+
+# SPARE FLOPS
+# The fabric's flops stay free until the tree and its repair are built, since
+# the tree builder stops on a dont_touch sink (ODB-0370).
+set fixed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_g* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr fixed
+  }
+}
+puts "$fixed spare flops fixed"
 
 save_stage 4_cts

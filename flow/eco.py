@@ -165,7 +165,7 @@ sys.setrecursionlimit(20000)
 # Every net whose pins change is kept, so that only those lose their wires.
 touched = {}
 new_cells = []
-used_spares = []
+spare_lines = []
 spotted = set()
 
 
@@ -199,28 +199,94 @@ def pin_middle(nets):
     return sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points)
 
 
-def spare(anchor, master_name, middle):
-    """The nearest free spare of the cluster, freed from its tie, or None when
-    none is left within SPARE_REACH of the middle of the gate's pins. A spare
-    further away would put a long wire on a weak drive (slew in run eco-slice-3)."""
-    prefix = f"spare_{anchor}_{master_name.split('_')[0]}_"
-    candidates = [cell for cell in block.getInsts()
-                  if cell.getName().startswith(prefix) and cell.getName() not in used_spares]
-    if not candidates or middle is None:
-        return None
-    candidate = min(candidates, key=lambda cell: abs(cell.getLocation()[0] - middle[0]) + abs(cell.getLocation()[1] - middle[1]))
-    reach = (abs(candidate.getLocation()[0] - middle[0]) + abs(candidate.getLocation()[1] - middle[1])) / dbu
-    if reach > SPARE_REACH:
-        note(f"  spare {candidate.getName()} lies {reach:.1f} um from the pins, a new cell is used")
-        return None
-    candidate.setDoNotTouch(False)
-    for iterm in candidate.getITerms():
-        if iterm.isInputSignal() and iterm.getNet() is not None:
+# SPARES
+# A gate or flop is taken from the spare fabric when a free spare of its
+# function, at least its drive and at least its threshold speed lies within
+# SPARE_REACH of the middle of its pins. Otherwise a new cell is placed, and
+# the record says why: no spare of that function in the fabric (master), none
+# left within reach (reach), only weaker ones within reach (drive), or only
+# slower thresholds within reach (timing).
+SPARE_CELL = re.compile(r"^spare_g\d+_")
+CELL_NAME = re.compile(r"^([A-Z]+\d*[A-Z]*?)x(\d+)f?_ASAP7_75t_(R|L|SL)$")
+TIE_NET = re.compile(r"^spare_g\d+_(low|high)$")
+VT_SPEED = {"R": 0, "L": 1, "SL": 2}
+taken = []
+new_reasons = {}
+
+
+def function_of(master_name):
+    """Function, drive and threshold of a master, as (NOR2, 2, R)."""
+    match = CELL_NAME.match(master_name)
+    if match is None:
+        fail(f"no function, drive and threshold in {master_name}")
+    return match.group(1), int(match.group(2)), match.group(3)
+
+
+def free_spares(function):
+    return [cell for cell in block.getInsts()
+            if SPARE_CELL.match(cell.getName()) and cell.getName() not in taken
+            and not cell.getMaster().getName().startswith("TIE")
+            and function_of(cell.getMaster().getName())[0] == function]
+
+
+def distance(cell, point):
+    return (abs(cell.getLocation()[0] - point[0]) + abs(cell.getLocation()[1] - point[1])) / dbu
+
+
+def release(cell, purpose):
+    """Frees a spare from its tie, so that its inputs can be connected."""
+    cell.setDoNotTouch(False)
+    for iterm in cell.getITerms():
+        if iterm.isInputSignal() and iterm.getNet() is not None and TIE_NET.match(iterm.getNet().getName()):
             iterm.getNet().setDoNotTouch(False)
             touched[iterm.getNet().getName()] = iterm.getNet()
             iterm.disconnect()
-    used_spares.append(candidate.getName())
-    return candidate
+    taken.append(cell.getName())
+    spare_lines.append(f"taken {cell.getName()} for {purpose}")
+
+
+def spare(master_name, middle, purpose):
+    """The nearest suitable free spare within reach, freed from its tie, or None
+    with the reason noted for the new cell."""
+    function, drive, vt = function_of(master_name)
+    candidates = free_spares(function)
+    if not candidates:
+        return None, "master"
+    if middle is None:
+        return None, "reach"
+    near = [cell for cell in candidates if distance(cell, middle) <= SPARE_REACH]
+    suitable = [cell for cell in near
+                if function_of(cell.getMaster().getName())[1] >= drive
+                and VT_SPEED[function_of(cell.getMaster().getName())[2]] >= VT_SPEED[vt]]
+    if not suitable:
+        if not near:
+            nearest = min(distance(cell, middle) for cell in candidates)
+            return None, f"reach (nearest free {function} {nearest:.1f} um)"
+        if any(function_of(cell.getMaster().getName())[1] < drive for cell in near) and \
+                not any(function_of(cell.getMaster().getName())[1] >= drive for cell in near):
+            return None, "drive"
+        return None, "timing"
+    cell = min(suitable, key=lambda candidate: distance(candidate, middle))
+    release(cell, purpose)
+    return cell, None
+
+
+def tie_high(name, cell_name, spot):
+    """The high tie net of the nearest spare group within reach, or a new tie cell's net."""
+    ties = [cell for cell in block.getInsts() if SPARE_CELL.match(cell.getName()) and cell.getName().endswith("_tiehi")]
+    near = sorted((cell for cell in ties if distance(cell, spot) <= SPARE_REACH), key=lambda cell: distance(cell, spot))
+    if near:
+        net = output_net(near[0])
+        net.setDoNotTouch(False)
+        if near[0].getName() not in taken:
+            taken.append(near[0].getName())
+            spare_lines.append(f"taken {near[0].getName()} for {plain(cell_name)}")
+        note(f"  {plain(near[0].getName())} (TIEHI, spare) drives {plain(net.getName())}")
+        return net
+    net = new_net(name)
+    reason = "reach" if ties else "master"
+    gate(cell_name, "TIEHIx1_ASAP7_75t_R", {}, net, spot=spot, reason=reason)
+    return net
 
 
 def supplies(instance):
@@ -231,11 +297,14 @@ def supplies(instance):
             iterm.connect(block.findNet("VSS"))
 
 
-def gate(name, master_name, inputs, output, anchor=None, spot=None):
-    """A spare of the anchor's cluster near the gate's pins if one of that master is left, else a new cell named NAME,
-    which is placed at SPOT if one is given and else among its pins."""
+def gate(name, master_name, inputs, output, spot=None, reason=None):
+    """A spare of the fabric near the gate's pins if a suitable one is left, else a
+    new cell named NAME, which is placed at SPOT if one is given and else among
+    its pins."""
     middle = spot or pin_middle(list(inputs.values()) + [output])
-    cell = spare(anchor, master_name, middle) if anchor else None
+    cell = None
+    if reason is None:
+        cell, reason = spare(master_name, middle, plain(name))
     if cell is None:
         master = db.findMaster(master_name)
         if master is None:
@@ -246,6 +315,7 @@ def gate(name, master_name, inputs, output, anchor=None, spot=None):
         cell.setSourceType("NETLIST")
         supplies(cell)
         new_cells.append(cell)
+        new_reasons[plain(name)] = (master_name.split("_ASAP7")[0], reason)
         if spot is not None:
             cell.setLocation(*spot)
             cell.setPlacementStatus("PLACED")
@@ -255,8 +325,8 @@ def gate(name, master_name, inputs, output, anchor=None, spot=None):
     out_pin = [m.getName() for m in cell.getMaster().getMTerms()
                if m.getSigType() == "SIGNAL" and m.getIoType() == "OUTPUT"][0]
     connect(cell, out_pin, output)
-    kind = "spare" if cell not in new_cells else "new"
-    note(f"  {plain(cell.getName())} ({master_name.split('_')[0]}, {kind}) drives {plain(output.getName())}")
+    kind = f"new, {reason}" if cell in new_cells else "spare"
+    note(f"  {plain(cell.getName())} ({cell.getMaster().getName().split('_ASAP7')[0]}, {kind}) drives {plain(output.getName())}")
     return cell
 
 
@@ -331,7 +401,6 @@ write_valid_reg = inst("u_allocator.write_valid_reg")
 check = Simulation(1)
 for b in range(4):
     bank = f"g_bank[{b}].u_bank."
-    anchor = f"write_port_{b}"
     macro = inst(bank + "u_ram.u_macro")
     alloc_enable = through_buffers_back(pin_net(macro, "wdata_in[7]"))
     expected = check.register(write_valid_reg) & check.register(inst(f"u_allocator.write_mask[{b}]_reg"))
@@ -358,7 +427,7 @@ for b in range(4):
         fail(f"no input of {bank[:-1]} is request_valid & request_mask[{b}]")
     note(f" {bank[:-1]}: clear_enable is {clear_enable.getName()}")
     alloc_enable_n = new_net(bank + "alloc_enable_n")
-    gate(bank + "eco_alloc_enable_n", "INVx1_ASAP7_75t_R", {"A": alloc_enable}, alloc_enable_n, anchor)
+    gate(bank + "eco_alloc_enable_n", "INVx1_ASAP7_75t_R", {"A": alloc_enable}, alloc_enable_n)
 
     # The spares' x1 drive is too weak for the write port's loads.
     alloc_select = new_net(bank + "alloc_select")
@@ -380,8 +449,7 @@ for b in range(4):
             grant = output_net(grant_pin.getInst())
             if Simulation(4, {select_n.getId(): MASK}).value(grant) != Simulation(4).value(clear_enable):
                 fail(f"{grant.getName()} is not clear_enable with {select_n.getName()} high")
-            tie = new_net(bank + "grant_tie")
-            gate(bank + "eco_grant_tie", "TIEHIx1_ASAP7_75t_R", {}, tie, spot=grant_pin.getInst().getLocation())
+            tie = tie_high(bank + "grant_tie", bank + "eco_grant_tie", grant_pin.getInst().getLocation())
             connect(grant_pin.getInst(), grant_pin.getMTerm().getName(), tie)
             note(f"  {plain(grant_pin.getInst().getName())}/{grant_pin.getMTerm().getName()} tied high, "
                  f"{grant.getName()} is clear_enable")
@@ -412,7 +480,39 @@ def chain_of(cell):
     fail(f"no scan input behind {plain(cell.getName())}")
 
 
+def take_spare_flop(name, d_net, qn_net, spot):
+    """The nearest free spare flop within reach, which is already on a clock leaf
+    and a chain: only its D and its output loads change. QN moves to the new
+    net, and its chain successor with it."""
+    near = sorted((cell for cell in free_spares("SDFH") if distance(cell, spot) <= SPARE_REACH),
+                  key=lambda cell: distance(cell, spot))
+    if not near:
+        flops = free_spares("SDFH")
+        if not flops:
+            return None, "master"
+        return None, f"reach (nearest free SDFH {min(distance(cell, spot) for cell in flops):.1f} um)"
+    flop = near[0]
+    release(flop, plain(name))
+    chain_net = pin_net(flop, "QN")
+    for iterm in loads(chain_net):
+        connect(iterm.getInst(), iterm.getMTerm().getName(), qn_net)
+    for bterm in list(chain_net.getBTerms()):
+        bterm.disconnect()
+        bterm.connect(qn_net)
+    connect(flop, "D", d_net)
+    connect(flop, "QN", qn_net)
+    touched.pop(chain_net.getName(), None)
+    odb.dbNet_destroy(chain_net)
+    note(f"  {plain(flop.getName())} (SDFHx1, spare) for {name}, {distance(flop, spot):.1f} um away, "
+         f"on clock leaf {pin_net(flop, 'CLK').getName()} and chain {chain_of(flop)}")
+    return flop, None
+
+
 def scan_flop(name, d_net, qn_net, spot):
+    flop, reason = take_spare_flop(name, d_net, qn_net, spot)
+    if flop is not None:
+        return flop
+    new_reasons[name] = ("SDFHx1", reason)
     flop = odb.dbInst_create(block, db.findMaster("SDFHx1_ASAP7_75t_R"), escaped(name))
     flop.setSourceType("NETLIST")
     supplies(flop)
@@ -437,7 +537,7 @@ def scan_flop(name, d_net, qn_net, spot):
     connect(flop, "CLK", leaf)
     connect(flop, "D", d_net)
     connect(flop, "QN", qn_net)
-    note(f"  {name} (SDFHx1, new) on clock leaf {leaf.getName()}, "
+    note(f"  {name} (SDFHx1, new, {reason}) on clock leaf {leaf.getName()}, "
          f"which drives {leaves[leaf.getName()]} of its 8 nearest allocator flops")
 
     previous = next(cell for cell in neighbours if successor(cell) is not None)
@@ -562,16 +662,15 @@ gate("u_allocator.eco_depth_below_8", "AND4x1_ASAP7_75t_R",
      {"A": depth_n[3], "B": depth_n[4], "C": depth_n[5], "D": depth_n[6]}, upper_n)
 below_6 = new_net("u_allocator.clear_depth_below_6")
 gate("u_allocator.eco_depth_below_6", "OA21x2_ASAP7_75t_R",
-     {"A1": depth_n[2], "A2": depth_n[1], "B": upper_n}, below_6, "alloc_ready")
+     {"A1": depth_n[2], "A2": depth_n[1], "B": upper_n}, below_6)
 below_3 = new_net("u_allocator.clear_depth_below_3")
 gate("u_allocator.eco_depth_below_3", "OA211x2_ASAP7_75t_R",
      {"A1": depth_n[1], "A2": depth_n[0], "B": depth_n[2], "C": upper_n}, below_3)
 stays_clear = new_net("u_allocator.clear_backlog_next_n")
 gate("u_allocator.eco_backlog_next_n", "OA21x2_ASAP7_75t_R",
-     {"A1": backlog_n, "A2": below_3, "B": below_6}, stays_clear, "alloc_ready")
+     {"A1": backlog_n, "A2": below_3, "B": below_6}, stays_clear)
 backlog_next = new_net("u_allocator.clear_backlog_next")
-gate("u_allocator.eco_backlog_next", "NOR2x1_ASAP7_75t_R", {"A": reset_n_n, "B": stays_clear}, backlog_next,
-     "alloc_ready")
+gate("u_allocator.eco_backlog_next", "NOR2x1_ASAP7_75t_R", {"A": reset_n_n, "B": stays_clear}, backlog_next)
 
 # The flop stands among the clear_depth registers.
 depth_flops = [inst(f"u_allocator.clear_depth[{k}]_reg") for k in range(7)]
@@ -609,7 +708,7 @@ port_buffer = driver(port.getNet()).getInst()
 token_valid = new_net("u_allocator.alloc_token_valid")
 gate("u_allocator.eco_alloc_token_valid", "NOR2x1_ASAP7_75t_R",
      {"A": pin_net(write_valid_reg, "QN"), "B": pin_net(inst("u_allocator.issue_done_valid_reg"), "QN")},
-     token_valid, "alloc_ready")
+     token_valid)
 connect(port_buffer, "A", token_valid)
 
 # DEAD LOGIC
@@ -645,7 +744,7 @@ note(f"removed without loads: {', '.join(removed) if removed else 'none'}")
 
 # Tie nets that still hold spares stay untouchable.
 for net in block.getNets():
-    if net.getName().startswith("spare_") and loads(net):
+    if TIE_NET.match(net.getName()) and loads(net):
         net.setDoNotTouch(True)
 
 # PLACEMENT
@@ -691,7 +790,13 @@ signal_nets = sorted({net.getName(): net for net in touched.values()
 for name, net in signal_nets:
     if net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
-note(f"{len(new_cells)} new cells, {len(used_spares)} spares used, {len(signal_nets)} nets routed again")
+note(f"{len(new_cells)} new cells, {len(taken)} spares taken, {len(signal_nets)} nets routed again")
+note("new cells and why no spare served")
+for name, (master_name, reason) in sorted(new_reasons.items()):
+    note(f"  {name} ({master_name}): {reason}")
+with open(os.path.join(build, "reports", "eco_spares.rpt"), "w") as stream:
+    stream.write("".join(line + "\n" for line in spare_lines))
+    stream.write(f"spares taken {len(spare_lines)}\n")
 with open(os.path.join(build, "reports", "eco.rpt"), "w") as stream:
     stream.write("\n".join(report_lines) + "\n")
     stream.write("nets routed again\n")

@@ -2,6 +2,7 @@ source flow/common.tcl
 load_stage_corners $build/4_cts.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+reserve_setup
 free_scan_enable
 
 # With the tree built, the free scan enable counts from the mean clock arrival

@@ -7,7 +7,7 @@ import klayout.lay as lay
 PALETTE = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2,
            0x17becf, 0xbcbd22, 0x7f7f7f, 0x393b79, 0xad494a]
 FIXED = {"die": (0x000000, 1), "macro": (0x404040, 0), "m6_band": (0x20a040, 9),
-         "strap": (0xc02020, 1), "pin": (0x000000, 0)}
+         "strap": (0xc02020, 1), "pin": (0x000000, 0), "spare": (0x000000, 0), "spare_group": (0xff0000, 1)}
 
 skipped = globals().get("skip", "").split(",")
 
@@ -32,7 +32,7 @@ view.show_layout(layout, False)
 view.max_hier()
 view.clear_layers()
 units = sorted(group for group in layers if group not in FIXED)
-for group in ["m6_band"] + units + ["macro", "strap", "pin", "die"]:
+for group in ["m6_band"] + units + ["macro", "strap", "pin", "die", "spare", "spare_group"]:
     if group not in layers:
         continue
     if group in FIXED:
@@ -44,6 +44,7 @@ for group in ["m6_band"] + units + ["macro", "strap", "pin", "die"]:
     props.fill_color = colour
     props.frame_color = colour
     props.dither_pattern = dither
+    props.width = 3 if group == "spare_group" else 1
     view.insert_layer(view.end_layers(), props)
 view.zoom_fit()
 view.save_image(png, int(width_px), int(height_px))  # noqa: F821

@@ -1,7 +1,8 @@
 source flow/common.tcl
-load_stage $build/3_3_spares.odb
+load_stage $build/3_3_scan.odb
 read_constraints $::env(SDC)
 free_scan_enable
+reserve_setup
 set_platform_rc
 set_dont_use $place_dont_use
 set_routing_layers -signal $min_layer-$max_layer
@@ -123,6 +124,26 @@ foreach inst [$block getInsts] {
     set unit [expr {[string first . $name] > 0 ? [string range $name 0 [string first . $name]-1] : "top"}]
     shape $stream $unit [$inst getBBox]
   }
+}
+# Each spare group is framed, 1.5 um beyond its cells.
+set spare_boxes [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_g(\d+)_} [$inst getName] -> group]} {
+    set box [$inst getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[dict exists $spare_boxes $group]} {
+      lassign [dict get $spare_boxes $group] x0 y0 x1 y1
+      set corners [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+    dict set spare_boxes $group $corners
+  }
+}
+set scale [expr {1.0 / [$block getDbUnitsPerMicron]}]
+dict for {group corners} $spare_boxes {
+  lassign $corners x0 y0 x1 y1
+  puts $stream [format "spare_group %.3f %.3f %.3f %.3f" [expr {$x0 * $scale - 1.5}] [expr {$y0 * $scale - 1.5}] \
+    [expr {$x1 * $scale + 1.5}] [expr {$y1 * $scale + 1.5}]]
 }
 foreach bterm [$block getBTerms] {
   set group [expr {[$bterm getSigType] in {POWER GROUND} ? "strap" : "pin"}]

@@ -25,6 +25,7 @@ if {$balanced} {
   read_parasitics
 }
 read_constraints $::env(SDC)
+reserve_setup
 set_platform_rc
 set_dont_use $place_dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer

@@ -169,6 +169,28 @@ set scan_chain_clocks {
 set sync_first_stage_pattern {\.meta_q(\[\d+\])?_reg$}
 
 # SPARES
-# The ECO stays inside the slices, so the top has no spares.
-set spare_masters {}
-set spare_anchors {}
+# Full groups as in the slice, in two staggered rows along the spine at a
+# quarter and three quarters of its 45.6 um height, 32.6 um apart in each row.
+# A spine cell then lies within 16.3 + 11.4 = 27.7 um of a group, short of the
+# 30 um reach. The port rows along the north and south edges take small groups
+# (ties, INV, NAND2 and a buffer) every 55.6 um, ten a row.
+set spare_kinds {
+  full {
+    TIEHIx1_ASAP7_75t_R 1 TIELOx1_ASAP7_75t_R 1
+    INVx1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2
+    NAND2x2_ASAP7_75t_R 1 NOR2x2_ASAP7_75t_R 1
+    AO21x1_ASAP7_75t_R 1 OA21x2_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1
+    BUFx4_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 2
+  }
+  small {
+    TIEHIx1_ASAP7_75t_R 1 TIELOx1_ASAP7_75t_R 1
+    INVx1_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 1 BUFx4_ASAP7_75t_R 1
+  }
+}
+set spare_tie_high {^NAND2 ^AO21 ^OA21}
+set spare_layout spine
+set spare_spine_pitch 34
+set spare_edge_pitch 60
+set spare_reach 28
+set spare_reach_target 30
+set spare_share {0.01 0.045}

@@ -82,6 +82,26 @@ set derate_late 1.05
 set macro_derate_early 0.90                ;# typical-only view
 set macro_derate_late 1.10
 
+# SETUP RESERVE
+# Paths that the known changes lengthen are closed with 25 ps more than the
+# plain margin, for a gate and a few microns of wire to a spare: the stage
+# hold from the free-token count, each write port's select from the
+# allocator's write registers to the macro's write pins and write clock gate,
+# and alloc_ready's register. Patterns match instance/pin names.
+set setup_reserve 25                       ;# ps
+set reserve_paths {
+  stage_hold {from {^u_allocator\.free_count\[\d+\]_reg/CLK$} to {}}
+  write_port_0 {from {^u_allocator\.(write_valid|write_mask\[0\])_reg/CLK$}
+                to {^g_bank\[0\]\.u_bank\.u_ram\.(u_macro/w(en|addr|data|mask)_in|u_write_gate\..*/ENA$)}}
+  write_port_1 {from {^u_allocator\.(write_valid|write_mask\[1\])_reg/CLK$}
+                to {^g_bank\[1\]\.u_bank\.u_ram\.(u_macro/w(en|addr|data|mask)_in|u_write_gate\..*/ENA$)}}
+  write_port_2 {from {^u_allocator\.(write_valid|write_mask\[2\])_reg/CLK$}
+                to {^g_bank\[2\]\.u_bank\.u_ram\.(u_macro/w(en|addr|data|mask)_in|u_write_gate\..*/ENA$)}}
+  write_port_3 {from {^u_allocator\.(write_valid|write_mask\[3\])_reg/CLK$}
+                to {^g_bank\[3\]\.u_bank\.u_ram\.(u_macro/w(en|addr|data|mask)_in|u_write_gate\..*/ENA$)}}
+  alloc_ready {from {} to {^u_allocator\.alloc_ready_reg/D$}}
+}
+
 # SCAN
 set scan_chains 4
 set scan_enable scan_en
@@ -90,20 +110,49 @@ set scan_out_pattern {scan_out[%d]}
 set sync_first_stage_pattern {\.meta_q(\[\d+\])?_reg$}
 
 # SPARES
-set spare_masters {
-  NAND2x1_ASAP7_75t_R 2
-  NOR2x1_ASAP7_75t_R 2
-  INVx1_ASAP7_75t_R 2
-  AO21x1_ASAP7_75t_R 1
-  OA21x2_ASAP7_75t_R 1
-  XOR2x1_ASAP7_75t_R 1
+# A spare-cell fabric for changes made after masks with metal and vias alone
+# (flow/spares.py). A full group holds a tie cell per polarity, two each of
+# INV, NAND2 and NOR2, x2 versions of the NAND2 and NOR2, an AND-OR, an OR-AND,
+# an XOR2, a x4 buffer and two scan flops of the scan stage's type. A fast
+# group adds SLVT versions of the x2 select gates, since a metal-only change
+# cannot swap a threshold. 16 and 18 cells.
+set spare_kinds {
+  full {
+    TIEHIx1_ASAP7_75t_R 1 TIELOx1_ASAP7_75t_R 1
+    INVx1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2
+    NAND2x2_ASAP7_75t_R 1 NOR2x2_ASAP7_75t_R 1
+    AO21x1_ASAP7_75t_R 1 OA21x2_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1
+    BUFx4_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 2
+  }
+  fast {
+    TIEHIx1_ASAP7_75t_R 1 TIELOx1_ASAP7_75t_R 1
+    INVx1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2
+    NAND2x2_ASAP7_75t_R 1 NOR2x2_ASAP7_75t_R 1
+    NAND2x2_ASAP7_75t_SL 1 NOR2x2_ASAP7_75t_SL 1
+    AO21x1_ASAP7_75t_R 1 OA21x2_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1
+    BUFx4_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 2
+  }
 }
-# An anchor is a pattern of instance names, with a pattern of pins when the
-# spares go beside the cells that drive those pins.
-set spare_anchors {
+# Inputs of these masters take the high tie, all others the low one.
+set spare_tie_high {^NAND2 ^AO21 ^OA21}
+# Full groups on a grid of at most 20 um a side: 7 x 4 over the 130 x 65 um
+# core, 18.6 x 16.3 um, which leaves every point within 17.4 um (Manhattan)
+# of a grid point, short of the 20 um reach. Cells still beyond 18 um after
+# global placement get a further group, which leaves 2 um for legalization.
+set spare_layout grid
+set spare_pitch {20 20}
+set spare_reach 18
+set spare_reach_target 20
+set spare_share {0.01 0.03}
+# Fast groups stand where the known changes land: at each write port's select
+# drivers, at alloc_ready, and among the allocator's write-mask and
+# clear-depth registers, whose neighbours the changes add flops beside.
+set spare_dense_anchors {
   write_port_0 {{g_bank\[0\]\.u_bank\.u_ram\.u_macro$} {^(waddr_in|wmask_in)}}
   write_port_1 {{g_bank\[1\]\.u_bank\.u_ram\.u_macro$} {^(waddr_in|wmask_in)}}
   write_port_2 {{g_bank\[2\]\.u_bank\.u_ram\.u_macro$} {^(waddr_in|wmask_in)}}
   write_port_3 {{g_bank\[3\]\.u_bank\.u_ram\.u_macro$} {^(waddr_in|wmask_in)}}
   alloc_ready {{u_allocator\.alloc_ready_reg$}}
+  write_mask {{u_allocator\.write_mask\[\d\]_reg$}}
+  clear_depth {{u_allocator\.clear_depth\[\d\]_reg$}}
 }
