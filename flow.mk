@@ -91,16 +91,21 @@ pdn: $(BUILD_DIR)/2_pdn.odb
 
 # PLACEMENT
 # The spare fabric is laid out after global placement and before the scan
-# stitch, so that its flops join the chains.
+# stitch, so that its flops join the chains. The slice then names the stage
+# hold's nets, which its repairs hold to the setup reserve.
 $(KEYS)/place.key: $(KEYS)/pdn.key FORCE
-	$(call stage_key,$(CONSTRAINTS) flow/common.tcl flow/place.tcl flow/scan.py flow/spares.py flow/repair.tcl flow/image.py $(SETTINGS) $(BLOCK_VIEWS))
+	$(call stage_key,$(CONSTRAINTS) flow/common.tcl flow/place.tcl flow/scan.py flow/spares.py flow/reserve_nets.py \
+	  flow/netsim.py flow/repair.tcl flow/image.py $(SETTINGS) $(BLOCK_VIEWS))
 
 $(BUILD_DIR)/3_place.odb: $(KEYS)/place.key | $(BUILD_DIR)/2_pdn.odb
 	$(call logged,3_1_global,$(OPENROAD) flow/place.tcl)
 	$(call logged,3_2_spares,$(OPENDB_PYTHON) flow/spares.py $(BUILD_DIR)/3_1_global.odb $(BUILD_DIR)/3_2_spares.odb)
 	$(call logged,3_3_scan,$(OPENDB_PYTHON) flow/scan.py stitch $(BUILD_DIR)/3_2_spares.odb $(BUILD_DIR)/3_3_scan.odb)
-	$(call logged,3_4_repair,$(OPENROAD) flow/repair.tcl)
-	$(call logged,3_5_image,klayout -zz -r flow/image.py -rd shapes=$(BUILD_DIR)/3_place.shapes \
+ifeq ($(LEVEL),sb_slice)
+	$(call logged,3_4_reserve,$(OPENDB_PYTHON) flow/reserve_nets.py $(BUILD_DIR)/3_3_scan.odb $(BUILD_DIR)/reserve_stage_hold.txt)
+endif
+	$(call logged,3_5_repair,$(OPENROAD) flow/repair.tcl)
+	$(call logged,3_6_image,klayout -zz -r flow/image.py -rd shapes=$(BUILD_DIR)/3_place.shapes \
 	  -rd png=$(BUILD_DIR)/reports/place.png $(IMAGE_OPTIONS))
 
 place: $(BUILD_DIR)/3_place.odb

@@ -240,5 +240,56 @@ register with a valid bit and a load enable, which the lookup bypass and the
 clear engine already compare against while it is valid; the write-port
 priority is one select term per bank; the draining count is a register that
 drives ``clear_depth``; and the allocation stage can already hold, with its
-queue behind it. Spare gates are placed beside the four write-port muxes and
-the ``alloc_ready`` register.
+queue behind it.
+
+Spare-cell fabric
+-----------------
+
+From release 1.1 both levels carry a fabric of spare cells, so that a later
+change can be made with metal and via layers alone. The fabric is laid out
+after global placement and before the scan stitch (``flow/spares.py``), and
+its size is set in the SPARES section of each level's settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - where
+   * - full
+     - a tie cell per polarity, two each of INVx1, NAND2x1 and NOR2x1, NAND2x2,
+       NOR2x2, AO21x1, OA21x2, XOR2x1, BUFx4 and two SDFHx1 (16 cells)
+     - slice: a 7 x 4 grid of 18.6 x 16.3 um over the core, points on a macro
+       moved to the nearest row; top: two staggered rows along the spine,
+       32.6 um apart in a row
+   * - fast
+     - a full group and SLVT versions of the NAND2x2 and NOR2x2 select gates
+       (18 cells)
+     - slice: at each write port's select drivers, at ``alloc_ready`` and
+       among the allocator's write-mask and clear-depth registers
+   * - small
+     - the two ties, INVx1, NAND2x1 and BUFx4 (5 cells)
+     - top: ten a row in the north and south port rows, 55.6 um apart
+
+A grid point inside a bank fence puts its group in that fence. Where a cell
+is still more than 18 um from a full or fast group after global placement, a
+further full group goes at the middle of the cells out of reach, which leaves
+2 um of the 20 um reach for legalization. At the top the same rule holds the
+spine to 28 um of the 30 um reach.
+
+Gate inputs are tied through the group's own tie cells (NAND2, AO21 and OA21
+inputs high, the others low), their outputs are left open, and gates and
+ties are dont_touch. The flops take D from the low tie, SE from ``scan_en``
+and CLK from the functional clock of the flops around them, so the stitch
+puts them on the chains and the tree builder balances them. The clock tree's
+repair stage then makes them dont_touch. A later change that takes a flop
+rewires only its D and its output loads. The starting utilization is
+measured before the fabric, which adds about 1.6% of the slice's cell area.
+
+The paths that the known changes lengthen are closed at SS with a setup
+reserve of 25 ps over the plain margin: the stage hold from the free-token
+count, each write port's select from the allocator's write registers to the
+macro's write pins and write clock gate, and ``alloc_ready``'s register. The
+flow's repairs see them as max delay exceptions of the period less the
+reserve (``reserve_paths`` in the slice's settings). The constraints of
+sign-off and of the hand-off views do not hold them.

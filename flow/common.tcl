@@ -130,21 +130,60 @@ proc match_pins {pattern} {
   return $pins
 }
 
+# A path set is given by pin patterns (from, to, through) or by a file of the
+# build that names through pins, one "instance pin" a line. A listed pin that
+# repair has taken away is left out and counted.
+proc reserve_options {spec} {
+  global build
+  set options {}
+  set missing 0
+  foreach {side pattern} $spec {
+    if {$pattern eq ""} {
+      continue
+    }
+    if {$side eq "through_file"} {
+      if {![file exists $build/$pattern]} {
+        error "no $build/$pattern"
+      }
+      set pins {}
+      set stream [open $build/$pattern]
+      foreach line [split [read $stream] \n] {
+        if {[llength $line] == 2} {
+          set found [get_pins -quiet [lindex $line 0]/[lindex $line 1]]
+          if {$found eq ""} {
+            incr missing
+          } else {
+            lappend pins $found
+          }
+        } elseif {[string trim $line] ne ""} {
+          error "$pattern: unread line $line"
+        }
+      }
+      close $stream
+      set side through
+    } else {
+      set pins [match_pins $pattern]
+    }
+    if {[llength $pins] == 0} {
+      error "$side $pattern matches no pin"
+    }
+    lappend options -$side $pins
+  }
+  return [list $options $missing]
+}
+
 proc reserve_setup {} {
   global setup_reserve reserve_paths clock_period
   if {![info exists setup_reserve]} {
     return
   }
   foreach {name spec} $reserve_paths {
-    set options {}
-    foreach {side pattern} $spec {
-      if {$pattern ne ""} {
-        set pins [match_pins $pattern]
-        if {[llength $pins] == 0} {
-          fail "reserve $name: $side $pattern matches no pin"
-        }
-        lappend options -$side $pins
-      }
+    if {[catch {reserve_options $spec} result]} {
+      fail "reserve $name: $result"
+    }
+    lassign $result options missing
+    if {$missing > 0} {
+      puts "reserve $name: $missing listed pins are gone"
     }
     set_max_delay [expr {$clock_period - $setup_reserve}] {*}$options
   }

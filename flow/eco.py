@@ -1,7 +1,4 @@
-import glob
-import gzip
 import os
-import random
 import re
 import sys
 
@@ -11,12 +8,12 @@ from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import level  # noqa: E402
+import netsim  # noqa: E402
 
 BUFFER = re.compile(r"^BUFx\w+_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"^SDFHx\d_ASAP7_75t_(R|L|SL)$")
 WRITE_PINS = re.compile(r"^(wen_in|waddr_in|wdata_in|wmask_in)")
 CLEAR_SIDE = re.compile(r"^(u_clear|u_allocator)\.")
-WIDTH = 4096                               # patterns a simulation runs at once
 SPARE_REACH = 15.0                         # um from the middle of a gate's pins to a spare it may use
 
 config = level.load()
@@ -97,68 +94,13 @@ def through_buffers_back(net):
         net = source.getInst().findITerm("A").getNet()
 
 
-# LIBERTY FUNCTIONS
-def liberty_functions():
-    functions = {}
-    pattern = re.compile(r'\bcell\s*\(\s*"?(\w+)"?\s*\)|\bpin\s*\(\s*"?(\w+)"?\s*\)|\bfunction\s*:\s*"([^"]*)"')
-    for path in glob.glob(os.path.join(config["lib_dir"], "asap7sc7p5t_*_SS_nldm_*.lib*")):
-        if not re.search(r"_(AO|OA|INVBUF|SIMPLE)_(RVT|LVT|SLVT)_", path):
-            continue
-        with (gzip.open(path, "rt") if path.endswith(".gz") else open(path)) as stream:
-            text = stream.read()
-        cell = pin = None
-        for match in pattern.finditer(text):
-            if match.group(1):
-                cell = match.group(1)
-            elif match.group(2):
-                pin = match.group(2)
-            else:
-                python = match.group(3).replace("!", "~").replace("*", "&").replace("+", "|")
-                if python.strip() == "1":
-                    python = "-1"
-                functions.setdefault(cell, {})[pin] = compile(python, cell, "eval")
-    return functions
-
-
-FUNCTIONS = liberty_functions()
-MASK = (1 << WIDTH) - 1
-
-
 # SIMULATION
-# Random patterns on every register, macro and port, evaluated through the
-# logic in between. It serves to find nets by their function and to read how
-# a net depends on another, never as the proof, which sign-off's equivalence
-# check gives.
-class Simulation:
-    def __init__(self, seed, forced=None):
-        self.seed = seed
-        self.values = {}
-        self.forced = forced or {}
-
-    def value(self, net):
-        key = net.getId()
-        if key in self.forced:
-            return self.forced[key]
-        if key not in self.values:
-            source = driver(net)
-            master = source.getInst().getMaster() if source is not None else None
-            function = FUNCTIONS.get(master.getName(), {}).get(source.getMTerm().getName()) if master else None
-            if function is None:
-                self.values[key] = random.Random(self.seed * 1000003 + key).getrandbits(WIDTH)
-            else:
-                inputs = {iterm.getMTerm().getName(): self.value(iterm.getNet())
-                          for iterm in source.getInst().getITerms()
-                          if iterm.isInputSignal() and iterm.getNet() is not None}
-                self.values[key] = eval(function, {}, inputs) & MASK
-        return self.values[key]
-
-    def register(self, instance):
-        """The register's state, the complement of its QN."""
-        return ~self.value(pin_net(instance, "QN")) & MASK
+FUNCTIONS = netsim.liberty_functions(config["lib_dir"])
+MASK = netsim.MASK
 
 
-# Cones are evaluated recursively, some of them through long buffer chains.
-sys.setrecursionlimit(20000)
+def Simulation(seed, forced=None):
+    return netsim.Simulation(FUNCTIONS, seed, forced)
 
 
 # EDITS
@@ -185,15 +127,23 @@ def new_net(name):
     return odb.dbNet_create(block, escaped(name))
 
 
-def pin_middle(nets):
+def pin_middle(nets, depth=2):
     """The middle of the placed cells on the nets, or None. A net with many
-    pins counts by its driver alone."""
+    pins counts by its driver alone. Where only new cells, not yet placed, are
+    on the nets, the nets of those cells count instead."""
     points = []
+    unplaced = []
     for net in nets:
         if net.getSigType() == "CLOCK":
             continue
         iterms = net.getITerms() if net.getITermCount() <= 16 else [driver(net)] if driver(net) else []
         points += [iterm.getInst().getLocation() for iterm in iterms if iterm.getInst().isPlaced()]
+        unplaced += [iterm.getInst() for iterm in iterms if not iterm.getInst().isPlaced()]
+    if not points and unplaced and depth > 0:
+        further = {iterm.getNet().getId(): iterm.getNet() for cell in unplaced for iterm in cell.getITerms()
+                   if iterm.getNet() is not None and iterm.getSigType() == "SIGNAL"
+                   and iterm.getNet().getId() not in {net.getId() for net in nets}}
+        return pin_middle(list(further.values()), depth - 1)
     if not points:
         return None
     return sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points)
@@ -598,40 +548,11 @@ gate("u_allocator.eco_write_held_n", "NOR2x1_ASAP7_75t_R", {"A": held_low, "B": 
 # with it and take write_held.
 note("stage hold")
 free_count = [inst(f"u_allocator.free_count[{k}]_reg") for k in range(7)]
-count_nets = [pin_net(flop, "QN") for flop in free_count]
-patterns = list(range(128)) * (WIDTH // 128)
-forced = {}
-for k, net in enumerate(count_nets):
-    forced[net.getId()] = sum(1 << i for i, p in enumerate(patterns) if not (p >> k) & 1)
-exhaustive = Simulation(2, forced)
-zero_expected = sum(1 << i for i, p in enumerate(patterns) if p == 0)
-zero = None
-frontier = [iterm.getInst() for net in count_nets for iterm in loads(net)]
-for depth in range(4):
-    following = []
-    for cell in frontier:
-        net = output_net(cell)
-        if net is None or cell.getMaster().isSequential():
-            continue
-        if exhaustive.value(net) == zero_expected:
-            zero = net
-            break
-        following += [iterm.getInst() for iterm in loads(net)]
-    if zero is not None:
-        break
-    frontier = following
+zero, hold_nets = netsim.stage_hold(block, FUNCTIONS, [pin_net(flop, "QN") for flop in free_count])
 if zero is None:
     fail("no net of the free_count registers is their zero test")
 note(f" free_count == 0 is {zero.getName()}")
 
-hold_nets = []
-for iterm in loads(zero):
-    cell = iterm.getInst()
-    net = output_net(cell)
-    while len(loads(net)) == 1 and not BUFFER.match(loads(net)[0].getInst().getMaster().getName()) \
-            and not loads(net)[0].getInst().getMaster().isSequential():
-        net = output_net(loads(net)[0].getInst())
-    hold_nets.append(net)
 for index, net in enumerate(hold_nets):
     low = Simulation(3, {zero.getId(): 0}).value(net)
     high = Simulation(3, {zero.getId(): MASK}).value(net)
@@ -713,34 +634,21 @@ connect(port_buffer, "A", token_valid)
 
 # DEAD LOGIC
 # Buffers that only carried write_valid to the port are left without loads.
-removed = []
-
-
-def sweep(net):
-    while not loads(net) and not list(net.getBTerms()):
-        source = driver(net)
-        cell = source.getInst() if source is not None else None
-        if cell is not None and (cell.getName().startswith("spare_") or cell in new_cells
-                                 or source.getMTerm().getName() not in FUNCTIONS.get(cell.getMaster().getName(), {})):
-            return
-        touched.pop(net.getName(), None)
-        odb.dbNet_destroy(net)
-        if cell is None:
-            return
-        inputs = [iterm.getNet() for iterm in cell.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None]
-        removed.append(f"{plain(cell.getName())} ({cell.getMaster().getName().split('_')[0]})")
-        odb.dbInst_destroy(cell)
-        for other in inputs:
-            touched[other.getName()] = other
-            sweep(other)
-        return
-
-
+# They stay in place with their outputs open, as a change on the metal layers
+# alone would leave them, and no base cell is removed.
+left_open = []
 for name in list(touched):
     net = block.findNet(name)
-    if net is not None and net.getSigType() not in ("POWER", "GROUND"):
-        sweep(net)
-note(f"removed without loads: {', '.join(removed) if removed else 'none'}")
+    if net is None or net.getSigType() in ("POWER", "GROUND") or loads(net) or list(net.getBTerms()):
+        continue
+    source = driver(net)
+    cell = source.getInst() if source is not None else None
+    if cell is None or cell.getName().startswith("spare_") or cell in new_cells:
+        continue
+    touched.pop(name)
+    odb.dbNet_destroy(net)
+    left_open.append(f"{plain(cell.getName())} ({cell.getMaster().getName().split('_ASAP7')[0]})")
+note(f"left with the output open: {', '.join(left_open) if left_open else 'none'}")
 
 # Tie nets that still hold spares stay untouchable.
 for net in block.getNets():

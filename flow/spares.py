@@ -185,21 +185,21 @@ class Fabric:
                 if inst.isPlaced() and not inst.getMaster().isBlock() and inst.getMaster().getType() == "CORE"
                 and not inst.getName().startswith("spare_") and not inst.getMaster().getName().startswith("TAPCELL")]
 
-    def out_of_reach(self, cells, reach, kinds):
-        centres = [(x, y) for _, kind, x, y in self.groups if kind in kinds]
-        far = []
-        for inst in cells:
-            box = inst.getBBox()
-            cx, cy = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
-            if not centres or min(abs(cx - x) + abs(cy - y) for x, y in centres) > reach:
-                far.append((cx, cy))
-        return far
+    @staticmethod
+    def centres(cells):
+        return [((inst.getBBox().xMin() + inst.getBBox().xMax()) // 2, (inst.getBBox().yMin() + inst.getBBox().yMax()) // 2)
+                for inst in cells]
 
-    def fill_reach(self, cells, reach, kind):
-        """Adds groups until every cell is in reach: each at the middle of the
-        out-of-reach cells around the first one left."""
+    def out_of_reach(self, points, reach, kinds):
+        centres = [(x, y) for _, kind, x, y in self.groups if kind in kinds]
+        return [(px, py) for px, py in points
+                if not centres or min(abs(px - x) + abs(py - y) for x, y in centres) > reach]
+
+    def fill_reach(self, points, reach, kind):
+        """Adds groups until every point is in reach: each at the middle of the
+        out-of-reach points around the first one left."""
         for _ in range(200):
-            far = self.out_of_reach(cells, reach, {kind})
+            far = self.out_of_reach(points, reach, {kind})
             if not far:
                 return
             x0, y0 = far[0]
@@ -274,7 +274,7 @@ def grid_layout(fabric, config):
         point = fabric.on_rows(x, y)
         fabric.add_group("fast", point[0], point[1], f"dense at {anchor}, beside {matched} cells")
 
-    fabric.fill_reach(fabric.std_cells(), fabric.units(config.number("spare_reach")), "full")
+    fabric.fill_reach(fabric.centres(fabric.std_cells()), fabric.units(config.number("spare_reach")), "full")
 
 
 def spine_layout(fabric, config):
@@ -308,8 +308,19 @@ def spine_layout(fabric, config):
             point = fabric.on_rows(x, y)
             fabric.add_group("small", point[0], point[1], f"{name} port row column {i}")
 
+    # The port buffers come after the fabric and stand at their pins, so the
+    # pins on the spine's edge count as cells too.
     spine = [inst for inst in fabric.std_cells() if south <= inst.getBBox().yMin() and inst.getBBox().yMax() <= north]
-    fabric.fill_reach(spine, fabric.units(config.number("spare_reach")), "full")
+    pins = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        box = bterm.getBBox()
+        x = min(max((box.xMin() + box.xMax()) // 2, core.xMin()), core.xMax() - 1)
+        y = (box.yMin() + box.yMax()) // 2
+        if south <= y <= north:
+            pins.append((x, y))
+    fabric.fill_reach(fabric.centres(spine) + pins, fabric.units(config.number("spare_reach")), "full")
 
 
 def main():

@@ -94,11 +94,12 @@ def check_slice(block, config):
     check("outline", abs(width - config.number("core_width")) < 0.06
           and abs(height - config.number("core_height")) < 0.28 and abs(width / height - 2.0) < 0.02,
           f"core {width:.3f} x {height:.3f} um")
-    start = [inst for inst in insts if inst.getSourceType() != "TIMING"]
+    # The spare fabric comes on top of the starting utilization.
+    start = [inst for inst in insts if inst.getSourceType() != "TIMING" and not inst.getName().startswith("spare_g")]
     utilization = sum(inst.getMaster().getArea() for inst in start) / core.area()
     target = config.number("start_utilization")
     check("utilization", abs(utilization - target) <= 0.03,
-          f"{utilization:.3f} at the start of placement, target {target:.2f}")
+          f"{utilization:.3f} at the start of placement before spares, target {target:.2f}")
 
     # MACROS
     halo_y = round(config.number("macro_halo_y") * dbu)

@@ -49,21 +49,11 @@ if {[file exists $spef]} {
 
 # PATHS
 foreach {name spec} $reserve_paths {
-  set options {}
-  set missing {}
-  foreach {side pattern} $spec {
-    if {$pattern ne ""} {
-      set pins [match_pins $pattern]
-      if {[llength $pins] == 0} {
-        lappend missing $side
-      }
-      lappend options -$side $pins
-    }
-  }
-  if {[llength $missing] > 0} {
-    row slice_reserve_$name "no pin matches the $missing pattern" $limit 0
+  if {[catch {reserve_options $spec} result]} {
+    row slice_reserve_$name $result $limit 0
     continue
   }
+  lassign $result options missing
   set ends [find_timing_paths {*}$options -path_delay max -group_path_count 1 -sort_by_slack]
   if {[llength $ends] == 0} {
     row slice_reserve_$name "no timed path" $limit 0
@@ -76,7 +66,8 @@ foreach {name spec} $reserve_paths {
     continue
   }
   set endpoint [get_full_name [get_property $worst endpoint]]
-  row slice_reserve_$name [format "%.1f ps to %s (%s)" $slack $endpoint $parasitics] $limit \
-    [expr {$slack >= $setup_reserve}]
+  set gone [expr {$missing > 0 ? ", $missing listed through pins gone" : ""}]
+  row slice_reserve_$name [format "%.1f ps to %s (%s%s)" $slack $endpoint $parasitics $gone] $limit \
+    [expr {$slack >= $setup_reserve && $missing == 0}]
 }
 write_rows

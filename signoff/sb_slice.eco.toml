@@ -15,14 +15,11 @@ gds = "build/$rev/sb_slice/final.gds"
 
 # FROZEN
 # Placement and the clock tree stay as routed in the base revision. The new
-# registers join clock leaves, and a buffer that only carried write_valid to
-# alloc_token_valid is removed.
+# registers are spare flops of the fabric, already on leaves of the tree, and
+# the buffers that the ECO leaves without loads stay in place.
 [frozen]
 start = "build/sb_slice/5_3_route_repair.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_allocator.clear_backlog_reg", "u_allocator.hold_mask[0]_reg", "u_allocator.hold_mask[1]_reg",
-          "u_allocator.hold_mask[2]_reg", "u_allocator.hold_mask[3]_reg", "place2701"]
-reason = "the ECO revision adds the clear backlog and hold mask registers on existing leaves of the tree, and alloc_token_valid no longer takes write_valid through place2701"
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -84,13 +84,14 @@ set macro_derate_late 1.10
 
 # SETUP RESERVE
 # Paths that the known changes lengthen are closed with 25 ps more than the
-# plain margin, for a gate and a few microns of wire to a spare: the stage
-# hold from the free-token count, each write port's select from the
-# allocator's write registers to the macro's write pins and write clock gate,
-# and alloc_ready's register. Patterns match instance/pin names.
+# plain margin, for a gate and a few microns of wire to a spare: every path
+# through the stage hold's nets (found after the stitch as the ECO finds them,
+# flow/reserve_nets.py), each write port's select from the allocator's write
+# registers to the macro's write pins and write clock gate, and alloc_ready's
+# register. Patterns match instance/pin names.
 set setup_reserve 25                       ;# ps
 set reserve_paths {
-  stage_hold {from {^u_allocator\.free_count\[\d+\]_reg/CLK$} to {}}
+  stage_hold {through_file reserve_stage_hold.txt}
   write_port_0 {from {^u_allocator\.(write_valid|write_mask\[0\])_reg/CLK$}
                 to {^g_bank\[0\]\.u_bank\.u_ram\.(u_macro/w(en|addr|data|mask)_in|u_write_gate\..*/ENA$)}}
   write_port_1 {from {^u_allocator\.(write_valid|write_mask\[1\])_reg/CLK$}
