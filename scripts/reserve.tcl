@@ -49,11 +49,11 @@ if {[file exists $spef]} {
 
 # PATHS
 foreach {name spec} $reserve_paths {
-  if {[catch {reserve_options $spec} result]} {
-    row slice_reserve_$name $result $limit 0
+  if {[catch {reserve_options $spec} found]} {
+    row slice_reserve_$name $found $limit 0
     continue
   }
-  lassign $result options missing
+  lassign $found options missing
   set ends [find_timing_paths {*}$options -path_delay max -group_path_count 1 -sort_by_slack]
   if {[llength $ends] == 0} {
     row slice_reserve_$name "no timed path" $limit 0
