@@ -105,6 +105,27 @@ proc free_scan_enable {} {
   set_input_delay 0 -clock [get_clocks $clock_port] $port
 }
 
+# HOLD REPAIR BESIDE THE SPARE FLOPS
+# A spare flop is dont_touch after the clock tree, and the hold repair stops
+# (RSZ-3009) when a hold buffer belongs in front of its SI. The spare flops
+# are freed for the hold repair alone, and must keep their masters.
+proc repair_hold {args} {
+  set freed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_g* [$inst getName]] && [$inst isDoNotTouch] && [[$inst getMaster] isSequential]} {
+      lappend freed $inst [[$inst getMaster] getName]
+      $inst setDoNotTouch 0
+    }
+  }
+  repair_timing -hold {*}$args
+  foreach {inst master} $freed {
+    if {[[$inst getMaster] getName] ne $master} {
+      fail "hold repair changed spare flop [$inst getName] to [[$inst getMaster] getName]"
+    }
+    $inst setDoNotTouch 1
+  }
+}
+
 # SETUP RESERVE
 # The paths that later metal-only changes will lengthen are closed with a
 # reserve: the flow's repairs see them as max delay exceptions of the period

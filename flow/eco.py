@@ -127,28 +127,6 @@ def new_net(name):
     return odb.dbNet_create(block, escaped(name))
 
 
-def pin_middle(nets, depth=2):
-    """The middle of the placed cells on the nets, or None. A net with many
-    pins counts by its driver alone. Where only new cells, not yet placed, are
-    on the nets, the nets of those cells count instead."""
-    points = []
-    unplaced = []
-    for net in nets:
-        if net.getSigType() == "CLOCK":
-            continue
-        iterms = net.getITerms() if net.getITermCount() <= 16 else [driver(net)] if driver(net) else []
-        points += [iterm.getInst().getLocation() for iterm in iterms if iterm.getInst().isPlaced()]
-        unplaced += [iterm.getInst() for iterm in iterms if not iterm.getInst().isPlaced()]
-    if not points and unplaced and depth > 0:
-        further = {iterm.getNet().getId(): iterm.getNet() for cell in unplaced for iterm in cell.getITerms()
-                   if iterm.getNet() is not None and iterm.getSigType() == "SIGNAL"
-                   and iterm.getNet().getId() not in {net.getId() for net in nets}}
-        return pin_middle(list(further.values()), depth - 1)
-    if not points:
-        return None
-    return sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points)
-
-
 # SPARES
 # A gate or flop is taken from the spare fabric when a free spare of its
 # function, at least its drive and at least its threshold speed lies within
@@ -248,36 +226,87 @@ def supplies(instance):
 
 
 def gate(name, master_name, inputs, output, spot=None, reason=None):
-    """A spare of the fabric near the gate's pins if a suitable one is left, else a
-    new cell named NAME, which is placed at SPOT if one is given and else among
-    its pins."""
-    middle = spot or pin_middle(list(inputs.values()) + [output])
-    cell = None
-    if reason is None:
-        cell, reason = spare(master_name, middle, plain(name))
+    """A new cell named NAME, placed at SPOT if one is given. Once every edit
+    is made, a spare of the fabric takes its place where one is suitable
+    (spares_for_gates)."""
+    master = db.findMaster(master_name)
+    if master is None:
+        fail(f"no master {master_name}")
+    cell = odb.dbInst_create(block, master, escaped(name))
     if cell is None:
-        master = db.findMaster(master_name)
-        if master is None:
-            fail(f"no master {master_name}")
-        cell = odb.dbInst_create(block, master, escaped(name))
-        if cell is None:
-            fail(f"instance {name} exists already")
-        cell.setSourceType("NETLIST")
-        supplies(cell)
-        new_cells.append(cell)
+        fail(f"instance {name} exists already")
+    cell.setSourceType("NETLIST")
+    supplies(cell)
+    new_cells.append(cell)
+    if reason is not None:
         new_reasons[plain(name)] = (master_name.split("_ASAP7")[0], reason)
-        if spot is not None:
-            cell.setLocation(*spot)
-            cell.setPlacementStatus("PLACED")
-            spotted.add(cell.getId())
+    if spot is not None:
+        cell.setLocation(*spot)
+        cell.setPlacementStatus("PLACED")
+        spotted.add(cell.getId())
     for pin, net in inputs.items():
         connect(cell, pin, net)
     out_pin = [m.getName() for m in cell.getMaster().getMTerms()
                if m.getSigType() == "SIGNAL" and m.getIoType() == "OUTPUT"][0]
     connect(cell, out_pin, output)
-    kind = f"new, {reason}" if cell in new_cells else "spare"
-    note(f"  {plain(cell.getName())} ({cell.getMaster().getName().split('_ASAP7')[0]}, {kind}) drives {plain(output.getName())}")
+    note(f"  {plain(cell.getName())} ({master_name.split('_ASAP7')[0]}) drives {plain(output.getName())}")
     return cell
+
+
+def wanted_place(cell):
+    """Where a new gate belongs: its spot, or the middle of the placed cells
+    on its nets, its loads included, ignoring nets with many pins."""
+    if cell.getId() in spotted:
+        return cell.getLocation()
+    points = []
+    for iterm in cell.getITerms():
+        net = iterm.getNet()
+        if net is None or iterm.getSigType() != "SIGNAL" or net.getITermCount() > 16 or net.getSigType() == "CLOCK":
+            continue
+        points += [other.getInst().getLocation() for other in net.getITerms()
+                   if other.getInst().getId() != cell.getId() and other.getInst().isPlaced()]
+    if not points:
+        return None
+    return sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points)
+
+
+def spares_for_gates():
+    """Each new gate, once its loads are known, goes to the nearest suitable
+    spare of the fabric within reach of where it belongs. A gate that stays new
+    is put there for now, so that the gates after it can be judged too."""
+    pending = [cell for cell in new_cells if not SCAN_FLOP.match(cell.getMaster().getName())
+               and plain(cell.getName()) not in new_reasons]
+    while pending:
+        ready = [(cell, wanted_place(cell)) for cell in pending]
+        ready = [(cell, point) for cell, point in ready if point is not None]
+        if not ready:
+            for cell in pending:
+                new_reasons[plain(cell.getName())] = (cell.getMaster().getName().split("_ASAP7")[0],
+                                                       "reach (no placed cell on its nets)")
+            return
+        for cell, point in ready:
+            pending.remove(cell)
+            name = plain(cell.getName())
+            master_name = cell.getMaster().getName()
+            chosen, reason = spare(master_name, point, name)
+            if chosen is None:
+                new_reasons[name] = (master_name.split("_ASAP7")[0], reason)
+                if cell.getId() not in spotted:
+                    cell.setLocation(*point)
+                    cell.setPlacementStatus("PLACED")
+                continue
+            for iterm in list(cell.getITerms()):
+                net = iterm.getNet()
+                if net is None or iterm.getSigType() in ("POWER", "GROUND"):
+                    continue
+                pin = iterm.getMTerm().getName()
+                iterm.disconnect()
+                connect(chosen, pin, net)
+            note(f"  {name} ({master_name.split('_ASAP7')[0]}) is {plain(chosen.getName())} "
+                 f"({chosen.getMaster().getName().split('_ASAP7')[0]}), {distance(chosen, point):.1f} um from its place")
+            new_cells.remove(cell)
+            spotted.discard(cell.getId())
+            odb.dbInst_destroy(cell)
 
 
 def move_loads(iterms, net):
@@ -631,6 +660,10 @@ gate("u_allocator.eco_alloc_token_valid", "NOR2x1_ASAP7_75t_R",
      {"A": pin_net(write_valid_reg, "QN"), "B": pin_net(inst("u_allocator.issue_done_valid_reg"), "QN")},
      token_valid)
 connect(port_buffer, "A", token_valid)
+
+# SPARES FOR THE NEW GATES
+note("spares")
+spares_for_gates()
 
 # DEAD LOGIC
 # Buffers that only carried write_valid to the port are left without loads.

@@ -56,10 +56,13 @@ proc path_cells {path_end} {
 
 set swapped 0
 while {[worst_slack -max -corner SS] < $setup_margin} {
+  # The path's cells are read before any other timing query, which frees
+  # the path (a segmentation fault in Path::vertex otherwise).
   set path_end [lindex [find_timing_paths -path_delay max -corner SS -group_path_count 1 -sort_by_slack] 0]
+  set cells [path_cells $path_end]
   set before [worst_slack -max -corner SS]
   set done 0
-  foreach cell [path_cells $path_end] {
+  foreach cell $cells {
     set master [get_property $cell ref_name]
     set twin [faster_twin $master]
     if {$twin eq "" || [[sta::sta_to_db_inst $cell] isDoNotTouch]} {
