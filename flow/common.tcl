@@ -105,11 +105,12 @@ proc free_scan_enable {} {
   set_input_delay 0 -clock [get_clocks $clock_port] $port
 }
 
-# HOLD REPAIR BESIDE THE SPARE FLOPS
-# A spare flop is dont_touch after the clock tree, and the hold repair stops
-# (RSZ-3009) when a hold buffer belongs in front of its SI. The spare flops
-# are freed for the hold repair alone, and must keep their masters.
-proc repair_hold {args} {
+# SPARE FLOPS IN THE REPAIRS
+# A spare flop is dont_touch once the clock tree is built, and a repair that
+# puts a buffer in front of one of its pins then stops (RSZ-3009 in hold
+# repair at SI, RSZ-3006 in repair_design at SE). The repairs after the tree
+# free the spare flops, which must come out with their own masters.
+proc free_spare_flops {} {
   set freed {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match spare_g* [$inst getName]] && [$inst isDoNotTouch] && [[$inst getMaster] isSequential]} {
@@ -117,10 +118,14 @@ proc repair_hold {args} {
       $inst setDoNotTouch 0
     }
   }
-  repair_timing -hold {*}$args
+  return $freed
+}
+
+proc fix_spare_flops {freed} {
   foreach {inst master} $freed {
     if {[[$inst getMaster] getName] ne $master} {
-      fail "hold repair changed spare flop [$inst getName] to [[$inst getMaster] getName]"
+      puts "spare flop [$inst getName] back from [[$inst getMaster] getName] to $master"
+      $inst swapMaster [[ord::get_db] findMaster $master]
     }
     $inst setDoNotTouch 1
   }

@@ -28,7 +28,7 @@ if {$repair_hold} {
   if {[llength $hold_cells] > 0} {
     unset_dont_use $hold_cells
   }
-  repair_hold -hold_margin $hold_margin -setup_margin 0
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
   set_dont_use $place_dont_use
 }
 

@@ -31,15 +31,17 @@ close $stream
 # REPAIR
 # Repair moves and adds cells, so their nets are routed again incrementally.
 global_route -start_incremental
+set freed [free_spare_flops]
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 if {$repair_hold} {
   if {[llength $hold_cells] > 0} {
     unset_dont_use $hold_cells
   }
-  repair_hold -hold_margin $hold_margin -setup_margin 0
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
   set_dont_use $place_dont_use
 }
+fix_spare_flops $freed
 legalize
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
 

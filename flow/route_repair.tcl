@@ -107,15 +107,17 @@ foreach net [$block getNets] {
 set setup_margin 5                         ;# ps
 set hold_margin 5                          ;# ps
 global_route -start_incremental
+set freed [free_spare_flops]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 if {$repair_hold} {
   if {[llength $hold_cells] > 0} {
     unset_dont_use $hold_cells
   }
-  repair_hold -hold_margin $hold_margin -setup_margin 0
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
   set_dont_use $place_dont_use
 }
+fix_spare_flops $freed
 
 # LEGALIZATION
 # Every cell that kept its layout is locked, so that only new and resized
