@@ -201,7 +201,7 @@ test or run that covers the fix, and says where that is still to come.
        and the stitch puts them on the chains by location, with their scan
        enable on ``scan_en``.
      - CI floorplan check of the placed slice; scan flush of both levels
-       and revisions (runs slice-12, top-16, eco-slice-8, eco-top-3)
+       and revisions (runs slice-13, top-17, eco-slice-10, eco-top-3)
    * - DR-19
      - high
      - Every spare is dont_touch from the start, flops included. The tree

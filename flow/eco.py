@@ -472,18 +472,34 @@ def take_spare_flop(name, d_net, qn_net, spot):
         return None, f"reach (nearest free SDFH {min(distance(cell, spot) for cell in flops):.1f} um)"
     flop = near[0]
     release(flop, plain(name))
-    chain_net = pin_net(flop, "QN")
-    for iterm in loads(chain_net):
-        connect(iterm.getInst(), iterm.getMTerm().getName(), qn_net)
-    for bterm in list(chain_net.getBTerms()):
-        bterm.disconnect()
-        bterm.connect(qn_net)
     connect(flop, "D", d_net)
-    connect(flop, "QN", qn_net)
-    touched.pop(chain_net.getName(), None)
-    odb.dbNet_destroy(chain_net)
+
+    # Where the chain goes on far from the flop, its QN keeps the chain's wire
+    # and the new loads hang on the group's buffer, so that they do not share
+    # that wire (slew 348 ps at SS on clear_backlog_n in run eco-slice-10).
+    group = re.match(r"^(spare_g\d+)_", flop.getName()).group(1)
+    chain_net = pin_net(flop, "QN")
+    chain_reach = max((distance(iterm.getInst(), flop.getLocation()) for iterm in loads(chain_net)), default=0.0)
+    buffer = None
+    if chain_reach > SPARE_REACH:
+        buffer = next((cell for cell in free_spares("BUF") if cell.getName().startswith(group + "_")), None)
+    if buffer is not None:
+        release(buffer, f"{plain(name)} output")
+        connect(buffer, "A", chain_net)
+        connect(buffer, "Y", qn_net)
+        how = f"its loads on {plain(buffer.getName())}, since its next flop is {chain_reach:.1f} um away"
+    else:
+        for iterm in loads(chain_net):
+            connect(iterm.getInst(), iterm.getMTerm().getName(), qn_net)
+        for bterm in list(chain_net.getBTerms()):
+            bterm.disconnect()
+            bterm.connect(qn_net)
+        connect(flop, "QN", qn_net)
+        touched.pop(chain_net.getName(), None)
+        odb.dbNet_destroy(chain_net)
+        how = f"its loads on the chain's net, whose next flop is {chain_reach:.1f} um away"
     note(f"  {plain(flop.getName())} (SDFHx1, spare) for {name}, {distance(flop, spot):.1f} um away, "
-         f"on clock leaf {pin_net(flop, 'CLK').getName()} and chain {chain_of(flop)}")
+         f"on clock leaf {pin_net(flop, 'CLK').getName()} and chain {chain_of(flop)}, {how}")
     return flop, None
 
 

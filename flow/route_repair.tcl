@@ -107,8 +107,11 @@ foreach net [$block getNets] {
 set setup_margin 5                         ;# ps
 set hold_margin 5                          ;# ps
 global_route -start_incremental
+# Slew is repaired with a margin, because sign-off's extraction read a slew
+# 3.7% over the limit on a net of 92 um that the router's own extraction
+# passed (g_bank[3].u_bank.c765/B, run slice-13).
 set freed [free_spare_flops]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 if {$repair_hold} {
   if {[llength $hold_cells] > 0} {

@@ -595,3 +595,94 @@ register-file landings are legal by themselves, setup +38.4 ps and hold
 both modes (setup +5.2 ps, hold +5.0 ps, across the slice edge hold at least
 31.6 ps), the scan flush of its six chains, four-state on the ECO RTL, and
 11 of 11 own targets.
+
+Release 1.1: the ECO on the spare fabric
+----------------------------------------
+
+The ECO stages ran again on the fabric of release 1.1 (``doc/plan.rst``,
+Spare-cell fabric), with the same RTL patch. The script now makes every gate
+first, then maps each to the nearest free spare of its function, at least its
+drive and at least its threshold speed within 15 um of the middle of all its
+connections, loads included. A flop takes the nearest free spare flop within
+15 um of the register it stands beside, which is already on a clock leaf and
+a chain, so only its D and its output loads change. The taken spares are
+listed in ``eco_spares.rpt``, and buffers that lose their loads stay in place
+with the output open, as a change on the metal layers alone would leave
+them. Three runs were made:
+
+* eco-slice-8, on slice-12, chose each spare when the gate was made, before
+  its loads existed. The hold-mask NOR2 came from a group 60 um from the
+  AND2s it drives, and the routed ECO missed setup by 67 ps. The touch-up
+  stage then crashed in ``Path::vertex`` (it read a path after a slack query
+  freed it). Both are mended.
+* eco-slice-9, on slice-12, with the mapping after the edits.
+* eco-slice-10, on slice-13, in the release build. The script made the same
+  choices as eco-slice-9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (eco-slice-7)
+     - release 1.1 (eco-slice-10)
+   * - gates from spares
+     - 3 (INVx1 of the write-port clusters)
+     - 15 (4 INVx1, 5 NOR2x2, 2 NOR2x1, 2 OA21x2, 1 BUFx4, 1 NOR2x2 for a NOR2x1)
+   * - flops from spares
+     - 0
+     - 5 (the four ``hold_mask`` registers and ``clear_backlog_reg``, 0.5 to 8.9 um away)
+   * - ties from spares
+     - 0
+     - 4 (the group's high tie for each bank's clear grant)
+   * - new cells
+     - 34, 5 of them flops
+     - 13, no flop
+   * - cells removed
+     - 1 (``place2701``)
+     - 0 (``place2701`` left with its output open)
+   * - threshold swaps of the touch-up
+     - 3
+     - 325
+   * - nets routed again
+     - 92
+     - 91
+
+The new cells and why no spare served:
+
+.. code-block:: text
+
+   u_allocator.eco_alloc_ready_next (OA211x2): master
+   u_allocator.eco_depth_below_3 (OA211x2): master
+   u_allocator.eco_depth_below_8 (AND4x1): master
+   u_allocator.eco_hold_mask_next_0 (AND2x2): master
+   u_allocator.eco_hold_mask_next_1 (AND2x2): master
+   u_allocator.eco_hold_mask_next_2 (AND2x2): master
+   u_allocator.eco_hold_mask_next_3 (AND2x2): master
+   u_allocator.eco_stage_advance_0 (AND2x2): master
+   u_allocator.eco_stage_hold_1 (OR2x2): master
+   u_allocator.eco_write_held (OR2x2): master
+   u_allocator.eco_write_held_banks_01 (OAI22x1): master
+   u_allocator.eco_write_held_banks_23 (OAI22x1): master
+   u_allocator.eco_write_valid_next_n (INVx2): drive
+
+Twelve are functions that the groups do not hold (AND2, OR2, OAI22, AND4 and
+OA211), and the INVx2 needs more drive than the groups' INVx1. None failed on
+reach: every function that the fabric holds was found within 15 um.
+
+The swaps are a matter of timing. Before the touch-up the routed ECO missed
+setup by 60.3 ps, on a path that the reserve does not cover: the new
+``write_held`` term starts at ``u_clear.request_mask[3]_reg``, whose QN
+drives 17.5 fF (189 ps), and runs through the OAI22x1 (130 ps) and the OR2x2
+(93 ps, over about 25 um to the stage-hold gate) into the issue-side hold net.
+It reaches that net 72 ps after the base hold did, and the base's paths
+through the hold nets had 51.4 ps (slice-13):
+
+.. code-block:: text
+
+   before: setup -60.26 ps at SS, hold 5.27 ps at FF
+   after 325 swaps: setup 2.05 ps at SS, hold 5.27 ps at FF
+
+A change made with metal and vias alone could not make these swaps. For the
+next job this means that the ``write_held`` term must be built nearer the
+hold gate and from stronger spares (x2 NAND2 and NOR2 in place of the OAI22
+and OR2), or that the stage hold needs about 75 ps of reserve, not 25.
