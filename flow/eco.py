@@ -459,6 +459,10 @@ def chain_of(cell):
     fail(f"no scan input behind {plain(cell.getName())}")
 
 
+taken_flops = []
+FAR_LOAD = 30.0                            # um from a spare flop to a load that its x1 QN should not drive
+
+
 def take_spare_flop(name, d_net, qn_net, spot):
     """The nearest free spare flop within reach, which is already on a clock leaf
     and a chain: only its D and its output loads change. QN moves to the new
@@ -474,32 +478,18 @@ def take_spare_flop(name, d_net, qn_net, spot):
     release(flop, plain(name))
     connect(flop, "D", d_net)
 
-    # Where the chain goes on far from the flop, its QN keeps the chain's wire
-    # and the new loads hang on the group's buffer, so that they do not share
-    # that wire (slew 348 ps at SS on clear_backlog_n in run eco-slice-10).
-    group = re.match(r"^(spare_g\d+)_", flop.getName()).group(1)
     chain_net = pin_net(flop, "QN")
-    chain_reach = max((distance(iterm.getInst(), flop.getLocation()) for iterm in loads(chain_net)), default=0.0)
-    buffer = None
-    if chain_reach > SPARE_REACH:
-        buffer = next((cell for cell in free_spares("BUF") if cell.getName().startswith(group + "_")), None)
-    if buffer is not None:
-        release(buffer, f"{plain(name)} output")
-        connect(buffer, "A", chain_net)
-        connect(buffer, "Y", qn_net)
-        how = f"its loads on {plain(buffer.getName())}, since its next flop is {chain_reach:.1f} um away"
-    else:
-        for iterm in loads(chain_net):
-            connect(iterm.getInst(), iterm.getMTerm().getName(), qn_net)
-        for bterm in list(chain_net.getBTerms()):
-            bterm.disconnect()
-            bterm.connect(qn_net)
-        connect(flop, "QN", qn_net)
-        touched.pop(chain_net.getName(), None)
-        odb.dbNet_destroy(chain_net)
-        how = f"its loads on the chain's net, whose next flop is {chain_reach:.1f} um away"
+    for iterm in loads(chain_net):
+        connect(iterm.getInst(), iterm.getMTerm().getName(), qn_net)
+    for bterm in list(chain_net.getBTerms()):
+        bterm.disconnect()
+        bterm.connect(qn_net)
+    connect(flop, "QN", qn_net)
+    touched.pop(chain_net.getName(), None)
+    odb.dbNet_destroy(chain_net)
+    taken_flops.append((flop, qn_net))
     note(f"  {plain(flop.getName())} (SDFHx1, spare) for {name}, {distance(flop, spot):.1f} um away, "
-         f"on clock leaf {pin_net(flop, 'CLK').getName()} and chain {chain_of(flop)}, {how}")
+         f"on clock leaf {pin_net(flop, 'CLK').getName()} and chain {chain_of(flop)}")
     return flop, None
 
 
@@ -680,6 +670,29 @@ connect(port_buffer, "A", token_valid)
 # SPARES FOR THE NEW GATES
 note("spares")
 spares_for_gates()
+
+# FAR LOADS OF THE SPARE FLOPS
+# A spare flop's QN is x1, and a load far across the slice broke the slew
+# limit (clear_backlog_n to alloc_ready's gate, 348 ps at SS in run
+# eco-slice-10). Loads over FAR_LOAD away hang on the nearest free spare
+# buffer within reach of the flop.
+for flop, net in taken_flops:
+    far = [iterm for iterm in loads(net) if iterm.getInst().isPlaced()
+           and distance(iterm.getInst(), flop.getLocation()) > FAR_LOAD]
+    if not far:
+        continue
+    buffers = sorted((cell for cell in free_spares("BUF") if distance(cell, flop.getLocation()) <= SPARE_REACH),
+                     key=lambda cell: distance(cell, flop.getLocation()))
+    if not buffers:
+        note(f"  {len(far)} loads of {plain(net.getName())} lie over {FAR_LOAD:.0f} um away, and no spare buffer is near")
+        continue
+    release(buffers[0], f"{plain(net.getName())} far loads")
+    far_net = new_net(plain(net.getName()) + "_far")
+    connect(buffers[0], "A", net)
+    connect(buffers[0], "Y", far_net)
+    move_loads(far, far_net)
+    note(f"  {plain(buffers[0].getName())} drives the {len(far)} loads of {plain(net.getName())} over "
+         f"{FAR_LOAD:.0f} um from {plain(flop.getName())}")
 
 # DEAD LOGIC
 # Buffers that only carried write_valid to the port are left without loads.

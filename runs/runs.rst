@@ -143,6 +143,17 @@ after the last pass.
      - 0
      - 8,468
      - drc_m4w3
+   * - slice-12
+     - ``sb_slice``, 80 tokens
+     - spare fabric of facfc0e, reserve on the paths from the free-token count
+     - routed, GDS, whole sign-off (own output folder)
+     - +6.5 (sign-off)
+     - 0
+     - +5.2 at FF (sign-off)
+     - 0
+     - 0
+     - 8,468
+     - spare_fabric
    * - top-1
      - ``gyrfalcon_sb``
      - RTL of b59dfd4, flow before 6c6c365
@@ -318,6 +329,17 @@ after the last pass.
      - 0
      - 101,552
      - drc_m4w3
+   * - top-16
+     - ``gyrfalcon_sb``
+     - spare fabric of e362df9 on slice-12's views; global route again at fd55ec3
+     - placement, clock tree, global route with repair (stopped at RSZ-3006 at e362df9); stopped in detailed routing at fd55ec3
+     - -0.9 (global route)
+     - -2.3
+     - +10.0 at FF (global route)
+     - 0
+     - not routed
+     - 101,552
+     - spare_fabric
    * - eco-top-2
      - ``gyrfalcon_sb``, ECO revision
      - ECO top of bed7958: top-15's layout around eco-slice-7, in the same ``make signoff``
@@ -402,6 +424,28 @@ after the last pass.
      - +5.2 (sign-off)
      - 0 (sign-off)
      - +5.0 at FF (sign-off)
+     - 0
+     - 0
+     - 8,468
+     - eco_slice
+   * - eco-slice-8
+     - ``sb_slice``, ECO revision
+     - ECO script of facfc0e on slice-12 (spares chosen as each gate was made)
+     - ECO, routed; touch-up crashed
+     - -67.0 (ECO stage)
+     - not read
+     - +5.1 at FF
+     - 0
+     - 0
+     - 8,468
+     - eco_slice
+   * - eco-slice-9
+     - ``sb_slice``, ECO revision
+     - ECO script of 0c627e3 on slice-12 (spares mapped after the edits)
+     - ECO, touch-up (319 swaps), routed, GDS, views
+     - -56.2 before the touch-up, +2.0 after (ECO stage)
+     - not read
+     - +5.0 at FF
      - 0
      - 0
      - 8,468

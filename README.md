@@ -206,11 +206,11 @@ release make's own checks.
 | `make scan-flush LEVEL=...` | shifts a pattern through every chain of the final netlist and compares it with the traced chains |
 | `make four-state` | a short Icarus simulation in which no control output may be unknown after reset |
 | `make flat-timing` | the whole hierarchy timed flat in OpenSTA, every slice copy, SS and FF, both modes |
-| `make targets LEVEL=...` | utilization, SLVT share, clock skew and insertion, M6 reservation, IR split and ECO spares |
+| `make targets LEVEL=...` | utilization, SLVT share, clock skew and insertion, M6 reservation, IR split, the spare fabric (reach, count, masters, ties, flops, outputs) and, at the slice, the setup reserve |
 | `make check LEVEL=...` | the floorplan and scan targets of the placed level |
 | `make scan-selftest four-state-selftest flat-timing-selftest targets-selftest check-top-selftest handoff-selftest` | each own check on its bad input, where it must fail |
 | `make eco-rtl` | the ECO revision's RTL and bench: `eco/rtl.patch` and `eco/tb.patch` applied to copies in `build/eco/` |
-| `make eco-synth eco-slice` | the ECO revision synthesized, and the ECO script (`flow/eco.py`) run on the routed base slice, its setup touched up by threshold swaps (`flow/eco_timing.tcl`), then filled, extracted, streamed and its views written, in `build/eco/sb_slice/` |
+| `make eco-synth eco-slice` | the ECO revision synthesized, and the ECO script (`flow/eco.py`) run on the routed base slice, taking spares of the fabric before it places new cells, its setup touched up by threshold swaps (`flow/eco_timing.tcl`), then filled, extracted, streamed and its views written, in `build/eco/sb_slice/` |
 | `make eco-top` | the ECO top: the base top's routed layout around the ECO slice, its GDS and views, in `build/eco/gyrfalcon_sb/` |
 | `make eco-flat-timing eco-top-scan-flush eco-four-state eco-targets` | the own checks on the ECO revision's products, with reports in `build/eco/` |
 | `make eco-scan-flush eco-equiv eco-frozen eco-signoff eco-top-signoff` | the ECO slice's scan flush and its sign-off (`signoff/sb_slice.eco.toml`), and the ECO top's sign-off (`signoff/gyrfalcon_sb.eco.toml`), each in its own folder |
