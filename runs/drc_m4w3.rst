@@ -353,3 +353,59 @@ layout is legal with or without the register file's pins. ``macro_m4``
 stays among the own targets as a check that no M4 of the slice lies in a
 register file's obstruction off its pins (0 of 1,036 pads in slice-11, 0 of
 8,288 in top-15).
+
+Release 1.1: every window over the register files
+-------------------------------------------------
+
+The fabric moved the slice's cells, so the draws were read again on the
+release slice (slice-13's ``final.gds``, after its route repair at 19c6ff3).
+For 192 seeds between 0 and 299, ``signoff run signoff/sb_slice.toml
+--only drc --seed N -j 1`` was started in its own output folder, its 36
+window files were read and named by the square their small shapes cover, and
+the run was stopped before the deck ran. The squares over the register files
+are columns 2, 3, 6, 9, 10 and 13, rows 3 to 6, as before. The seeds below
+were then run whole (``-j 2``, own output folder each), and together with the
+recorded run's draw (seed 0) they cover all 24 squares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - register-file windows drawn (column, row)
+     - ``drc``
+   * - 0 (the recorded run)
+     - (2,3) (2,5) (3,5) (6,3) (9,3) (10,3) (10,6)
+     - passed (the recorded run of slice-13)
+   * - 1
+     - (2,4) (2,5) (2,6) (6,3) (9,3) (9,5) (13,3) (13,6)
+     - passed, 3 of 3 items, 1,111 s
+   * - 68
+     - (2,4) (3,3) (3,5) (3,6) (9,3) (10,4) (10,5)
+     - passed, 3 of 3 items, 1,252 s
+   * - 66
+     - (2,4) (2,5) (3,3) (3,4) (6,3) (6,5) (9,3) (10,3)
+     - passed, 3 of 3 items, 562 s
+   * - 5
+     - (2,6) (6,3) (9,4) (10,3) (13,3)
+     - passed, 3 of 3 items, 635 s
+   * - 7
+     - (2,3) (2,5) (3,3) (3,5) (9,5) (9,6)
+     - passed, 3 of 3 items, 744 s
+   * - 102
+     - (6,3) (9,3) (10,3) (10,4) (13,4)
+     - passed, 3 of 3 items, 589 s
+   * - 204
+     - (2,6) (6,6) (9,3) (10,4)
+     - passed, 3 of 3 items, 1,267 s
+   * - 228
+     - (2,3) (3,3) (3,6) (6,3) (6,4) (9,4)
+     - passed, 3 of 3 items, 1,253 s
+   * - 45
+     - (2,5) (6,3) (10,3) (13,5)
+     - passed, 3 of 3 items, 601 s
+
+The squares over the middle of the register files come up rarely: of the
+192 draws read, (6,4) came up in seeds 38, 124, 125, 130 and 228, (13,5) in
+seeds 45 and 141, (13,4) in seeds 102 and 215, and (6,6) in seeds 79, 92 and
+204. The script that named the window files was a tool of this work and is
+not in the repository; the seeds above are enough to repeat the runs.

@@ -617,7 +617,12 @@ them. Three runs were made:
   freed it). Both are mended.
 * eco-slice-9, on slice-12, with the mapping after the edits.
 * eco-slice-10, on slice-13, in the release build. The script made the same
-  choices as eco-slice-9.
+  choices as eco-slice-9, and the ECO slice's sign-off then read a slew of
+  348 ps at SS on ``clear_backlog_n``: the spare flop's x1 QN drove
+  ``alloc_ready``'s gate 87 um across the slice. Loads over 30 um from a
+  taken spare flop now hang on a free spare buffer within 15 um of it, and
+  the ECO stages ran again in the same build (d28242c). The figures below
+  are from that second pass.
 
 .. list-table::
    :header-rows: 1
@@ -627,7 +632,7 @@ them. Three runs were made:
      - release 1.1 (eco-slice-10)
    * - gates from spares
      - 3 (INVx1 of the write-port clusters)
-     - 15 (4 INVx1, 5 NOR2x2, 2 NOR2x1, 2 OA21x2, 1 BUFx4, 1 NOR2x2 for a NOR2x1)
+     - 18 (4 INVx1, 5 NOR2x2, 2 NOR2x1, 2 OA21x2, 1 NOR2x2 for a NOR2x1, 1 BUFx4 for the BUFx4f, and 3 BUFx4 for the far loads of three spare flops)
    * - flops from spares
      - 0
      - 5 (the four ``hold_mask`` registers and ``clear_backlog_reg``, 0.5 to 8.9 um away)
@@ -640,12 +645,18 @@ them. Three runs were made:
    * - cells removed
      - 1 (``place2701``)
      - 0 (``place2701`` left with its output open)
-   * - threshold swaps of the touch-up
+   * - threshold swaps of the touch-up (sign-off ``frozen``: cells resized)
      - 3
-     - 325
-   * - nets routed again
+     - 307 (272)
+   * - nets routed again (script)
      - 92
-     - 91
+     - 94
+   * - setup and hold WNS (sign-off ``slack``)
+     - +5.2 ps and +5.0 ps
+     - +2.1 ps and +4.1 ps
+   * - sign-off, recorded run
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
 
 The new cells and why no spare served:
 
@@ -670,17 +681,18 @@ OA211), and the INVx2 needs more drive than the groups' INVx1. None failed on
 reach: every function that the fabric holds was found within 15 um.
 
 The swaps are a matter of timing. Before the touch-up the routed ECO missed
-setup by 60.3 ps, on a path that the reserve does not cover: the new
+setup by 55.3 ps (60.3 ps in the first pass), on a path that the reserve does
+not cover: the new
 ``write_held`` term starts at ``u_clear.request_mask[3]_reg``, whose QN
 drives 17.5 fF (189 ps), and runs through the OAI22x1 (130 ps) and the OR2x2
 (93 ps, over about 25 um to the stage-hold gate) into the issue-side hold net.
-It reaches that net 72 ps after the base hold did, and the base's paths
-through the hold nets had 51.4 ps (slice-13):
+In the first pass it reached that net 72 ps after the base hold did, and
+the base's paths through the hold nets had 51.3 ps (slice-13):
 
 .. code-block:: text
 
-   before: setup -60.26 ps at SS, hold 5.27 ps at FF
-   after 325 swaps: setup 2.05 ps at SS, hold 5.27 ps at FF
+   before: setup -55.31 ps at SS, hold 4.10 ps at FF
+   after 307 swaps: setup 2.06 ps at SS, hold 4.10 ps at FF
 
 A change made with metal and vias alone could not make these swaps. For the
 next job this means that the ``write_held`` term must be built nearer the

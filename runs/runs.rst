@@ -154,6 +154,17 @@ after the last pass.
      - 0
      - 8,468
      - spare_fabric
+   * - slice-13
+     - ``sb_slice``, 80 tokens
+     - ``make signoff`` from a clean clone of fd55ec3, route repair and later again at 19c6ff3 (release 1.1)
+     - routed, GDS, whole sign-off (recorded run)
+     - +5.6 (sign-off)
+     - 0
+     - +5.3 at FF (sign-off)
+     - 0
+     - 0
+     - 8,468
+     - spare_fabric
    * - top-1
      - ``gyrfalcon_sb``
      - RTL of b59dfd4, flow before 6c6c365
@@ -340,6 +351,17 @@ after the last pass.
      - not routed
      - 101,552
      - spare_fabric
+   * - top-17
+     - ``gyrfalcon_sb``
+     - ``make signoff`` from a clean clone of fd55ec3, at d28242c from its floorplan on, on slice-13's views (release 1.1)
+     - routed, clock balance, route repair, GDS, whole sign-off (recorded run: ``electrical`` fails)
+     - +39.7 (sign-off)
+     - 0
+     - +5.2 at FF (sign-off)
+     - 0
+     - 0
+     - 101,552
+     - spare_fabric
    * - eco-top-2
      - ``gyrfalcon_sb``, ECO revision
      - ECO top of bed7958: top-15's layout around eco-slice-7, in the same ``make signoff``
@@ -351,6 +373,17 @@ after the last pass.
      - 0
      - 101,552
      - eco_slice
+   * - eco-top-3
+     - ``gyrfalcon_sb``, ECO revision
+     - ECO top of d28242c: top-17's layout around eco-slice-10, in the same ``make signoff``
+     - GDS, views, whole sign-off (recorded run: ``electrical`` fails)
+     - +39.7 (sign-off)
+     - 0
+     - +5.2 at FF (sign-off)
+     - 0
+     - 0
+     - 101,552
+     - spare_fabric
    * - eco-slice-1
      - ``sb_slice``, ECO revision
      - ECO script of db92477 on slice-8
@@ -446,6 +479,17 @@ after the last pass.
      - -56.2 before the touch-up, +2.0 after (ECO stage)
      - not read
      - +5.0 at FF
+     - 0
+     - 0
+     - 8,468
+     - eco_slice
+   * - eco-slice-10
+     - ``sb_slice``, ECO revision
+     - ECO stages of d28242c on slice-13, in the same ``make signoff``
+     - ECO, touch-up (307 swaps), routed, GDS, whole sign-off (recorded run)
+     - +2.1 (sign-off)
+     - 0 (sign-off)
+     - +4.1 at FF (sign-off)
      - 0
      - 0
      - 8,468

@@ -75,3 +75,123 @@ Every repair after the tree (global route and route repair) now frees the
 spare flops and fixes them again after it, with any change of master undone
 (``free_spare_flops`` and ``fix_spare_flops`` in ``flow/common.tcl``). The
 third start, at fd55ec3, is the release build below.
+
+The release build
+-----------------
+
+The third start, on a fresh clone of fd55ec3 with an empty build folder,
+was stopped twice more, and each time the clone was brought forward and
+``make signoff SIGNOFF_FLAGS=--record`` went on from the stages that were
+built:
+
+* Sign-off of its slice read a slew of 331.7 ps against 320 at
+  ``g_bank[3].u_bank.c765/B``, on a net of 92 um that the router's own
+  extraction had passed. Route repair now repairs slew and capacitance with
+  a 10% margin (19c6ff3), and the slice went on from its route repair.
+* Sign-off of its ECO slice read a slew of 348 ps on ``clear_backlog_n``:
+  the spare flop's x1 QN drove ``alloc_ready``'s gate 87 um across the
+  slice. Loads over 30 um from a taken spare flop now hang on a spare buffer
+  near it (d28242c), and the ECO stages ran again.
+
+The runs of this build are slice-13, eco-slice-10, top-17 and eco-top-3.
+
+Slice
+~~~~~
+
+The slice's fabric is that of slice-12, cell for cell up to the stitch: 36
+groups, 590 cells and 72 flops. The reserve held everywhere, and the paths
+through the hold nets kept twice what was asked:
+
+.. code-block:: text
+
+   slice_reserve_stage_hold    51.3 ps to u_allocator.g_record[2].u_gate.u_icg/ENA (extracted)
+   slice_reserve_write_port_0  406.7 ps to g_bank[0].u_bank.u_ram.u_macro/wmask_in[16] (extracted)
+   slice_reserve_write_port_1  332.1 ps to g_bank[1].u_bank.u_ram.u_macro/wmask_in[16] (extracted)
+   slice_reserve_write_port_2  337.0 ps to g_bank[2].u_bank.u_ram.u_macro/wmask_in[47] (extracted)
+   slice_reserve_write_port_3  301.6 ps to g_bank[3].u_bank.u_ram.u_macro/wmask_in[13] (extracted)
+   slice_reserve_alloc_ready   229.4 ps to u_allocator.alloc_ready_reg/D (extracted)
+
+The write-port selects and ``alloc_ready`` were never close: their worst
+paths start at the allocator's registers and end at the macro's write pins
+or one register away. The stage hold's worst path ends at the enable of a
+record clock gate in the allocator.
+
+Top
+~~~
+
+The top's fabric has 35 full groups in the two spine rows (34 on the grid
+and one for the port buffers at the west edge, which the layout counts by
+their pins) and 20 small groups in the port rows, 660 cells. At the final
+database they are 3.98% of 16,567 cells; after placement, before the tree
+and the hold buffers, they were 4.71% of 14,021. Every spine cell lies
+within 26.38 um of a full group and every port-row cell within 28.16 um of
+a group; three cells in the channels between slices are outside both
+scopes and are not checked. The 70 spare flops are on the ``core_clk``
+chain (68) and the ``hclk`` chain (2), and the scan flush of the top's six
+chains passed.
+
+Both tops' recorded runs failed ``electrical`` alone, on the scan enable of
+the status counters at the west end:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 168 s
+           fail slew/func/SS: 37 pins over; worst u_counters.gen_slice[0].gen_count[3].value_q[24]_reg/SE 0.4235 ns (at most 0.32)
+
+All of them hang on ``net517``, which a BUFx16f (``load_slew533``) drives
+to 65 loads and 100 fF. The route-repair stage runs ``repair_design``
+before it estimates any parasitics (``EST-0027``: wire load models), so it
+found 8 slew misses and not this one. The fix, ``repair_design`` on the
+routed wires, changes the route-repair stage of both levels, and the miss
+stands in ``signoff/pending`` until the next build. The own target of the
+clock balance at FF also missed, by 0.5 ps (56.5 ps between a top register
+and a slice register, against 56 ps).
+
+.. list-table:: Release 1.0 against release 1.1, from the sign-off runs and own targets of each release's build
+   :header-rows: 1
+
+   * - figure
+     - 1.0 (slice-11, top-15, eco-slice-7, eco-top-2)
+     - 1.1 (slice-13, top-17, eco-slice-10, eco-top-3)
+   * - spares, slice
+     - 50 gates in 5 clusters, no flop
+     - 36 groups: 446 gates, 72 ties, 72 flops (590 cells, 2.29% of 25,753); every cell within 17.54 um of a group
+   * - spares, top
+     - none
+     - 55 groups (35 full, 20 small): 480 gates, 110 ties, 70 flops (660 cells, 3.98% of 16,567); spine cells within 26.38 um of a full group, port-row cells within 28.16 um of a group
+   * - placed cells, slice and top
+     - 25,303 and 15,741
+     - 25,753 and 16,567
+   * - slice setup and hold WNS (sign-off ``slack``)
+     - +7.8 ps and +5.0 ps
+     - +5.6 ps and +5.3 ps
+   * - reserve on the paths through the stage hold
+     - +7.8 ps (the base's worst path through the hold into the wake matrix)
+     - +51.3 ps (own target, at least 25 ps)
+   * - reserve on the write-port selects and ``alloc_ready``
+     - not measured
+     - +301.6 ps and +229.4 ps
+   * - top setup and hold WNS (sign-off ``slack``)
+     - +38.4 ps and +5.0 ps
+     - +39.7 ps and +5.2 ps
+   * - slice clock skew at SS and FF (own target, at most 56 ps)
+     - 50.4 ps and 38.6 ps
+     - 48.4 ps and 37.8 ps
+   * - top clock skew at SS and FF
+     - 29.1 ps and 25.1 ps
+     - 23.5 ps and 21.3 ps; against the slice registers 49.4 ps and 56.5 ps (own target at most 56 ps: a miss, pending)
+   * - static IR drop, slice VDD and VSS (sign-off ``ir``)
+     - 0.87% and 0.30%
+     - 0.48% and 0.32%
+   * - static IR drop, top VDD and VSS
+     - 0.62% and 0.89%
+     - top 0.62% VDD and 0.89% VSS (fed at the parent's strap crossings)
+   * - power, slice and top (sign-off ``power``, TT)
+     - 26.30 mW and 216.09 mW
+     - 26.41 mW and 217.25 mW (ECO 191.19 mW against 190.07 mW)
+   * - ECO: spares taken, new cells, swaps
+     - 3 gates, 34 new cells (5 of them flops), 3 swaps
+     - 18 gates, 5 flops and 4 ties (27 spares), 13 new cells (no flop), 307 swaps (272 cells resized)
+   * - ECO slice setup and hold WNS
+     - +5.2 ps and +5.0 ps
+     - +2.1 ps and +4.1 ps

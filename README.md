@@ -10,154 +10,179 @@ and closed at 900 MHz at the SS corner. It comes in two revisions: the base,
 and an ECO revision in which queued clears win the table's write ports
 (`doc/interface.rst`).
 
-![routed top, run top-15](runs/gyrfalcon_sb_route.png)
+![routed top, run top-17](runs/gyrfalcon_sb_route.png)
 
-The routed top (run top-15, built by `make signoff` from a clean clone of
-bed7958), drawn in metal layers M3 to M7. The eight slices stand in two rows
-with their ports facing the spine, the steering registers, the return
-broadcast and the status registers lie in the spine, and the scheduler wires
-cross the south row on M7.
+The routed top of release 1.1 (run top-17, built by `make signoff` from a
+clean clone, at d28242c), drawn in metal layers M3 to M7. The eight slices
+stand in two rows with their ports facing the spine, the steering
+registers, the return broadcast and the status registers lie in the spine,
+and the scheduler wires cross the south row on M7.
+
+## Release 1.1 (recorded, not yet released)
+
+Release 1.1 gives both levels a fabric of spare cells, so that a later
+change can be made on the metal and via layers alone, and closes the paths
+that the known changes touch with a setup reserve of 25 ps
+(`doc/plan.rst`, Spare-cell fabric). The RTL, constraints, outlines and
+locked limits are those of release 1.0. Its products are those that
+`make signoff SIGNOFF_FLAGS=--record` built from a fresh clone of fd55ec3
+in an empty build folder: runs slice-13, eco-slice-10, top-17 and
+eco-top-3. That make was stopped twice by sign-off findings and brought to
+19c6ff3 (a slew margin in route repair) and then to d28242c (spare buffers
+for far loads of the ECO's spare flops), and each time went on from the
+stages that were built, since stages are keyed by the content of their
+inputs (`runs/spare_fabric.rst`). The products are those of d28242c. Its
+four runs with `--record` wrote the figures in `runs/signoff.csv`. The make
+with `--release` on the same build has not been run yet.
+
+| configuration | recorded run | release run |
+|---|---|---|
+| `sb_slice` (base slice, slice-13) | SIGNOFF PASS, 28 checks | not run yet |
+| `sb_slice-eco` (ECO slice, eco-slice-10) | SIGNOFF PASS, 29 checks | not run yet |
+| `gyrfalcon_sb` (base top, top-17) | SIGNOFF FAIL, 28 passed, `electrical` failed (slew at 37 to 40 scan-enable pins, pending) | not run yet |
+| `gyrfalcon_sb-eco` (ECO top, eco-top-3) | SIGNOFF FAIL, 29 passed, `electrical` failed (the same pins, pending) | not run yet |
+
+![placed slice with its spare groups, run slice-13](runs/sb_slice_spares.png)
+
+The placed slice of release 1.1 (run slice-13), with each of its 36 spare
+groups framed in red: the 7 x 4 grid, the fast groups at the write ports and
+in the allocator, and one group west of bank 1. The top's fabric
+(`runs/gyrfalcon_sb_spares.png`) has 35 full groups in two rows along the
+spine and 20 small groups in the port rows.
+
+What changed from release 1.0 (`runs/spare_fabric.rst`):
+
+- The place stage lays out the fabric after global placement and before the
+  scan stitch (`flow/spares.py`). Its 72 spare flops in each slice and 70 at
+  the top are on the chains and on leaves of the clock tree, and are fixed
+  after the tree's repair. The repairs after the tree free them and keep
+  their masters.
+- The slice's repairs hold the stage hold, the four write-port selects and
+  `alloc_ready` to a reserve of 25 ps (`reserve_paths` in the slice's
+  settings). The reserve is the flow's alone; sign-off and the hand-off
+  views read the plain constraints.
+- The ECO script takes a spare of the fabric within 15 um before it places
+  a new cell, takes spare flops for its five registers, and leaves the
+  buffers that lose their loads in place. Route repair keeps a slew margin
+  of 10%.
+- `make targets` checks the fabric at both levels and revisions and the
+  slice's reserve. The floorplan check measures utilization before the
+  fabric. `make -n signoff` prints the whole plan of a fresh checkout.
 
 ## Release 1.0
 
 Release 1.0 is the set of products that one `make signoff` built from a
-clean clone of commit bed7958, in an empty build folder: runs slice-11,
-eco-slice-7, top-15 and eco-top-2. `make signoff SIGNOFF_FLAGS=--record`
-built both revisions at both levels and ran the four sign-off runs with
-`--record` (the figures in `runs/signoff.csv`), and `make signoff
-SIGNOFF_FLAGS=--release` then ran them again on the same build with
-`--release`, which fails every open item. The command refuses both flags in
-one run. The release make also ran the own checks of both revisions.
-
-| configuration | recorded run | release run |
-|---|---|---|
-| `sb_slice` (base slice, slice-11) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks (`record` among them) |
-| `sb_slice-eco` (ECO slice, eco-slice-7) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (`record` among them) |
-| `gyrfalcon_sb` (base top, top-15) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (`levels` and `record` among them) |
-| `gyrfalcon_sb-eco` (ECO top, eco-top-2) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (`levels` and `record` among them) |
-
-![routed slice, run slice-11](runs/sb_slice_route.png)
-
-The routed slice of the release (run slice-11), drawn in M3 to M7. The four
-register files lie in its north half under the macro grid's straps, and its
-ports lie along the south edge.
-
-`signoff/pending` is empty. The flow, constraints, RTL and ECO patches are
-those of bed7958 in every later commit. Four things about the build are
-worth knowing:
-
-- The first start, at 2ca38a8, was stopped in the slice's global routing, to
-  take the order of runs of bed7958, and the second start went on from the
-  stages that were built. Stages are keyed by the content of their inputs,
-  and the two commits differ only in the make files of sign-off and ECO and
-  in two documents.
-- Before the tops' runs began, the clone was brought to 29cd712. This added
-  the ECO revision's own checks to `make signoff` and emptied the pending
-  list. Neither changes the input of any stage. The release make ran at
-  a76f0d5, which adds only the recorded figures and records.
-- In the recorded make, the own checks passed for scan flush and targets at
-  both base levels, the ECO slice's scan flush and four-state. The rest
-  (flat timing and the ECO top's checks) were stopped, to start the release
-  make sooner, and the release make ran every own check.
-- The products give the sign-off figures of timing and power of the earlier
-  build of this release (slice-10, top-14, eco-slice-6 and eco-top-1), and
-  the slice's placement is the same cell for cell. The only change is the
-  slice's register-file supply landing (`runs/drc_m4w3.rst`).
+clean clone of commit bed7958: runs slice-11, eco-slice-7, top-15 and
+eco-top-2, each signed off in a recorded and a release run
+(`runs/signoff_1.0_*.txt` keep both excerpts, and `runs/runs.rst` the runs). It
+stays buildable from that commit, which has the five spare clusters of the
+slice and no spares at the top, and whose ECO used 3 spares, placed 34 new
+cells and closed its setup with three threshold swaps.
 
 ## Targets and results
 
-Figures are from the release runs named, products of bed7958, unless a row
-names an older run or commit. Timing is at SS (setup) and FF (hold), with 5%
+Figures are from the recorded runs of release 1.1 named, unless a row names
+an older run or commit. Timing is at SS (setup) and FF (hold), with 5%
 derates and 35 ps and 8 ps of uncertainty. Every figure that involves the
 register-file macros, or the slice as the top sees it, is an estimate,
 because the macros' Liberty view is typical only. The ECO revision's slice
 is the ECO script's edit of the routed base slice, and its top is the base
-top's layout around it.
+top's layout around it. Release 1.0's figures are in `runs/spare_fabric.rst`
+beside these.
 
-| target | specification | base revision | ECO revision | run, commit |
+| target | specification | base revision | ECO revision | run |
 |---|---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, recorded and release runs | SIGNOFF PASS, recorded and release runs | slice-11, eco-slice-7 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, recorded and release runs | SIGNOFF PASS, recorded and release runs | top-15, eco-top-2 |
-| clock, slice | 900 MHz at SS | setup WNS +7.8 ps, hold WNS +5.0 ps (sign-off `slack`) | setup WNS +5.2 ps, hold WNS +5.0 ps | slice-11, eco-slice-7 |
-| clock, top | 900 MHz at SS | setup WNS +38.4 ps, hold WNS +5.0 ps (sign-off `slack`) | setup WNS +38.4 ps, hold WNS +5.0 ps, with the ECO slice's views | top-15, eco-top-2 |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, recorded run | SIGNOFF PASS, recorded run | slice-13, eco-slice-10 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 28 passed, `electrical` failed (slew at 37 to 40 scan-enable pins, pending) | SIGNOFF FAIL, 29 passed, `electrical` failed (the same pins, pending) | top-17, eco-top-3 |
+| clock, slice | 900 MHz at SS | setup WNS +5.6 ps, hold WNS +5.3 ps (sign-off `slack`) | setup WNS +2.1 ps, hold WNS +4.1 ps | slice-13, eco-slice-10 |
+| clock, top | 900 MHz at SS | setup WNS +39.7 ps, hold WNS +5.2 ps (sign-off `slack`) | setup WNS +39.7 ps, hold WNS +5.2 ps, with the ECO slice's views | top-17, eco-top-3 |
+| setup reserve, slice | about 25 ps on the paths that the known changes touch | stage hold +51.3 ps, write-port selects at least +301.6 ps, `alloc_ready` +229.4 ps (own target) | not a target of the ECO revision | slice-13 |
+| spare fabric, slice | every cell within 20 um of a full group, 1% to 3% of cells | 36 groups, 590 cells (2.29% of 25,753), worst 17.54 um | 27 spares taken from 17 groups; over the 19 untaken groups the worst cell lies 33.2 um away (recorded) | own target, slice-13, eco-slice-10 |
+| spare fabric, top | spine cells within 30 um of a full group, port rows every 60 um, 1% to 4.5% of cells | 55 groups (35 full, 20 small), 660 cells (3.98% of 16,567); spine worst 26.38 um, port rows worst 28.16 um, 3 channel cells unchecked | as the base, no spare taken | own target, top-17 |
 | lookups per kcycle | at least 7,800 (base); recorded with no bound (ECO) | 8,000 | 5,409, the figure for the review of texture-burst traffic | sign-off `bench`, workload test |
 | returns per kcycle | at least 3,800 (base); recorded with no bound (ECO) | 3,951 | 2,691, the figure for the review of texture-burst traffic | sign-off `bench`, workload test |
 | return pins to `warp_ready` | at most 5 cycles | 4 | 4 | sign-off `bench` of each top |
 | intake pins to `warp_ready` | at most 7 cycles | 6 | 6 | sign-off `bench` of each top |
-| cells per slice | about 22,000 | 21,896 synthesized without buffers, 25,303 placed and routed | 25,336 placed: 34 added and 1 removed by the ECO, 3 swapped to a faster threshold | cell_count; slice-11, eco-slice-7 |
-| cells at the top | about 12,000 | 10,990 synthesized without buffers (top-4), 15,741 placed and routed | as the base | top-4, top-15 |
-| slice outline | 2:1 at 48%, at most 8,900 um2 | 132.30 x 67.23 um die (8,894.5 um2), 48.3% at the start of placement | as the base (own target, 48.3%) | slice-11, own check and sign-off `goals` |
-| top outline | 3:1, channels at most 10 um, at most 103,200 um2 | 556.1 x 185.5 um die (103,150 um2), 8.1 um channels | as the base | top-15, own floorplan check |
-| M6 tracks kept free in the slice | a third | 350 of 1,050, in three full-width bands, no slice metal inside | 350 of 1,050, no slice metal inside | own check, slice-11, eco-slice-7 |
-| top's M6 over the slices | inside the reserved bands | no top shape outside the bands of the eight slices | no top shape outside the bands | own check, top-15, eco-top-2 |
-| SLVT share | at most 25% | slice 0.83% (211 of 25,303 cells), top 0.97% (153 of 15,741 cells) | slice 0.84% (214 of 25,336 cells), top 0.97% | own check, slice-11, top-15, eco-slice-7, eco-top-2 |
-| static IR drop | 1% slice, 2% top, per rail | slice 0.87% VDD and 0.30% VSS, top 0.62% VDD and 0.89% VSS (sign-off `ir`, fed at the parent's strap crossings) | slice 0.86% and 0.29%, top 0.54% and 0.78% | slice-11, top-15, eco-slice-7, eco-top-2 |
+| cells per slice | about 22,000 | 21,896 synthesized without buffers, 25,753 placed and routed, 590 of them spares | 25,766 placed: 13 added, none removed, 272 resized to a faster threshold | cell_count; slice-13, eco-slice-10 |
+| cells at the top | about 12,000 | 10,990 synthesized without buffers (top-4), 16,567 placed and routed | as the base | top-4, top-17 |
+| slice outline | 2:1 at 48%, at most 8,900 um2 | 132.30 x 67.23 um die (8,894.5 um2), 48.3% at the start of placement, before the fabric | as the base | slice-13, own check and sign-off `goals` |
+| top outline | 3:1, channels at most 10 um, at most 103,200 um2 | 556.1 x 185.5 um die (103,150 um2), 8.1 um channels | as the base | top-17, own floorplan check |
+| M6 tracks kept free in the slice | a third | 350 of 1,050, in three full-width bands, no slice metal inside | 350 of 1,050, no slice metal inside | own check, slice-13 |
+| SLVT share | at most 25% | slice 0.79% (203 of 25,753 cells) | see `runs/spare_fabric.rst` | own check, slice-13 |
+| static IR drop | 1% slice, 2% top, per rail | slice 0.48% VDD and 0.32% VSS; top 0.62% VDD and 0.89% VSS (fed at the parent's strap crossings) | slice 0.48% and 0.32% | slice-13, eco-slice-10 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, seven points excluded | sign-off `coverage` passes at both levels | sign-off, 197f431 and `eco/` |
 | bench mutants | 26 of 30, 14 of 20 | slice 29 of 30 and 20 of 20, top 30 of 30 and 18 of 20 | sign-off `mutants` passes at both levels | sign-off, 197f431 and `eco/` |
-| scan chains | flushed at both levels | slice: 4 chains of 880 to 882 flops; top: 6 chains, 4 through the slices (7,040 to 7,056 flops) and one for each clock (3,146 and 53 flops), on the final netlists | slice: 4 chains of 881 to 885 flops; top: 4 through the slices (7,048 to 7,080 flops), 3,146 and 53 | own check, slice-11, top-15, eco-slice-7, eco-top-2 |
-| four-state after reset | no unknown control output | pass: 361 `core_clk` and 161 `hclk` cycles, 16 transfers | pass on the ECO RTL, the same cycles | own check |
-| clock skew | at most 56 ps (own target) | slice 50.4 ps at SS and 38.6 ps at FF; top 29.1 ps at SS and 25.1 ps at FF; top against slice registers 52.6 ps at SS and 55.1 ps at FF | slice 50.7 ps and 39.0 ps; top 29.1 ps and 25.1 ps; against the slice registers 52.9 ps and 55.0 ps | own check, slice-11, top-15, eco-slice-7, eco-top-2 |
-| flat timing | met across the hierarchy | met at SS and FF in both modes: setup +7.8 ps and hold +5.0 ps inside the top, and across the slice edge hold at least 30.2 ps | met at SS and FF in both modes: setup +5.2 ps and hold +5.0 ps, across the slice edge hold at least 31.6 ps | own check, top-15, eco-top-2 |
-| ECO cells | at most 150 added or moved per slice | — | 34 added and 1 removed, equivalence proved, scan flush passes | sign-off `frozen` and `equiv`, eco-slice-7 |
+| clock skew | at most 56 ps (own target) | slice 48.4 ps at SS and 37.8 ps at FF | see the ECO record | own check, slice-13 |
+| scan chains | flushed at both levels | passed on every chain of both levels (slice 900, 900, 900 and 898 flops, spare flops among them; top 7,200, 7,200, 7,200 and 7,184 through the slices, 3,214 and 55) | slice passed (900, 900, 900, 898); top not yet run for release 1.1 | own check, recorded make |
+| four-state after reset | no unknown control output | pass: 361 `core_clk` and 161 `hclk` cycles, 16 transfers | pass on the ECO RTL, the same cycles | own check, recorded make and a run of `make eco-four-state` on the same build |
+| flat timing | met across the hierarchy | met at SS and FF in both modes: setup +5.6 ps, hold +4.0 ps, and across the slice edge hold at least 40.6 ps | not yet run for release 1.1 | own check, top-17, eco-top-3 |
+| top's M6 over the slices | inside the reserved bands | no top shape outside the bands of the eight slices | not yet run for release 1.1 | own check, top-17, eco-top-3 |
+| ECO cells | at most 150 added or moved per slice | — | 13 added, none moved or removed, 27 spares taken, equivalence proved | sign-off `frozen` and `equiv`, eco-slice-10 |
 
 The latency rows come from the bench, which compares `warp_ready` with its
 model in every cycle of every test, and whose model makes a return visible
 four cycles after it reaches the pins and a new head with nothing pending
 six cycles after its intake. The ECO bench keeps that model, so its passing
-run gives the same figures. The ECO slice's spare-cell target is left out of
-its table: the ECO takes three spare inverters by design (`eco.rpt`), and 47
-of 50 stand as placed.
+run gives the same figures.
 
 ## Status
 
 RTL is frozen at 197f431 (`runs/rtl_freeze.rst`), and the ECO revision is
-the patch in `eco/`. Both revisions are signed off at both levels: one `make signoff`,
-recorded and then released, ends in SIGNOFF PASS for all four configurations.
+the patch in `eco/`. Release 1.0 (bed7958) is signed off at all four
+configurations. Release 1.1 is built and recorded but not signed off: both
+slices end in SIGNOFF PASS in their recorded runs, both tops in SIGNOFF
+FAIL on one check (`electrical`), and the release make has not been run.
+Its two misses stand in `signoff/pending` with their figures and causes.
 
-Closed:
+Closed in release 1.1:
 
-- The top's `drc` (`runs/drc_m4w3.rst`). The slice's grid stage now lands
-  each M5 strap on a register file's M4 supply pin with one V4 cut under an
-  M4 pad 72 nm tall, inside the pin, in place of pdngen's two cuts under a
-  pad of the pin's full 96 nm. The pad is legal by itself, so the top's
-  `drc`, which sees the slice's layout without the register file's pins,
-  finds no M4.W.3 marker, and both `tool:` rows are gone. The slice's own
-  `drc` passes on 21 of the 24 windows over the register files, its worst IR
-  drop is unchanged, and the register files' own supply nodes drop 0.13 mV
-  (VDD) and 0.09 mV (VSS) more.
-- One `make signoff` from a clean clone, recorded and then released. The
-  slices' runs now go beside the tops' build, and `make -n signoff` starts
-  nothing.
-- The ECO top's own limits, which record the workload throughput with no
-  bar, since it is the figure that the performance review of texture-burst
-  traffic reads (`doc/interface.rst`, ECO revision).
-- The own checks of the ECO revision: flat timing, the top's scan flush,
-  four-state on the ECO RTL and the own targets at both ECO levels
-  (`make eco-flat-timing eco-top-scan-flush eco-four-state eco-targets`),
-  run by `make signoff`.
-- The sign-off configurations of the two revisions share one common file
-  per level (`signoff/LEVEL.common.toml`).
-- Earlier: the slice's and the top's timing and clock closure
-  (`runs/slice_clock_skew.rst`, `runs/top_clock_tree.rst`), the ECO slice
-  (`runs/eco_slice.rst`), the specification of both revisions, the models,
-  the bench, coverage and mutants at both levels and revisions, the
-  constraints of both modes, the hand-off views (`make handoff`, all 24
-  resolved SDC files of the release pass their check), and the own checks
-  (scan flush, four-state, flat timing, floorplan, targets and the register
-  files' M4), each seen to fail on its bad input.
+- The spare fabric at both levels (`flow/spares.py`, `doc/plan.rst`), with
+  its own check in `make targets` at both levels and revisions, seen to fail
+  on a placed database with one group removed and on a taken spare that is
+  still tied (`make targets-selftest`).
+- The setup reserve on the stage hold, the four write-port selects and
+  `alloc_ready`: every path set keeps more than 25 ps in slice-13, the stage
+  hold 51.3 ps. Its own target is seen to fail on a slice with forty buffers
+  in front of `alloc_ready`'s register.
+- The ECO on the fabric (`runs/eco_slice.rst`): 27 spares taken (18 gates,
+  5 flops, 4 ties), 13 new cells against 34, no new flop and no cell
+  removed, SIGNOFF PASS in its recorded run with `frozen` and `equiv`.
+- The review findings DR-18 to DR-22 (`doc/design_review.rst`).
+- `make -n signoff` on a fresh clone prints the whole plan (584 lines) and
+  starts nothing: the ECO synthesis key now has a rule that prints the ECO
+  synthesis in a dry run.
+- The slice's `drc` has now drawn every one of the 24 windows over the
+  register files on the release slice, in the recorded run and ten further
+  seeds (`runs/drc_m4w3.rst`).
 
 Open:
 
-- The ECO slice's setup margin on the base path through the stage hold
-  (+5.2 ps) still rests on three threshold swaps of the touch-up stage,
-  the same three cells in eco-slice-6 and eco-slice-7.
-- The slice's `drc` has not checked the three windows over the middle and
-  top of register file 3, which no seed drew. `macro_m4` reads all four
-  register files whole.
+- The tops' `electrical` (top-17 and eco-top-3): 37 to 40 scan-enable pins
+  of `u_counters` see a slew of up to 0.4235 ns at SS (0.4476 ns at FF)
+  against 0.32 ns, all on one net that a BUFx16f drives to 65 loads and
+  100 fF. The route-repair stage runs `repair_design` before it estimates
+  any parasitics (EST-0027, wire load models), so it never saw this slew;
+  the slice's own slew miss of the same kind was covered by the 10% margin.
+  The fix changes route repair at both levels and waits for the next build.
+- The own target of the top's clock balance at FF: 56.5 ps between a top
+  register and a slice register against 56 ps (55.1 ps in release 1.0). Not
+  yet attempted.
+- The release make (`SIGNOFF_FLAGS=--release`) on this build, and the
+  refresh of `doc/integration.rst`, which still gives release 1.0's top
+  figures.
+- The ECO still needs threshold swaps: 307 on 272 cells, against 3 in
+  release 1.0. The new `write_held` term reaches the issue-side hold net
+  about 72 ps after the base hold, more than the 51.3 ps that the reserve
+  left, because it starts at a heavily loaded `request_mask` register and
+  runs through an OAI22x1 and an OR2x2 over about 25 um. A change made with
+  metal and vias alone could not make these swaps. Twelve of the 13 new
+  cells are functions that the groups do not hold (AND2, OR2, OAI22, AND4,
+  OA211) and one an INVx2 (drive). None failed on reach.
+- After the ECO the untaken groups leave cells up to 33 um from a full group
+  (2,448 cells over 20 um in eco-slice-10); the ECO revision records
+  this figure without a bound.
 - Class 2 of the closure work (the allocation input's decode) was not changed
-  structurally: its setup passes, and hold buffers still sit at the
-  allocation ports on the setup path. Class 7 (the M7 strap pitch) was not
-  touched.
+  structurally. Class 7 (the M7 strap pitch) was not touched.
 - Icarus 13 cannot compile 12 lines of the RTL (a variable index on the outer
   dimension of a packed array followed by a select), so the four-state check
   simulates, in Icarus, the RTL as Yosys elaborates it.
@@ -191,9 +216,9 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, and `rumur` for the models.
 
 ## Commands
 
-The test command is `make ci`, which `.ci/run` calls. It took 11 min 34 s on
-15 cores from a clean checkout of 00da370 with an empty HOME, beside the
-release make's own checks.
+The test command is `make ci`, which `.ci/run` calls. It took 12 min 59 s
+on 15 cores from a clean checkout of d28242c with an empty HOME, at a lower
+priority beside the release build's top routing and further `drc` runs.
 
 | command | what it does |
 |---|---|
