@@ -112,11 +112,11 @@ beside these.
 | static IR drop | 1% slice, 2% top, per rail | slice 0.48% VDD and 0.32% VSS; top 0.62% VDD and 0.89% VSS (fed at the parent's strap crossings) | slice 0.48% and 0.32% | slice-13, eco-slice-10 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, seven points excluded | sign-off `coverage` passes at both levels | sign-off, 197f431 and `eco/` |
 | bench mutants | 26 of 30, 14 of 20 | slice 29 of 30 and 20 of 20, top 30 of 30 and 18 of 20 | sign-off `mutants` passes at both levels | sign-off, 197f431 and `eco/` |
-| clock skew | at most 56 ps (own target) | slice 48.4 ps at SS and 37.8 ps at FF | see the ECO record | own check, slice-13 |
-| scan chains | flushed at both levels | passed on every chain of both levels (slice 900, 900, 900 and 898 flops, spare flops among them; top 7,200, 7,200, 7,200 and 7,184 through the slices, 3,214 and 55) | slice passed (900, 900, 900, 898); top not yet run for release 1.1 | own check, recorded make |
+| clock skew | at most 56 ps (own target) | slice 48.4 ps at SS and 37.8 ps at FF; top 23.5 ps and 21.3 ps; top against slice registers 49.4 ps at SS and 56.5 ps at FF (a miss, pending) | top against the ECO slice's registers 50.8 ps and 57.8 ps (a miss, pending) | own check, slice-13, top-17, eco-top-3 |
+| scan chains | flushed at both levels | passed on every chain of both levels (slice 900, 900, 900 and 898 flops, spare flops among them; top 7,200, 7,200, 7,200 and 7,184 through the slices, 3,214 and 55) | slice passed (900, 900, 900, 898); top passed (the same chains) | own check, recorded make |
 | four-state after reset | no unknown control output | pass: 361 `core_clk` and 161 `hclk` cycles, 16 transfers | pass on the ECO RTL, the same cycles | own check, recorded make and a run of `make eco-four-state` on the same build |
-| flat timing | met across the hierarchy | met at SS and FF in both modes: setup +5.6 ps, hold +4.0 ps, and across the slice edge hold at least 40.6 ps | not yet run for release 1.1 | own check, top-17, eco-top-3 |
-| top's M6 over the slices | inside the reserved bands | no top shape outside the bands of the eight slices | not yet run for release 1.1 | own check, top-17, eco-top-3 |
+| flat timing | met across the hierarchy | met at SS and FF in both modes: setup +5.6 ps, hold +4.0 ps, and across the slice edge hold at least 40.6 ps | met at SS and FF in both modes: setup +2.1 ps, hold +2.4 ps, across the slice edge hold at least 40.7 ps | own check, top-17, eco-top-3 |
+| top's M6 over the slices | inside the reserved bands | no top shape outside the bands of the eight slices | no top shape outside the bands | own check, top-17, eco-top-3 |
 | ECO cells | at most 150 added or moved per slice | — | 13 added, none moved or removed, 27 spares taken, equivalence proved | sign-off `frozen` and `equiv`, eco-slice-10 |
 
 The latency rows come from the bench, which compares `warp_ready` with its
@@ -132,6 +132,8 @@ the patch in `eco/`. Release 1.0 (bed7958) is signed off at all four
 configurations. Release 1.1 is built and recorded but not signed off: both
 slices end in SIGNOFF PASS in their recorded runs, both tops in SIGNOFF
 FAIL on one check (`electrical`), and the release make has not been run.
+Every own check of both revisions passed in the recorded make (scan flush,
+four-state, flat timing, targets) except the top's clock balance at FF.
 Its two misses stand in `signoff/pending` with their figures and causes.
 
 Closed in release 1.1:
@@ -165,8 +167,8 @@ Open:
   the slice's own slew miss of the same kind was covered by the 10% margin.
   The fix changes route repair at both levels and waits for the next build.
 - The own target of the top's clock balance at FF: 56.5 ps between a top
-  register and a slice register against 56 ps (55.1 ps in release 1.0). Not
-  yet attempted.
+  register and a slice register against 56 ps (57.8 ps with the ECO slice,
+  55.1 ps in release 1.0). Not yet attempted.
 - The release make (`SIGNOFF_FLAGS=--release`) on this build, and the
   refresh of `doc/integration.rst`, which still gives release 1.0's top
   figures.
