@@ -181,9 +181,12 @@ lassign [summary "block pins aligned"] low high pin_low pin_high
 set slice_low [expr {$pin_low + $block_min}]
 set slice_high [expr {$pin_high + $block_max}]
 set upper [expr {min($high, $slice_low + $window) - $margin}]
-# The early side takes twice the margin, since at FF the pairs of the earliest
-# top registers with the latest block registers bind (run top-11).
-set lower [expr {max($slice_high - $window, $upper - $window) + 2 * $margin}]
+# The early side takes three times the margin, since at FF the pairs of the
+# earliest top registers with the latest block registers bind: the block's
+# latest registers keep more of their slow-corner delay there than the top's
+# tree does. With twice the margin, run top-17 read 49.4 ps at SS and 56.5 ps
+# at FF against the window of 56 (run top-11 had shown the same side bind).
+set lower [expr {max($slice_high - $window, $upper - $window) + 3 * $margin}]
 if {$lower > $upper - 3 * $margin} {
   puts $report [format "no common window with the blocks (%.1f above %.1f ps), skew alone is balanced" $lower $upper]
   set lower [expr {$upper - $window + 3 * $margin}]

@@ -41,6 +41,11 @@ if {$repair_hold} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0
   set_dont_use $place_dont_use
 }
+# The timing repairs leave slew misses of their own: at the top, buffers that
+# they removed from the scan-enable nets left 66 pins over the limit here, up
+# to 374 ps against 320 (run top-17). A second pass of the design rules
+# mends them on the same estimate.
+repair_design
 fix_spare_flops $freed
 legalize
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt

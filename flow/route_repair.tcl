@@ -120,6 +120,16 @@ if {$repair_hold} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0
   set_dont_use $place_dont_use
 }
+# The resizer checks design rules on its own estimate of the wires, never on
+# the extracted parasitics (EST-0027: wire load models, with no wire at all
+# on ASAP7). With the extraction alone it found 8 of the nets that read over
+# the slew limit in that extraction, and sign-off then found 37 to 40
+# scan-enable pins at up to 423.5 ps against 320 (runs top-17 and eco-top-3).
+# The last pass of the design rules therefore reads the global router's
+# wires, which the routed database keeps. Timing from here on is that
+# estimate's, and the final extraction is the check.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
 fix_spare_flops $freed
 
 # LEGALIZATION
