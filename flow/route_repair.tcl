@@ -125,10 +125,13 @@ if {$repair_hold} {
 # on ASAP7). With the extraction alone it found 8 of the nets that read over
 # the slew limit in that extraction, and sign-off then found 37 to 40
 # scan-enable pins at up to 423.5 ps against 320 (runs top-17 and eco-top-3).
-# The last pass of the design rules therefore reads the global router's
-# wires, which the routed database keeps. Timing from here on is that
+# The last pass of the design rules therefore reads the placement estimate
+# of every wire, as the repairs before the tree do. The global router's
+# estimate is refused once a repair has begun (EST-0005), and read in a pass
+# of its own after the first incremental route it failed on a net whose
+# kept guides miss two of its pins (RSZ-0074). Timing from here on is that
 # estimate's, and the final extraction is the check.
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 fix_spare_flops $freed
 
