@@ -181,12 +181,16 @@ lassign [summary "block pins aligned"] low high pin_low pin_high
 set slice_low [expr {$pin_low + $block_min}]
 set slice_high [expr {$pin_high + $block_max}]
 set upper [expr {min($high, $slice_low + $window) - $margin}]
-# The early side takes three times the margin, since at FF the pairs of the
-# earliest top registers with the latest block registers bind: the block's
-# latest registers keep more of their slow-corner delay there than the top's
-# tree does. With twice the margin, run top-17 read 49.4 ps at SS and 56.5 ps
-# at FF against the window of 56 (run top-11 had shown the same side bind).
-set lower [expr {max($slice_high - $window, $upper - $window) + 3 * $margin}]
+# The early side binds at FF, where the block's latest registers keep more
+# of their slow-corner delay than the top's tree does: in run top-18 the
+# latest block register read 558.3 ps at SS and 349.1 ps at FF (0.625 of it),
+# and the top's registers 0.568 to 0.591 of their SS arrival. The earliest
+# top register then had to lie 13.2 ps later at SS than the window from the
+# block's latest register asks, so the early side keeps 15 ps. With 6 ps,
+# top-17 read 56.5 ps at FF against 56, and with 9 ps top-18 read 56.3 ps,
+# because the registers earliest at FF lay 2.7 ps above the earliest at SS.
+set early_margin 15                        ;# ps
+set lower [expr {max($slice_high - $window, $upper - $window) + $early_margin}]
 if {$lower > $upper - 3 * $margin} {
   puts $report [format "no common window with the blocks (%.1f above %.1f ps), skew alone is balanced" $lower $upper]
   set lower [expr {$upper - $window + 3 * $margin}]
