@@ -120,6 +120,72 @@ if {$repair_hold} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0
   set_dont_use $place_dont_use
 }
+# FAR LOADS ON THE EXTRACTED WIRES
+# A long net on the lower layers slows its far end by its own resistance:
+# in run top-19 a BUFx16f gave 48 ps at its output and 337 ps at scan-enable
+# pins 63 um away, on 29 fF of wire, and neither the resizer's placement
+# estimate nor its wire load model showed it. Every net of more than eight
+# loads that the extraction reads over the slew limit therefore gets a
+# buffer at the centre of its slow loads, which then take it in place of the
+# long wire's far end. The extraction read these pins as sign-off did
+# (337.2 ps both). The slice's slowest nets read 311.4 and 316.7 ps and are
+# left as they are. Nets that the repairs above changed have lost their
+# extracted wires and are left to the pass below.
+set split_loads_min 8
+set split_near 1.0                         ;# of the limit, a net is split
+set split_take 0.75                        ;# of the limit, a load moves
+set split_buffer BUFx4_ASAP7_75t_R
+proc sta_pin {iterm} {
+  sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+set slew_limit [sta::max_slew_check_limit]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getITerms]] <= $split_loads_min} {
+    continue
+  }
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [[$driver getInst] isDoNotTouch] || [llength $loads] < $split_loads_min} {
+    continue
+  }
+  set slews {}
+  foreach iterm $loads {
+    set pin [sta_pin $iterm]
+    lappend slews [expr {$pin eq "" ? 0 : [get_property $pin slew_max]}]
+  }
+  if {[tcl::mathfunc::max {*}$slews] < $split_near * $slew_limit} {
+    continue
+  }
+  set moved {}
+  set x 0
+  set y 0
+  foreach iterm $loads slew $slews {
+    if {$slew >= $split_take * $slew_limit} {
+      lappend moved [sta_pin $iterm]
+      lassign [$iterm getAvgXY] found ix iy
+      set x [expr {$x + $ix}]
+      set y [expr {$y + $iy}]
+    }
+  }
+  set count [llength $moved]
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]]
+  puts [format "far loads: %s, %d of %d loads up to %.1f ps, buffer at %.2f %.2f um" [$net getName] $count \
+    [llength $loads] [tcl::mathfunc::max {*}$slews] {*}$location]
+  insert_buffer -buffer_cell $split_buffer -net [$net getName] -load_pins $moved -location $location \
+    -buffer_name far_load_$split -net_name far_load_net_$split
+  incr split
+}
+puts "far loads: $split nets split"
+
 # The resizer checks design rules on its own estimate of the wires, never on
 # the extracted parasitics (EST-0027: wire load models, with no wire at all
 # on ASAP7). With the extraction alone it found 8 of the nets that read over
