@@ -409,3 +409,10 @@ The squares over the middle of the register files come up rarely: of the
 seeds 45 and 141, (13,4) in seeds 102 and 215, and (6,6) in seeds 79, 92 and
 204. The script that named the window files was a tool of this work and is
 not in the repository; the seeds above are enough to repeat the runs.
+
+The second release build rebuilt the slice at 285578b (run slice-14). Its
+DEF, netlist, SPEF and timing views are byte for byte those of slice-13,
+and its GDS differs only in the time stamps of its records (1,184 bytes of
+40,635,066, the same size), so the draws above cover the slice of the
+release as built. The recorded run of slice-14 drew seed 0 again and
+passed ``drc``.

@@ -698,3 +698,11 @@ A change made with metal and vias alone could not make these swaps. For the
 next job this means that the ``write_held`` term must be built nearer the
 hold gate and from stronger spares (x2 NAND2 and NOR2 in place of the OAI22
 and OR2), or that the stage hold needs about 75 ps of reserve, not 25.
+
+The second release build made eco-slice-11 on slice-14, whose routed
+database is that of slice-13. Its ECO stages ran at d62052d, and their
+products (DEF and netlist) are byte for byte those of eco-slice-10, so every
+figure above stands for the ECO slice of release 1.1. They did not run again
+at 285578b, since the content of their inputs had not changed. Its recorded
+run in that build again ended in SIGNOFF PASS with 29 checks, at the same
+setup and hold WNS.

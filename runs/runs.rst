@@ -362,6 +362,28 @@ after the last pass.
      - 0
      - 101,552
      - spare_fabric
+   * - top-18
+     - ``gyrfalcon_sb``
+     - trial: flow of d62052d on a copy of top-17's build from global route on, on slice-13's views
+     - global route, routed, clock balance, route repair, GDS; own clock targets (balance at FF 56.3 ps, a miss)
+     - +1.8 (global route)
+     - 0
+     - +9.8 at FF (global route)
+     - 0
+     - 0
+     - 101,552
+     - spare_fabric
+   * - top-19
+     - ``gyrfalcon_sb``
+     - trial: top-18 again from route repair with 0b8544b
+     - routed, clock balance, route repair, GDS; own clock targets (balance 55.1 ps at FF, 43.4 ps at SS) and sign-off ``electrical`` alone (8 pins over)
+     - +1.8 (global route)
+     - 0
+     - +9.8 at FF (global route)
+     - 0
+     - 0
+     - 101,552
+     - spare_fabric
    * - eco-top-2
      - ``gyrfalcon_sb``, ECO revision
      - ECO top of bed7958: top-15's layout around eco-slice-7, in the same ``make signoff``
