@@ -9,8 +9,10 @@ in the interface note.
 
 Figures name the run whose final database they come from (table of runs),
 read by the hand-off scripts or taken from the sign-off reports of the same
-run. Every figure is that of the release, whose four runs (slice-11, top-15,
-eco-slice-7 and eco-top-2) one ``make signoff`` built from a clean clone.
+run. Every figure is that of release 1.1, whose four runs (slice-14, top-20,
+eco-slice-11 and eco-top-4) one ``make signoff`` built from a clean clone,
+unless a figure names another run. The slice of release 1.1 is byte for byte
+that of slice-13, and its ECO slice that of eco-slice-10.
 
 Hand-off views
 --------------
@@ -71,7 +73,7 @@ insertion delays are those of the base.
 Pins
 ----
 
-The top's signal pins are 32 nm wide and 256 nm deep (top-15 abstract).
+The top's signal pins are 32 nm wide and 256 nm deep (top-15 abstract; the same in top-20).
 
 .. list-table::
    :header-rows: 1
@@ -136,10 +138,11 @@ Clocks
 The port budgets count from the mean clock arrival at the top's own
 registers. The parent's registers that exchange data with the block must
 therefore see each edge when the block's clock pin sees it plus this
-insertion delay. The table gives it for ``func`` mode (top-15, with the SPEF
+insertion delay. The table gives it for ``func`` mode (top-20, with the SPEF
 and the SDC's driving cell on the clock port, by the mean arrival that the
-SDC itself uses). The top's registers lie within 29.1 ps of each other at
-SS and 25.1 ps at FF (own clock targets, top-15).
+SDC itself uses, as the hand-off SDC's first lines give it). The top's
+registers lie within 17.8 ps of each other at SS and 19.3 ps at FF (own
+clock targets, top-20).
 
 .. list-table::
    :header-rows: 1
@@ -150,36 +153,41 @@ SS and 25.1 ps at FF (own clock targets, top-15).
      - clock tree path in the timing model (ps)
    * - ``core_clk``
      - SS
-     - 520.2
-     - 322.6 to 338.8
+     - 525.4
+     - 333.2 to 345.9
    * - ``core_clk``
      - TT
-     - 382.1
-     - 239.5 to 255.7
+     - 384.5
+     - 249.4 to 261.8
    * - ``core_clk``
      - FF
-     - 304.0
-     - 192.1 to 208.8
+     - 304.7
+     - 284.7 (min) and 214.3 (max)
    * - ``hclk``
      - SS
-     - 70.9
-     - 68.1 to 73.1
+     - 70.6
+     - 67.8 to 73.8
    * - ``hclk``
      - TT
-     - 51.7
-     - 49.6 to 53.5
+     - 51.5
+     - 49.4 to 54.1
    * - ``hclk``
      - FF
-     - 41.2
-     - 39.4 to 42.7
+     - 41.0
+     - 39.3 to 43.2
 
-Note that the timing models give ``core_clk`` a clock tree path about 190 ps
+Note that the timing models give ``core_clk`` a clock tree path about 185 ps
 shorter than the mean arrival at SS. A parent tool that balances on the
 model's figure places the top's registers that much later than the budgets
-assume, so the parent must be balanced to the mean arrival. In ``shift``
-mode the mean of ``core_clk`` is 513.8 ps at SS, 376.9 ps at TT and 299.1 ps
-at FF, up to 6.4 ps earlier than in ``func``, and that of ``hclk`` is the
-same.
+assume, so the parent must be balanced to the mean arrival. The FF model of
+release 1.1 gives a minimum clock tree path above its maximum (284.7 ps
+against 214.3 ps in top-20, 282.8 ps in top-17; release 1.0's top-15 gave
+192.1 to 208.8 ps). The cause has not been found: the views are written one
+corner to a session, and the own clock targets read the top's registers at
+294.1 to 313.4 ps at FF. Until it is, a parent must not time hold against
+the FF model's clock tree paths. In ``shift`` mode the mean of ``core_clk``
+is 522.4 ps at SS, 382.0 ps at TT and 302.0 ps at FF, up to 3.0 ps earlier
+than in ``func``, and that of ``hclk`` is the same.
 
 Port timing
 -----------
@@ -230,17 +238,17 @@ corner because the arrival differs. Its delays count from the clock's edge at
 the port. An input's ``-max`` delay is its budget plus the late arrival at a
 reference register near the mean, and its ``-min`` delay is the early
 arrival. An output's delays are its budget less the same arrivals. In
-``func`` at SS, for example, the intake inputs read 957.4 ps (-max, 400 plus
-557.4) and 483.0 ps (-min), and ``intake_ready`` reads -57.4 ps and
--483.0 ps (top-15). Each file names its reference registers and arrivals in its first
+``func`` at SS, for example, the intake inputs read 958.2 ps (-max, 400 plus
+558.2) and 492.5 ps (-min), and ``intake_ready`` reads -58.2 ps and
+-492.5 ps (top-20). Each file names its reference registers and arrivals in its first
 lines.
 
 ``make handoff`` reads every hand-off SDC back on the routed database and
 checks that each port's setup and hold slack, at both edges, is within
 0.01 ps of the original's, and that every other constraint reads back the
-same. It passed on all 24 files of both levels and both revisions (slice-11,
-top-15, eco-slice-7 and eco-top-2), and ``make handoff-selftest`` shows it
-failing on budgets left bare.
+same. It passed on all 24 files of both levels and both revisions (slice-14,
+top-20, eco-slice-11 and eco-top-4, in a ``make handoff`` on the release
+build), and ``make handoff-selftest`` shows it failing on budgets left bare.
 
 Power feed
 ----------
@@ -308,28 +316,29 @@ straps and above is the parent's own.
      - run
    * - slice
      - 1%
-     - 0.87%
-     - 0.30%
-     - slice-11
+     - 0.48%
+     - 0.32%
+     - slice-14
    * - slice, ECO revision
      - 1%
-     - 0.86%
-     - 0.29%
-     - eco-slice-7
+     - 0.48%
+     - 0.32%
+     - eco-slice-11
    * - top, slices included
      - 2%
      - 0.62%
      - 0.89%
-     - top-15
+     - top-20
    * - top, ECO revision
      - 2%
-     - 0.54%
+     - 0.55%
      - 0.78%
-     - eco-top-2
+     - eco-top-4
 
-The top draws 216.1 mW at TT on the workload, 210.4 mW of it in the eight
-slices (sign-off ``power``, top-15). The ECO revision draws 190.1 mW, 184.2 mW
-in the slices (eco-top-2), because the workload runs fewer lookups through
+The top draws 217.2 mW at TT on the workload, 211.3 mW of it in the eight
+slices (sign-off ``power``, top-20, which counts each slice at the 26.41 mW
+of its own run). The ECO revision draws 191.2 mW, 185.0 mW in the slices
+(eco-top-4, 23.13 mW each), because the workload runs fewer lookups through
 it (5,409 against 8,000 per kcycle).
 
 Metal over the block

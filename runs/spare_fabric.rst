@@ -76,8 +76,8 @@ spare flops and fixes them again after it, with any change of master undone
 (``free_spare_flops`` and ``fix_spare_flops`` in ``flow/common.tcl``). The
 third start, at fd55ec3, is the release build below.
 
-The release build
------------------
+The first release build
+-----------------------
 
 The third start, on a fresh clone of fd55ec3 with an empty build folder,
 was stopped twice more, and each time the clone was brought forward and
@@ -146,6 +146,58 @@ routed wires, changes the route-repair stage of both levels, and the miss
 stands in ``signoff/pending`` until the next build. The own target of the
 clock balance at FF also missed, by 0.5 ps (56.5 ps between a top register
 and a slice register, against 56 ps).
+
+The second release build
+------------------------
+
+The two misses of the tops were fixed in the flow, and release 1.1 was
+built again by ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone
+of 7b50bad in an empty build folder. The make was brought forward three
+times, and each time went on from the stages that were built:
+
+* 7b50bad: global route repeats ``repair_design`` after its timing repairs,
+  and route repair repeats it after its own on the global router's
+  estimate. The balance's early side keeps 9 ps. The slice's route repair
+  stopped there, since the router's estimate is refused once a repair has
+  begun:
+
+  .. code-block:: text
+
+     [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+  Read in a pass of its own after the first incremental route, the same
+  estimate broke on a net whose kept guides miss two of its pins
+  (``RSZ-0074``), so d62052d reads the placement estimate in that pass.
+* A trial on a copy of top-17's build from global route on, with slice-13's
+  views and the flow of d62052d (run top-18), showed the first fix at work.
+  The global-route stage's second pass found 2 nets, and no scan-enable
+  pin was over the limit there (top-17 had 66 pins over, most of them scan
+  enables). The 32 pins left over the limit at that estimate, all in the
+  AHB registers, read under it once routed. The balance at FF
+  still read 56.3 ps, because the registers earliest at FF are not those
+  earliest at SS: their SS arrivals lay 2.7 ps above the earliest. 0b8544b
+  keeps 15 ps on the early side.
+* The same trial with 0b8544b (run top-19) read 55.1 ps at FF and 43.4 ps
+  at SS in the own balance target. Sign-off's ``electrical``, run alone on
+  it, still found 8 scan-enable pins over:
+
+  .. code-block:: text
+
+     fail slew/func/SS: 8 pins over; worst u_counters.gen_slice[4].gen_count[1].value_q[4]_reg/SE 0.3372 ns (at most 0.32)
+
+  The net is ``net439``: a BUFx16f at x = 86 um drives 35 loads from
+  x = 23 to 77 um on 29 fF of wire, with 48 ps at its output and 337 ps at
+  the far end. No estimate of the resizer shows that slew: the placement
+  estimate read the net under the limit. 285578b has route repair buffer
+  the far loads of every net of more than eight loads that the extraction
+  reads over the limit; on top-19's database that is ``net439`` alone, 29 of
+  its 35 loads behind one BUFx4 at their centre, and no net of the slice.
+
+The slice's products at 285578b are byte for byte those of slice-13 (the
+same DEF, netlist and timing views): its global route found no slew miss
+in the second pass, and no net of its route repair was over the limit in
+either new pass. The ECO slice is therefore that of eco-slice-10 too. The
+runs of this build are slice-14, eco-slice-11, top-20 and eco-top-4.
 
 .. list-table:: Release 1.0 against release 1.1, from the sign-off runs and own targets of each release's build
    :header-rows: 1
