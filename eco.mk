@@ -240,11 +240,11 @@ eco_limits = $(shell python3 -c 'import sys, tomllib; print(*[path for path in t
 
 eco-targets:
 	@status=0; \
-	$(MAKE) targets LEVEL=sb_slice BUILD_DIR=$(ECO_BUILD) DESIGN_JSON=designs/sb_slice.eco.json \
+	$(MAKE) targets LEVEL=sb_slice BUILD_DIR=$(ECO_BUILD) DESIGN_JSON=designs/sb_slice.eco.json TARGET_REVISION=eco \
 	  TARGET_CHECKS="$(ECO_SLICE_TARGET_CHECKS)" TARGET_START_DB=$(ECO_SLICE_START_DB) TARGET_SIGNOFF=$(ECO_SLICE_SIGNOFF) \
 	  TARGET_LIMITS=$(call eco_limits,sb_slice) TARGET_SPARES_REPORT=build/sb_slice/reports/spares.rpt \
 	  TARGET_SPARES_TAKEN=$(ECO_BUILD)/reports/eco_spares.rpt || status=1; \
-	$(MAKE) targets LEVEL=gyrfalcon_sb BUILD_DIR=$(ECO_TOP) DESIGN_JSON=designs/gyrfalcon_sb.eco.json \
+	$(MAKE) targets LEVEL=gyrfalcon_sb BUILD_DIR=$(ECO_TOP) DESIGN_JSON=designs/gyrfalcon_sb.eco.json TARGET_REVISION=eco \
 	  TARGET_SIGNOFF=$(ECO_TOP_SIGNOFF) TARGET_LIMITS=$(call eco_limits,gyrfalcon_sb) \
 	  TARGET_SLICE_VIEWS=$(ECO_BUILD)/views TARGET_SPARES_REPORT=build/gyrfalcon_sb/reports/spares.rpt || status=1; \
 	exit $$status

@@ -14,6 +14,9 @@ TARGET_SELFTEST ?= $(BUILD_DIR)/targets_selftest
 # An ECO revision names the spares it took, which must then be connected.
 TARGET_SPARES_REPORT ?= $(BUILD_DIR)/reports/spares.rpt
 TARGET_SPARES_TAKEN ?=
+# The revision whose own pending rows (eco/NAME) the table reads besides the
+# common ones.
+TARGET_REVISION ?= base
 
 TARGETS_PY := openroad -python -no_splash -exit -threads 1 scripts/targets.py
 CLOCK_TARGETS := openroad -no_init -no_splash -exit -threads 1 scripts/clock_targets.tcl
@@ -47,7 +50,7 @@ input_macro_m4 = $(BUILD_DIR)/final.gds
 
 targets: $(addprefix $(TARGET_RESULTS)/,$(addsuffix .tsv,$(TARGET_CHECKS)))
 	@mkdir -p $(BUILD_DIR)/reports
-	@$(TARGETS_PY) report $(LEVEL) $(TARGET_RESULTS) $(BUILD_DIR)/reports/targets.rpt $(TARGET_CHECKS)
+	@$(TARGETS_PY) report $(LEVEL) $(TARGET_RESULTS) $(BUILD_DIR)/reports/targets.rpt --revision $(TARGET_REVISION) $(TARGET_CHECKS)
 
 # A check that crashes leaves no result, which the table shows as a miss.
 $(TARGET_RESULTS)/%.tsv: FORCE

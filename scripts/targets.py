@@ -641,8 +641,13 @@ def ir(tag, limits, signoff_report, flow_reports):
 
 
 # TABLE
-def report(level_name, results, output, expected):
-    """Joins the checks' results into one table, with the misses that the pending list holds open."""
+def report(level_name, results, output, expected, revision="base"):
+    """Joins the checks' results into one table, with the misses that the pending list holds open.
+
+    A pending row of the project's own (a key without a colon) covers both
+    revisions, or one alone when its key starts with that revision and a
+    slash (eco/top_core_clk_balance_ff), since both revisions name their rows
+    alike and a row that one revision meets would be stale in the other."""
     tag = LEVEL_TAGS[level_name]
     rows = []
     for check in expected:
@@ -656,8 +661,14 @@ def report(level_name, results, output, expected):
     if os.path.exists("signoff/pending"):
         for line in open("signoff/pending"):
             words = line.split(None, 1)
-            if words and not words[0].startswith("#") and ":" not in words[0]:
-                pending[words[0]] = words[1].strip() if len(words) > 1 else ""
+            if not words or words[0].startswith("#") or ":" in words[0]:
+                continue
+            key = words[0]
+            if "/" in key:
+                scope, key = key.split("/", 1)
+                if scope != revision:
+                    continue
+            pending[key] = words[1].strip() if len(words) > 1 else ""
     stale = [key for key in pending if key.startswith(f"{tag}_")
              and not any(fnmatch.fnmatchcase(row[0], key) for row in rows if row[3] == "FAIL")]
     failed = [row for row in rows if row[3] == "FAIL"]
@@ -678,14 +689,20 @@ CHECKS = {"utilization": utilization, "slvt": slvt}
 USAGE = ("usage: targets.py utilization|slvt|m6 LEVEL DATABASE RESULT\n"
          "       targets.py spares LEVEL DATABASE RESULT [--report SPARES_RPT] [--taken ECO_SPARES_RPT]\n"
          "       targets.py ir LEVEL LIMITS SIGNOFF_REPORT FLOW_REPORTS RESULT\n"
-         "       targets.py report LEVEL RESULTS OUTPUT CHECK...")
+         "       targets.py report LEVEL RESULTS OUTPUT [--revision base|eco] CHECK...")
 
 
 def main():
     command = sys.argv[1] if len(sys.argv) > 1 else ""
     if command == "report":
         level_name, results, output = sys.argv[2:5]
-        sys.exit(0 if report(level_name, results, output, sys.argv[5:]) else 1)
+        checks = sys.argv[5:]
+        revision = "base"
+        if checks[:1] == ["--revision"]:
+            if len(checks) < 2 or checks[1] not in ("base", "eco"):
+                sys.exit(USAGE)
+            revision, checks = checks[1], checks[2:]
+        sys.exit(0 if report(level_name, results, output, checks, revision) else 1)
     if command == "ir" and len(sys.argv) == 7:
         level_name, limits, signoff_report, flow_reports, output = sys.argv[2:7]
         rows = ir(LEVEL_TAGS[level_name], limits, signoff_report, flow_reports)
