@@ -201,7 +201,9 @@ test or run that covers the fix, and says where that is still to come.
        and the stitch puts them on the chains by location, with their scan
        enable on ``scan_en``.
      - CI floorplan check of the placed slice; scan flush of both levels
-       and revisions (runs slice-13, top-17, eco-slice-10, eco-top-3)
+       and revisions (runs slice-13, top-17, eco-slice-10 and eco-top-3,
+       and in the second release build slice-14, top-20, eco-slice-11 and
+       eco-top-4)
    * - DR-19
      - high
      - Every spare is dont_touch from the start, flops included. The tree

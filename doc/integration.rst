@@ -368,10 +368,10 @@ M6 tracks.
 
 Only the top's signal wires on M6 may cross a slice, and only inside these
 bands. The top's M6 straps stay in the spine and over the edge rows, and M7
-over the slices carries the scheduler wires and the top's straps. In top-15
-no top shape lies outside the bands, and in slice-11 no slice shape lies
+over the slices carries the scheduler wires and the top's straps. In top-20
+no top shape lies outside the bands, and in slice-14 no slice shape lies
 inside them (own checks, ``make targets``). The ECO revision passes the same
-checks in eco-top-2 and eco-slice-7 (``make eco-targets``).
+checks in eco-top-4 and eco-slice-11 (``make eco-targets``).
 
 Resets
 ------
@@ -427,7 +427,8 @@ What is estimated
   ``fakeregfile_64x64`` at each of its 32 places, for the macro's own layout
   to fill, and its LEF is the kit's.
 * The top's abstract and timing models have not been read by a parent.
-* Both levels of both revisions end in SIGNOFF PASS, in the recorded runs
-  and the release runs of one ``make signoff`` (README). The M4 pads of the
-  slice's register-file landings are legal without the register file's pin
-  metal, so the top's ``drc`` no longer depends on how the macro is drawn.
+* Both levels of both revisions end in SIGNOFF PASS in the release runs of
+  release 1.1's build (README); the tops' recorded runs failed only on a
+  stale pending row. The M4 pads of the slice's register-file landings are
+  legal without the register file's pin metal, so the top's ``drc`` no
+  longer depends on how the macro is drawn.

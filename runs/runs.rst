@@ -165,6 +165,17 @@ after the last pass.
      - 0
      - 8,468
      - spare_fabric
+   * - slice-14
+     - ``sb_slice``, 80 tokens
+     - ``make signoff`` from a clean clone of 7b50bad, route repair again at d62052d and 285578b (release 1.1); products byte for byte those of slice-13
+     - routed, GDS, whole sign-off (recorded and release runs)
+     - +5.6 (sign-off)
+     - 0
+     - +5.3 at FF (sign-off)
+     - 0
+     - 0
+     - 8,468
+     - spare_fabric
    * - top-1
      - ``gyrfalcon_sb``
      - RTL of b59dfd4, flow before 6c6c365
@@ -384,6 +395,17 @@ after the last pass.
      - 0
      - 101,552
      - spare_fabric
+   * - top-20
+     - ``gyrfalcon_sb``
+     - ``make signoff`` from a clean clone of 7b50bad: stages to detailed routing at d62052d, route repair and later at 285578b, on slice-14's views (release 1.1)
+     - routed, clock balance, route repair, GDS, whole sign-off (recorded run: ``electrical`` fails on the stale pending row alone; release run SIGNOFF PASS)
+     - +42.5 (sign-off)
+     - 0
+     - +6.1 at FF (sign-off)
+     - 0
+     - 0
+     - 101,552
+     - spare_fabric
    * - eco-top-2
      - ``gyrfalcon_sb``, ECO revision
      - ECO top of bed7958: top-15's layout around eco-slice-7, in the same ``make signoff``
@@ -402,6 +424,17 @@ after the last pass.
      - +39.7 (sign-off)
      - 0
      - +5.2 at FF (sign-off)
+     - 0
+     - 0
+     - 101,552
+     - spare_fabric
+   * - eco-top-4
+     - ``gyrfalcon_sb``, ECO revision
+     - ECO top of 285578b: top-20's layout around eco-slice-11, in the same ``make signoff``
+     - GDS, views, whole sign-off (recorded run: ``electrical`` fails on the stale pending row alone; release run SIGNOFF PASS)
+     - +42.5 (sign-off)
+     - 0
+     - +6.1 at FF (sign-off)
      - 0
      - 0
      - 101,552
@@ -509,6 +542,17 @@ after the last pass.
      - ``sb_slice``, ECO revision
      - ECO stages of d28242c on slice-13, in the same ``make signoff``
      - ECO, touch-up (307 swaps), routed, GDS, whole sign-off (recorded run)
+     - +2.1 (sign-off)
+     - 0 (sign-off)
+     - +4.1 at FF (sign-off)
+     - 0
+     - 0
+     - 8,468
+     - eco_slice
+   * - eco-slice-11
+     - ``sb_slice``, ECO revision
+     - ECO stages of d62052d on slice-14, in the same ``make signoff``; products byte for byte those of eco-slice-10
+     - ECO, touch-up (307 swaps), routed, GDS, whole sign-off (recorded and release runs, SIGNOFF PASS)
      - +2.1 (sign-off)
      - 0 (sign-off)
      - +4.1 at FF (sign-off)

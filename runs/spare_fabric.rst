@@ -199,21 +199,46 @@ in the second pass, and no net of its route repair was over the limit in
 either new pass. The ECO slice is therefore that of eco-slice-10 too. The
 runs of this build are slice-14, eco-slice-11, top-20 and eco-top-4.
 
+The two tops' recorded runs failed ``electrical`` on one item alone:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 72 s
+           fail pending/slew/*: nothing fails under the pending row gyrfalcon_sb*:electrical:slew/*: remove the row
+
+Every slew item passed. The rows of the slew and of the clock balance were
+removed (19e6de2), and ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_SLICE_JOBS=7`` ran on the same build from a clone at that commit:
+SIGNOFF PASS at ``sb_slice`` (29 checks), ``sb_slice-eco`` (30),
+``gyrfalcon_sb`` (30) and ``gyrfalcon_sb-eco`` (31). Its own checks passed
+at both levels of both revisions but for one row of the ECO top:
+
+.. code-block:: text
+
+   top_core_clk_balance_ff  worst pair 56.3 ps, top registers 294.1 to 313.4 ps, slice registers 294.5 to 350.4 ps  at most 56 ps  FAIL
+
+The ECO top keeps the base top's clock tree, and the ECO slice's latest
+register lies 1.3 ps later at FF than the base slice's (350.4 ps against
+349.1 ps). The miss stands in ``signoff/pending`` as a row of the ECO
+revision alone (``eco/top_core_clk_balance_ff``, 6bd416e), since both
+revisions name their rows alike; ``make eco-targets`` on the same build then
+read OPEN (16 of 17 met, 1 pending).
+
 .. list-table:: Release 1.0 against release 1.1, from the sign-off runs and own targets of each release's build
    :header-rows: 1
 
    * - figure
      - 1.0 (slice-11, top-15, eco-slice-7, eco-top-2)
-     - 1.1 (slice-13, top-17, eco-slice-10, eco-top-3)
+     - 1.1 (slice-14, top-20, eco-slice-11, eco-top-4; the slices are those of slice-13 and eco-slice-10)
    * - spares, slice
      - 50 gates in 5 clusters, no flop
      - 36 groups: 446 gates, 72 ties, 72 flops (590 cells, 2.29% of 25,753); every cell within 17.54 um of a group
    * - spares, top
      - none
-     - 55 groups (35 full, 20 small): 480 gates, 110 ties, 70 flops (660 cells, 3.98% of 16,567); spine cells within 26.38 um of a full group, port-row cells within 28.16 um of a group
+     - 55 groups (35 full, 20 small): 480 gates, 110 ties, 70 flops (660 cells, 3.98% of 16,571); spine cells within 26.38 um of a full group, port-row cells within 28.16 um of a group
    * - placed cells, slice and top
      - 25,303 and 15,741
-     - 25,753 and 16,567
+     - 25,753 and 16,571
    * - slice setup and hold WNS (sign-off ``slack``)
      - +7.8 ps and +5.0 ps
      - +5.6 ps and +5.3 ps
@@ -225,13 +250,13 @@ runs of this build are slice-14, eco-slice-11, top-20 and eco-top-4.
      - +301.6 ps and +229.4 ps
    * - top setup and hold WNS (sign-off ``slack``)
      - +38.4 ps and +5.0 ps
-     - +39.7 ps and +5.2 ps
+     - +42.5 ps and +6.1 ps
    * - slice clock skew at SS and FF (own target, at most 56 ps)
      - 50.4 ps and 38.6 ps
      - 48.4 ps and 37.8 ps
    * - top clock skew at SS and FF
      - 29.1 ps and 25.1 ps
-     - 23.5 ps and 21.3 ps; against the slice registers 49.4 ps and 56.5 ps (own target at most 56 ps: a miss, pending)
+     - 17.8 ps and 19.3 ps; against the slice registers 43.6 ps and 55.1 ps (own target at most 56 ps)
    * - static IR drop, slice VDD and VSS (sign-off ``ir``)
      - 0.87% and 0.30%
      - 0.48% and 0.32%
@@ -240,7 +265,7 @@ runs of this build are slice-14, eco-slice-11, top-20 and eco-top-4.
      - top 0.62% VDD and 0.89% VSS (fed at the parent's strap crossings)
    * - power, slice and top (sign-off ``power``, TT)
      - 26.30 mW and 216.09 mW
-     - 26.41 mW and 217.25 mW (ECO 191.19 mW against 190.07 mW)
+     - 26.41 mW and 217.21 mW (ECO 191.15 mW against 190.07 mW)
    * - ECO: spares taken, new cells, swaps
      - 3 gates, 34 new cells (5 of them flops), 3 swaps
      - 18 gates, 5 flops and 4 ties (27 spares), 13 new cells (no flop), 307 swaps (272 cells resized)

@@ -10,45 +10,64 @@ and closed at 900 MHz at the SS corner. It comes in two revisions: the base,
 and an ECO revision in which queued clears win the table's write ports
 (`doc/interface.rst`).
 
-![routed top, run top-17](runs/gyrfalcon_sb_route.png)
+![routed top, run top-20](runs/gyrfalcon_sb_route.png)
 
-The routed top of release 1.1 (run top-17, built by `make signoff` from a
-clean clone, at d28242c), drawn in metal layers M3 to M7. The eight slices
+The routed top of release 1.1 (run top-20, built by `make signoff` from a
+clean clone, at 285578b), drawn in metal layers M3 to M7. The eight slices
 stand in two rows with their ports facing the spine, the steering
 registers, the return broadcast and the status registers lie in the spine,
 and the scheduler wires cross the south row on M7.
 
-## Release 1.1 (recorded, not yet released)
+## Release 1.1
+
+Release 1.1 is the set of products that commit 285578b builds, signed off
+by a release make on its build from a clone at 19e6de2 (the same inputs).
 
 Release 1.1 gives both levels a fabric of spare cells, so that a later
 change can be made on the metal and via layers alone, and closes the paths
 that the known changes touch with a setup reserve of 25 ps
 (`doc/plan.rst`, Spare-cell fabric). The RTL, constraints, outlines and
-locked limits are those of release 1.0. Its products are those that
-`make signoff SIGNOFF_FLAGS=--record` built from a fresh clone of fd55ec3
-in an empty build folder: runs slice-13, eco-slice-10, top-17 and
-eco-top-3. That make was stopped twice by sign-off findings and brought to
-19c6ff3 (a slew margin in route repair) and then to d28242c (spare buffers
-for far loads of the ECO's spare flops), and each time went on from the
-stages that were built, since stages are keyed by the content of their
-inputs (`runs/spare_fabric.rst`). The products are those of d28242c. Its
-four runs with `--record` wrote the figures in `runs/signoff.csv`. The make
-with `--release` on the same build has not been run yet.
+locked limits are those of release 1.0.
+
+Its products are those that `make signoff SIGNOFF_FLAGS=--record` built
+from a fresh clone of 7b50bad in an empty build folder: runs slice-14,
+eco-slice-11, top-20 and eco-top-4. That make was brought forward three
+times, to d62052d (route repair's last design-rule pass on the placement
+estimate), 0b8544b (15 ps on the early side of the top's clock balance)
+and 285578b (buffers for the far loads of nets over the slew limit), and
+each time went on from the stages that were built, since stages are keyed
+by the content of their inputs (`runs/spare_fabric.rst`, The second release
+build). The products are those of 285578b. The slice and the ECO slice are
+byte for byte those of the first build's slice-13 and eco-slice-10.
+
+The four runs with `--record` wrote the figures in `runs/signoff.csv`. The
+two tops' recorded runs failed `electrical` on one item alone: the pending
+row of the first build's slew miss, under which nothing failed any more
+("remove the row"). Every slew item passed. The rows were removed (19e6de2,
+which changes no input of the build), and
+`make signoff SIGNOFF_FLAGS=--release SIGNOFF_SLICE_JOBS=7` then ran on the
+same build from a clone at that commit. All four release runs ended in
+SIGNOFF PASS. Its own checks (`runs/signoff_*.txt` keep the excerpts of
+both makes) passed at both levels of both revisions, except one: the ECO
+revision's clock balance at FF reads 56.3 ps against the own target of 56
+(55.1 ps in the base), and stands in `signoff/pending` as an own row of the
+ECO revision (6bd416e, which also changes no input of the build).
 
 | configuration | recorded run | release run |
 |---|---|---|
-| `sb_slice` (base slice, slice-13) | SIGNOFF PASS, 28 checks | not run yet |
-| `sb_slice-eco` (ECO slice, eco-slice-10) | SIGNOFF PASS, 29 checks | not run yet |
-| `gyrfalcon_sb` (base top, top-17) | SIGNOFF FAIL, 28 passed, `electrical` failed (slew at 37 to 40 scan-enable pins, pending) | not run yet |
-| `gyrfalcon_sb-eco` (ECO top, eco-top-3) | SIGNOFF FAIL, 29 passed, `electrical` failed (the same pins, pending) | not run yet |
+| `sb_slice` (base slice, slice-14) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| `sb_slice-eco` (ECO slice, eco-slice-11) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| `gyrfalcon_sb` (base top, top-20) | SIGNOFF FAIL, 28 passed, `electrical` failed on the stale pending row alone | SIGNOFF PASS, 30 checks |
+| `gyrfalcon_sb-eco` (ECO top, eco-top-4) | SIGNOFF FAIL, 29 passed, `electrical` failed on the stale pending row alone | SIGNOFF PASS, 31 checks |
 
 ![placed slice with its spare groups, run slice-13](runs/sb_slice_spares.png)
 
-The placed slice of release 1.1 (run slice-13), with each of its 36 spare
-groups framed in red: the 7 x 4 grid, the fast groups at the write ports and
-in the allocator, and one group west of bank 1. The top's fabric
-(`runs/gyrfalcon_sb_spares.png`) has 35 full groups in two rows along the
-spine and 20 small groups in the port rows.
+The placed slice of release 1.1 (run slice-13, which slice-14 repeats), with
+each of its 36 spare groups framed in red: the 7 x 4 grid, the fast groups
+at the write ports and in the allocator, and one group west of bank 1. The
+top's fabric (`runs/gyrfalcon_sb_spares.png`, from run top-20's placement,
+whose picture is top-17's pixel for pixel) has 35 full groups in two rows
+along the spine and 20 small groups in the port rows.
 
 What changed from release 1.0 (`runs/spare_fabric.rst`):
 
@@ -68,6 +87,16 @@ What changed from release 1.0 (`runs/spare_fabric.rst`):
 - `make targets` checks the fabric at both levels and revisions and the
   slice's reserve. The floorplan check measures utilization before the
   fabric. `make -n signoff` prints the whole plan of a fresh checkout.
+- Global route repeats its design-rule repair after its timing repairs,
+  whose buffer removal had left 66 pins of the top over the slew limit.
+  Route repair buffers the far loads of every net that the extraction reads
+  over the slew limit, and ends with a design-rule pass on the placement
+  estimate, since the resizer reads no extracted wires.
+- The top's clock balance keeps 15 ps on its early side, where the pairs
+  of top and slice registers bind at FF.
+- An own pending row may name one revision (`eco/NAME`), since both
+  revisions name their target rows alike and a common row that one revision
+  meets is stale in the other.
 
 ## Release 1.0
 
@@ -82,7 +111,8 @@ cells and closed its setup with three threshold swaps.
 ## Targets and results
 
 Figures are from the recorded runs of release 1.1 named, unless a row names
-an older run or commit. Timing is at SS (setup) and FF (hold), with 5%
+an older run or commit. Runs slice-14 and eco-slice-11 repeat slice-13 and
+eco-slice-10 byte for byte, so rows of the slice name either. Timing is at SS (setup) and FF (hold), with 5%
 derates and 35 ps and 8 ps of uncertainty. Every figure that involves the
 register-file macros, or the slice as the top sees it, is an estimate,
 because the macros' Liberty view is typical only. The ECO revision's slice
@@ -92,32 +122,32 @@ beside these.
 
 | target | specification | base revision | ECO revision | run |
 |---|---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, recorded run | SIGNOFF PASS, recorded run | slice-13, eco-slice-10 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 28 passed, `electrical` failed (slew at 37 to 40 scan-enable pins, pending) | SIGNOFF FAIL, 29 passed, `electrical` failed (the same pins, pending) | top-17, eco-top-3 |
-| clock, slice | 900 MHz at SS | setup WNS +5.6 ps, hold WNS +5.3 ps (sign-off `slack`) | setup WNS +2.1 ps, hold WNS +4.1 ps | slice-13, eco-slice-10 |
-| clock, top | 900 MHz at SS | setup WNS +39.7 ps, hold WNS +5.2 ps (sign-off `slack`) | setup WNS +39.7 ps, hold WNS +5.2 ps, with the ECO slice's views | top-17, eco-top-3 |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, recorded and release runs | SIGNOFF PASS, recorded and release runs | slice-14, eco-slice-11 |
+| sign-off, top | SIGNOFF PASS | recorded run: every slew item passed, `electrical` failed on the stale pending row alone; release run: SIGNOFF PASS, 30 checks | recorded run: the same; release run: SIGNOFF PASS, 31 checks | top-20, eco-top-4 |
+| clock, slice | 900 MHz at SS | setup WNS +5.6 ps, hold WNS +5.3 ps (sign-off `slack`) | setup WNS +2.1 ps, hold WNS +4.1 ps | slice-14, eco-slice-11 |
+| clock, top | 900 MHz at SS | setup WNS +42.5 ps, hold WNS +6.1 ps (sign-off `slack`) | setup WNS +42.5 ps, hold WNS +6.1 ps, with the ECO slice's views | top-20, eco-top-4 |
 | setup reserve, slice | about 25 ps on the paths that the known changes touch | stage hold +51.3 ps, write-port selects at least +301.6 ps, `alloc_ready` +229.4 ps (own target) | not a target of the ECO revision | slice-13 |
 | spare fabric, slice | every cell within 20 um of a full group, 1% to 3% of cells | 36 groups, 590 cells (2.29% of 25,753), worst 17.54 um | 27 spares taken from 17 groups; over the 19 untaken groups the worst cell lies 33.2 um away (recorded) | own target, slice-13, eco-slice-10 |
-| spare fabric, top | spine cells within 30 um of a full group, port rows every 60 um, 1% to 4.5% of cells | 55 groups (35 full, 20 small), 660 cells (3.98% of 16,567); spine worst 26.38 um, port rows worst 28.16 um, 3 channel cells unchecked | as the base, no spare taken | own target, top-17 |
+| spare fabric, top | spine cells within 30 um of a full group, port rows every 60 um, 1% to 4.5% of cells | 55 groups (35 full, 20 small), 660 cells (3.98% of 16,571); spine worst 26.38 um, port rows worst 28.16 um, 3 channel cells unchecked | as the base, no spare taken | own target, top-20 |
 | lookups per kcycle | at least 7,800 (base); recorded with no bound (ECO) | 8,000 | 5,409, the figure for the review of texture-burst traffic | sign-off `bench`, workload test |
 | returns per kcycle | at least 3,800 (base); recorded with no bound (ECO) | 3,951 | 2,691, the figure for the review of texture-burst traffic | sign-off `bench`, workload test |
 | return pins to `warp_ready` | at most 5 cycles | 4 | 4 | sign-off `bench` of each top |
 | intake pins to `warp_ready` | at most 7 cycles | 6 | 6 | sign-off `bench` of each top |
 | cells per slice | about 22,000 | 21,896 synthesized without buffers, 25,753 placed and routed, 590 of them spares | 25,766 placed: 13 added, none removed, 272 resized to a faster threshold | cell_count; slice-13, eco-slice-10 |
-| cells at the top | about 12,000 | 10,990 synthesized without buffers (top-4), 16,567 placed and routed | as the base | top-4, top-17 |
+| cells at the top | about 12,000 | 10,990 synthesized without buffers (top-4), 16,571 placed and routed | as the base | top-4, top-20 |
 | slice outline | 2:1 at 48%, at most 8,900 um2 | 132.30 x 67.23 um die (8,894.5 um2), 48.3% at the start of placement, before the fabric | as the base | slice-13, own check and sign-off `goals` |
-| top outline | 3:1, channels at most 10 um, at most 103,200 um2 | 556.1 x 185.5 um die (103,150 um2), 8.1 um channels | as the base | top-17, own floorplan check |
-| M6 tracks kept free in the slice | a third | 350 of 1,050, in three full-width bands, no slice metal inside | 350 of 1,050, no slice metal inside | own check, slice-13 |
-| SLVT share | at most 25% | slice 0.79% (203 of 25,753 cells) | see `runs/spare_fabric.rst` | own check, slice-13 |
-| static IR drop | 1% slice, 2% top, per rail | slice 0.48% VDD and 0.32% VSS; top 0.62% VDD and 0.89% VSS (fed at the parent's strap crossings) | slice 0.48% and 0.32% | slice-13, eco-slice-10 |
+| top outline | 3:1, channels at most 10 um, at most 103,200 um2 | 556.1 x 185.5 um die (103,150 um2), 8.1 um channels | as the base | top-17 and top-20, own floorplan check and sign-off `placement` |
+| M6 tracks kept free in the slice | a third | 350 of 1,050, in three full-width bands, no slice metal inside | 350 of 1,050, no slice metal inside | own check, slice-14, eco-slice-11 |
+| SLVT share | at most 25% | slice 0.79% (203 of 25,753 cells); top 0.91% (150 of 16,571) | see `runs/spare_fabric.rst` | own check, slice-14, top-20 |
+| static IR drop | 1% slice, 2% top, per rail | slice 0.48% VDD and 0.32% VSS; top 0.62% VDD and 0.89% VSS (fed at the parent's strap crossings) | slice 0.48% and 0.32%; top 0.55% and 0.78% | slice-14, top-20, eco-slice-11, eco-top-4 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, seven points excluded | sign-off `coverage` passes at both levels | sign-off, 197f431 and `eco/` |
 | bench mutants | 26 of 30, 14 of 20 | slice 29 of 30 and 20 of 20, top 30 of 30 and 18 of 20 | sign-off `mutants` passes at both levels | sign-off, 197f431 and `eco/` |
-| clock skew | at most 56 ps (own target) | slice 48.4 ps at SS and 37.8 ps at FF; top 23.5 ps and 21.3 ps; top against slice registers 49.4 ps at SS and 56.5 ps at FF (a miss, pending) | top against the ECO slice's registers 50.8 ps and 57.8 ps (a miss, pending) | own check, slice-13, top-17, eco-top-3 |
-| scan chains | flushed at both levels | passed on every chain of both levels (slice 900, 900, 900 and 898 flops, spare flops among them; top 7,200, 7,200, 7,200 and 7,184 through the slices, 3,214 and 55) | slice passed (900, 900, 900, 898); top passed (the same chains) | own check, recorded make |
-| four-state after reset | no unknown control output | pass: 361 `core_clk` and 161 `hclk` cycles, 16 transfers | pass on the ECO RTL, the same cycles | own check, recorded make and a run of `make eco-four-state` on the same build |
-| flat timing | met across the hierarchy | met at SS and FF in both modes: setup +5.6 ps, hold +4.0 ps, and across the slice edge hold at least 40.6 ps | met at SS and FF in both modes: setup +2.1 ps, hold +2.4 ps, across the slice edge hold at least 40.7 ps | own check, top-17, eco-top-3 |
-| top's M6 over the slices | inside the reserved bands | no top shape outside the bands of the eight slices | no top shape outside the bands | own check, top-17, eco-top-3 |
-| ECO cells | at most 150 added or moved per slice | — | 13 added, none moved or removed, 27 spares taken, equivalence proved | sign-off `frozen` and `equiv`, eco-slice-10 |
+| clock skew | at most 56 ps (own target) | slice 48.4 ps at SS and 37.8 ps at FF; top 17.8 ps and 19.3 ps; top against slice registers 43.6 ps at SS and 55.1 ps at FF | top against the ECO slice's registers 44.9 ps at SS and 56.3 ps at FF (a miss, pending) | own check, release make: slice-14, top-20, eco-top-4 |
+| scan chains | flushed at both levels | passed on every chain of both levels (slice 900, 900, 900 and 898 flops, spare flops among them; top 7,200, 7,200, 7,200 and 7,184 through the slices, 3,214 and 55) | slice passed (900, 900, 900, 898); top passed (the same chains) | own check, release make |
+| four-state after reset | no unknown control output | pass: 361 `core_clk` and 161 `hclk` cycles, 16 transfers | pass on the ECO RTL, the same cycles | own check, release make |
+| flat timing | met across the hierarchy | met at SS and FF in both modes: setup +5.6 ps, hold +3.4 ps, and across the slice edge hold at least 42.3 ps | met at SS and FF in both modes: setup +2.1 ps, hold +3.2 ps, across the slice edge hold at least 42.4 ps | own check, release make: top-20, eco-top-4 |
+| top's M6 over the slices | inside the reserved bands | no top shape outside the bands of the eight slices | no top shape outside the bands | own check, top-20, eco-top-4 |
+| ECO cells | at most 150 added or moved per slice | — | 13 added, none moved or removed, 27 spares taken, equivalence proved | sign-off `frozen` and `equiv`, eco-slice-11 |
 
 The latency rows come from the bench, which compares `warp_ready` with its
 model in every cycle of every test, and whose model makes a return visible
@@ -129,12 +159,13 @@ run gives the same figures.
 
 RTL is frozen at 197f431 (`runs/rtl_freeze.rst`), and the ECO revision is
 the patch in `eco/`. Release 1.0 (bed7958) is signed off at all four
-configurations. Release 1.1 is built and recorded but not signed off: both
-slices end in SIGNOFF PASS in their recorded runs, both tops in SIGNOFF
-FAIL on one check (`electrical`), and the release make has not been run.
-Every own check of both revisions passed in the recorded make (scan flush,
-four-state, flat timing, targets) except the top's clock balance at FF.
-Its two misses stand in `signoff/pending` with their figures and causes.
+configurations. Release 1.1 (products of 285578b,
+runs slice-14, eco-slice-11, top-20 and eco-top-4) ends in SIGNOFF PASS at
+all four configurations in the release make on its build. Its recorded runs
+passed at both slices; the tops' recorded runs failed only on a pending row
+that nothing failed under any more. Every own check passed at both
+revisions except the ECO revision's clock balance at FF (56.3 ps against
+56), which stands in `signoff/pending`.
 
 Closed in release 1.1:
 
@@ -143,35 +174,49 @@ Closed in release 1.1:
   on a placed database with one group removed and on a taken spare that is
   still tied (`make targets-selftest`).
 - The setup reserve on the stage hold, the four write-port selects and
-  `alloc_ready`: every path set keeps more than 25 ps in slice-13, the stage
+  `alloc_ready`: every path set keeps more than 25 ps in slice-14, the stage
   hold 51.3 ps. Its own target is seen to fail on a slice with forty buffers
   in front of `alloc_ready`'s register.
 - The ECO on the fabric (`runs/eco_slice.rst`): 27 spares taken (18 gates,
   5 flops, 4 ties), 13 new cells against 34, no new flop and no cell
-  removed, SIGNOFF PASS in its recorded run with `frozen` and `equiv`.
+  removed, SIGNOFF PASS with `frozen` and `equiv`.
+- The tops' slew: the first build's tops (top-17, eco-top-3) had 37 to 40
+  scan-enable pins of `u_counters` at up to 0.4235 ns against 0.32 ns. Global
+  route now repeats its design-rule repair after its timing repairs, and
+  route repair buffers the far loads of every net that the extraction reads
+  over the limit. Every slew item of top-20 and eco-top-4 passed.
+- The top's clock balance at FF: 55.1 ps between a top register and a slice
+  register against 56 ps (56.5 ps in top-17), with 15 ps kept on the balance's
+  early side.
 - The review findings DR-18 to DR-22 (`doc/design_review.rst`).
 - `make -n signoff` on a fresh clone prints the whole plan (584 lines) and
   starts nothing: the ECO synthesis key now has a rule that prints the ECO
   synthesis in a dry run.
-- The slice's `drc` has now drawn every one of the 24 windows over the
-  register files on the release slice, in the recorded run and ten further
-  seeds (`runs/drc_m4w3.rst`).
+- The slice's `drc` has drawn every one of the 24 windows over the register
+  files on the release slice, in the recorded run and ten further seeds
+  (`runs/drc_m4w3.rst`).
+- `doc/integration.rst` gives release 1.1's figures, from a `make handoff` on
+  the release build, whose SDC check passed on all 24 files.
 
 Open:
 
-- The tops' `electrical` (top-17 and eco-top-3): 37 to 40 scan-enable pins
-  of `u_counters` see a slew of up to 0.4235 ns at SS (0.4476 ns at FF)
-  against 0.32 ns, all on one net that a BUFx16f drives to 65 loads and
-  100 fF. The route-repair stage runs `repair_design` before it estimates
-  any parasitics (EST-0027, wire load models), so it never saw this slew;
-  the slice's own slew miss of the same kind was covered by the 10% margin.
-  The fix changes route repair at both levels and waits for the next build.
-- The own target of the top's clock balance at FF: 56.5 ps between a top
-  register and a slice register against 56 ps (57.8 ps with the ECO slice,
-  55.1 ps in release 1.0). Not yet attempted.
-- The release make (`SIGNOFF_FLAGS=--release`) on this build, and the
-  refresh of `doc/integration.rst`, which still gives release 1.0's top
-  figures.
+- The ECO revision's clock balance at FF (own target): 56.3 ps between a
+  top register and an ECO slice register against 56 ps. The ECO top keeps
+  the base top's clock tree, and the ECO slice's latest register lies
+  1.3 ps later at FF than the base slice's. Not attempted: a balance of the
+  ECO top of its own, or a larger early side in the base's balance.
+- The tops' recorded runs of release 1.1 are not SIGNOFF PASS: they failed
+  `electrical` on the stale pending row of the first build's slew miss
+  alone. The release runs on the same build passed.
+- The top's FF timing model gives `core_clk` a minimum clock tree path
+  above its maximum (284.7 ps against 214.3 ps in top-20, and 282.8 ps
+  minimum in top-17; release 1.0 gave 192.1 to 208.8 ps). The cause has not
+  been looked for; `doc/integration.rst` tells a parent not to time hold
+  against those figures.
+- Route repair's report line "after repair, before the changed nets are
+  routed again" (`reports/route_wns.rpt`) now reads the placement estimate of
+  the last design-rule pass, not the extraction, so its slack is not
+  comparable with the lines around it.
 - The ECO still needs threshold swaps: 307 on 272 cells, against 3 in
   release 1.0. The new `write_held` term reaches the issue-side hold net
   about 72 ps after the base hold, more than the 51.3 ps that the reserve
