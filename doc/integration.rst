@@ -183,8 +183,9 @@ assume, so the parent must be balanced to the mean arrival. The FF model of
 release 1.1 gives a minimum clock tree path above its maximum (284.7 ps
 against 214.3 ps in top-20, 282.8 ps in top-17; release 1.0's top-15 gave
 192.1 to 208.8 ps). The cause has not been found: the views are written one
-corner to a session, and the own clock targets read the top's registers at
-294.1 to 313.4 ps at FF. Until it is, a parent must not time hold against
+corner to a session, the slices' clock pins arrive from 197.4 ps at FF in a
+session that reads the same database, views and SPEF, and the own clock
+targets read the top's registers at 294.1 to 313.4 ps. Until it is, a parent must not time hold against
 the FF model's clock tree paths. In ``shift`` mode the mean of ``core_clk``
 is 522.4 ps at SS, 382.0 ps at TT and 302.0 ps at FF, up to 3.0 ps earlier
 than in ``func``, and that of ``hclk`` is the same.

@@ -210,9 +210,11 @@ Open:
   alone. The release runs on the same build passed.
 - The top's FF timing model gives `core_clk` a minimum clock tree path
   above its maximum (284.7 ps against 214.3 ps in top-20, and 282.8 ps
-  minimum in top-17; release 1.0 gave 192.1 to 208.8 ps). The cause has not
-  been looked for; `doc/integration.rst` tells a parent not to time hold
-  against those figures.
+  minimum in top-17; release 1.0 gave 192.1 to 208.8 ps), although the
+  slices' clock pins arrive from 197.4 ps at FF in a session of the same
+  database, views and SPEF. The cause has not been found;
+  `doc/integration.rst` tells a parent not to time hold against those
+  figures.
 - Route repair's report line "after repair, before the changed nets are
   routed again" (`reports/route_wns.rpt`) now reads the placement estimate of
   the last design-rule pass, not the extraction, so its slack is not
