@@ -265,9 +265,10 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, and `rumur` for the models.
 
 ## Commands
 
-The test command is `make ci`, which `.ci/run` calls. It took 12 min 59 s
-on 15 cores from a clean checkout of d28242c with an empty HOME, at a lower
-priority beside the release build's top routing and further `drc` runs.
+The test command is `make ci`, which `.ci/run` calls. It took 11 min 36 s
+on 15 cores from a clean checkout of 6bd416e with an empty HOME, with the
+machine otherwise idle (10 min 41 s on 285578b at the lowest priority beside
+the release build's top routing).
 
 | command | what it does |
 |---|---|
