@@ -189,7 +189,7 @@ Closed in release 1.1:
   register against 56 ps (56.5 ps in top-17), with 15 ps kept on the balance's
   early side.
 - The review findings DR-18 to DR-22 (`doc/design_review.rst`).
-- `make -n signoff` on a fresh clone prints the whole plan (584 lines) and
+- `make -n signoff` on a fresh clone prints the whole plan (591 lines at 39b99f8) and
   starts nothing: the ECO synthesis key now has a rule that prints the ECO
   synthesis in a dry run.
 - The slice's `drc` has drawn every one of the 24 windows over the register
