@@ -159,9 +159,9 @@ run gives the same figures.
 
 RTL is frozen at 197f431 (`runs/rtl_freeze.rst`), and the ECO revision is
 the patch in `eco/`. Release 1.0 (bed7958) is signed off at all four
-configurations. Release 1.1 (products of 285578b,
-runs slice-14, eco-slice-11, top-20 and eco-top-4) ends in SIGNOFF PASS at
-all four configurations in the release make on its build. Its recorded runs
+configurations. Release 1.1 (products of 285578b, runs slice-14,
+eco-slice-11, top-20 and eco-top-4) ends in SIGNOFF PASS at all four
+configurations in the release make on its build. Its recorded runs
 passed at both slices; the tops' recorded runs failed only on a pending row
 that nothing failed under any more. Every own check passed at both
 revisions except the ECO revision's clock balance at FF (56.3 ps against
