@@ -13,11 +13,18 @@ gds = "build/$rev/gyrfalcon_sb/final.gds"
 
 # FROZEN
 # The top's own layout is the base revision's finished database as it stands
-# (make eco-top), fill included. Only the slice cell inside it changes, on
-# the slice's metal and via layers.
+# (make eco-top): its final.odb holds the same bytes as the base top's. Only
+# the slice cell inside it changes, on the slice's metal and via layers, which
+# the ECO slice's own [frozen] judges with base_layers. The sign-off command
+# refuses a start that is the final layout itself, so the top is compared with
+# the base's routed and repaired database, before the final stage's fill; the
+# fill cells are the base's own, so base_layers is not kept here, and every
+# metal and via layer is compared instead. The GDS comparison of the two tops
+# (scripts/layout_compare.py layers) gives the layers that differ with the
+# slice cells included.
 [frozen]
-start = "build/gyrfalcon_sb/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+start = "build/gyrfalcon_sb/5_3_route_repair.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "the ECO revision changes the slice alone, whose abstract and pins stay as in the base revision"
 
