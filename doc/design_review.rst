@@ -266,7 +266,9 @@ test or run that covers the fix, and says where that is still to come.
        keeps its QN and hands its base loads to a spare buffer, so that the
        QN drives only that buffer and the match. On the new base (slice-17)
        no spare flop lies within 5 um of a ``request_mask`` register, so no
-       clone is taken there (eco-slice-25, +8.7 ps at SS in sign-off).
+       clone is taken there (eco-slice-25, +8.7 ps at SS in sign-off; the
+       release build's eco-slice-26 repeats it in its recorded and release
+       runs, SIGNOFF PASS).
      - ECO slice sign-off ``slack`` at SS with no swap; the ECO record's
        estimate for each weighed flop (``eco.rpt``) and slack for each
        taken spare (``eco_spares.rpt``)
@@ -282,7 +284,10 @@ test or run that covers the fix, and says where that is still to come.
        with its figure and cause. The changed nets are not yet kept off the
        latest registers' leaves: a rule of twice the spacing on every
        changed net left 1,552 routing violations in the second pass and was
-       stopped (eco-slice-22). eco-slice-25 read +0.1 ps without it.
+       stopped (eco-slice-22). eco-slice-25 and eco-slice-26 read +0.1 ps
+       without it. In release 1.2 the base top itself misses its clock
+       balance at FF (56.4 ps, top-22; 56.5 ps in eco-top-5, against
+       55.55 ps), which stands pending with its cause.
      - own ``clock_budget`` target of the ECO slice and its self-test; own
        clock balance target of the ECO top at FF
    * - DR-25
@@ -298,7 +303,9 @@ test or run that covers the fix, and says where that is still to come.
        exceeds its maximum, or whose path lies further than the skew target
        from the registers' mean arrival. The 1.1 base rebuilt from 1.2's
        flow matched 1.1's slice by content, but release 1.2 changed the base
-       for DR-23's miss, so its layout products are new.
+       for DR-23's miss, so its layout products are new. On release 1.2's
+       build the model check passed on all 12 models of both levels and
+       revisions, and the self-test failed each bad model.
      - ``make handoff`` model checks and ``make handoff-selftest`` (inverted,
        early and missing paths); ``scripts/layout_compare.py same`` on the
        slice rebuilt before the base change

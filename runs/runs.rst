@@ -747,6 +747,50 @@ after the last pass.
      - 0
      - 8,468
      - eco_slice
+   * - slice-18
+     - ``sb_slice``
+     - 3481cb9, ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from a fresh clone in an empty build folder (release 1.2)
+     - GDS, views; recorded and release sign-off: SIGNOFF PASS
+     - +10.1 (sign-off)
+     - 0
+     - +6.6 at FF (sign-off)
+     - 0
+     - 0
+     - 8,468
+     - eco_slice
+   * - eco-slice-26
+     - ``sb_slice``, ECO revision
+     - the same make
+     - ECO from spares alone, GDS, views; recorded and release sign-off: SIGNOFF PASS
+     - +8.7 (sign-off)
+     - 0
+     - +6.4 at FF (sign-off)
+     - -
+     - 0
+     - 8,468
+     - eco_slice
+   * - top-22
+     - ``gyrfalcon_sb``
+     - the same make
+     - routed, clock balance, route repair, GDS, views; recorded and release sign-off: SIGNOFF PASS
+     - +12.8 (sign-off)
+     - 0
+     - +6.2 at FF (sign-off)
+     - 0
+     - 0
+     - 101,552
+     - eco_slice
+   * - eco-top-5
+     - ``gyrfalcon_sb``, ECO revision
+     - the same make; sign-off configuration of 2b567f0
+     - the base top around eco-slice-26; recorded run at 3481cb9 failed ``frozen`` alone, recorded and release runs at 2b567f0: SIGNOFF PASS
+     - +12.8 (sign-off)
+     - 0
+     - +6.2 at FF (sign-off)
+     - -
+     - 0
+     - 101,552
+     - eco_slice
 
 Run top-2 stopped in detailed placement and has no figures. The top's core
 area includes the slices.

@@ -2,62 +2,62 @@ name,figure,value
 gyrfalcon_sb,bench_cycles,2892
 gyrfalcon_sb,bench_lookups_per_kcycle,8000
 gyrfalcon_sb,bench_returns_per_kcycle,3951
-gyrfalcon_sb,cell_area_um2,2476.19
+gyrfalcon_sb,cell_area_um2,2457.04
 gyrfalcon_sb,core_area_um2,101552
 gyrfalcon_sb,die_area_um2,103150
 gyrfalcon_sb,excepted_endpoints,3334
 gyrfalcon_sb,exceptions,8
-gyrfalcon_sb,hold_slack_ns,0.006098
+gyrfalcon_sb,hold_slack_ns,0.006249
 gyrfalcon_sb,max_delays_ns,1.111
 gyrfalcon_sb,period_ns,1.111
-gyrfalcon_sb,power_mw,217.212
-gyrfalcon_sb,setup_slack_ns,0.04249
+gyrfalcon_sb,power_mw,217.718
+gyrfalcon_sb,setup_slack_ns,0.012803
 gyrfalcon_sb,synth_cells,22665
 gyrfalcon_sb,timed_endpoints,14799
-gyrfalcon_sb,wire_length_um,193272
+gyrfalcon_sb,wire_length_um,194466
 gyrfalcon_sb-eco,bench_cycles,2890
 gyrfalcon_sb-eco,bench_lookups_per_kcycle,5409
 gyrfalcon_sb-eco,bench_returns_per_kcycle,2691
-gyrfalcon_sb-eco,cell_area_um2,2476.19
+gyrfalcon_sb-eco,cell_area_um2,2457.04
 gyrfalcon_sb-eco,core_area_um2,101552
 gyrfalcon_sb-eco,die_area_um2,103150
 gyrfalcon_sb-eco,excepted_endpoints,3334
 gyrfalcon_sb-eco,exceptions,8
-gyrfalcon_sb-eco,hold_slack_ns,0.006098
+gyrfalcon_sb-eco,hold_slack_ns,0.006249
 gyrfalcon_sb-eco,max_delays_ns,1.111
 gyrfalcon_sb-eco,period_ns,1.111
-gyrfalcon_sb-eco,power_mw,191.153
-gyrfalcon_sb-eco,setup_slack_ns,0.042489
+gyrfalcon_sb-eco,power_mw,191.659
+gyrfalcon_sb-eco,setup_slack_ns,0.012803
 gyrfalcon_sb-eco,synth_cells,22665
 gyrfalcon_sb-eco,timed_endpoints,14799
-gyrfalcon_sb-eco,wire_length_um,193272
+gyrfalcon_sb-eco,wire_length_um,194466
 sb_slice,bench_cycles,2892
 sb_slice,bench_lookups_per_kcycle,8000
 sb_slice,bench_returns_per_kcycle,3951
-sb_slice,cell_area_um2,3458.11
+sb_slice,cell_area_um2,3460.4
 sb_slice,core_area_um2,8468.21
 sb_slice,die_area_um2,8894.53
 sb_slice,excepted_endpoints,0
 sb_slice,exceptions,1
-sb_slice,hold_slack_ns,0.005295
+sb_slice,hold_slack_ns,0.006594
 sb_slice,period_ns,1.111
-sb_slice,power_mw,26.4077
-sb_slice,setup_slack_ns,0.005633
+sb_slice,power_mw,26.4698
+sb_slice,setup_slack_ns,0.010079
 sb_slice,synth_cells,37044
 sb_slice,timed_endpoints,15654
-sb_slice,wire_length_um,186555
+sb_slice,wire_length_um,187162
 sb_slice-eco,bench_cycles,2890
 sb_slice-eco,bench_lookups_per_kcycle,5409
 sb_slice-eco,bench_returns_per_kcycle,2691
-sb_slice-eco,cell_area_um2,3459.41
+sb_slice-eco,cell_area_um2,3460.4
 sb_slice-eco,core_area_um2,8468.21
 sb_slice-eco,die_area_um2,8894.53
 sb_slice-eco,excepted_endpoints,0
 sb_slice-eco,exceptions,1
-sb_slice-eco,hold_slack_ns,0.004104
+sb_slice-eco,hold_slack_ns,0.006394
 sb_slice-eco,period_ns,1.111
-sb_slice-eco,power_mw,23.1335
-sb_slice-eco,setup_slack_ns,0.002065
+sb_slice-eco,power_mw,23.1962
+sb_slice-eco,setup_slack_ns,0.008689
 sb_slice-eco,synth_cells,36822
 sb_slice-eco,timed_endpoints,15664
-sb_slice-eco,wire_length_um,187561
+sb_slice-eco,wire_length_um,188190

@@ -10,64 +10,81 @@ and closed at 900 MHz at the SS corner. It comes in two revisions: the base,
 and an ECO revision in which queued clears win the table's write ports
 (`doc/interface.rst`).
 
-![routed top, run top-20](runs/gyrfalcon_sb_route.png)
+![routed top, run top-22](runs/gyrfalcon_sb_route.png)
 
-The routed top of release 1.1 (run top-20, built by `make signoff` from a
-clean clone, at 285578b), drawn in metal layers M3 to M7. The eight slices
-stand in two rows with their ports facing the spine, the steering
-registers, the return broadcast and the status registers lie in the spine,
-and the scheduler wires cross the south row on M7.
+The routed top of release 1.2 (run top-22, built by `make signoff` from a
+fresh clone of 3481cb9; `flow/layout_image.py` on its GDS), drawn in metal
+layers M3 to M7. The eight slices stand in two rows with their ports facing
+the spine, the steering registers, the return broadcast and the status
+registers lie in the spine, and the scheduler wires cross the south row on
+M7.
 
-## Release 1.2, in progress
+## Release 1.2
 
-Release 1.2 is to make the ECO revision's change (the same patch in `eco/`)
-with metal and via layers alone, on the spare fabric. It is not released
-yet: release 1.1 stays the released set, and both 1.0 and 1.1 stay
-buildable from their commits. Its release build has not been run.
+Release 1.2 makes the ECO revision's change (the same patch in `eco/`) with
+metal and via layers alone, on the spare fabric. It is the set of products
+that `make signoff SIGNOFF_FLAGS=--record THREADS=8` built from a fresh
+clone of 3481cb9 in an empty build folder (runs slice-18, eco-slice-26,
+top-22 and eco-top-5; the build inputs are those of 953368a), signed off in
+recorded runs and in release runs on the same build, with the sign-off
+configuration of 2b567f0 for the ECO top (`runs/eco_slice.rst`, The release
+build). Releases 1.0 and 1.1 stay buildable from their commits.
+
+| configuration | recorded run | release run |
+|---|---|---|
+| `sb_slice` (base slice, slice-18) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
+| `sb_slice-eco` (ECO slice, eco-slice-26) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| `gyrfalcon_sb` (base top, top-22) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| `gyrfalcon_sb-eco` (ECO top, eco-top-5) | SIGNOFF FAIL on `frozen` alone at 3481cb9; SIGNOFF PASS, 29 checks, at 2b567f0 | SIGNOFF PASS, 30 checks |
+
+The runs stood in a clone outside the project's folder, so `lock` had
+nothing to compare and reads N/A in each; `signoff lock` in the checkout
+passes. `runs/signoff_*.txt` keep the consoles of the recorded and release
+runs, and `runs/signoff_1.1_*.txt` and `runs/signoff_1.0_*.txt` those of the
+earlier releases.
 
 - The ECO script (`flow/eco.py`) builds every gate of the change from
   spares. It places, sizes and swaps nothing, starts from the base slice's
-  finished database with its fill, and both ECO configurations keep
-  `base_layers`. Functions that no group holds are built from those it
-  does, critical gates take the fastest spare in reach with the late input
-  on its fastest pin, and `make eco-mapper-selftest` shows the script
-  stopping on a function beyond the fabric.
-- On release 1.1's base, three attempts (eco-slice-12 to 14) passed
-  `frozen` with 0 cells added, removed, resized or moved and `equiv`, and
-  their GDS differs from the base in M1 to M6 and V1 to V5 alone, but they
-  missed setup at SS by 19.0 ps at best, at the matrix's `warp_ready`
-  registers through the stage hold (`runs/eco_slice.rst`, Release 1.2).
-- 1.2 therefore has a new base, changed for the stage hold's path class:
-  its paths keep 105 ps of setup reserve in the flow's repairs (the best
-  attempt cost 96.8 ps there), and route repair splits every net of two
-  loads or more that the extraction reads over the slew limit. The base
-  layout products of 1.2 are therefore not those of 1.1. The base slice of
-  the second build from a fresh clone (slice-17, 109eed6) ended its
-  recorded run in SIGNOFF PASS: +10.1 ps setup at SS, +6.6 ps hold at FF,
-  26.47 mW.
-- On that base, the ECO of 953368a (run eco-slice-25) closes with spares
-  alone: +8.7 ps setup at SS and +6.4 ps hold at FF, 53 spares, 0 cells
-  added, removed, resized or moved, 137 nets rerouted, and its GDS differs
-  from the base in M1 to M6 and V1 to V5 alone. Its sign-off run in a
-  folder of its own (not a recorded run) ended in SIGNOFF PASS with 30
-  checks, `frozen` and `equiv` among them
-  (`runs/signoff_1.2_trial_sb_slice-eco.txt`). No `request_mask` clone is
-  taken: no spare flop lies within 5 um of those registers, so each keeps
-  its own QN, and the two slowest hand their base loads to a spare buffer.
-- Open: the ECO top on that ECO slice, the rest of the base top's recorded
-  run (top-21 passed `slack` with +12.8 ps at SS and +6.2 ps hold at FF,
-  and `electrical`), the recorded and release runs of all four
-  configurations from one clean `make signoff`, the own checks of the ECO
-  revision at the top, and the spacing of the changed nets from the latest
-  registers' clock leaves (a spacing rule on every changed net did not
-  route, eco-slice-22).
+  finished database with its fill, and the ECO slice keeps `base_layers`.
+  Functions that no group holds are built from those it does, critical
+  gates take the fastest spare in reach with the late input on its fastest
+  pin, and `make eco-mapper-selftest` shows the script stopping on a
+  function beyond the fabric. eco-slice-26 took 53 spares (7 INV, 15 NOR2,
+  3 NAND2, 6 AO21, 6 OA21, 7 BUF, 5 SDFH, 4 TIEHI); sign-off `frozen` reads
+  0 cells added, removed, resized or moved and 137 nets rerouted, and
+  `equiv` passes.
+- Its GDS differs from the base slice's in M1 to M6 and V1 to V5 alone, and
+  the two tops' GDS in the same 11 layers, inside the slice cells
+  (`scripts/layout_compare.py layers`).
+- 1.2 has a new base. On release 1.1's base three attempts (eco-slice-12 to
+  14) passed `frozen` and `equiv` but missed setup at SS by 19.0 ps at
+  best, at the matrix's `warp_ready` registers through the stage hold. The
+  stage hold's path class therefore keeps 105 ps of setup reserve in the
+  flow's repairs (the best attempt cost 96.8 ps there; slice-18 keeps
+  114.8 ps), and route repair splits every net of two loads or more that
+  the extraction reads over the slew limit. The base layout products of 1.2
+  are therefore not those of 1.1.
+- The ECO top's `frozen` compares it with the base top's routed and
+  repaired database on every metal and via layer, with placement, pins and
+  clock tree kept. The command refuses the base top's final database as
+  the start, since the ECO top's own holds the same bytes, and from the
+  earlier database `base_layers` would read the base's own fill.
+- Own checks: scan flush, four-state and flat timing pass at both
+  revisions; the slices' targets pass (20 of 20, and 16 of 16 for the ECO
+  slice, whose clock budget reads +0.1 ps against 0.9 ps). Each top meets
+  16 of 17: the clock balance at FF reads 56.4 ps (base) and 56.5 ps (ECO)
+  against 55.55 ps, and stands in `signoff/pending` with its cause.
+- No `request_mask` clone is taken: no spare flop lies within 5 um of those
+  registers, so each keeps its own QN, and the two slowest hand their base
+  loads to a spare buffer.
 - The tops' timing views give `core_clk` clock tree paths that reach the
   slices' registers (`doc/integration.rst`), and `make handoff` checks every
   model against the registers' mean arrival.
 
-![ECO slice, run eco-slice-25](runs/sb_slice_eco.png)
+![ECO slice, run eco-slice-26](runs/sb_slice_eco.png)
 
-The ECO slice of run eco-slice-25 (953368a on slice-17): the wires that
+The ECO slice of run eco-slice-26 (`make eco-image` on the release build;
+the file is byte for byte the picture of eco-slice-25): the wires that
 differ from the base GDS in red, the taken spares in blue.
 
 ## Release 1.1
@@ -99,7 +116,7 @@ row of the first build's slew miss, under which nothing failed any more
 which changes no input of the build), and
 `make signoff SIGNOFF_FLAGS=--release SIGNOFF_SLICE_JOBS=7` then ran on the
 same build from a clone at that commit. All four release runs ended in
-SIGNOFF PASS. Its own checks (`runs/signoff_*.txt` keep the excerpts of
+SIGNOFF PASS. Its own checks (`runs/signoff_1.1_*.txt` keep the excerpts of
 both makes) passed at both levels of both revisions, except one: the ECO
 revision's clock balance at FF reads 56.3 ps against the own target of 56
 (55.1 ps in the base), and stands in `signoff/pending` as an own row of the
@@ -162,44 +179,45 @@ cells and closed its setup with three threshold swaps.
 
 ## Targets and results
 
-Figures are from the recorded runs of release 1.1 named, unless a row names
-an older run or commit. Runs slice-14 and eco-slice-11 repeat slice-13 and
-eco-slice-10 byte for byte, so rows of the slice name either. Timing is at SS (setup) and FF (hold), with 5%
+Figures are from the recorded runs of release 1.2 (slice-18, eco-slice-26,
+top-22, eco-top-5) and the own checks of the same make, unless a row names
+an older run or commit. Timing is at SS (setup) and FF (hold), with 5%
 derates and 35 ps and 8 ps of uncertainty. Every figure that involves the
 register-file macros, or the slice as the top sees it, is an estimate,
 because the macros' Liberty view is typical only. The ECO revision's slice
-is the ECO script's edit of the routed base slice, and its top is the base
-top's layout around it. Release 1.0's figures are in `runs/spare_fabric.rst`
-beside these.
+is the ECO script's edit of the finished base slice, and its top is the
+base top's layout around it. Release 1.0's and 1.1's figures are in
+`runs/spare_fabric.rst` and `runs/eco_slice.rst`, and release 1.1's table
+in this file at 3481cb9.
 
 | target | specification | base revision | ECO revision | run |
 |---|---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, recorded and release runs | SIGNOFF PASS, recorded and release runs | slice-14, eco-slice-11 |
-| sign-off, top | SIGNOFF PASS | recorded run: every slew item passed, `electrical` failed on the stale pending row alone; release run: SIGNOFF PASS, 30 checks | recorded run: the same; release run: SIGNOFF PASS, 31 checks | top-20, eco-top-4 |
-| clock, slice | 900 MHz at SS | setup WNS +5.6 ps, hold WNS +5.3 ps (sign-off `slack`) | setup WNS +2.1 ps, hold WNS +4.1 ps | slice-14, eco-slice-11 |
-| clock, top | 900 MHz at SS | setup WNS +42.5 ps, hold WNS +6.1 ps (sign-off `slack`) | setup WNS +42.5 ps, hold WNS +6.1 ps, with the ECO slice's views | top-20, eco-top-4 |
-| setup reserve, slice | about 25 ps on the paths that the known changes touch | stage hold +51.3 ps, write-port selects at least +301.6 ps, `alloc_ready` +229.4 ps (own target) | not a target of the ECO revision | slice-13 |
-| spare fabric, slice | every cell within 20 um of a full group, 1% to 3% of cells | 36 groups, 590 cells (2.29% of 25,753), worst 17.54 um | 27 spares taken from 17 groups; over the 19 untaken groups the worst cell lies 33.2 um away (recorded) | own target, slice-13, eco-slice-10 |
-| spare fabric, top | spine cells within 30 um of a full group, port rows every 60 um, 1% to 4.5% of cells | 55 groups (35 full, 20 small), 660 cells (3.98% of 16,571); spine worst 26.38 um, port rows worst 28.16 um, 3 channel cells unchecked | as the base, no spare taken | own target, top-20 |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, recorded and release runs | SIGNOFF PASS, recorded and release runs | slice-18, eco-slice-26 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, recorded and release runs | SIGNOFF PASS, recorded and release runs at 2b567f0 (the recorded run at 3481cb9 failed `frozen` alone) | top-22, eco-top-5 |
+| clock, slice | 900 MHz at SS | setup WNS +10.1 ps, hold WNS +6.6 ps (sign-off `slack`) | setup WNS +8.7 ps, hold WNS +6.4 ps, no threshold swap | slice-18, eco-slice-26 |
+| clock, top | 900 MHz at SS | setup WNS +12.8 ps, hold WNS +6.2 ps (sign-off `slack`) | setup WNS +12.8 ps, hold WNS +6.2 ps, with the ECO slice's views | top-22, eco-top-5 |
+| setup reserve, slice | about 25 ps on the paths that the known changes touch; 105 ps on the stage hold since 1.2 | stage hold +114.8 ps, write-port selects at least +242.7 ps, `alloc_ready` +251.5 ps (own target) | the stage hold's margin after the ECO: 24.7 ps (`eco_spares.rpt`) | slice-18, eco-slice-26 |
+| spare fabric, slice | every cell within 20 um of a full group, 1% to 3% of cells | 36 groups, 590 cells (2.29% of 25,760), worst 17.54 um | 53 spares taken from 22 groups; over the 14 untaken groups the worst cell lies 49.38 um away, 7,016 cells beyond 20 um (recorded) | own target, slice-18, eco-slice-26 |
+| spare fabric, top | spine cells within 30 um of a full group, port rows every 60 um, 1% to 4.5% of cells | 55 groups (35 full, 20 small), 660 cells (4.04% of 16,348); spine worst 26.65 um, port rows worst 28.27 um, 3 channel cells unchecked | as the base, no spare taken | own target, top-22 |
 | lookups per kcycle | at least 7,800 (base); recorded with no bound (ECO) | 8,000 | 5,409, the figure for the review of texture-burst traffic | sign-off `bench`, workload test |
 | returns per kcycle | at least 3,800 (base); recorded with no bound (ECO) | 3,951 | 2,691, the figure for the review of texture-burst traffic | sign-off `bench`, workload test |
 | return pins to `warp_ready` | at most 5 cycles | 4 | 4 | sign-off `bench` of each top |
 | intake pins to `warp_ready` | at most 7 cycles | 6 | 6 | sign-off `bench` of each top |
-| cells per slice | about 22,000 | 21,896 synthesized without buffers, 25,753 placed and routed, 590 of them spares | 25,766 placed: 13 added, none removed, 272 resized to a faster threshold | cell_count; slice-13, eco-slice-10 |
-| cells at the top | about 12,000 | 10,990 synthesized without buffers (top-4), 16,571 placed and routed | as the base | top-4, top-20 |
-| slice outline | 2:1 at 48%, at most 8,900 um2 | 132.30 x 67.23 um die (8,894.5 um2), 48.3% at the start of placement, before the fabric | as the base | slice-13, own check and sign-off `goals` |
-| top outline | 3:1, channels at most 10 um, at most 103,200 um2 | 556.1 x 185.5 um die (103,150 um2), 8.1 um channels | as the base | top-17 and top-20, own floorplan check and sign-off `placement` |
-| M6 tracks kept free in the slice | a third | 350 of 1,050, in three full-width bands, no slice metal inside | 350 of 1,050, no slice metal inside | own check, slice-14, eco-slice-11 |
-| SLVT share | at most 25% | slice 0.79% (203 of 25,753 cells); top 0.91% (150 of 16,571) | see `runs/spare_fabric.rst` | own check, slice-14, top-20 |
-| static IR drop | 1% slice, 2% top, per rail | slice 0.48% VDD and 0.32% VSS; top 0.62% VDD and 0.89% VSS (fed at the parent's strap crossings) | slice 0.48% and 0.32%; top 0.55% and 0.78% | slice-14, top-20, eco-slice-11, eco-top-4 |
+| cells per slice | about 22,000 | 21,896 synthesized without buffers, 25,760 placed and routed, 590 of them spares | 25,760 placed: none added, removed, resized or moved | cell_count; slice-18, eco-slice-26 |
+| cells at the top | about 12,000 | 10,990 synthesized without buffers (top-4), 16,348 placed and routed | as the base | top-4, top-22 |
+| slice outline | 2:1 at 48%, at most 8,900 um2 | 132.30 x 67.23 um die (8,894.5 um2), 48.34% at the start of placement, before the fabric | as the base | slice-18, own check and sign-off `goals` |
+| top outline | 3:1, channels at most 10 um, at most 103,200 um2 | 556.1 x 185.5 um die (103,150 um2), 8.1 um channels | as the base | top-17 and top-22, own floorplan check and sign-off `placement` |
+| M6 tracks kept free in the slice | a third | 350 of 1,050, in three full-width bands, no slice metal inside | 350 of 1,050, no slice metal inside | own check, slice-18, eco-slice-26 |
+| SLVT share | at most 25% | slice 1.47% (378 of 25,760 cells); top 0.91% (149 of 16,348) | slice 1.47% (378 of 25,760), no threshold swap | own check, slice-18, eco-slice-26, top-22 |
+| static IR drop | 1% slice, 2% top, per rail | slice 0.48% VDD and 0.32% VSS; top 0.62% VDD and 0.89% VSS (fed at the parent's strap crossings) | slice 0.48% and 0.32%; top 0.55% and 0.78% | slice-18, top-22, eco-slice-26, eco-top-5 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, seven points excluded | sign-off `coverage` passes at both levels | sign-off, 197f431 and `eco/` |
-| bench mutants | 26 of 30, 14 of 20 | slice 29 of 30 and 20 of 20, top 30 of 30 and 18 of 20 | sign-off `mutants` passes at both levels | sign-off, 197f431 and `eco/` |
-| clock skew | at most 56 ps (own target) | slice 48.4 ps at SS and 37.8 ps at FF; top 17.8 ps and 19.3 ps; top against slice registers 43.6 ps at SS and 55.1 ps at FF | top against the ECO slice's registers 44.9 ps at SS and 56.3 ps at FF (a miss, pending) | own check, release make: slice-14, top-20, eco-top-4 |
-| scan chains | flushed at both levels | passed on every chain of both levels (slice 900, 900, 900 and 898 flops, spare flops among them; top 7,200, 7,200, 7,200 and 7,184 through the slices, 3,214 and 55) | slice passed (900, 900, 900, 898); top passed (the same chains) | own check, release make |
-| four-state after reset | no unknown control output | pass: 361 `core_clk` and 161 `hclk` cycles, 16 transfers | pass on the ECO RTL, the same cycles | own check, release make |
-| flat timing | met across the hierarchy | met at SS and FF in both modes: setup +5.6 ps, hold +3.4 ps, and across the slice edge hold at least 42.3 ps | met at SS and FF in both modes: setup +2.1 ps, hold +3.2 ps, across the slice edge hold at least 42.4 ps | own check, release make: top-20, eco-top-4 |
-| top's M6 over the slices | inside the reserved bands | no top shape outside the bands of the eight slices | no top shape outside the bands | own check, top-20, eco-top-4 |
-| ECO cells | at most 150 added or moved per slice | — | 13 added, none moved or removed, 27 spares taken, equivalence proved | sign-off `frozen` and `equiv`, eco-slice-11 |
+| bench mutants | 26 of 30, 14 of 20 | slice 29 of 30 and 20 of 20, top 30 of 30 and 18 of 20 | slice 29 of 30 and 20 of 20, top 30 of 30 and 19 of 20 | sign-off `mutants`, slice-18, eco-slice-26, top-22, eco-top-5 |
+| clock skew | at most 56 ps (own target, 5% of the period: 55.55 ps) | slice 46.2 ps at SS and 35.8 ps at FF; top 28.5 ps and 23.8 ps; top against slice registers 54.0 ps at SS and 56.4 ps at FF (a miss, pending) | slice 46.6 ps and 35.9 ps; top against the ECO slice's registers 54.2 ps at SS and 56.5 ps at FF (a miss, pending) | own check, slice-18, eco-slice-26, top-22, eco-top-5 |
+| scan chains | flushed at both levels | passed on every chain of both levels (slice 900, 900, 900 and 898 flops, spare flops among them; top 7,200, 7,200, 7,200 and 7,184 through the slices, 3,214 and 55) | the same chains passed | own check, release 1.2's make |
+| four-state after reset | no unknown control output | pass: 361 `core_clk` and 161 `hclk` cycles, 16 transfers | pass on the ECO RTL, the same cycles | own check, release 1.2's make |
+| flat timing | met across the hierarchy | met at SS and FF in both modes: setup +10.1 ps, hold +6.2 ps, and across the slice edge hold at least 41.8 ps | met at SS and FF in both modes: setup +8.7 ps, hold +6.2 ps, across the slice edge hold at least 41.6 ps | own check, release 1.2's make: top-22, eco-top-5 |
+| top's M6 over the slices | inside the reserved bands | no top shape outside the bands of the eight slices | no top shape outside the bands | own check, top-22, eco-top-5 |
+| ECO cells | at most 150 added or moved per slice; 0 for the ECO since 1.2 | — | none added, moved, resized or removed, 53 spares taken, 137 nets rerouted, equivalence proved | sign-off `frozen` and `equiv`, eco-slice-26 |
 
 The latency rows come from the bench, which compares `warp_ready` with its
 model in every cycle of every test, and whose model makes a return visible
@@ -210,15 +228,38 @@ run gives the same figures.
 ## Status
 
 RTL is frozen at 197f431 (`runs/rtl_freeze.rst`), and the ECO revision is
-the patch in `eco/`. Release 1.0 (bed7958) is signed off at all four
-configurations. Release 1.1 (products of 285578b, runs slice-14,
-eco-slice-11, top-20 and eco-top-4) ends in SIGNOFF PASS at all four
-configurations in the release make on its build. Its recorded runs
-passed at both slices; the tops' recorded runs failed only on a pending row
-that nothing failed under any more. Every own check passed at both
-revisions except the ECO revision's clock balance at FF (56.3 ps against
-56), which stood in `signoff/pending` until release 1.2's build took the
-row out, since 1.2's ECO top has a slice of its own.
+the patch in `eco/`. Release 1.0 (bed7958) and release 1.1 (products of
+285578b) are signed off at all four configurations. Release 1.2 (products
+of 3481cb9, the build inputs of 953368a; runs slice-18, eco-slice-26, top-22
+and eco-top-5) ends in SIGNOFF PASS at all four configurations in both its
+recorded and its release runs, the ECO top's with the sign-off configuration
+of 2b567f0. Every own check passed at both revisions except the tops' clock
+balance at FF (56.4 ps in the base, 56.5 ps in the ECO revision, against
+55.55 ps), which stands in `signoff/pending` as an own row.
+
+Closed in release 1.2:
+
+- The ECO revision's change on the metal and via layers alone: 53 spares,
+  no cell added, removed, resized or moved, no threshold swap, GDS
+  differences in M1 to M6 and V1 to V5 alone at both levels, `frozen` and
+  `equiv` in SIGNOFF PASS. Three attempts on release 1.1's base missed by
+  19.0 ps at best, and the cause went into the base as a change of the
+  stage hold's path class (105 ps of reserve in the flow's repairs) and of
+  route repair (every net of two loads or more over the slew limit split),
+  so 1.2's base layout products are new (`runs/eco_slice.rst`).
+- The three-release table of the ECO (`runs/eco_slice.rst`, The three
+  releases).
+- The tops' timing models: `write_timing_model` chose the earliest and
+  latest sinks with a slice view's own clock tree path added but wrote only
+  the arrival at the slice's clock pin, which left the SS model 185 ps
+  short and the FF model's minimum (a top register, 284.7 ps) above its
+  maximum (a slice pin, 214.3 ps). `flow/views.tcl` now writes the measured
+  paths, and `make handoff` fails on a model whose minimum exceeds its
+  maximum or whose path lies more than the skew target from the registers'
+  mean arrival (shown failing in `make handoff-selftest`).
+- Route repair's line after its repairs in `route_wns.rpt` is labelled as
+  the placement estimate of the last design-rule pass, which it reads.
+- DR-23 to DR-25 are in `doc/design_review.rst`.
 
 Closed in release 1.1:
 
@@ -251,50 +292,33 @@ Closed in release 1.1:
 - `doc/integration.rst` gives release 1.1's figures, from a `make handoff` on
   the release build, whose SDC check passed on all 24 files.
 
-Closed since release 1.1:
-
-- The tops' timing models: `write_timing_model` chose the earliest and
-  latest sinks with a slice view's own clock tree path added but wrote only
-  the arrival at the slice's clock pin, which left the SS model 185 ps
-  short and the FF model's minimum (a top register, 284.7 ps) above its
-  maximum (a slice pin, 214.3 ps). `flow/views.tcl` now writes the measured
-  paths, and `make handoff` fails on a model whose minimum exceeds its
-  maximum or whose path lies more than the skew target from the registers'
-  mean arrival (shown failing in `make handoff-selftest`).
-- Route repair's line after its repairs in `route_wns.rpt` is labelled as
-  the placement estimate of the last design-rule pass, which it reads.
-- DR-23 to DR-25 are in `doc/design_review.rst`.
-
 Open:
 
-- The ECO revision's clock balance at FF (own target) in release 1.1:
-  56.3 ps between a top register and an ECO slice register against 56 ps.
-  Release 1.2 gives the ECO a budget of 0.9 ps on the slice's latest
-  register instead (own `clock_budget` target). The ECO top keeps
-  the base top's clock tree, and the ECO slice's latest register lies
-  1.3 ps later at FF than the base slice's. Not attempted: a balance of the
-  ECO top of its own, or a larger early side in the base's balance.
+- The tops' clock balance at FF (own target) in release 1.2: 56.4 ps
+  (top-22) and 56.5 ps (eco-top-5) between a top register and a slice
+  register against 55.55 ps; 54.0 and 54.2 ps at SS pass. The balance swaps
+  clock-cell thresholds on SS timing alone; after it the top registers read
+  511.0 to 535.0 ps at SS against its aim of 520.1 to 535.3 ps. Release
+  1.1's base read 55.1 ps and its ECO revision 56.3 ps. Not attempted: a
+  balance judged at FF, or delay added in front of the early top registers.
+- The ECO top's `frozen` keeps placement, pins and clock tree and compares
+  every metal and via layer against the base top's routed and repaired
+  database, not `base_layers` against its final database, which release
+  1.2 set out to keep: the command refuses that start, which holds the ECO top's own
+  bytes. The GDS comparison of the two tops stands in for the base layers.
 - The tops' recorded runs of release 1.1 are not SIGNOFF PASS: they failed
   `electrical` on the stale pending row of the first build's slew miss
   alone. The release runs on the same build passed.
-- Release 1.2 (see above): the metal-only ECO closes on the new base in
-  its own sign-off run (eco-slice-25, SIGNOFF PASS, 30 checks) and its own
-  targets (16 of 16), and missed by 19.0 ps at best on release 1.1's base.
-  The ECO top has not been built around it, the base top of the new base
-  (top-21) has passed only `slack` and `electrical` so far, and no recorded or release run of 1.2's
-  four configurations from one make exists. `signoff/pending` is empty.
 - The ECO's clock budget (0.9 ps on the slice's latest register at FF)
   holds: +0.8 ps on release 1.1's base (eco-slice-15), +0.1 ps on the new
-  one (eco-slice-25). The router does not keep the changed nets off the
+  one (eco-slice-26). The router does not keep the changed nets off the
   latest registers' leaves: a rule of twice the spacing on every changed
   net did not route (eco-slice-22), and no blockage was tried.
 - No `request_mask` clone is taken on the new base, since no spare flop
   lies within 5 um of those registers; each keeps its own QN, with its base
   loads on a spare buffer where one is free within 20 um (two of four).
-- The 1.1 ECO's 307 threshold swaps and 13 new cells are gone from the ECO
-  script: on either base it places, sizes and swaps nothing.
 - After the ECO the untaken groups leave cells up to 33 um from a full group
-  (2,448 cells over 20 um in eco-slice-10) and up to 49.4 um in eco-slice-25
+  (2,448 cells over 20 um in eco-slice-10) and up to 49.4 um in eco-slice-26
   (7,016 cells); the ECO revision records this figure without a bound.
 - Class 2 of the closure work (the allocation input's decode) was not changed
   structurally. Class 7 (the M7 strap pitch) was not touched.
