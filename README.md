@@ -297,8 +297,12 @@ Open:
 - The tops' clock balance at FF (own target) in release 1.2: 56.4 ps
   (top-22) and 56.5 ps (eco-top-5) between a top register and a slice
   register against 55.55 ps; 54.0 and 54.2 ps at SS pass. The balance swaps
-  clock-cell thresholds on SS timing alone; after it the top registers read
-  511.0 to 535.0 ps at SS against its aim of 520.1 to 535.3 ps. Release
+  clock-cell thresholds on SS timing alone. The 19 registers of the clock
+  tap `clktap_c2_south_west_0`, the return broadcast's `slice_ret_valid_q`
+  among them, read 490.7 ps at SS before it; all four buffers of that tap
+  went to the slowest threshold and left them at 511.1 to 512.1 ps, below
+  the aim of 520.1 ps, and at FF `slice_ret_valid_q[25]_reg` is the
+  earliest top register (295.9 ps). Release
   1.1's base read 55.1 ps and its ECO revision 56.3 ps. Not attempted: a
   balance judged at FF, or delay added in front of the early top registers.
 - The ECO top's `frozen` keeps placement, pins and clock tree and compares
