@@ -28,9 +28,12 @@ clone of 3481cb9 in an empty build folder (runs slice-18, eco-slice-26,
 top-22 and eco-top-5; the build inputs are those of 953368a), signed off in
 recorded runs and in release runs on the same build, with the sign-off
 configuration of 2b567f0 for the ECO top (`runs/eco_slice.rst`, The release
-build). Releases 1.0 and 1.1 stay buildable from their commits.
+build). The release runs were first started by hand on the build, then by
+`make signoff SIGNOFF_FLAGS=--release SIGNOFF_SLICE_JOBS=4 THREADS=8` on the
+same build from a clone at 9e8fadc (no build input changed since 3481cb9);
+both sets ended in SIGNOFF PASS at all four configurations. Releases 1.0 and 1.1 stay buildable from their commits.
 
-| configuration | recorded run | release run |
+| configuration | recorded run | release runs (by hand, release make) |
 |---|---|---|
 | `sb_slice` (base slice, slice-18) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
 | `sb_slice-eco` (ECO slice, eco-slice-26) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
