@@ -31,7 +31,9 @@ configuration of 2b567f0 for the ECO top (`runs/eco_slice.rst`, The release
 build). The release runs were first started by hand on the build, then by
 `make signoff SIGNOFF_FLAGS=--release SIGNOFF_SLICE_JOBS=4 THREADS=8` on the
 same build from a clone at 9e8fadc (no build input changed since 3481cb9);
-both sets ended in SIGNOFF PASS at all four configurations. Releases 1.0 and 1.1 stay buildable from their commits.
+both sets ended in SIGNOFF PASS at all four configurations, and the
+release make's own checks passed, each top's targets table reading OPEN
+with its one pending row. Releases 1.0 and 1.1 stay buildable from their commits.
 
 | configuration | recorded run | release runs (by hand, release make) |
 |---|---|---|
