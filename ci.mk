@@ -6,7 +6,7 @@ CI_OUT := build/ci
 CI_JOBS ?= 7
 THREADS ?= 8
 
-.PHONY: ci ci-function ci-layout check-selftest
+.PHONY: ci ci-function ci-layout check-selftest spef-selftest
 
 ci:
 	$(MAKE) -j2 ci-function ci-layout
@@ -17,6 +17,7 @@ ci-function:
 	signoff run signoff/gyrfalcon_sb.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/gyrfalcon_sb.function
 
 ci-layout:
+	$(MAKE) spef-selftest
 	$(MAKE) place place-views check check-selftest LEVEL=sb_slice
 	signoff run signoff/sb_slice.toml --early build/sb_slice/3_place.odb -j $(CI_JOBS) --out $(CI_OUT)/sb_slice.early
 	$(MAKE) synth LEVEL=gyrfalcon_sb
@@ -29,3 +30,15 @@ check-selftest: build/sb_slice/3_place.odb
 	@if LEVEL=sb_slice openroad -python -no_splash -exit scripts/check_floorplan.py build/sb_slice/turned_macro.odb > build/sb_slice/reports/check_turned.rpt 2>&1; then \
 	  cat build/sb_slice/reports/check_turned.rpt; echo "FAIL: the floorplan check passed a turned macro"; exit 1; \
 	else grep FAIL build/sb_slice/reports/check_turned.rpt; echo "PASS: the floorplan check fails on a turned macro"; fi
+
+# The clock balance's extraction edit must hand a tap's input node to the
+# buffer in front of it, in its own net and in another net's coupling, and
+# must stop on an instance that the extraction does not name.
+spef-selftest:
+	@mkdir -p build/ci
+	python3 flow/spef_move_pin.py tests/cases/spef_move_pin.spef build/ci/spef_moved.spef trunk_net clktap_a clkbal_delay_0 A
+	@grep -q '^\*6 clkbal_delay_0$$' build/ci/spef_moved.spef && ! grep -q '\*3:A' build/ci/spef_moved.spef && \
+	  test $$(grep -c '\*6:A' build/ci/spef_moved.spef) -eq 5 || { echo "FAIL: the pin was not handed over"; exit 1; }
+	@if python3 flow/spef_move_pin.py tests/cases/spef_move_pin.spef build/ci/spef_bad.spef trunk_net clktap_c clkbal_delay_0 A; then \
+	  echo "FAIL: an instance missing from the extraction passed"; exit 1; \
+	else echo "PASS: the extraction edit moves the pin, and fails on a missing instance"; fi

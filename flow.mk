@@ -143,23 +143,27 @@ route: $(BUILD_DIR)/5_route.odb
 # the slow corner alone, and the repair starts from the balanced copy.
 ifeq ($(LEVEL),gyrfalcon_sb)
 CLOCK_BALANCE := flow/clock_balance.tcl
+BALANCE_FILES := $(CLOCK_BALANCE) flow/spef_move_pin.py
 REPAIR_SOURCE := $(BUILD_DIR)/5_3_balanced.odb
+REPAIR_SPEF := $(BUILD_DIR)/5_3_balanced.spef
 else
 CLOCK_BALANCE :=
+BALANCE_FILES :=
 REPAIR_SOURCE :=
+REPAIR_SPEF :=
 endif
 
 $(KEYS)/route_repair.key: $(KEYS)/route.key FORCE
-	$(call stage_key,$(CONSTRAINTS) flow/common.tcl flow/extract.tcl flow/route_repair.tcl $(CLOCK_BALANCE) $(SETTINGS) $(LATE_SETTINGS))
+	$(call stage_key,$(CONSTRAINTS) flow/common.tcl flow/extract.tcl flow/route_repair.tcl $(BALANCE_FILES) $(SETTINGS) $(LATE_SETTINGS))
 
 $(BUILD_DIR)/5_3_route_repair.odb: $(KEYS)/route_repair.key | $(BUILD_DIR)/5_route.odb
 	$(call logged,5_3_extract,env EXTRACT_DB=$(BUILD_DIR)/5_route.odb EXTRACT_SPEF=$(BUILD_DIR)/5_route.spef \
 	  $(OPENROAD) flow/extract.tcl)
 ifneq ($(CLOCK_BALANCE),)
 	$(call logged,5_3_clock_balance,env BALANCE_DB=$(BUILD_DIR)/5_route.odb BALANCE_SPEF=$(BUILD_DIR)/5_route.spef \
-	  BALANCE_DB_OUT=$(REPAIR_SOURCE) $(OPENROAD) $(CLOCK_BALANCE))
+	  BALANCE_DB_OUT=$(REPAIR_SOURCE) BALANCE_SPEF_OUT=$(REPAIR_SPEF) $(OPENROAD) $(CLOCK_BALANCE))
 endif
-	$(call logged,5_3_route_repair,env REPAIR_SOURCE=$(REPAIR_SOURCE) $(OPENROAD) flow/route_repair.tcl)
+	$(call logged,5_3_route_repair,env REPAIR_SOURCE=$(REPAIR_SOURCE) REPAIR_SPEF=$(REPAIR_SPEF) $(OPENROAD) flow/route_repair.tcl)
 
 route-repair: $(BUILD_DIR)/5_3_route_repair.odb
 

@@ -198,56 +198,154 @@ if {$lower > $upper - 3 * $margin} {
 puts $report [format "top registers aimed at %.1f to %.1f ps" $lower $upper]
 
 set slew_max 50                            ;# ps at SS, against the 60 ps clock-pin limit at TT
-set block_cells [dict create]
-foreach pin $slices {
-  foreach cell [tree_path $pin] {
-    dict set block_cells $cell 1
-  }
-}
-set below [dict create]
-foreach pin $registers {
-  foreach cell [tree_path $pin] {
-    if {![dict exists $block_cells $cell]} {
-      dict lappend below $cell $pin
+# The cells above each register, but for those that also clock a block, and
+# the registers below each, larger subtrees first.
+proc subtrees {} {
+  global slices registers below cells
+  set block_cells [dict create]
+  foreach pin $slices {
+    foreach cell [tree_path $pin] {
+      dict set block_cells $cell 1
     }
   }
+  set below [dict create]
+  foreach pin $registers {
+    foreach cell [tree_path $pin] {
+      if {![dict exists $block_cells $cell]} {
+        dict lappend below $cell $pin
+      }
+    }
+  }
+  set cells [lsort -command {apply {{a b} {
+    global below
+    expr {[llength [dict get $below $b]] - [llength [dict get $below $a]]}
+  }}} [dict keys $below]]
 }
-set cells [lsort -command {apply {{a b} {
-  global below
-  expr {[llength [dict get $below $b]] - [llength [dict get $below $a]]}
-}}} [dict keys $below]]
 
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set moved 0
-  foreach cell $cells {
-    set sinks [dict get $below $cell]
-    lassign [spread [lmap pin $sinks {mid_arrival $pin}]] first last
-    if {$first < $lower} {
-      set direction -1
-    } elseif {$last > $upper} {
-      set direction 1
-    } else {
-      continue
+proc balance_passes {first_pass last_pass} {
+  global cells below lower upper slew_max report
+  for {set pass $first_pass} {$pass <= $last_pass} {incr pass} {
+    set moved 0
+    foreach cell $cells {
+      set sinks [dict get $below $cell]
+      lassign [spread [lmap pin $sinks {mid_arrival $pin}]] first last
+      if {$first < $lower} {
+        set direction -1
+      } elseif {$last > $upper} {
+        set direction 1
+      } else {
+        continue
+      }
+      set master [master_of $cell]
+      set twin [vt_step $master $direction]
+      if {$twin eq ""} {
+        continue
+      }
+      swap $cell $twin
+      lassign [spread [lmap pin $sinks {mid_arrival $pin}]] new_first new_last
+      set slew [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin slew_max}]]
+      if {($direction < 0 && $new_last > $upper) || ($direction > 0 && $new_first < $lower) || $slew > $slew_max} {
+        swap $cell $master
+        continue
+      }
+      puts $report [format "pass %d, %d registers below %s: %s to %s, %.1f..%.1f -> %.1f..%.1f ps" \
+        $pass [llength $sinks] $cell $master $twin $first $last $new_first $new_last]
+      incr moved
     }
-    set master [master_of $cell]
-    set twin [vt_step $master $direction]
-    if {$twin eq ""} {
-      continue
+    if {$moved == 0} {
+      break
     }
-    swap $cell $twin
-    lassign [spread [lmap pin $sinks {mid_arrival $pin}]] new_first new_last
-    set slew [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin slew_max}]]
-    if {($direction < 0 && $new_last > $upper) || ($direction > 0 && $new_first < $lower) || $slew > $slew_max} {
-      swap $cell $master
-      continue
-    }
-    puts $report [format "pass %d, %d registers below %s: %s to %s, %.1f..%.1f -> %.1f..%.1f ps" \
-      $pass [llength $sinks] $cell $master $twin $first $last $new_first $new_last]
-    incr moved
   }
-  if {$moved == 0} {
-    break
+}
+
+subtrees
+balance_passes 1 3
+
+# DELAY IN FRONT OF TAPS OUT OF STEPS
+# A threshold step adds about 7 ps to a clock buffer at most, so a tap whose
+# registers lie far below the aim runs out of steps. In run top-22 the 19
+# registers of clktap_c2_south_west_0, the return broadcast's
+# slice_ret_valid_q among them, read 490.7 ps before the balance and 511.1 to
+# 512.1 ps with all four cells above them at RVT, under the aim of 520.1 ps;
+# at FF they then lay 56.4 ps before the latest slice register, against
+# 55.55 ps. A tap whose registers stay below the aim after the passes gets
+# the tree's delay buffer at its input, as the tree builder gives early taps
+# on the placement estimate, and the passes run again with the buffer among
+# the cells they may step. The buffer is legalized next to the tap among
+# locked cells. In this session the trunk net keeps its extracted wire, with
+# the tap's input node handed to the buffer (flow/spef_move_pin.py, whose
+# output route repair reads too); in the database the net loses its wire,
+# and route repair routes it and the buffer's output again.
+proc tap_of {pin} {
+  foreach cell [tree_path $pin 0] {
+    if {[string match clktap_* $cell] && ![string match clktap_*_gates $cell]} {
+      return $cell
+    }
   }
+  return ""
+}
+set early_taps {}
+foreach pin $registers {
+  if {[mid_arrival $pin] < $lower} {
+    set tap [tap_of $pin]
+    if {$tap ne "" && $tap ni $early_taps} {
+      lappend early_taps $tap
+    }
+  }
+}
+set delay_buffers {}
+set spef_moves {}
+foreach tap [lsort $early_taps] {
+  set input [get_pins $tap/A]
+  set net [get_nets -of_objects $input]
+  lassign [[$block findInst $tap] getLocation] x y
+  set stem clkbal_delay_[llength $delay_buffers]
+  set arrivals {}
+  foreach pin $registers {
+    if {[tap_of $pin] eq $tap} {
+      lappend arrivals [mid_arrival $pin]
+    }
+  }
+  set before [spread $arrivals]
+  # insert_buffer appends a number to the names that it is given.
+  set name [get_full_name [insert_buffer -buffer_cell $block_delay_buffer -load_pins $input \
+    -buffer_name $stem -net_name $stem -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]]
+  if {[$block findInst $name] eq "NULL"} {
+    fail "no delay buffer was put in front of $tap"
+  }
+  lappend delay_buffers $name
+  lappend spef_moves [get_full_name $net] $tap $name A
+  puts $report [format "delay buffer %s (%s) in front of %s, whose registers read %.1f..%.1f ps" \
+    $name $block_delay_buffer $tap {*}$before]
+}
+if {[llength $delay_buffers] > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $delay_buffers} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  legalize
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach {net tap name pin} $spef_moves {
+    set wire [[$block findNet $net] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+if {[llength $spef_moves] == 0} {
+  file copy -force $::env(BALANCE_SPEF) $::env(BALANCE_SPEF_OUT)
+} elseif {[catch {exec python3 flow/spef_move_pin.py $::env(BALANCE_SPEF) $::env(BALANCE_SPEF_OUT) {*}$spef_moves} message]} {
+  fail "spef_move_pin.py: $message"
+}
+if {[llength $delay_buffers] > 0} {
+  read_spef $::env(BALANCE_SPEF_OUT)
+  subtrees
+  balance_passes 4 8
 }
 summary "after"
 
@@ -261,7 +359,7 @@ dict for {name master} $original {
     incr count
   }
 }
-puts $report "$count clock cells swapped"
+puts $report "$count clock cells swapped, [llength $delay_buffers] delay buffers put in front of taps"
 close $report
 write_db $::env(BALANCE_DB_OUT)
-puts "$count clock cells swapped, see $reports/clock_balance.rpt"
+puts "$count clock cells swapped, [llength $delay_buffers] delay buffers added, see $reports/clock_balance.rpt"

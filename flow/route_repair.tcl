@@ -1,8 +1,14 @@
 source flow/common.tcl
+# The top reads the router's extraction as the clock balance left it, with
+# the input pins that its delay buffers took over handed to them.
 proc read_parasitics {} {
   global build
+  set spef $build/5_route.spef
+  if {[info exists ::env(REPAIR_SPEF)] && $::env(REPAIR_SPEF) ne ""} {
+    set spef $::env(REPAIR_SPEF)
+  }
   foreach corner {SS FF} {
-    read_spef -corner $corner $build/5_route.spef
+    read_spef -corner $corner $spef
   }
 }
 
@@ -256,6 +262,18 @@ foreach net [$block getNets] {
     dict set touched $name "pins changed"
   }
 }
+# A net that has no wires at all, such as the nets of a delay buffer that
+# the top's clock balance put in front of a tap, is routed too. The global
+# router takes it only when told, since it did not change in this session.
+set unrouted {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL" &&
+      [llength [net_pins $net]] >= 2 && ![dict exists $touched $name]} {
+    dict set touched $name "no wires"
+    lappend unrouted $net
+  }
+}
 set listing [open $reports/route_repair_nets.rpt w]
 dict for {name reason} $touched {
   puts $listing "$name: $reason"
@@ -263,6 +281,9 @@ dict for {name reason} $touched {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+}
+foreach net $unrouted {
+  grt::add_net_to_route $net
 }
 close $listing
 puts "[dict size $touched] nets routed again, see $reports/route_repair_nets.rpt; $swapped cells swapped Vt in place"
