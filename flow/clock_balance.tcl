@@ -272,10 +272,11 @@ balance_passes 1 3
 # the tree's delay buffer at its input, as the tree builder gives early taps
 # on the placement estimate, and the passes run again with the buffer among
 # the cells they may step. The buffer is legalized next to the tap among
-# locked cells. In this session the trunk net keeps its extracted wire, with
-# the tap's input node handed to the buffer (flow/spef_move_pin.py, whose
-# output route repair reads too); in the database the net loses its wire,
-# and route repair routes it and the buffer's output again.
+# locked cells, and the global router gives the changed nets new guides. In
+# this session the trunk net keeps its extracted wire, with the tap's input
+# node handed to the buffer (flow/spef_move_pin.py, whose output route repair
+# reads too); in the database the net loses its wire, and route repair's
+# detailed router routes it and the buffer's output on those guides.
 proc tap_of {pin} {
   foreach cell [tree_path $pin 0] {
     if {[string match clktap_* $cell] && ![string match clktap_*_gates $cell]} {
@@ -295,6 +296,18 @@ foreach pin $registers {
 }
 set delay_buffers {}
 set spef_moves {}
+# The global router records the new and changed nets while it runs in
+# incremental mode, and gives them guides at its end: route repair's detailed
+# router routes only nets that have guides.
+if {[llength $early_taps] > 0} {
+  set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+  foreach {layer adjustment} $route_adjustments {
+    if {[lsearch $layers $layer] <= [lsearch $layers $max_layer]} {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+  global_route -start_incremental
+}
 foreach tap [lsort $early_taps] {
   set input [get_pins $tap/A]
   set net [get_nets -of_objects $input]
@@ -330,6 +343,7 @@ if {[llength $delay_buffers] > 0} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  global_route -end_incremental -allow_congestion
   foreach {net tap name pin} $spef_moves {
     set wire [[$block findNet $net] getWire]
     if {$wire ne "NULL"} {

@@ -263,15 +263,13 @@ foreach net [$block getNets] {
   }
 }
 # A net that has no wires at all, such as the nets of a delay buffer that
-# the top's clock balance put in front of a tap, is routed too. The global
-# router takes it only when told, since it did not change in this session.
-set unrouted {}
+# the top's clock balance put in front of a tap, is routed too, on the
+# guides that the balance's global route gave it.
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL" &&
       [llength [net_pins $net]] >= 2 && ![dict exists $touched $name]} {
     dict set touched $name "no wires"
-    lappend unrouted $net
   }
 }
 set listing [open $reports/route_repair_nets.rpt w]
@@ -281,9 +279,6 @@ dict for {name reason} $touched {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-}
-foreach net $unrouted {
-  grt::add_net_to_route $net
 }
 close $listing
 puts "[dict size $touched] nets routed again, see $reports/route_repair_nets.rpt; $swapped cells swapped Vt in place"
