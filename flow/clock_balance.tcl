@@ -189,7 +189,14 @@ set upper [expr {min($high, $slice_low + $window) - $margin}]
 # block's latest register asks, so the early side keeps 15 ps. With 6 ps,
 # top-17 read 56.5 ps at FF against 56, and with 9 ps top-18 read 56.3 ps,
 # because the registers earliest at FF lay 2.7 ps above the earliest at SS.
-set early_margin 15                        ;# ps
+#
+# With the taps that had run out of steps given delay buffers (trial top-23
+# on top-22's route), gen_slice[7].u_steer.issue_open[12]_reg became the
+# earliest top register at FF, 296.1 ps against the latest slice register's
+# 352.3 ps: 56.2 ps against 55.55. Its tap stood at 520.2 ps at SS, on the
+# aim's early bound, which 15 ps had set. 18 ps gives the FF relation about
+# 1.7 ps more at the FF to SS ratio of the top's tree (0.57).
+set early_margin 18                        ;# ps
 set lower [expr {max($slice_high - $window, $upper - $window) + $early_margin}]
 if {$lower > $upper - 3 * $margin} {
   puts $report [format "no common window with the blocks (%.1f above %.1f ps), skew alone is balanced" $lower $upper]
@@ -271,7 +278,8 @@ balance_passes 1 3
 # 55.55 ps. A tap whose registers stay below the aim after the passes gets
 # the tree's delay buffer at its input, as the tree builder gives early taps
 # on the placement estimate, and the passes run again with the buffer among
-# the cells they may step. The buffer is legalized next to the tap among
+# the cells they may step. A clock gate counts as the tap of the registers
+# behind it, and the buffer then stands at its clock input. The buffer is legalized next to the tap among
 # locked cells, and the global router gives the changed nets new guides. In
 # this session the trunk net keeps its extracted wire, with the tap's input
 # node handed to the buffer (flow/spef_move_pin.py, whose output route repair
@@ -279,7 +287,8 @@ balance_passes 1 3
 # detailed router routes it and the buffer's output on those guides.
 proc tap_of {pin} {
   foreach cell [tree_path $pin 0] {
-    if {[string match clktap_* $cell] && ![string match clktap_*_gates $cell]} {
+    if {([string match clktap_* $cell] && ![string match clktap_*_gates $cell]) ||
+        [string match ICG* [master_of $cell]]} {
       return $cell
     }
   }
@@ -309,7 +318,8 @@ if {[llength $early_taps] > 0} {
   global_route -start_incremental
 }
 foreach tap [lsort $early_taps] {
-  set input [get_pins $tap/A]
+  set input [clock_input [get_cells $tap]]
+  set input_name [get_name $input]
   set net [get_nets -of_objects $input]
   lassign [[$block findInst $tap] getLocation] x y
   set stem clkbal_delay_[llength $delay_buffers]
@@ -327,7 +337,7 @@ foreach tap [lsort $early_taps] {
     fail "no delay buffer was put in front of $tap"
   }
   lappend delay_buffers $name
-  lappend spef_moves [get_full_name $net] $tap $name A
+  lappend spef_moves [get_full_name $net] $tap $name $input_name
   puts $report [format "delay buffer %s (%s) in front of %s, whose registers read %.1f..%.1f ps" \
     $name $block_delay_buffer $tap {*}$before]
 }
