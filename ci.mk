@@ -36,9 +36,9 @@ check-selftest: build/sb_slice/3_place.odb
 # must stop on an instance that the extraction does not name.
 spef-selftest:
 	@mkdir -p build/ci
-	python3 flow/spef_move_pin.py tests/cases/spef_move_pin.spef build/ci/spef_moved.spef trunk_net clktap_a clkbal_delay_0 A
+	python3 flow/spef_move_pin.py tests/cases/spef_move_pin.spef build/ci/spef_moved.spef trunk_net clktap_a A clkbal_delay_0 A
 	@grep -q '^\*6 clkbal_delay_0$$' build/ci/spef_moved.spef && ! grep -q '\*3:A' build/ci/spef_moved.spef && \
 	  test $$(grep -c '\*6:A' build/ci/spef_moved.spef) -eq 5 || { echo "FAIL: the pin was not handed over"; exit 1; }
-	@if python3 flow/spef_move_pin.py tests/cases/spef_move_pin.spef build/ci/spef_bad.spef trunk_net clktap_c clkbal_delay_0 A; then \
+	@if python3 flow/spef_move_pin.py tests/cases/spef_move_pin.spef build/ci/spef_bad.spef trunk_net clktap_c A clkbal_delay_0 A; then \
 	  echo "FAIL: an instance missing from the extraction passed"; exit 1; \
 	else echo "PASS: the extraction edit moves the pin, and fails on a missing instance"; fi

@@ -305,6 +305,7 @@ foreach pin $registers {
 }
 set delay_buffers {}
 set spef_moves {}
+set trunk_nets {}
 # The global router records the new and changed nets while it runs in
 # incremental mode, and gives them guides at its end: route repair's detailed
 # router routes only nets that have guides.
@@ -321,7 +322,10 @@ foreach tap [lsort $early_taps] {
   set input [clock_input [get_cells $tap]]
   set input_name [get_name $input]
   set net [get_nets -of_objects $input]
-  lassign [[$block findInst $tap] getLocation] x y
+  # STA's names escape the brackets of generated instances; the database's
+  # objects are taken through STA's.
+  lassign [[sta::sta_to_db_inst [get_cells $tap]] getLocation] x y
+  lappend trunk_nets [sta::sta_to_db_net $net]
   set stem clkbal_delay_[llength $delay_buffers]
   set arrivals {}
   foreach pin $registers {
@@ -337,7 +341,7 @@ foreach tap [lsort $early_taps] {
     fail "no delay buffer was put in front of $tap"
   }
   lappend delay_buffers $name
-  lappend spef_moves [get_full_name $net] $tap $name $input_name
+  lappend spef_moves [get_full_name $net] $tap $input_name $name A
   puts $report [format "delay buffer %s (%s) in front of %s, whose registers read %.1f..%.1f ps" \
     $name $block_delay_buffer $tap {*}$before]
 }
@@ -354,8 +358,8 @@ if {[llength $delay_buffers] > 0} {
     $inst setPlacementStatus PLACED
   }
   global_route -end_incremental -allow_congestion
-  foreach {net tap name pin} $spef_moves {
-    set wire [[$block findNet $net] getWire]
+  foreach net $trunk_nets {
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }

@@ -1,12 +1,11 @@
 """Move load pins of an extracted net to a cell that now stands in their place.
 
-    python3 flow/spef_move_pin.py IN.spef OUT.spef NET OLD_INST NEW_INST PIN [...]
+    python3 flow/spef_move_pin.py IN.spef OUT.spef NET OLD_INST OLD_PIN NEW_INST NEW_PIN [...]
 
-Arguments after IN and OUT come in fours: the net, the instance whose input
-pin the net no longer reaches, the new instance that now takes that input on
-the same net, and the pin's name (the same on both). Every node that named
-OLD_INST:PIN names NEW_INST:PIN instead, and NEW_INST joins the
-name map. The wire, its resistance and its capacitance stay as extracted.
+Arguments after IN and OUT come in fives: the net, the instance and input
+pin that the net no longer reaches, and the new instance and input pin that
+now take its place on the same net. Every node that named OLD_INST:OLD_PIN
+names NEW_INST:NEW_PIN instead, and NEW_INST joins the name map. The wire, its resistance and its capacitance stay as extracted.
 The clock balance uses this when it puts a delay buffer in front of a clock
 tap: the buffer stands where the tap's input was, so the extracted trunk wire
 still describes the net until route repair routes it again.
@@ -28,10 +27,10 @@ def fail(message):
 
 
 def main(argv):
-    if len(argv) < 7 or (len(argv) - 3) % 4 != 0:
-        fail("usage: IN.spef OUT.spef NET OLD_INST NEW_INST PIN [...]")
+    if len(argv) < 8 or (len(argv) - 3) % 5 != 0:
+        fail("usage: IN.spef OUT.spef NET OLD_INST OLD_PIN NEW_INST NEW_PIN [...]")
     source, target = argv[1], argv[2]
-    moves = [argv[i:i + 4] for i in range(3, len(argv), 4)]
+    moves = [argv[i:i + 5] for i in range(3, len(argv), 5)]
     with open(source) as stream:
         lines = stream.readlines()
 
@@ -56,7 +55,7 @@ def main(argv):
 
     added = []
     wanted = {}
-    for net, old, new, pin in moves:
+    for net, old, old_pin, new, new_pin in moves:
         for name in (net, old):
             if unescape(name) not in by_name:
                 fail(f"{name} is not in the name map of {source}")
@@ -68,7 +67,7 @@ def main(argv):
         added.append(f"{new_index} {new}\n")
         net_index = by_name[unescape(net)]
         wanted.setdefault(net_index, []).append(
-            (f"{by_name[unescape(old)]}:{pin}", f"{new_index}:{pin}"))
+            (f"{by_name[unescape(old)]}:{old_pin}", f"{new_index}:{new_pin}"))
 
     # Rename the old pin's node in every net's section: in its own net, and
     # where another net's coupling capacitance names it.
