@@ -9,8 +9,8 @@ in the interface note.
 
 Figures name the run whose final database they come from (table of runs),
 read by the hand-off scripts or taken from the sign-off reports of the same
-run. Every figure is that of release 1.2, whose four runs (slice-18, top-22,
-eco-slice-26 and eco-top-5) one ``make signoff`` built from a fresh clone,
+run. Every figure is that of release 1.2, whose four runs (slice-19, top-24,
+eco-slice-27 and eco-top-6) one ``make signoff`` built from a fresh clone,
 unless a figure names another run. The hand-off figures come from a
 ``make handoff`` on that build.
 
@@ -73,7 +73,7 @@ insertion delays are those of the base.
 Pins
 ----
 
-The top's signal pins are 32 nm wide and 256 nm deep (top-15 abstract; the same in top-22).
+The top's signal pins are 32 nm wide and 256 nm deep (top-15 abstract; the same in top-24).
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +111,7 @@ The top's signal pins are 32 nm wide and 256 nm deep (top-15 abstract; the same 
      - 205 straps each
      - 2.7 um pitch, full height
 
-The slice (slice-11 abstract, the same in slice-18, 132.300 x 67.230 um) has its 121 signal pins on
+The slice (slice-11 abstract, the same in slice-19, 132.300 x 67.230 um) has its 121 signal pins on
 M5 along its south edge, from x 9.41 to 123.17 um, with ``core_clk`` at the
 centre (x 66.144 um). Its supply pins are M6 straps, 20 of ``VDD`` and 19 of
 ``VSS``, outside the free M6 bands.
@@ -138,11 +138,11 @@ Clocks
 The port budgets count from the mean clock arrival at the top's own
 registers. The parent's registers that exchange data with the block must
 therefore see each edge when the block's clock pin sees it plus this
-insertion delay. The table gives it for ``func`` mode (top-22, with the SPEF
+insertion delay. The table gives it for ``func`` mode (top-24, with the SPEF
 and the SDC's driving cell on the clock port, by the mean arrival that the
 SDC itself uses, as the hand-off SDC's first lines give it). The top's
-registers lie within 28.5 ps of each other at SS and 23.8 ps at FF (own
-clock targets, top-22).
+registers lie within 17.0 ps of each other at SS and 29.4 ps at FF (own
+clock targets, top-24).
 
 .. list-table::
    :header-rows: 1
@@ -153,16 +153,16 @@ clock targets, top-22).
      - clock tree path in the timing model (ps)
    * - ``core_clk``
      - SS
-     - 531.9
+     - 534.2
      - 480.0 to 554.8
    * - ``core_clk``
      - TT
-     - 389.8
+     - 391.4
      - 359.1 to 422.2
    * - ``core_clk``
      - FF
-     - 309.1
-     - 286.5 to 348.1
+     - 310.4
+     - 288.3 to 348.1
    * - ``hclk``
      - SS
      - 71.5
@@ -177,7 +177,7 @@ clock targets, top-22).
      - 39.3 to 43.6
 
 The clock tree paths are the rise paths of the timing views of release 1.2
-(top-22; eco-top-5's differ by at most 0.3 ps). They run from the earliest to the latest register,
+(top-24; eco-top-6's differ by at most 0.2 ps). They run from the earliest to the latest register,
 where a slice's registers count at the slice's clock pin plus the min or max
 clock tree path of the slice's own view at the same corner, timed without
 derates as the rest of the model. Release 1.1's views gave ``core_clk`` only
@@ -188,8 +188,8 @@ the arrival at the chosen sink, which for a slice stops at its clock pin:
 maximum, and the midpoint of the rise paths within the skew target (5% of
 the period) of the mean arrival. Note that the mean arrival counts the
 top's own registers alone, so the midpoint may lie below it by the slices'
-early registers (14.5 ps at SS in top-22's view). In ``shift`` mode the mean of ``core_clk``
-is 529.4 ps at SS, 387.1 ps at TT and 305.8 ps at FF, up to 3.3 ps earlier
+early registers (16.8 ps at SS in top-24's view). In ``shift`` mode the mean of ``core_clk``
+is 533.1 ps at SS, 389.7 ps at TT and 307.8 ps at FF, up to 2.6 ps earlier
 than in ``func``, and that of ``hclk`` is the same.
 
 Port timing
@@ -241,16 +241,16 @@ corner because the arrival differs. Its delays count from the clock's edge at
 the port. An input's ``-max`` delay is its budget plus the late arrival at a
 reference register near the mean, and its ``-min`` delay is the early
 arrival. An output's delays are its budget less the same arrivals. In
-``func`` at SS, for example, the intake inputs read 969.1 ps (-max, 400 plus
-569.1) and 494.8 ps (-min), and ``intake_ready`` reads -69.1 ps and
--494.8 ps (top-22). Each file names its reference registers and arrivals in its first
+``func`` at SS, for example, the intake inputs read 971.4 ps (-max, 400 plus
+571.4) and 496.9 ps (-min), and ``intake_ready`` reads -71.4 ps and
+-496.9 ps (top-24). Each file names its reference registers and arrivals in its first
 lines.
 
 ``make handoff`` reads every hand-off SDC back on the routed database and
 checks that each port's setup and hold slack, at both edges, is within
 0.01 ps of the original's, and that every other constraint reads back the
-same. It passed on all 24 files of both levels and both revisions (slice-18,
-top-22, eco-slice-26 and eco-top-5, in a ``make handoff`` on the release
+same. It passed on all 24 files of both levels and both revisions (slice-19,
+top-24, eco-slice-27 and eco-top-6, in a ``make handoff`` on the release
 build), as did the model check on all 18 clock entries of the 12 models, and ``make handoff-selftest`` shows it failing on budgets left bare.
 
 Power feed
@@ -321,27 +321,27 @@ straps and above is the parent's own.
      - 1%
      - 0.48%
      - 0.32%
-     - slice-18
+     - slice-19
    * - slice, ECO revision
      - 1%
      - 0.48%
      - 0.32%
-     - eco-slice-26
+     - eco-slice-27
    * - top, slices included
      - 2%
      - 0.62%
      - 0.89%
-     - top-22
+     - top-24
    * - top, ECO revision
      - 2%
      - 0.55%
      - 0.78%
-     - eco-top-5
+     - eco-top-6
 
 The top draws 217.7 mW at TT on the workload, 211.8 mW of it in the eight
-slices (sign-off ``power``, top-22, which counts each slice at the 26.47 mW
+slices (sign-off ``power``, top-24, which counts each slice at the 26.47 mW
 of its own run). The ECO revision draws 191.7 mW, 185.6 mW in the slices
-(eco-top-5, 23.20 mW each), because the workload runs fewer lookups through
+(eco-top-6, 23.20 mW each), because the workload runs fewer lookups through
 it (5,409 against 8,000 per kcycle).
 
 Metal over the block
@@ -371,10 +371,10 @@ M6 tracks.
 
 Only the top's signal wires on M6 may cross a slice, and only inside these
 bands. The top's M6 straps stay in the spine and over the edge rows, and M7
-over the slices carries the scheduler wires and the top's straps. In top-22
-no top shape lies outside the bands, and in slice-18 no slice shape lies
+over the slices carries the scheduler wires and the top's straps. In top-24
+no top shape lies outside the bands, and in slice-19 no slice shape lies
 inside them (own checks, ``make targets``). The ECO revision passes the same
-checks in eco-top-5 and eco-slice-26 (``make eco-targets``).
+checks in eco-top-6 and eco-slice-27 (``make eco-targets``).
 
 Resets
 ------

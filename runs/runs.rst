@@ -791,6 +791,61 @@ after the last pass.
      - 0
      - 101,552
      - eco_slice
+   * - top-23
+     - ``gyrfalcon_sb``
+     - 4a7321b and 7ceb124, trial in the project's build folder on top-22's route
+     - clock balance with delay buffers at three taps, route repair, GDS; own clock targets only (the first route repair stopped with nets not routed)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 101,552
+     - top_clock_tree
+   * - slice-19
+     - ``sb_slice``
+     - a8ca9ce, ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from a fresh clone in an empty build folder, brought forward to 4a7321b, 7ceb124 and b71ba7e (release 1.2)
+     - GDS, views; recorded and release sign-off: SIGNOFF PASS
+     - +10.1 (sign-off)
+     - 0
+     - +6.6 at FF (sign-off)
+     - 0
+     - 0
+     - 8,468
+     - eco_slice
+   * - eco-slice-27
+     - ``sb_slice``, ECO revision
+     - the same make
+     - ECO from spares alone, GDS, views; recorded and release sign-off: SIGNOFF PASS
+     - +8.7 (sign-off)
+     - 0
+     - +6.4 at FF (sign-off)
+     - -
+     - 0
+     - 8,468
+     - eco_slice
+   * - top-24
+     - ``gyrfalcon_sb``
+     - the same make, b71ba7e
+     - routed, clock balance with 8 delay buffers, route repair, GDS, views; recorded and release sign-off: SIGNOFF PASS
+     - +36.6 (sign-off)
+     - 0
+     - +3.1 at FF (sign-off)
+     - 0
+     - 0
+     - 101,552
+     - top_clock_tree, eco_slice
+   * - eco-top-6
+     - ``gyrfalcon_sb``, ECO revision
+     - the same make
+     - the base top around eco-slice-27; recorded and release sign-off: SIGNOFF PASS
+     - +36.6 (sign-off)
+     - 0
+     - +3.1 at FF (sign-off)
+     - -
+     - 0
+     - 101,552
+     - eco_slice
 
 Run top-2 stopped in detailed placement and has no figures. The top's core
 area includes the slices.

@@ -2,35 +2,35 @@ name,figure,value
 gyrfalcon_sb,bench_cycles,2892
 gyrfalcon_sb,bench_lookups_per_kcycle,8000
 gyrfalcon_sb,bench_returns_per_kcycle,3951
-gyrfalcon_sb,cell_area_um2,2457.04
+gyrfalcon_sb,cell_area_um2,2458.87
 gyrfalcon_sb,core_area_um2,101552
 gyrfalcon_sb,die_area_um2,103150
 gyrfalcon_sb,excepted_endpoints,3334
 gyrfalcon_sb,exceptions,8
-gyrfalcon_sb,hold_slack_ns,0.006249
+gyrfalcon_sb,hold_slack_ns,0.003107
 gyrfalcon_sb,max_delays_ns,1.111
 gyrfalcon_sb,period_ns,1.111
-gyrfalcon_sb,power_mw,217.718
-gyrfalcon_sb,setup_slack_ns,0.012803
+gyrfalcon_sb,power_mw,217.732
+gyrfalcon_sb,setup_slack_ns,0.036586
 gyrfalcon_sb,synth_cells,22665
 gyrfalcon_sb,timed_endpoints,14799
-gyrfalcon_sb,wire_length_um,194466
+gyrfalcon_sb,wire_length_um,194490
 gyrfalcon_sb-eco,bench_cycles,2890
 gyrfalcon_sb-eco,bench_lookups_per_kcycle,5409
 gyrfalcon_sb-eco,bench_returns_per_kcycle,2691
-gyrfalcon_sb-eco,cell_area_um2,2457.04
+gyrfalcon_sb-eco,cell_area_um2,2458.87
 gyrfalcon_sb-eco,core_area_um2,101552
 gyrfalcon_sb-eco,die_area_um2,103150
 gyrfalcon_sb-eco,excepted_endpoints,3334
 gyrfalcon_sb-eco,exceptions,8
-gyrfalcon_sb-eco,hold_slack_ns,0.006249
+gyrfalcon_sb-eco,hold_slack_ns,0.003107
 gyrfalcon_sb-eco,max_delays_ns,1.111
 gyrfalcon_sb-eco,period_ns,1.111
-gyrfalcon_sb-eco,power_mw,191.659
-gyrfalcon_sb-eco,setup_slack_ns,0.012803
+gyrfalcon_sb-eco,power_mw,191.671
+gyrfalcon_sb-eco,setup_slack_ns,0.036586
 gyrfalcon_sb-eco,synth_cells,22665
 gyrfalcon_sb-eco,timed_endpoints,14799
-gyrfalcon_sb-eco,wire_length_um,194466
+gyrfalcon_sb-eco,wire_length_um,194490
 sb_slice,bench_cycles,2892
 sb_slice,bench_lookups_per_kcycle,8000
 sb_slice,bench_returns_per_kcycle,3951

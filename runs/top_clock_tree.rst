@@ -368,3 +368,63 @@ slices' runs had ended, passed 28 checks, ``levels`` among them:
 ``--release`` fails the open ``drc`` row. The recorded power left out the
 eight slices, because ``levels`` had failed in the recorded run, so
 ``record`` fails until the top is recorded again after its slices.
+
+Delay in front of taps out of steps (release 1.2)
+-------------------------------------------------
+
+Release 1.2's first build (top-22) missed the own clock balance at FF:
+56.4 ps between ``slice_ret_valid_q[25]_reg`` (295.9 ps) and the latest
+slice register (352.3 ps), against 55.55 ps. Its balance report showed why:
+the 19 registers of ``clktap_c2_south_west_0`` read 490.7 ps at SS before
+the balance, and with all four cells above them at RVT they stood at 511.1
+to 512.1 ps, under the aim of 520.1 to 535.3 ps. A threshold step adds
+about 7 ps to a clock buffer at most, so that tap had run out of steps.
+
+``flow/clock_balance.tcl`` now puts the tree's delay buffer (BUFx4, RVT) at
+the input of a tap whose registers stay under the aim once the threshold
+passes are done, and runs the passes again with the buffer among the cells
+they may step. The buffer is legalized beside the tap among locked cells,
+and an incremental global route in the same session gives the changed nets
+their guides. For the rest of the session, and for route repair, the
+router's extraction is edited so that the buffer takes the tap's input node
+on the trunk net (``flow/spef_move_pin.py``; ``make spef-selftest`` shows it
+moving a node and failing on an instance that the extraction does not
+name). On a slice's routed database the edit gave the buffer's input
+96.7 ps against the tap's 97.3 ps before the insertion, where the netlist
+change alone, without it, had read 92.2 ps. Route repair then routes every
+net that has no wires.
+
+Trial top-23 took top-22's route (the same stage rebuilt in a fresh clone
+of a8ca9ce, whose balance report repeats top-22's) through the new balance,
+route repair and the final stage, in the project's own build folder:
+
+- The balance put buffers in front of ``clktap_c2_north_west_0``,
+  ``clktap_c2_north_west_1`` and ``clktap_c2_south_west_0`` (registers from
+  511.0 ps), swapped 132 cells, and left the top's registers at 518.4 to
+  535.0 ps.
+- The first route repair ended with "some nets are not routed": the global
+  router, told of the new nets after it had started, gave them no guides.
+  The balance's own incremental global route now gives them guides (84 nets
+  routed again in the second repair).
+- On the final database the own targets read the balance at SS 44.1 ps and
+  at FF 56.2 ps: the earliest top register at FF was now
+  ``gen_slice[7].u_steer.issue_open[12]_reg`` (296.1 ps), whose tap stood at
+  520.2 ps at SS, on the aim's early bound.
+
+The early side therefore keeps 18 ps instead of 15 (about 1.7 ps more at
+FF, at the top tree's FF to SS ratio of 0.57), and a clock gate counts as
+the tap of the registers behind it, since the stall counters behind
+``u_counters.gen_held[0]`` stood at 518.4 ps with every cell at RVT. On
+the same route the balance then put eight buffers in front of taps (seven
+trunk taps and that gate), swapped 198 cells and left the top's registers
+at 523.1 to 535.2 ps, within the aim of 523.1 to 535.3 ps.
+
+Run top-24, release 1.2's second build (``runs/eco_slice.rst``, The second
+release build), took that balance on the same route: 8 delay buffers, 198
+cells swapped. On its final database the own targets read the balance at
+43.8 ps at SS and 54.6 ps at FF (earliest top register at FF
+``gen_slice[3].u_steer.issue_open[9]_reg``, 297.7 ps), the top's skew
+17.0 ps at SS and 29.4 ps at FF; eco-top-6 reads 44.2 and 54.7 ps. Sign-off
+reads setup +36.6 ps at SS and hold +3.1 ps at FF (top-22: +12.8 and
++6.2 ps), and the recorded and release runs of both tops ended in SIGNOFF
+PASS.

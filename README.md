@@ -10,10 +10,11 @@ and closed at 900 MHz at the SS corner. It comes in two revisions: the base,
 and an ECO revision in which queued clears win the table's write ports
 (`doc/interface.rst`).
 
-![routed top, run top-22](runs/gyrfalcon_sb_route.png)
+![routed top, run top-24](runs/gyrfalcon_sb_route.png)
 
-The routed top of release 1.2 (run top-22, built by `make signoff` from a
-fresh clone of 3481cb9; `flow/layout_image.py` on its GDS), drawn in metal
+The routed top of release 1.2 (run top-24, built by `make signoff` from a
+fresh clone of a8ca9ce brought forward to b71ba7e; `flow/layout_image.py`
+on its GDS), drawn in metal
 layers M3 to M7. The eight slices stand in two rows with their ports facing
 the spine, the steering registers, the return broadcast and the status
 registers lie in the spine, and the scheduler wires cross the south row on
@@ -23,30 +24,31 @@ M7.
 
 Release 1.2 makes the ECO revision's change (the same patch in `eco/`) with
 metal and via layers alone, on the spare fabric. It is the set of products
-that `make signoff SIGNOFF_FLAGS=--record THREADS=8` built from a fresh
-clone of 3481cb9 in an empty build folder (runs slice-18, eco-slice-26,
-top-22 and eco-top-5; the build inputs are those of 953368a), signed off in
-recorded runs and in release runs on the same build, with the sign-off
-configuration of 2b567f0 for the ECO top (`runs/eco_slice.rst`, The release
-build). The release runs were first started by hand on the build, then by
-`make signoff SIGNOFF_FLAGS=--release SIGNOFF_SLICE_JOBS=4 THREADS=8` on the
-same build from a clone at 9e8fadc (no build input changed since 3481cb9);
-both sets ended in SIGNOFF PASS at all four configurations, and the
-release make's own checks passed, each top's targets table reading OPEN
-with its one pending row. Releases 1.0 and 1.1 stay buildable from their commits.
+of b71ba7e (runs slice-19, eco-slice-27, top-24 and eco-top-6), built by
+one `make signoff SIGNOFF_FLAGS=--record THREADS=8` from a fresh clone of
+a8ca9ce in an empty build folder. That make was brought forward three times,
+to 4a7321b, 7ceb124 and b71ba7e (the clock balance's delay buffers, below),
+and each time went on from the stages that were built, since stages are
+keyed by the content of their inputs; the pending row was removed at
+06e5b2d, before the tops' recorded runs started. The release runs were then
+started by hand on the same build with `--release`, each in its own
+folder. All eight runs ended in SIGNOFF PASS, and the make's own checks passed at both levels and revisions. Releases 1.0 and 1.1 stay buildable from their
+commits.
 
-| configuration | recorded run | release runs (by hand, release make) |
+| configuration | recorded run | release run |
 |---|---|---|
-| `sb_slice` (base slice, slice-18) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
-| `sb_slice-eco` (ECO slice, eco-slice-26) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
-| `gyrfalcon_sb` (base top, top-22) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
-| `gyrfalcon_sb-eco` (ECO top, eco-top-5) | SIGNOFF FAIL on `frozen` alone at 3481cb9; SIGNOFF PASS, 29 checks, at 2b567f0 | SIGNOFF PASS, 30 checks |
+| `sb_slice` (base slice, slice-19) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
+| `sb_slice-eco` (ECO slice, eco-slice-27) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| `gyrfalcon_sb` (base top, top-24) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| `gyrfalcon_sb-eco` (ECO top, eco-top-6) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 
 The runs stood in a clone outside the project's folder, so `lock` had
 nothing to compare and reads N/A in each; `signoff lock` in the checkout
 passes. `runs/signoff_*.txt` keep the consoles of the recorded and release
-runs, and `runs/signoff_1.1_*.txt` and `runs/signoff_1.0_*.txt` those of the
-earlier releases.
+runs, `runs/signoff_1.2_first_*.txt` those of the first release build
+(3481cb9: slice-18, eco-slice-26, top-22, eco-top-5), and
+`runs/signoff_1.1_*.txt` and `runs/signoff_1.0_*.txt` those of the earlier
+releases.
 
 - The ECO script (`flow/eco.py`) builds every gate of the change from
   spares. It places, sizes and swaps nothing, starts from the base slice's
@@ -54,7 +56,7 @@ earlier releases.
   Functions that no group holds are built from those it does, critical
   gates take the fastest spare in reach with the late input on its fastest
   pin, and `make eco-mapper-selftest` shows the script stopping on a
-  function beyond the fabric. eco-slice-26 took 53 spares (7 INV, 15 NOR2,
+  function beyond the fabric. eco-slice-27 took 53 spares (7 INV, 15 NOR2,
   3 NAND2, 6 AO21, 6 OA21, 7 BUF, 5 SDFH, 4 TIEHI); sign-off `frozen` reads
   0 cells added, removed, resized or moved and 137 nets rerouted, and
   `equiv` passes.
@@ -65,20 +67,28 @@ earlier releases.
   14) passed `frozen` and `equiv` but missed setup at SS by 19.0 ps at
   best, at the matrix's `warp_ready` registers through the stage hold. The
   stage hold's path class therefore keeps 105 ps of setup reserve in the
-  flow's repairs (the best attempt cost 96.8 ps there; slice-18 keeps
+  flow's repairs (the best attempt cost 96.8 ps there; slice-19 keeps
   114.8 ps), and route repair splits every net of two loads or more that
   the extraction reads over the slew limit. The base layout products of 1.2
   are therefore not those of 1.1.
+- The top's clock balance at FF passes: 54.6 ps in the base and 54.7 ps in
+  the ECO revision against 55.55 ps (top-22 read 56.4 and 56.5 ps). The
+  balance now puts the tree's delay buffer in front of a tap or clock gate
+  whose registers stay under its aim with every cell at the slowest
+  threshold (8 such buffers in top-24), and keeps 18 ps on its early side
+  instead of 15 (`runs/top_clock_tree.rst`, Delay in front of taps out of
+  steps). The slices' sign-off figures are those of the first release
+  build (slice-18, eco-slice-26), and the ECO slice's picture from this
+  build is byte for byte the earlier one.
 - The ECO top's `frozen` compares it with the base top's routed and
   repaired database on every metal and via layer, with placement, pins and
   clock tree kept. The command refuses the base top's final database as
   the start, since the ECO top's own holds the same bytes, and from the
   earlier database `base_layers` would read the base's own fill.
 - Own checks: scan flush, four-state and flat timing pass at both
-  revisions; the slices' targets pass (20 of 20, and 16 of 16 for the ECO
-  slice, whose clock budget reads +0.1 ps against 0.9 ps). Each top meets
-  16 of 17: the clock balance at FF reads 56.4 ps (base) and 56.5 ps (ECO)
-  against 55.55 ps, and stands in `signoff/pending` with its cause.
+  revisions, and every own target passes: the slices' 20 of 20 and the ECO
+  slice's 16 of 16 (its clock budget +0.1 ps against 0.9 ps), each top's 17
+  of 17. The make ended without a failure.
 - No `request_mask` clone is taken: no spare flop lies within 5 um of those
   registers, so each keeps its own QN, and the two slowest hand their base
   loads to a spare buffer.
@@ -86,11 +96,11 @@ earlier releases.
   slices' registers (`doc/integration.rst`), and `make handoff` checks every
   model against the registers' mean arrival.
 
-![ECO slice, run eco-slice-26](runs/sb_slice_eco.png)
+![ECO slice, run eco-slice-27](runs/sb_slice_eco.png)
 
-The ECO slice of run eco-slice-26 (`make eco-image` on the release build;
-the file is byte for byte the picture of eco-slice-25): the wires that
-differ from the base GDS in red, the taken spares in blue.
+The ECO slice of run eco-slice-27 (`make eco-image` on the first release
+build; eco-slice-27 is byte for byte eco-slice-26 and eco-slice-25): the
+wires that differ from the base GDS in red, the taken spares in blue.
 
 ## Release 1.1
 
@@ -184,8 +194,8 @@ cells and closed its setup with three threshold swaps.
 
 ## Targets and results
 
-Figures are from the recorded runs of release 1.2 (slice-18, eco-slice-26,
-top-22, eco-top-5) and the own checks of the same make, unless a row names
+Figures are from the recorded runs of release 1.2 (slice-19, eco-slice-27,
+top-24, eco-top-6) and the own checks of the same make, unless a row names
 an older run or commit. Timing is at SS (setup) and FF (hold), with 5%
 derates and 35 ps and 8 ps of uncertainty. Every figure that involves the
 register-file macros, or the slice as the top sees it, is an estimate,
@@ -197,32 +207,32 @@ in this file at 3481cb9.
 
 | target | specification | base revision | ECO revision | run |
 |---|---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, recorded and release runs | SIGNOFF PASS, recorded and release runs | slice-18, eco-slice-26 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, recorded and release runs | SIGNOFF PASS, recorded and release runs at 2b567f0 (the recorded run at 3481cb9 failed `frozen` alone) | top-22, eco-top-5 |
-| clock, slice | 900 MHz at SS | setup WNS +10.1 ps, hold WNS +6.6 ps (sign-off `slack`) | setup WNS +8.7 ps, hold WNS +6.4 ps, no threshold swap | slice-18, eco-slice-26 |
-| clock, top | 900 MHz at SS | setup WNS +12.8 ps, hold WNS +6.2 ps (sign-off `slack`) | setup WNS +12.8 ps, hold WNS +6.2 ps, with the ECO slice's views | top-22, eco-top-5 |
-| setup reserve, slice | about 25 ps on the paths that the known changes touch; 105 ps on the stage hold since 1.2 | stage hold +114.8 ps, write-port selects at least +242.7 ps, `alloc_ready` +251.5 ps (own target) | the stage hold's margin after the ECO: 24.7 ps (`eco_spares.rpt`) | slice-18, eco-slice-26 |
-| spare fabric, slice | every cell within 20 um of a full group, 1% to 3% of cells | 36 groups, 590 cells (2.29% of 25,760), worst 17.54 um | 53 spares taken from 22 groups; over the 14 untaken groups the worst cell lies 49.38 um away, 7,016 cells beyond 20 um (recorded) | own target, slice-18, eco-slice-26 |
-| spare fabric, top | spine cells within 30 um of a full group, port rows every 60 um, 1% to 4.5% of cells | 55 groups (35 full, 20 small), 660 cells (4.04% of 16,348); spine worst 26.65 um, port rows worst 28.27 um, 3 channel cells unchecked | as the base, no spare taken | own target, top-22 |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, recorded and release runs | SIGNOFF PASS, recorded and release runs | slice-19, eco-slice-27 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, recorded and release runs | SIGNOFF PASS, recorded and release runs | top-24, eco-top-6 |
+| clock, slice | 900 MHz at SS | setup WNS +10.1 ps, hold WNS +6.6 ps (sign-off `slack`) | setup WNS +8.7 ps, hold WNS +6.4 ps, no threshold swap | slice-19, eco-slice-27 |
+| clock, top | 900 MHz at SS | setup WNS +36.6 ps, hold WNS +3.1 ps (sign-off `slack`) | setup WNS +36.6 ps, hold WNS +3.1 ps, with the ECO slice's views | top-24, eco-top-6 |
+| setup reserve, slice | about 25 ps on the paths that the known changes touch; 105 ps on the stage hold since 1.2 | stage hold +114.8 ps, write-port selects at least +242.7 ps, `alloc_ready` +251.5 ps (own target) | the stage hold's margin after the ECO: 24.7 ps (`eco_spares.rpt`) | slice-19, eco-slice-27 |
+| spare fabric, slice | every cell within 20 um of a full group, 1% to 3% of cells | 36 groups, 590 cells (2.29% of 25,760), worst 17.54 um | 53 spares taken from 22 groups; over the 14 untaken groups the worst cell lies 49.38 um away, 7,016 cells beyond 20 um (recorded) | own target, slice-19, eco-slice-27 |
+| spare fabric, top | spine cells within 30 um of a full group, port rows every 60 um, 1% to 4.5% of cells | 55 groups (35 full, 20 small), 660 cells (4.03% of 16,366); spine worst 26.65 um, port rows worst 28.27 um, 3 channel cells unchecked | as the base, no spare taken | own target, top-24 |
 | lookups per kcycle | at least 7,800 (base); recorded with no bound (ECO) | 8,000 | 5,409, the figure for the review of texture-burst traffic | sign-off `bench`, workload test |
 | returns per kcycle | at least 3,800 (base); recorded with no bound (ECO) | 3,951 | 2,691, the figure for the review of texture-burst traffic | sign-off `bench`, workload test |
 | return pins to `warp_ready` | at most 5 cycles | 4 | 4 | sign-off `bench` of each top |
 | intake pins to `warp_ready` | at most 7 cycles | 6 | 6 | sign-off `bench` of each top |
-| cells per slice | about 22,000 | 21,896 synthesized without buffers, 25,760 placed and routed, 590 of them spares | 25,760 placed: none added, removed, resized or moved | cell_count; slice-18, eco-slice-26 |
-| cells at the top | about 12,000 | 10,990 synthesized without buffers (top-4), 16,348 placed and routed | as the base | top-4, top-22 |
-| slice outline | 2:1 at 48%, at most 8,900 um2 | 132.30 x 67.23 um die (8,894.5 um2), 48.34% at the start of placement, before the fabric | as the base | slice-18, own check and sign-off `goals` |
-| top outline | 3:1, channels at most 10 um, at most 103,200 um2 | 556.1 x 185.5 um die (103,150 um2), 8.1 um channels | as the base | top-17 and top-22, own floorplan check and sign-off `placement` |
-| M6 tracks kept free in the slice | a third | 350 of 1,050, in three full-width bands, no slice metal inside | 350 of 1,050, no slice metal inside | own check, slice-18, eco-slice-26 |
-| SLVT share | at most 25% | slice 1.47% (378 of 25,760 cells); top 0.91% (149 of 16,348) | slice 1.47% (378 of 25,760), no threshold swap | own check, slice-18, eco-slice-26, top-22 |
-| static IR drop | 1% slice, 2% top, per rail | slice 0.48% VDD and 0.32% VSS; top 0.62% VDD and 0.89% VSS (fed at the parent's strap crossings) | slice 0.48% and 0.32%; top 0.55% and 0.78% | slice-18, top-22, eco-slice-26, eco-top-5 |
+| cells per slice | about 22,000 | 21,896 synthesized without buffers, 25,760 placed and routed, 590 of them spares | 25,760 placed: none added, removed, resized or moved | cell_count; slice-19, eco-slice-27 |
+| cells at the top | about 12,000 | 10,990 synthesized without buffers (top-4), 16,366 placed and routed | as the base | top-4, top-24 |
+| slice outline | 2:1 at 48%, at most 8,900 um2 | 132.30 x 67.23 um die (8,894.5 um2), 48.34% at the start of placement, before the fabric | as the base | slice-19, own check and sign-off `goals` |
+| top outline | 3:1, channels at most 10 um, at most 103,200 um2 | 556.1 x 185.5 um die (103,150 um2), 8.1 um channels | as the base | top-17 and top-24, own floorplan check and sign-off `placement` |
+| M6 tracks kept free in the slice | a third | 350 of 1,050, in three full-width bands, no slice metal inside | 350 of 1,050, no slice metal inside | own check, slice-19, eco-slice-27 |
+| SLVT share | at most 25% | slice 1.47% (378 of 25,760 cells); top 0.99% (162 of 16,366) | slice 1.47% (378 of 25,760), no threshold swap | own check, slice-19, eco-slice-27, top-24 |
+| static IR drop | 1% slice, 2% top, per rail | slice 0.48% VDD and 0.32% VSS; top 0.62% VDD and 0.89% VSS (fed at the parent's strap crossings) | slice 0.48% and 0.32%; top 0.55% and 0.78% | slice-19, top-24, eco-slice-27, eco-top-6 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, seven points excluded | sign-off `coverage` passes at both levels | sign-off, 197f431 and `eco/` |
-| bench mutants | 26 of 30, 14 of 20 | slice 29 of 30 and 20 of 20, top 30 of 30 and 18 of 20 | slice 29 of 30 and 20 of 20, top 30 of 30 and 19 of 20 | sign-off `mutants`, slice-18, eco-slice-26, top-22, eco-top-5 |
-| clock skew | at most 56 ps (own target, 5% of the period: 55.55 ps) | slice 46.2 ps at SS and 35.8 ps at FF; top 28.5 ps and 23.8 ps; top against slice registers 54.0 ps at SS and 56.4 ps at FF (a miss, pending) | slice 46.6 ps and 35.9 ps; top against the ECO slice's registers 54.2 ps at SS and 56.5 ps at FF (a miss, pending) | own check, slice-18, eco-slice-26, top-22, eco-top-5 |
+| bench mutants | 26 of 30, 14 of 20 | slice 29 of 30 and 20 of 20, top 30 of 30 and 18 of 20 | slice 29 of 30 and 20 of 20, top 30 of 30 and 19 of 20 | sign-off `mutants`, slice-19, eco-slice-27, top-24, eco-top-6 |
+| clock skew | at most 56 ps (own target, 5% of the period: 55.55 ps) | slice 46.2 ps at SS and 35.8 ps at FF; top 17.0 ps and 29.4 ps; top against slice registers 43.8 ps at SS and 54.6 ps at FF (top-22: 56.4 ps at FF) | slice 46.6 ps and 35.9 ps; top against the ECO slice's registers 44.2 ps at SS and 54.7 ps at FF | own check, slice-19, eco-slice-27, top-24, eco-top-6 |
 | scan chains | flushed at both levels | passed on every chain of both levels (slice 900, 900, 900 and 898 flops, spare flops among them; top 7,200, 7,200, 7,200 and 7,184 through the slices, 3,214 and 55) | the same chains passed | own check, release 1.2's make |
 | four-state after reset | no unknown control output | pass: 361 `core_clk` and 161 `hclk` cycles, 16 transfers | pass on the ECO RTL, the same cycles | own check, release 1.2's make |
-| flat timing | met across the hierarchy | met at SS and FF in both modes: setup +10.1 ps, hold +6.2 ps, and across the slice edge hold at least 41.8 ps | met at SS and FF in both modes: setup +8.7 ps, hold +6.2 ps, across the slice edge hold at least 41.6 ps | own check, release 1.2's make: top-22, eco-top-5 |
-| top's M6 over the slices | inside the reserved bands | no top shape outside the bands of the eight slices | no top shape outside the bands | own check, top-22, eco-top-5 |
-| ECO cells | at most 150 added or moved per slice; 0 for the ECO since 1.2 | — | none added, moved, resized or removed, 53 spares taken, 137 nets rerouted, equivalence proved | sign-off `frozen` and `equiv`, eco-slice-26 |
+| flat timing | met across the hierarchy | met at SS and FF in both modes: setup +10.1 ps, hold +2.8 ps, and across the slice edge hold at least 43.9 ps | met at SS and FF in both modes: setup +8.7 ps, hold +2.1 ps, across the slice edge hold at least 43.6 ps | own check, release 1.2's make: top-24, eco-top-6 |
+| top's M6 over the slices | inside the reserved bands | no top shape outside the bands of the eight slices | no top shape outside the bands | own check, top-24, eco-top-6 |
+| ECO cells | at most 150 added or moved per slice; 0 for the ECO since 1.2 | — | none added, moved, resized or removed, 53 spares taken, 137 nets rerouted, equivalence proved | sign-off `frozen` and `equiv`, eco-slice-27 |
 
 The latency rows come from the bench, which compares `warp_ready` with its
 model in every cycle of every test, and whose model makes a return visible
@@ -235,15 +245,18 @@ run gives the same figures.
 RTL is frozen at 197f431 (`runs/rtl_freeze.rst`), and the ECO revision is
 the patch in `eco/`. Release 1.0 (bed7958) and release 1.1 (products of
 285578b) are signed off at all four configurations. Release 1.2 (products
-of 3481cb9, the build inputs of 953368a; runs slice-18, eco-slice-26, top-22
-and eco-top-5) ends in SIGNOFF PASS at all four configurations in both its
-recorded and its release runs, the ECO top's with the sign-off configuration
-of 2b567f0. Every own check passed at both revisions except the tops' clock
-balance at FF (56.4 ps in the base, 56.5 ps in the ECO revision, against
-55.55 ps), which stands in `signoff/pending` as an own row.
+of b71ba7e; runs slice-19, eco-slice-27, top-24 and eco-top-6) ends in
+SIGNOFF PASS at all four configurations in both its recorded and its
+release runs, and every own check of both levels and revisions passed; `signoff/pending` holds no row.
 
 Closed in release 1.2:
 
+- The tops' clock balance at FF: 54.6 ps between a top register and a slice
+  register in top-24 against 55.55 ps (56.4 ps in the first build's top-22).
+  The balance now puts the tree's delay buffer in front of a tap or clock
+  gate that runs out of threshold steps under its aim, and keeps 18 ps on
+  its early side (`runs/top_clock_tree.rst`, Delay in front of taps out of
+  steps; `make spef-selftest` for its extraction edit).
 - The ECO revision's change on the metal and via layers alone: 53 spares,
   no cell added, removed, resized or moved, no threshold swap, GDS
   differences in M1 to M6 and V1 to V5 alone at both levels, `frozen` and
@@ -299,17 +312,11 @@ Closed in release 1.1:
 
 Open:
 
-- The tops' clock balance at FF (own target) in release 1.2: 56.4 ps
-  (top-22) and 56.5 ps (eco-top-5) between a top register and a slice
-  register against 55.55 ps; 54.0 and 54.2 ps at SS pass. The balance swaps
-  clock-cell thresholds on SS timing alone. The 19 registers of the clock
-  tap `clktap_c2_south_west_0`, the return broadcast's `slice_ret_valid_q`
-  among them, read 490.7 ps at SS before it; all four buffers of that tap
-  went to the slowest threshold and left them at 511.1 to 512.1 ps, below
-  the aim of 520.1 ps, and at FF `slice_ret_valid_q[25]_reg` is the
-  earliest top register (295.9 ps). Release
-  1.1's base read 55.1 ps and its ECO revision 56.3 ps. Not attempted: a
-  balance judged at FF, or delay added in front of the early top registers.
+- The tops' hold at FF in sign-off is +3.1 ps in top-24 (+6.2 ps in
+  top-22): the delay buffers and the 18 ps early side made the top's
+  earliest registers later, and route repair holds 5 ps of hold margin. The
+  flat timing's hold reads +2.8 ps (base) and +2.1 ps (ECO) at SS. Both pass, with less
+  margin than the first build had; the paths were not read further.
 - The ECO top's `frozen` keeps placement, pins and clock tree and compares
   every metal and via layer against the base top's routed and repaired
   database, not `base_layers` against its final database, which release
@@ -320,7 +327,7 @@ Open:
   alone. The release runs on the same build passed.
 - The ECO's clock budget (0.9 ps on the slice's latest register at FF)
   holds: +0.8 ps on release 1.1's base (eco-slice-15), +0.1 ps on the new
-  one (eco-slice-26). The router does not keep the changed nets off the
+  one (eco-slice-26 and eco-slice-27). The router does not keep the changed nets off the
   latest registers' leaves: a rule of twice the spacing on every changed
   net did not route (eco-slice-22), and no blockage was tried.
 - No `request_mask` clone is taken on the new base, since no spare flop
@@ -328,7 +335,7 @@ Open:
   loads on a spare buffer where one is free within 20 um (two of four).
 - After the ECO the untaken groups leave cells up to 33 um from a full group
   (2,448 cells over 20 um in eco-slice-10) and up to 49.4 um in eco-slice-26
-  (7,016 cells); the ECO revision records this figure without a bound.
+  and eco-slice-27 (7,016 cells); the ECO revision records this figure without a bound.
 - Class 2 of the closure work (the allocation input's decode) was not changed
   structurally. Class 7 (the M7 strap pitch) was not touched.
 - Icarus 13 cannot compile 12 lines of the RTL (a variable index on the outer
