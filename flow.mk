@@ -20,9 +20,15 @@ FLOORPLAN_SCRIPTS := flow/floorplan.py
 PDN_SCRIPT := flow/pdn.tcl
 IMAGE_OPTIONS := -rd width_px=900 -rd height_px=460
 endif
-SDC = constraints/$(LEVEL).func.sdc
+# SPEED GRADE
+# The products are built at the 1 GHz grade, and the 900 MHz configurations
+# judge the same products against constraints at 1.111 ns. The flow reads the
+# grade's functional mode; its stages are keyed on the level's every
+# constraint file, since the grade's file sources the 900 MHz one.
+GRADE := .1ghz
+SDC = constraints/$(LEVEL)$(GRADE).func.sdc
 FLOW_HOME ?= /opt/orfs/flow
-export LEVEL THREADS BUILD_DIR DESIGN_JSON SDC FLOW_HOME
+export LEVEL THREADS BUILD_DIR DESIGN_JSON SDC FLOW_HOME GRADE
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -32,7 +38,7 @@ KEYS := $(BUILD_DIR)/keys
 SETTINGS := flow/settings/asap7.tcl flow/settings/$(LEVEL).tcl
 # Settings of the clock tree and later stages are keyed only into those stages.
 LATE_SETTINGS := flow/settings/asap7_late.tcl $(wildcard flow/settings/$(LEVEL)_late.tcl)
-CONSTRAINTS := $(SDC) $(wildcard $(dir $(SDC))$(LEVEL).common.sdc)
+CONSTRAINTS := $(sort $(SDC) $(wildcard constraints/$(LEVEL).*sdc))
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 TOOLS := $(shell { yosys -V; openroad -version; klayout -v; } 2>&1 | sha256sum | cut -c1-16)
 

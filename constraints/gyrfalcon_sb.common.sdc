@@ -82,8 +82,6 @@ set_output_delay {*}$at_ahb -max $scan_output [get_ports {scan_out[5]}]
 set_output_delay {*}$at_ahb -min 0 [get_ports {scan_out[5]}]
 
 # CORE RESET
-set crossing_bound 1111
-
 # core_rst_n is asserted with no relation to any clock and released through the two-flop synchronizer.
 # It is timed from the pin, bounded to one core_clk period, and has no removal check. In shift, scan_mode
 # takes it past the synchronizer to every core_clk reset under the same bound.

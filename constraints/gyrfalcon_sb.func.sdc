@@ -1,5 +1,15 @@
 # MODE
-set core_period 1111
+# Functional mode of the 900 MHz grade. The 1 GHz grade's file,
+# gyrfalcon_sb.1ghz.func.sdc, sets grade_period and sources this one: the port
+# budgets are absolute and the same at both grades (budgets note), and the
+# crossing bound is one core_clk period.
+if {[info exists grade_period]} {
+  set core_period $grade_period
+  unset grade_period
+} else {
+  set core_period 1111
+}
+set crossing_bound $core_period
 set ahb_period 2500
 set scan_en_value 0
 set scan_mode_value 0

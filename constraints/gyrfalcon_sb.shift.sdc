@@ -1,4 +1,13 @@
 # MODE
+# Shift mode. The crossing bound is the functional core_clk period of the
+# grade: the 1 GHz grade's file, gyrfalcon_sb.1ghz.shift.sdc, sets
+# grade_period and sources this one.
+if {[info exists grade_period]} {
+  set crossing_bound $grade_period
+  unset grade_period
+} else {
+  set crossing_bound 1111
+}
 set core_period 10000
 set ahb_period 10000
 set scan_en_value 1

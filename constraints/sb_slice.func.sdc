@@ -1,5 +1,13 @@
 # MODE
-set core_period 1111
+# Functional mode of the 900 MHz grade. The 1 GHz grade's file,
+# sb_slice.1ghz.func.sdc, sets grade_period and sources this one: the port
+# budgets are absolute and the same at both grades (budgets note).
+if {[info exists grade_period]} {
+  set core_period $grade_period
+  unset grade_period
+} else {
+  set core_period 1111
+}
 set scan_en_value 0
 
 # PORT BUDGETS

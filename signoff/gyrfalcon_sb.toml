@@ -1,27 +1,6 @@
-include = ["signoff/gyrfalcon_sb.limits.toml", "signoff/gyrfalcon_sb.common.toml"]
-design = "design.json"
+include = ["signoff/gyrfalcon_sb.limits.toml", "signoff/gyrfalcon_sb.common.toml", "signoff/gyrfalcon_sb.products.toml"]
 
+# GRADE AND RUNS
 [vars]
-slice_views = "build/sb_slice/views"
-
-[files]
-synth = "build/gyrfalcon_sb/1_synth.v"
-odb = "build/gyrfalcon_sb/final.odb"
-gds = "build/gyrfalcon_sb/final.gds"
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["rtl/sim/fakeregfile_64x64.sv"]
-
-[[macro]]
-name = "sb_slice"
-lef = "$slice_views/sb_slice_no_m6.lef"
-gds = "build/sb_slice/final.gds"
-lib = { slow = "$slice_views/sb_slice_SS.lib", typical = "$slice_views/sb_slice_TT.lib", fast = "$slice_views/sb_slice_FF.lib" }
-
-
-# COVERAGE
-[[coverage.exclude]]
-module = "sb_allocator"
-text = ["from_queue ? queue_warp[0] : in_warp", "push && count_after_pop == 2'(e)", "pop && e < 2", "end else if (advance) begin"]
-reason = "the allocation stage holds only for a long head with no free token, and alloc_ready at the pins in cycle c needs five free tokens at the slice in cycle c - 2, which covers the issues of cycles c - 4 to c, so in this revision the skid queue never fills and the allocation write register is never held"
+grade = ""              # the modes read constraints/gyrfalcon_sb.*.sdc
+slice_run = "sb_slice"  # the slice's run of the same grade and revision: levels, power

@@ -1,12 +1,15 @@
-# The part of the sign-off configuration that the base and ECO revisions
-# share, included by signoff/sb_slice.toml and signoff/sb_slice.eco.toml. The
-# command's included files add up and none may override another, so the
-# paths, files and frozen start that differ by revision stay in those two.
+# The part of the sign-off configuration that both revisions at both speed
+# grades share, included by the four configurations signoff/sb_slice*.toml.
+# The command's included files add up and none may override another, so
+# what differs by revision (files, design, frozen start) stands in
+# sb_slice.products.toml and sb_slice.eco.products.toml, and what differs by
+# grade in the limits each configuration includes. The modes' constraints
+# are named by the grade: $grade is empty at 900 MHz and .1ghz at 1 GHz.
 
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/sb_slice.func.sdc"]
+sdc = ["constraints/sb_slice$grade.func.sdc"]
 
 [[mode]]
 name = "shift"
