@@ -160,7 +160,7 @@ because the tree's trunk naming, the repair on the routed database and the
 finish had changed since slice-9 (none of them is meant to change the
 slice). The repair on the routed database took setup at SS from -23.4 ps to
 +7.7 ps and hold at FF from +2.2 ps to +5.0 ps, and routed 8 nets again. The
-whole ``signoff run`` (``-j 4 --record``, ``runs/signoff_sb_slice.txt``)
+whole ``signoff run`` (``-j 4 --record``, its console not kept)
 ends in SIGNOFF PASS with 28 checks: setup +7.8 ps at SS, hold +5.0 ps at
 FF. The scan flush passes, and the own targets meet 9 of 9: skew 50.4 ps at
 SS (167.1 to 217.4 ps) and 38.6 ps at FF.

@@ -115,7 +115,7 @@ re-route in the same session as the extraction left 673,910 markers.
 Sign-off and own checks on slice-6
 ----------------------------------
 
-The whole ``signoff run`` of slice-6 (``runs/signoff_sb_slice.txt``) passed 26
+The whole ``signoff run`` of slice-6 (its console is not kept) passed 26
 checks and failed one: ``electrical``, with 12 pins over the 320 ps slew
 limit at SS (worst 337 ps, on nets of the clear engine). The route repair
 stage of this run repaired timing but not slew, so ``repair_design`` on the

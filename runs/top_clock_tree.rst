@@ -152,8 +152,8 @@ by hand with the commands of the make rule, because the stage keys then
 named the new clock tree script and make would have built the top again from
 the tree. It renamed the 68 nets.
 
-The whole ``signoff run`` of top-11 on that finish (``-j 12 --record``,
-``runs/signoff_gyrfalcon_sb.txt``) ends in SIGNOFF OPEN: 28 checks pass, and
+The whole ``signoff run`` of top-11 on that finish (``-j 12 --record``, its
+console not kept) ends in SIGNOFF OPEN: 28 checks pass, and
 ``drc`` is open on the command's M4.W.3 row alone. The scan flush passes on
 all six chains, flat timing passes at SS and FF in both modes, and the own
 targets meet 8 of 11.
@@ -320,8 +320,8 @@ slice-10 was signed off.
 The repair now sees the input hold misses that sign-off sees, and fixed 42
 endpoints with 39 buffers. The router left 0 markers.
 
-The recorded whole run of top-14 (``signoff run -j 5 --record``,
-``runs/signoff_gyrfalcon_sb.txt``) passed ``slack`` at every corner in both
+The recorded whole run of top-14 (``signoff run -j 5 --record``, its
+console not kept) passed ``slack`` at every corner in both
 modes (setup +38.4 ps at SS, hold +5.0 ps at FF), and ``clocks``,
 ``electrical`` and 24 other checks. ``drc`` stays open on its tool row, and
 ``levels`` failed because the slice's own run was still going when this run

@@ -33,7 +33,7 @@ of it with obstructions that abutted each pin. The slice's detailed route
 then stayed at 246 violations for 17 passes, so those obstructions were
 dropped (ee38f61). The slice itself is unchanged by the fix: run slice-8
 gives the same figures as slice-7, and its whole ``signoff run`` ends in
-SIGNOFF PASS (``signoff_sb_slice.txt``). The later flow changes of this
+SIGNOFF PASS (its console is not kept). The later flow changes of this
 record apply to the top alone. A rebuild of the slice from its floorplan on
 the flow of d543f46, in a second build folder, gave the same DEF, netlist,
 abstracts and timing views byte for byte, and the same SPEF apart from its
@@ -179,9 +179,10 @@ are now listed with their reasons. With these fixes, ``structure`` and
 Sign-off and own checks
 -----------------------
 
-The second whole ``signoff run`` of the top, on the fixed GDS
-(``signoff_gyrfalcon_sb.txt``), ends in SIGNOFF FAIL: 25 checks pass, and
-``slack``, ``clocks`` and ``electrical`` fail only on their pending rows.
+The second whole ``signoff run`` of the top, on the fixed GDS (its console
+is not kept, and its figures are in the table below), ends in SIGNOFF FAIL:
+25 checks pass, and ``slack``, ``clocks`` and ``electrical`` fail only on
+their pending rows.
 
 .. list-table::
    :header-rows: 1
