@@ -29,10 +29,17 @@ puts $stream [format "setup WNS %.1f TNS %.1f at SS, hold WNS %.1f ps at FF" [wo
 close $stream
 
 # REPAIR
-# Repair moves and adds cells, so their nets are routed again incrementally.
-global_route -start_incremental
+# The repairs route the nets they change themselves, and only legalization
+# runs inside an incremental global route. Repairs inside one left the
+# router's edge usage corrupt at 1 GHz (GRT-0228 at the top, overflow at the
+# slice's end of the session), as the router's journal was rolled back.
 set freed [free_spare_flops]
 repair_design
+global_route -start_incremental
+legalize
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin
 if {$repair_hold} {
   if {[llength $hold_cells] > 0} {
@@ -47,6 +54,7 @@ if {$repair_hold} {
 # mends them on the same estimate.
 repair_design
 fix_spare_flops $freed
+global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
 
