@@ -34,7 +34,7 @@ ECO_BUILD := $(ECO_DIR)/sb_slice
 ECO_BASE := $(CURDIR)/build/sb_slice/final.odb
 ECO_BASE_SPEF := $(CURDIR)/build/sb_slice/final.spef
 ECO_ENV := env LEVEL=sb_slice BUILD_DIR=$(ECO_BUILD) DESIGN_JSON=designs/sb_slice.eco.json \
-  SDC=constraints/sb_slice.func.sdc
+  SDC=constraints/sb_slice$(GRADE).func.sdc
 ECO_LOGS := $(ECO_BUILD)/logs
 
 .PHONY: eco-synth eco-script eco-finish eco-views eco-slice
@@ -77,7 +77,7 @@ ECO_SELFTEST := $(ECO_DIR)/mapper_selftest
 
 eco-mapper-selftest: $(CURDIR)/$(ECO_KEYS)/synth.key
 	@rm -rf $(ECO_SELFTEST) && mkdir -p $(ECO_SELFTEST)/reports
-	@if env LEVEL=sb_slice BUILD_DIR=$(ECO_SELFTEST) DESIGN_JSON=designs/sb_slice.eco.json SDC=constraints/sb_slice.func.sdc \
+	@if env LEVEL=sb_slice BUILD_DIR=$(ECO_SELFTEST) DESIGN_JSON=designs/sb_slice.eco.json SDC=constraints/sb_slice$(GRADE).func.sdc \
 	    ECO_BASE=$(ECO_BASE) ECO_BASE_SPEF=$(ECO_BASE_SPEF) ECO_CASE=tests/cases/eco_beyond_fabric.py \
 	    openroad -python -no_splash -exit -threads $(THREADS) flow/eco.py > $(ECO_SELFTEST)/eco.log 2>&1; then \
 	  echo "FAIL: the ECO script mapped a majority gate"; exit 1; \
@@ -145,13 +145,13 @@ eco-scan-flush:
 	  --work $(ECO_DIR)/scan_work --report $(ECO_BUILD)/reports/scan_flush.rpt
 
 eco-equiv:
-	signoff run signoff/sb_slice.eco.toml --only equiv --out $(ECO_DIR)/signoff_equiv
+	signoff run signoff/sb_slice$(GRADE).eco.toml --only equiv --out $(ECO_DIR)/signoff_equiv
 
 eco-frozen:
-	signoff run signoff/sb_slice.eco.toml --only frozen --out $(ECO_DIR)/signoff_frozen
+	signoff run signoff/sb_slice$(GRADE).eco.toml --only frozen --out $(ECO_DIR)/signoff_frozen
 
 eco-signoff:
-	signoff run signoff/sb_slice.eco.toml -j $(THREADS) --out $(ECO_DIR)/signoff
+	signoff run signoff/sb_slice$(GRADE).eco.toml -j $(THREADS) --out $(ECO_DIR)/signoff
 
 # ECO TOP
 # The top keeps its routed layout. Only the slice cell inside it changes, so
@@ -173,12 +173,12 @@ eco-top-synth: eco-rtl
 
 $(ECO_KEYS)/eco_top.key: $(ECO_KEYS)/eco_views.key FORCE
 	$(call stage_key,$(addprefix $(BASE_TOP)/final.,odb spef v def) $(addprefix $(BASE_SLICE_VIEWS)/,sb_slice.lef sb_slice_no_m6.lef) \
-	  flow/gds.py flow/views.tcl flow/clock_tree_path.tcl flow/common.tcl flow/settings/gyrfalcon_sb.tcl constraints/gyrfalcon_sb.func.sdc \
+	  flow/gds.py flow/views.tcl flow/clock_tree_path.tcl flow/common.tcl flow/settings/gyrfalcon_sb.tcl $(sort $(wildcard constraints/gyrfalcon_sb.*sdc)) \
 	  constraints/gyrfalcon_sb.common.sdc)
 
 # The top's own views are timed with the ECO slice's views, one corner a session.
 ECO_TOP_VIEW_ENV := env LEVEL=gyrfalcon_sb BUILD_DIR=$(ECO_TOP) DESIGN_JSON=designs/gyrfalcon_sb.eco.json \
-  SDC=constraints/gyrfalcon_sb.func.sdc SLICE_VIEWS=$(ECO_BUILD)/views VIEW_SOURCE=$(ECO_TOP)/final.odb \
+  SDC=constraints/gyrfalcon_sb$(GRADE).func.sdc SLICE_VIEWS=$(ECO_BUILD)/views VIEW_SOURCE=$(ECO_TOP)/final.odb \
   VIEW_DIR=$(ECO_TOP)/views VIEW_SPEF=$(ECO_TOP)/final.spef
 
 $(ECO_TOP)/eco_top.done: $(ECO_KEYS)/eco_top.key | $(ECO_BUILD)/eco_views.done
@@ -205,7 +205,7 @@ $(ECO_TOP)/eco_top.done: $(ECO_KEYS)/eco_top.key | $(ECO_BUILD)/eco_views.done
 eco-top: eco-top-synth $(ECO_TOP)/eco_top.done
 
 eco-top-signoff:
-	signoff run signoff/gyrfalcon_sb.eco.toml -j $(THREADS) --out $(ECO_DIR)/signoff_top
+	signoff run signoff/gyrfalcon_sb$(GRADE).eco.toml -j $(THREADS) --out $(ECO_DIR)/signoff_top
 
 # CHECKS OF THE ECO REVISION
 # The project's own checks on the ECO products, with reports and work folders
@@ -253,10 +253,10 @@ eco-four-state: eco-rtl
 # the limits file that each ECO configuration includes.
 ECO_SLICE_START_DB ?= build/sb_slice/2_pdn.odb
 ECO_SLICE_TARGET_CHECKS := utilization slvt clock_SS clock_FF m6 ir spares macro_m4 clock_budget
-ECO_SLICE_SIGNOFF ?= build/signoff/sb_slice-eco/report.json
-ECO_TOP_SIGNOFF ?= build/signoff/gyrfalcon_sb-eco/report.json
+ECO_SLICE_SIGNOFF ?= build/signoff/sb_slice$(GRADE_RUN)-eco/report.json
+ECO_TOP_SIGNOFF ?= build/signoff/gyrfalcon_sb$(GRADE_RUN)-eco/report.json
 eco_limits = $(shell python3 -c 'import sys, tomllib; print(*[path for path in tomllib.load(open(sys.argv[1], "rb"))["include"] \
-  if path.endswith(".limits.toml")])' signoff/$(1).eco.toml)
+  if path.endswith(".limits.toml")])' signoff/$(1)$(GRADE).eco.toml)
 
 eco-targets:
 	@status=0; \

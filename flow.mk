@@ -24,11 +24,14 @@ endif
 # The products are built at the 1 GHz grade, and the 900 MHz configurations
 # judge the same products against constraints at 1.111 ns. The flow reads the
 # grade's functional mode; its stages are keyed on the level's every
-# constraint file, since the grade's file sources the 900 MHz one.
+# constraint file, since the grade's file sources the 900 MHz one. The own
+# checks read the grade's limits and sign-off runs (GRADE_RUN, the suffix of
+# the run's name).
 GRADE := .1ghz
+GRADE_RUN := -1ghz
 SDC = constraints/$(LEVEL)$(GRADE).func.sdc
 FLOW_HOME ?= /opt/orfs/flow
-export LEVEL THREADS BUILD_DIR DESIGN_JSON SDC FLOW_HOME GRADE
+export LEVEL THREADS BUILD_DIR DESIGN_JSON SDC FLOW_HOME GRADE GRADE_RUN
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)

@@ -2,19 +2,22 @@
 # Every level from the checkout to GDS, then the sign-off command at each
 # level and the project's own checks. A failing run or check does not stop the
 # others, and the target fails at the end if any did.
-# Cores for the slices' two runs, which go beside the top's build, and for
-# the tops' two runs; --record or --release for all four.
-SIGNOFF_SLICE_JOBS ?= 3
-SIGNOFF_TOP_JOBS ?= 7
+# Cores for each of the slices' four runs, which go beside the top's build,
+# and for each of the tops' four runs; --record or --release for all eight.
+SIGNOFF_SLICE_JOBS ?= 2
+SIGNOFF_TOP_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS := sb_slice gyrfalcon_sb
 
 .PHONY: signoff signoff-build signoff-slices signoff-slice-runs signoff-top-build signoff-top-runs signoff-checks
 .PHONY: handoff handoff-selftest
 
-# Both revisions at both levels: the ECO revision's slice is the ECO script's
-# edit of the routed base slice, and its top is the base top around it.
-SIGNOFF_CONFIGS := $(SIGNOFF_LEVELS) $(addsuffix .eco,$(SIGNOFF_LEVELS))
+# Both revisions at both levels and both speed grades: the ECO revision's
+# slice is the ECO script's edit of the routed base slice, and its top is the
+# base top around it. The 900 MHz configurations judge the same products.
+SIGNOFF_SLICE_CONFIGS := sb_slice sb_slice.eco sb_slice.1ghz sb_slice.1ghz.eco
+SIGNOFF_TOP_CONFIGS := gyrfalcon_sb gyrfalcon_sb.eco gyrfalcon_sb.1ghz gyrfalcon_sb.1ghz.eco
+SIGNOFF_CONFIGS := $(SIGNOFF_SLICE_CONFIGS) $(SIGNOFF_TOP_CONFIGS)
 
 signoff-slices:
 	$(MAKE) final views LEVEL=sb_slice
@@ -28,26 +31,27 @@ signoff-top-build: signoff-slices
 signoff-build: signoff-top-build
 
 # RUNS
-# The two slices' runs go side by side while the tops are built, then the two
-# tops' runs. A top's run reads its slice's finished run (check levels, and
-# the slices' power), so it starts only after it. Each run's console is in
-# build/signoff_CONFIG.log, and a failed run is noted in build/signoff.failed.
+# The slices' four runs go side by side while the tops are built, then the
+# tops' four runs. A top's run reads the slice run of its own grade and
+# revision (check levels, and the slices' power), so it starts only after it.
+# Each run's console is in build/signoff_CONFIG.log, and a failed run is noted
+# in build/signoff.failed.
 # The sign-off commands stand on recipe lines without $(MAKE), so that make -n
 # prints them and starts nothing.
-define signoff_pair
-	@pids=""; \
+define signoff_runs
+	@runs=""; \
 	for config in $(1); do \
 	  signoff run signoff/$$config.toml -j $(2) $(SIGNOFF_FLAGS) > build/signoff_$$config.log 2>&1 & \
-	  pids="$$pids $$!"; \
+	  runs="$$runs $$!:$$config"; \
 	done; \
-	for pid in $$pids; do wait $$pid || echo "a sign-off run of $(1) failed" >> build/signoff.failed; done
+	for run in $$runs; do wait $${run%%:*} || echo "the sign-off run of $${run#*:} failed" >> build/signoff.failed; done
 endef
 
 signoff-slice-runs: signoff-slices
-	$(call signoff_pair,sb_slice sb_slice.eco,$(SIGNOFF_SLICE_JOBS))
+	$(call signoff_runs,$(SIGNOFF_SLICE_CONFIGS),$(SIGNOFF_SLICE_JOBS))
 
 signoff-top-runs: signoff-slice-runs signoff-top-build
-	$(call signoff_pair,gyrfalcon_sb gyrfalcon_sb.eco,$(SIGNOFF_TOP_JOBS))
+	$(call signoff_runs,$(SIGNOFF_TOP_CONFIGS),$(SIGNOFF_TOP_JOBS))
 
 signoff:
 	@mkdir -p build && rm -f build/signoff.failed

@@ -4,8 +4,8 @@
 # database or report that is missing fails its check.
 TARGET_DB ?= $(BUILD_DIR)/final.odb
 TARGET_START_DB ?= $(BUILD_DIR)/2_pdn.odb
-TARGET_SIGNOFF ?= build/signoff/$(LEVEL)/report.json
-TARGET_LIMITS ?= signoff/$(LEVEL).limits.toml
+TARGET_SIGNOFF ?= build/signoff/$(LEVEL)$(GRADE_RUN)/report.json
+TARGET_LIMITS ?= signoff/$(LEVEL)$(GRADE).limits.toml
 # The top's checks read the slice's abstract and timing views from here.
 TARGET_SLICE_VIEWS ?= build/sb_slice/views
 TARGET_RESULTS ?= $(BUILD_DIR)/targets

@@ -43,7 +43,7 @@ set top_netlist $::env(FLAT_TOP_NETLIST)
 set slice_netlist $::env(FLAT_SLICE_NETLIST)
 set top_spef $::env(FLAT_TOP_SPEF)
 set slice_spef $::env(FLAT_SLICE_SPEF)
-set sdc constraints/gyrfalcon_sb.$mode.sdc
+set sdc constraints/gyrfalcon_sb$::env(GRADE).$mode.sdc
 
 foreach path [concat $top_netlist $slice_netlist $top_spef $slice_spef $sdc] {
   if {![file isfile $path] || [file size $path] == 0} {
