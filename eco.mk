@@ -56,7 +56,7 @@ $(CURDIR)/$(ECO_KEYS)/synth.key: | eco-rtl
 	$(MAKE) synth LEVEL=sb_slice BUILD_DIR=$(ECO_BUILD) DESIGN_JSON=designs/sb_slice.eco.json
 
 $(ECO_KEYS)/eco.key: $(CURDIR)/$(ECO_KEYS)/synth.key FORCE
-	$(call stage_key,$(ECO_BASE) $(ECO_BASE_SPEF) $(dir $(ECO_BASE))reports/scan_stitch.rpt flow/eco.py flow/netsim.py \
+	$(call stage_key,$(ECO_BASE) $(ECO_BASE_SPEF) $(dir $(ECO_BASE))reports/scan_stitch.rpt flow/eco.py flow/finders.py flow/netsim.py \
 	  flow/eco_route.tcl flow/level.py flow/common.tcl $(CONSTRAINTS) $(SETTINGS) $(LATE_SETTINGS))
 
 $(ECO_BUILD)/5_4_eco.odb: $(ECO_KEYS)/eco.key

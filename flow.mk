@@ -101,7 +101,7 @@ pdn: $(BUILD_DIR)/2_pdn.odb
 # hold's nets, which its repairs hold to the setup reserve.
 $(KEYS)/place.key: $(KEYS)/pdn.key FORCE
 	$(call stage_key,$(CONSTRAINTS) flow/common.tcl flow/place.tcl flow/scan.py flow/spares.py flow/reserve_nets.py \
-	  flow/netsim.py flow/repair.tcl flow/image.py $(SETTINGS) $(BLOCK_VIEWS))
+	  flow/finders.py flow/netsim.py flow/repair.tcl flow/image.py $(SETTINGS) $(BLOCK_VIEWS))
 
 $(BUILD_DIR)/3_place.odb: $(KEYS)/place.key | $(BUILD_DIR)/2_pdn.odb
 	$(call logged,3_1_global,$(OPENROAD) flow/place.tcl)

@@ -9,6 +9,7 @@ import openroad
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import finders  # noqa: E402
 import level  # noqa: E402
 import netsim  # noqa: E402
 
@@ -755,10 +756,7 @@ gate("u_allocator.eco_write_held", "NAND2", {"A": idle_low, "B": idle_high}, wri
 # the change adds no level there; the inverter keeps its place with its
 # output open.
 note("stage hold")
-free_count = [inst(f"u_allocator.free_count[{k}]_reg") for k in range(7)]
-zero, hold_nets = netsim.stage_hold(block, FUNCTIONS, [pin_net(flop, "QN") for flop in free_count])
-if zero is None:
-    fail("no net of the free_count registers is their zero test")
+zero, hold_nets = finders.stage_hold(block, FUNCTIONS, finders.count_nets(block))
 note(f" free_count == 0 is {zero.getName()}")
 
 write_held_n = None

@@ -5,7 +5,6 @@ import random
 import re
 import sys
 
-BUFFER = re.compile(r"^BUFx\w+_ASAP7_75t_(R|L|SL)$")
 WIDTH = 4096                               # patterns a simulation runs at once
 MASK = (1 << WIDTH) - 1
 
@@ -87,43 +86,3 @@ class Simulation:
 
 # Cones are evaluated recursively, some of them through long buffer chains.
 sys.setrecursionlimit(20000)
-
-
-# STAGE HOLD
-# The allocation stage holds for a long head with no free token, and the zero
-# test of free_count feeds nothing else. Its logic is followed forward to the
-# first nets that fan out, each of which is then a function of the hold.
-def stage_hold(block, functions, count_nets):
-    """The zero test of the free_count registers' QN nets, and the hold nets after it."""
-    patterns = list(range(128)) * (WIDTH // 128)
-    forced = {}
-    for k, net in enumerate(count_nets):
-        forced[net.getId()] = sum(1 << i for i, p in enumerate(patterns) if not (p >> k) & 1)
-    exhaustive = Simulation(functions, 2, forced)
-    zero_expected = sum(1 << i for i, p in enumerate(patterns) if p == 0)
-    zero = None
-    frontier = [iterm.getInst() for net in count_nets for iterm in loads(net)]
-    for _ in range(4):
-        following = []
-        for cell in frontier:
-            net = output_net(cell)
-            if net is None or cell.getMaster().isSequential():
-                continue
-            if exhaustive.value(net) == zero_expected:
-                zero = net
-                break
-            following += [iterm.getInst() for iterm in loads(net)]
-        if zero is not None:
-            break
-        frontier = following
-    if zero is None:
-        return None, []
-
-    hold_nets = []
-    for iterm in loads(zero):
-        net = output_net(iterm.getInst())
-        while len(loads(net)) == 1 and not BUFFER.match(loads(net)[0].getInst().getMaster().getName()) \
-                and not loads(net)[0].getInst().getMaster().isSequential():
-            net = output_net(loads(net)[0].getInst())
-        hold_nets.append(net)
-    return zero, hold_nets

@@ -4,6 +4,7 @@ import sys
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import finders  # noqa: E402
 import level  # noqa: E402
 import netsim  # noqa: E402
 
@@ -16,17 +17,8 @@ db = odb.dbDatabase.create()
 odb.read_db(db, source)
 block = db.getChip().getBlock()
 
-count_nets = []
-for k in range(7):
-    flop = block.findInst(f"u_allocator.free_count\\[{k}\\]_reg")
-    if flop is None or flop.findITerm("QN").getNet() is None:
-        sys.exit(f"FAIL: no u_allocator.free_count[{k}]_reg with its QN connected")
-    count_nets.append(flop.findITerm("QN").getNet())
-
 functions = netsim.liberty_functions(config["lib_dir"])
-zero, hold_nets = netsim.stage_hold(block, functions, count_nets)
-if zero is None or not hold_nets:
-    sys.exit("FAIL: no zero test of the free_count registers, or no hold net after it")
+zero, hold_nets = finders.stage_hold(block, functions, finders.count_nets(block))
 
 with open(target, "w") as stream:
     for net in hold_nets:
