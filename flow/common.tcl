@@ -146,8 +146,8 @@ proc match_pins {pattern} {
       set pin [[$iterm getMTerm] getName]
       if {[regexp $pattern $name/$pin]} {
         set found [get_pins -quiet [$inst getName]/$pin]
-        if {$found eq ""} {
-          fail "no timing pin [$inst getName]/$pin"
+        if {[llength $found] != 1} {
+          fail "[$inst getName]/$pin matches [llength $found] timing pins"
         }
         lappend pins $found
       }
@@ -158,13 +158,14 @@ proc match_pins {pattern} {
 
 # A path set is given by pin patterns (from, to, through) or by a file of the
 # build that names through pins, one "instance pin" a line. A listed pin that
-# repair has taken away is left out and counted.
+# repair has taken away is left out and counted. A pattern with a count
+# (from_pins, to_pins, through_pins) must match exactly that many pins.
 proc reserve_options {spec} {
   global build
   set options {}
   set missing 0
   foreach {side pattern} $spec {
-    if {$pattern eq ""} {
+    if {$pattern eq "" || [string match *_pins $side]} {
       continue
     }
     if {$side eq "through_file"} {
@@ -189,6 +190,9 @@ proc reserve_options {spec} {
       set side through
     } else {
       set pins [match_pins $pattern]
+      if {[dict exists $spec ${side}_pins] && [llength $pins] != [dict get $spec ${side}_pins]} {
+        error "$side $pattern matches [llength $pins] pins, not [dict get $spec ${side}_pins]"
+      }
     }
     if {[llength $pins] == 0} {
       error "$side $pattern matches no pin"

@@ -88,7 +88,10 @@ set macro_derate_late 1.10
 # through the stage hold's nets (found after the stitch as the ECO finds them,
 # flow/reserve_nets.py), each write port's select from the allocator's write
 # registers to the macro's write pins and write clock gate, and alloc_ready's
-# register. Patterns match instance/pin names.
+# register. Patterns match instance/pin names. A side's count is the number
+# of pins it must match: the clocks of write_valid_reg and the port's
+# write_mask register, the macro's 135 write pins with the one write gate's
+# enable, and alloc_ready's D.
 set setup_reserve 25                       ;# ps
 # The stage hold's paths keep 105 ps. A metal-only ECO on release 1.1, which
 # kept 25 there, cost 96.8 ps at the matrix's warp_ready registers through
@@ -98,15 +101,15 @@ set setup_reserve 25                       ;# ps
 set path_reserve {stage_hold 105}
 set reserve_paths {
   stage_hold {through_file reserve_stage_hold.txt}
-  write_port_0 {from {^u_allocator\.(write_valid|write_mask\[0\])_reg/CLK$}
-                to {^g_bank\[0\]\.u_bank\.u_ram\.(u_macro/w(en|addr|data|mask)_in|u_write_gate\..*/ENA$)}}
-  write_port_1 {from {^u_allocator\.(write_valid|write_mask\[1\])_reg/CLK$}
-                to {^g_bank\[1\]\.u_bank\.u_ram\.(u_macro/w(en|addr|data|mask)_in|u_write_gate\..*/ENA$)}}
-  write_port_2 {from {^u_allocator\.(write_valid|write_mask\[2\])_reg/CLK$}
-                to {^g_bank\[2\]\.u_bank\.u_ram\.(u_macro/w(en|addr|data|mask)_in|u_write_gate\..*/ENA$)}}
-  write_port_3 {from {^u_allocator\.(write_valid|write_mask\[3\])_reg/CLK$}
-                to {^g_bank\[3\]\.u_bank\.u_ram\.(u_macro/w(en|addr|data|mask)_in|u_write_gate\..*/ENA$)}}
-  alloc_ready {from {} to {^u_allocator\.alloc_ready_reg/D$}}
+  write_port_0 {from {^u_allocator\.(write_valid|write_mask\[0\])_reg/CLK$} from_pins 2
+                to {^g_bank\[0\]\.u_bank\.u_ram\.(u_macro/w(en|addr|data|mask)_in|u_write_gate\..*/ENA$)} to_pins 136}
+  write_port_1 {from {^u_allocator\.(write_valid|write_mask\[1\])_reg/CLK$} from_pins 2
+                to {^g_bank\[1\]\.u_bank\.u_ram\.(u_macro/w(en|addr|data|mask)_in|u_write_gate\..*/ENA$)} to_pins 136}
+  write_port_2 {from {^u_allocator\.(write_valid|write_mask\[2\])_reg/CLK$} from_pins 2
+                to {^g_bank\[2\]\.u_bank\.u_ram\.(u_macro/w(en|addr|data|mask)_in|u_write_gate\..*/ENA$)} to_pins 136}
+  write_port_3 {from {^u_allocator\.(write_valid|write_mask\[3\])_reg/CLK$} from_pins 2
+                to {^g_bank\[3\]\.u_bank\.u_ram\.(u_macro/w(en|addr|data|mask)_in|u_write_gate\..*/ENA$)} to_pins 136}
+  alloc_ready {from {} to {^u_allocator\.alloc_ready_reg/D$} to_pins 1}
 }
 
 # SCAN
