@@ -30,7 +30,9 @@ config = level.load()
 SPARE_REACH = config.number("spare_reach_target")   # um from a gate's place to a spare it may use, the fabric's own reach
 build = os.environ["BUILD_DIR"]
 base = os.environ["ECO_BASE"]
-base_spef = os.environ["ECO_BASE_SPEF"]
+base_spef = os.environ.get("ECO_BASE_SPEF", "")
+# A trial on a placed base is timed with placement parasitics and routed by nothing.
+placed = os.environ.get("ECO_PLACED", "0") == "1"
 case = os.environ.get("ECO_CASE", "")
 report_lines = []
 
@@ -61,8 +63,9 @@ tech = Tech()
 design = Design(tech)
 tcl = design.evalTclString
 tcl("source flow/eco_route.tcl")
-tcl(f"eco_open {base}")
-tcl(f"foreach corner {{SS FF}} {{ read_spef -corner $corner {base_spef} }}")
+tcl(f"eco_open {base} {int(placed)}")
+if not placed:
+    tcl(f"foreach corner {{SS FF}} {{ read_spef -corner $corner {base_spef} }}")
 db = openroad.get_db()
 block = openroad.get_db_block()
 dbu = block.getDbUnitsPerMicron()
@@ -941,4 +944,4 @@ with open(os.path.join(build, "reports", "eco.rpt"), "w") as stream:
     for name, _ in signal_nets:
         stream.write(f"  {plain(name)}\n")
 
-tcl("eco_route")
+tcl("eco_placed_timing" if placed else "eco_route")

@@ -2,10 +2,16 @@ source flow/common.tcl
 
 # In Python mode OpenROAD applies -threads to the Python side only, and the
 # Tcl commands of the session run on one thread unless it is set here.
-proc eco_open {odb} {
+proc eco_open {odb {placed 0}} {
   global clock_port min_layer max_layer clock_min_layer route_adjustments layers
   set_thread_count $::env(THREADS)
   load_stage_corners $odb
+  if {$placed} {
+    read_constraints $::env(SDC)
+    set_platform_rc
+    estimate_parasitics -placement
+    return
+  }
   set ::clock_tree_built 1
   read_constraints $::env(SDC)
   set_platform_rc
@@ -33,4 +39,28 @@ proc eco_route {} {
     fail "some nets are not routed after the ECO"
   }
   save_stage 5_4_eco
+}
+
+# PLACED TRIAL
+# On a placed base the change is timed with placement parasitics and ideal
+# clocks: the arrival of write_held and of the stage gates' outputs, and the
+# worst paths through them.
+proc eco_placed_timing {} {
+  global reports
+  estimate_parasitics -placement
+  set stream [open $reports/eco_placed_timing.rpt w]
+  puts $stream [format "setup %.1f ps at SS, hold %.1f ps at FF" [worst_slack -max -corner SS] [worst_slack -min -corner FF]]
+  foreach net [get_nets -quiet {u_allocator.write_held u_allocator.write_held_n u_allocator.stage_*}] {
+    set source [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $source] != 1} {
+      fail "[get_full_name $net] has [llength $source] drivers"
+    }
+    puts $stream [format "%-40s arrival %6.1f ps, slack %6.1f ps at SS" [get_full_name $net] \
+      [get_property $source arrival_max_rise] [get_property $source slack_max]]
+  }
+  close $stream
+  report_checks -corner SS -path_delay max -through [get_nets u_allocator.write_held] -digits 1 \
+    -fields {slew cap fanout} >> $reports/eco_placed_timing.rpt
+  report_checks -corner SS -path_delay max -group_path_count 5 -digits 1 >> $reports/eco_placed_timing.rpt
+  save_stage 5_4_eco_placed
 }
