@@ -156,12 +156,37 @@ proc match_pins {pattern} {
   return $pins
 }
 
+# The pins that a file of the build names, one "instance pin polarity" a
+# line, each with its polarity. A listed pin that repair has taken away is
+# left out and counted.
+proc listed_pins {file} {
+  global build
+  if {![file exists $build/$file]} {
+    error "no $build/$file"
+  }
+  set pins {}
+  set missing 0
+  set stream [open $build/$file]
+  foreach line [split [read $stream] \n] {
+    if {[llength $line] == 3 && [lindex $line 2] in {rises falls}} {
+      set found [get_pins -quiet [lindex $line 0]/[lindex $line 1]]
+      if {$found eq ""} {
+        incr missing
+      } else {
+        lappend pins $found [lindex $line 2]
+      }
+    } elseif {[string trim $line] ne ""} {
+      error "$file: unread line $line"
+    }
+  }
+  close $stream
+  return [list $pins $missing]
+}
+
 # A path set is given by pin patterns (from, to, through) or by a file of the
-# build that names through pins, one "instance pin" a line. A listed pin that
-# repair has taken away is left out and counted. A pattern with a count
+# build that names through pins (through_file). A pattern with a count
 # (from_pins, to_pins, through_pins) must match exactly that many pins.
 proc reserve_options {spec} {
-  global build
   set options {}
   set missing 0
   foreach {side pattern} $spec {
@@ -169,24 +194,9 @@ proc reserve_options {spec} {
       continue
     }
     if {$side eq "through_file"} {
-      if {![file exists $build/$pattern]} {
-        error "no $build/$pattern"
-      }
-      set pins {}
-      set stream [open $build/$pattern]
-      foreach line [split [read $stream] \n] {
-        if {[llength $line] == 2} {
-          set found [get_pins -quiet [lindex $line 0]/[lindex $line 1]]
-          if {$found eq ""} {
-            incr missing
-          } else {
-            lappend pins $found
-          }
-        } elseif {[string trim $line] ne ""} {
-          error "$pattern: unread line $line"
-        }
-      }
-      close $stream
+      lassign [listed_pins $pattern] listed gone
+      incr missing $gone
+      set pins [dict keys $listed]
       set side through
     } else {
       set pins [match_pins $pattern]
@@ -211,12 +221,56 @@ proc path_reserve {name} {
   return $setup_reserve
 }
 
+# A path set given as arrival_file starts at the listed pins, which arrive at
+# the figure that stage_hold_arrival gives their polarity, counted from the
+# clock at the latest of the stage_hold_clocks pins as its reference pin, so
+# that the figure follows the tree and its parasitics. The input delays stand
+# beside the pins' own arrivals, which still propagate.
+proc reserve_arrivals {file} {
+  global stage_hold_arrival stage_hold_clocks stage_hold_clock_pins clock_port
+  set clocks [match_pins $stage_hold_clocks]
+  if {[llength $clocks] != $stage_hold_clock_pins} {
+    error "$stage_hold_clocks matches [llength $clocks] pins, not $stage_hold_clock_pins"
+  }
+  # The timing graph is built before any arrival is read.
+  worst_slack -max
+  set reference [lindex $clocks 0]
+  foreach pin $clocks {
+    if {[get_property $pin arrival_max_rise] > [get_property $reference arrival_max_rise]} {
+      set reference $pin
+    }
+  }
+  lassign [listed_pins $file] listed missing
+  if {[llength $listed] == 0} {
+    error "$file names no pin"
+  }
+  foreach {pin polarity} $listed {
+    set arrival [dict get $stage_hold_arrival $polarity]
+    set_input_delay -clock [get_clocks $clock_port] -reference_pin $reference -max $arrival $pin
+    puts "reserve: [get_full_name $pin] $polarity, required arrival $arrival ps after [get_full_name $reference]"
+  }
+  return $missing
+}
+
 proc reserve_setup {} {
   global setup_reserve reserve_paths clock_period
   if {![info exists setup_reserve]} {
     return
   }
   foreach {name spec} $reserve_paths {
+    if {[dict exists $spec arrival_file]} {
+      if {[catch {reserve_arrivals [dict get $spec arrival_file]} missing]} {
+        fail "reserve $name: $missing"
+      }
+      if {$missing > 0} {
+        puts "reserve $name: $missing listed pins are gone"
+      }
+    }
+  }
+  foreach {name spec} $reserve_paths {
+    if {[dict exists $spec arrival_file]} {
+      continue
+    }
     if {[catch {reserve_options $spec} result]} {
       fail "reserve $name: $result"
     }

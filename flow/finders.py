@@ -131,3 +131,14 @@ def stage_hold(block, functions, counts):
         one(f"the driver of hold net {net.getName()}", drivers(net), "pins")
         hold_nets.append(net)
     return zero, hold_nets
+
+
+def hold_polarity(functions, zero, net):
+    """Whether a hold net rises or falls with the stage hold."""
+    low = netsim.Simulation(functions, 3, {zero.getId(): 0}).value(net)
+    high = netsim.Simulation(functions, 3, {zero.getId(): netsim.MASK}).value(net)
+    falls = high & ~low == 0
+    rises = low & ~high == 0
+    if falls == rises:
+        fail(f"hold net {net.getName()} is not monotone in the stage hold")
+    return "rises" if rises else "falls"

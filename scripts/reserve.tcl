@@ -47,15 +47,42 @@ if {[file exists $spef]} {
   set parasitics "placement estimate, ideal clock"
 }
 
-# PATHS
+# REQUIRED ARRIVALS
+# The stage hold's nets start their paths at the required arrival, and those
+# paths must keep a slack of 0 or more.
+set arrivals {}
 foreach {name spec} $reserve_paths {
-  set reserve [path_reserve $name]
-  set limit "at least $reserve ps at SS"
-  if {[catch {reserve_options $spec} found]} {
-    row slice_reserve_$name $found $limit 0
+  if {![dict exists $spec arrival_file]} {
     continue
   }
-  lassign $found options missing
+  set file [dict get $spec arrival_file]
+  if {[catch {reserve_arrivals $file} missing]} {
+    row slice_reserve_$name $missing "required arrival met" 0
+    continue
+  }
+  lassign [listed_pins $file] listed
+  dict set arrivals $name [list [dict keys $listed] $missing]
+}
+
+# PATHS
+foreach {name spec} $reserve_paths {
+  if {[dict exists $spec arrival_file]} {
+    if {![dict exists $arrivals $name]} {
+      continue
+    }
+    lassign [dict get $arrivals $name] pins missing
+    set reserve 0
+    set limit "at least 0 ps at SS with the required arrival"
+    set options [list -from $pins]
+  } else {
+    set reserve [path_reserve $name]
+    set limit "at least $reserve ps at SS"
+    if {[catch {reserve_options $spec} found]} {
+      row slice_reserve_$name $found $limit 0
+      continue
+    }
+    lassign $found options missing
+  }
   set ends [find_timing_paths {*}$options -path_delay max -group_path_count 1 -sort_by_slack]
   if {[llength $ends] == 0} {
     row slice_reserve_$name "no timed path" $limit 0

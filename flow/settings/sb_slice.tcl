@@ -84,23 +84,13 @@ set macro_derate_late 1.10
 
 # SETUP RESERVE
 # Paths that the known changes lengthen are closed with 25 ps more than the
-# plain margin, for a gate and a few microns of wire to a spare: every path
-# through the stage hold's nets (found after the stitch as the ECO finds them,
-# flow/reserve_nets.py), each write port's select from the allocator's write
-# registers to the macro's write pins and write clock gate, and alloc_ready's
-# register. Patterns match instance/pin names. A side's count is the number
-# of pins it must match: the clocks of write_valid_reg and the port's
-# write_mask register, the macro's 135 write pins with the one write gate's
-# enable, and alloc_ready's D.
+# plain margin, for a gate and a few microns of wire to a spare: each write
+# port's select from the allocator's write registers to the macro's write
+# pins and write clock gate, every path from write_valid's register, whose
+# QN takes a spare's input, and alloc_ready's register. Patterns match
+# instance/pin names, each with the count of pins it must match.
 set setup_reserve 25                       ;# ps
-# The stage hold's paths keep 105 ps. A metal-only ECO on release 1.1, which
-# kept 25 there, cost 96.8 ps at the matrix's warp_ready registers through
-# the hold net (77.8 ps in the base, -19.0 after the ECO, run eco-slice-12):
-# the held term comes from the clear engine's registers, three levels and
-# 80 um away, and reaches the stage gate after the base hold does.
-set path_reserve {stage_hold 105}
 set reserve_paths {
-  stage_hold {through_file reserve_stage_hold.txt}
   write_port_0 {from {^u_allocator\.(write_valid|write_mask\[0\])_reg/CLK$} from_pins 2
                 to {^g_bank\[0\]\.u_bank\.u_ram\.(u_macro/w(en|addr|data|mask)_in|u_write_gate\..*/ENA$)} to_pins 136}
   write_port_1 {from {^u_allocator\.(write_valid|write_mask\[1\])_reg/CLK$} from_pins 2
@@ -109,8 +99,34 @@ set reserve_paths {
                 to {^g_bank\[2\]\.u_bank\.u_ram\.(u_macro/w(en|addr|data|mask)_in|u_write_gate\..*/ENA$)} to_pins 136}
   write_port_3 {from {^u_allocator\.(write_valid|write_mask\[3\])_reg/CLK$} from_pins 2
                 to {^g_bank\[3\]\.u_bank\.u_ram\.(u_macro/w(en|addr|data|mask)_in|u_write_gate\..*/ENA$)} to_pins 136}
+  write_valid {from {^u_allocator\.write_valid_reg/CLK$} from_pins 1}
   alloc_ready {from {} to {^u_allocator\.alloc_ready_reg/D$} to_pins 1}
+  write_valid_next {to {^u_allocator\.write_valid_reg/D$} to_pins 1}
+  stage_hold {arrival_file reserve_stage_hold.txt}
+  stage_gate {through_file reserve_stage_hold.txt}
 }
+
+# STAGE HOLD ARRIVAL
+# The ECO's held term is built from RVT spares and reaches the stage gates
+# at the same time whatever the base gains before its own hold nets. The
+# hold nets (flow/reserve_nets.py) are therefore start points of the
+# repairs with a required arrival: the ECO gate's output as the ECO script
+# measured it on the placed trial base at 1.0 ns, 415.9 ps for a net that
+# rises with the hold (one NOR2 after the term) and 502.2 ps for one that
+# falls (the term's inverter and an AND-OR gate), plus 20 ps. The arrival
+# counts from the latest clock at the registers that the ECO's flops stand
+# beside. Where the base's own hold net is the later input, the ECO's gate
+# adds its delay over the inverter it replaces: paths through the hold nets
+# keep 50 ps for that (47.5 ps in the second trial).
+set stage_hold_arrival {rises 436 falls 522}  ;# ps at SS
+set stage_hold_clocks {^(u_clear\.request_mask|u_allocator\.write_mask)\[\d\]_reg/CLK$}
+set stage_hold_clock_pins 8
+# write_valid's next state feeds alloc_ready's register in the ECO, through
+# an inverter and an OA21 by that register (82.3 ps in the first trial), and
+# each hold flop through an inverter, a NOR2 and an OA21 (157.8 ps in the
+# third). Its paths keep the longer, less the 15 ps that write_valid's
+# larger flop needs beyond a spare flop in setup, plus 20 ps.
+set path_reserve {write_valid_next 165 stage_gate 50}
 
 # SCAN
 set scan_chains 4
@@ -155,8 +171,11 @@ set spare_reach 18
 set spare_reach_target 20
 set spare_share {0.01 0.03}
 # Fast groups stand where the known changes land: at each write port's select
-# drivers, at alloc_ready, and among the allocator's write-mask and
-# clear-depth registers, whose neighbours the changes add flops beside.
+# drivers, at alloc_ready, among the allocator's write-mask and clear-depth
+# registers, whose neighbours the changes add flops beside, and by each pair
+# of request_mask registers, which the ECO clones into a spare flop within
+# 5 um. Without a flop there, a buffer took their base loads and cost 80 ps
+# at 1.0 ns (trial ECO on the placed base, runs/grade_1ghz.rst).
 set spare_dense_anchors {
   write_port_0 {{g_bank\[0\]\.u_bank\.u_ram\.u_macro$} {^(waddr_in|wmask_in)}}
   write_port_1 {{g_bank\[1\]\.u_bank\.u_ram\.u_macro$} {^(waddr_in|wmask_in)}}
@@ -165,4 +184,6 @@ set spare_dense_anchors {
   alloc_ready {{u_allocator\.alloc_ready_reg$}}
   write_mask {{u_allocator\.write_mask\[\d\]_reg$}}
   clear_depth {{u_allocator\.clear_depth\[\d\]_reg$}}
+  request_mask_low {{u_clear\.request_mask\[[01]\]_reg$}}
+  request_mask_high {{u_clear\.request_mask\[[23]\]_reg$}}
 }
