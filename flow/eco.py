@@ -13,11 +13,8 @@ import finders  # noqa: E402
 import level  # noqa: E402
 import netsim  # noqa: E402
 
-BUFFER = re.compile(r"^BUFx\w+_ASAP7_75t_(R|L|SL)$")
-INVERTER = re.compile(r"^INVx\w+_ASAP7_75t_(R|L|SL)$")
+INVERTER = finders.INVERTER
 SCAN_FLOP = re.compile(r"^SDFHx\d_ASAP7_75t_(R|L|SL)$")
-WRITE_PINS = re.compile(r"^(wen_in|waddr_in|wdata_in|wmask_in)")
-CLEAR_SIDE = re.compile(r"^(u_clear|u_allocator)\.")
 CRITICAL_SLACK = 150.0                     # ps at SS: below it a gate takes the fastest spare in reach
 WIRE_PS_PER_UM = 1.0                       # rough delay of a spare's extra wire, to weigh speed against distance
 STUB_PS_PER_UM = 1.5                       # a clone's D branch on an x1 driver, after DR-23's 40 ps for 25 um and a pin
@@ -80,13 +77,6 @@ def arrival_at(cell, pin):
     return float(tcl(f"get_property [get_pins {sta_pin(cell, pin)}] arrival_max_rise"))
 
 
-def inst(name):
-    found = block.findInst(escaped(name))
-    if found is None:
-        fail(f"no instance {name}")
-    return found
-
-
 def pin_net(instance, pin):
     net = instance.findITerm(pin).getNet()
     if net is None:
@@ -112,15 +102,6 @@ def loads(net):
     return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
 
 
-def through_buffers_back(net):
-    """The logic net behind a chain of buffers."""
-    while True:
-        source = driver(net)
-        if source is None or not BUFFER.match(source.getInst().getMaster().getName()):
-            return net
-        net = source.getInst().findITerm("A").getNet()
-
-
 def net_slack(net):
     """Setup slack at SS of a base net, at its driver."""
     source = driver(net)
@@ -136,6 +117,13 @@ MASK = netsim.MASK
 
 def Simulation(seed, forced=None):
     return netsim.Simulation(FUNCTIONS, seed, forced)
+
+
+# BASE OBJECTS
+# Every register, net and pin of the base that the change reads or edits is
+# found before the first edit, and each finder stops the script unless it
+# matches exactly as many objects as it must.
+objects = finders.eco_objects(block, FUNCTIONS)
 
 
 # PIN DELAYS
@@ -414,62 +402,6 @@ def map_gates():
 # computes clear_select from it. Handing the write-port loads of alloc_enable
 # the term alloc_enable & ~clear_enable gives both new selects at once, while
 # the write bypass keeps reading alloc_enable.
-def cone_ends(iterm, bank):
-    ends = set()
-    stack = [iterm]
-    seen = set()
-    while stack:
-        current = stack.pop()
-        cell = current.getInst()
-        master = cell.getMaster()
-        pin = current.getMTerm().getName()
-        if master.isBlock():
-            ends.add("write port" if WRITE_PINS.match(pin) else f"macro {pin}")
-            continue
-        if master.isSequential():
-            inside = plain(cell.getName()).startswith(bank)
-            ends.add("write clock gate" if inside and "u_write_gate" in cell.getName()
-                     else f"register {plain(cell.getName())}")
-            continue
-        if not BUFFER.match(master.getName()) and not plain(cell.getName()).startswith(bank):
-            ends.add("clear grant" if CLEAR_SIDE.match(plain(cell.getName())) else f"cell {plain(cell.getName())}")
-            continue
-        if cell.getId() in seen:
-            continue
-        seen.add(cell.getId())
-        net = output_net(cell)
-        if net is not None:
-            if list(net.getBTerms()):
-                ends.add(f"port {net.getName()}")
-            stack += loads(net)
-    return ends
-
-
-def split_loads(net, bank):
-    """Write-port loads and bypass loads of alloc_enable. A buffer whose loads
-    all go one way moves as a whole, else its loads move one by one."""
-    write, bypass = [], []
-    for iterm in loads(net):
-        cell = iterm.getInst()
-        if BUFFER.match(cell.getMaster().getName()):
-            below_write, below_bypass = split_loads(output_net(cell), bank)
-            if not below_bypass:
-                write.append(iterm)
-            elif not below_write:
-                bypass.append(iterm)
-            else:
-                write += below_write
-                bypass += below_bypass
-            continue
-        ends = cone_ends(iterm, bank)
-        write_side = ends <= {"write port", "write clock gate", "clear grant"}
-        bypass_side = all(end.startswith(("register " + bank, "cell u_lane")) for end in ends)
-        if write_side == bypass_side:
-            fail(f"{plain(cell.getName())} of {bank} reaches {sorted(ends)}")
-        (write if write_side else bypass).append(iterm)
-    return write, bypass
-
-
 def tie_high(spot, purpose):
     """The high tie net of the nearest spare group within reach."""
     ties = [cell for cell in block.getInsts() if SPARE_CELL.match(cell.getName()) and cell.getName().endswith("_tiehi")]
@@ -485,34 +417,12 @@ def tie_high(spot, purpose):
 
 
 note("write ports")
-write_valid_reg = inst("u_allocator.write_valid_reg")
-check = Simulation(1)
-for b in range(4):
+for b, port in enumerate(objects["ports"]):
     bank = f"g_bank[{b}].u_bank."
-    macro = inst(bank + "u_ram.u_macro")
-    alloc_enable = through_buffers_back(pin_net(macro, "wdata_in[7]"))
-    expected = check.register(write_valid_reg) & check.register(inst(f"u_allocator.write_mask[{b}]_reg"))
-    if check.value(alloc_enable) != expected:
-        fail(f"{alloc_enable.getName()} behind {bank}u_ram.u_macro/wdata_in[7] is not write_valid & write_mask[{b}]")
-    write_loads, bypass_loads = split_loads(alloc_enable, bank)
+    alloc_enable, clear_enable = port["alloc_enable"], port["clear_enable"]
+    write_loads = port["write_loads"]
     note(f" {bank[:-1]}: alloc_enable is {alloc_enable.getName()}, {len(write_loads)} write-port loads, "
-         f"{len(bypass_loads)} bypass loads")
-
-    # clear_enable is taken where the bank already reads it. Built afresh from
-    # request_valid_reg, the four banks' loads on that register's output broke
-    # the slew limit and cost 418 ps of setup (run eco-slice-1).
-    expected = check.register(inst("u_clear.request_valid_reg")) & check.register(inst(f"u_clear.request_mask[{b}]_reg"))
-    clear_enable = None
-    for cell in block.getInsts():
-        if plain(cell.getName()).startswith(bank) and clear_enable is None:
-            for iterm in cell.getITerms():
-                if iterm.isInputSignal() and iterm.getNet() is not None:
-                    net = through_buffers_back(iterm.getNet())
-                    if check.value(net) == expected:
-                        clear_enable = net
-                        break
-    if clear_enable is None:
-        fail(f"no input of {bank[:-1]} is request_valid & request_mask[{b}]")
+         f"{len(port['bypass_loads'])} bypass loads")
     note(f" {bank[:-1]}: clear_enable is {clear_enable.getName()}")
 
     # The x1 spares are too weak for the write port's loads.
@@ -526,21 +436,11 @@ for b in range(4):
     # forms it as clear_enable & ~alloc_select, that input is tied high, so
     # that the grant keeps its base depth. Through the new select it missed
     # by 135 ps at the record_mask registers.
-    for iterm in loads(alloc_select):
-        inverter = iterm.getInst()
-        if not INVERTER.match(inverter.getMaster().getName()) or "clear grant" not in cone_ends(iterm, bank):
-            continue
-        select_n = output_net(inverter)
-        for grant_pin in loads(select_n):
-            if cone_ends(grant_pin, bank) != {"clear grant"}:
-                continue
-            grant = output_net(grant_pin.getInst())
-            if Simulation(4, {select_n.getId(): MASK}).value(grant) != Simulation(4).value(clear_enable):
-                fail(f"{grant.getName()} is not clear_enable with {select_n.getName()} high")
-            tie = tie_high(grant_pin.getInst().getLocation(), bank + "grant_tie")
-            connect(grant_pin.getInst(), grant_pin.getMTerm().getName(), tie)
-            note(f"  {plain(grant_pin.getInst().getName())}/{grant_pin.getMTerm().getName()} tied high, "
-                 f"{grant.getName()} is clear_enable")
+    grant_pin = port["grant_pin"]
+    tie = tie_high(grant_pin.getInst().getLocation(), bank + "grant_tie")
+    connect(grant_pin.getInst(), grant_pin.getMTerm().getName(), tie)
+    note(f"  {plain(grant_pin.getInst().getName())}/{grant_pin.getMTerm().getName()} tied high, "
+         f"{port['grant'].getName()} is clear_enable")
 
 # SPARE FLOPS
 # A spare flop is already on an ungated clock leaf and a scan chain, so only
@@ -658,17 +558,18 @@ def clone(original, name, qn_net):
 # stand with the clones, so that the match is formed there and one net
 # carries it to the stage hold.
 note("write hold")
+write_valid_reg = objects["write_valid"]
 write_next_n = new_net("u_allocator.write_valid_next_n")
 gate("u_allocator.eco_write_valid_next_n", "INV", {"A": pin_net(write_valid_reg, "D")}, write_next_n)
 
 # pick_valid_reg starts the clear engine's own worst path, so its long wire
 # to the allocator hangs on a buffer beside the register.
-pick_valid_reg = inst("u_clear.pick_valid_reg")
+pick_valid_reg = objects["pick_valid"]
 pick_valid_n = new_net("u_allocator.clear_pick_valid_n")
 gate("u_allocator.eco_clear_pick_valid_n", "BUF", {"A": pin_net(pick_valid_reg, "QN")}, pick_valid_n,
      drive=4, spot=pick_valid_reg.getLocation())
 # The load term stands among the write_mask registers, whose D inputs it meets.
-write_mask_regs = [inst(f"u_allocator.write_mask[{b}]_reg") for b in range(4)]
+write_mask_regs = objects["write_mask"]
 hold_load = new_net("u_allocator.hold_mask_load")
 gate("u_allocator.eco_hold_mask_load", "NOR2", {"A": write_next_n, "B": pick_valid_n}, hold_load, drive=2,
      spot=middle([cell.getLocation() for cell in write_mask_regs]))
@@ -702,7 +603,7 @@ def base_loads_on_buffer(original, qn_net):
          f"{len(base_loads)} base loads of {plain(original.getName())}/QN")
 
 
-request_regs = [inst(f"u_clear.request_mask[{b}]_reg") for b in range(4)]
+request_regs = objects["request_mask"]
 request_n = []
 unbuffered = []
 for b, original in enumerate(request_regs):
@@ -756,7 +657,7 @@ gate("u_allocator.eco_write_held", "NAND2", {"A": idle_low, "B": idle_high}, wri
 # the change adds no level there; the inverter keeps its place with its
 # output open.
 note("stage hold")
-zero, hold_nets = finders.stage_hold(block, FUNCTIONS, finders.count_nets(block))
+zero, hold_nets = objects["zero"], objects["hold_nets"]
 note(f" free_count == 0 is {zero.getName()}")
 
 write_held_n = None
@@ -801,9 +702,9 @@ for index, net in enumerate(hold_nets):
 # the other allocator registers. Only QN is on the flops, so the terms are
 # built from the complements.
 note("clear backlog")
-depth_regs = [inst(f"u_allocator.clear_depth[{k}]_reg") for k in range(7)]
+depth_regs = objects["clear_depth"]
 depth_n = [pin_net(cell, "QN") for cell in depth_regs]
-reset_n_n = pin_net(inst("reset_n_reg"), "QN")
+reset_n_n = pin_net(objects["reset_n"], "QN")
 backlog_n = new_net("u_allocator.clear_backlog_n")
 depth_34 = new_net("u_allocator.clear_depth_3_or_4")
 gate("u_allocator.eco_depth_3_or_4", "NAND2", {"A": depth_n[3], "B": depth_n[4]}, depth_34)
@@ -837,7 +738,7 @@ with open(os.path.join(build, "reports", "scan_stitch.rpt"), "w") as stream:
 # in the last gate there, which takes its spare first (an inverter beside write_valid and a buffer across
 # the slice cost 118 ps in the first release build).
 note("alloc_ready")
-ready_reg = inst("u_allocator.alloc_ready_reg")
+ready_reg = objects["alloc_ready"]
 ready_d = pin_net(ready_reg, "D")
 ready_write_n = new_net("u_allocator.alloc_ready_write_valid_next_n")
 gate("u_allocator.eco_alloc_ready_write_valid_next_n", "INV", {"A": pin_net(write_valid_reg, "D")}, ready_write_n,
@@ -851,11 +752,10 @@ connect(ready_reg, "D", ready_next)
 
 # ALLOC_TOKEN_VALID
 note("alloc_token_valid")
-port = block.findBTerm("alloc_token_valid")
-port_buffer = driver(port.getNet()).getInst()
+port_buffer = objects["token_valid_buffer"]
 token_valid = new_net("u_allocator.alloc_token_valid")
 gate("u_allocator.eco_alloc_token_valid", "NOR2",
-     {"A": pin_net(write_valid_reg, "QN"), "B": pin_net(inst("u_allocator.issue_done_valid_reg"), "QN")},
+     {"A": pin_net(write_valid_reg, "QN"), "B": pin_net(objects["issue_done_valid"], "QN")},
      token_valid)
 connect(port_buffer, "A", token_valid)
 

@@ -6,6 +6,10 @@ import odb
 import netsim
 
 BUFFER = re.compile(r"^BUFx\w+_ASAP7_75t_(R|L|SL)$")
+INVERTER = re.compile(r"^INVx\w+_ASAP7_75t_(R|L|SL)$")
+WRITE_PINS = re.compile(r"^(wen_in|waddr_in|wdata_in|wmask_in)")
+CLEAR_SIDE = re.compile(r"^(u_clear|u_allocator)\.")
+BANKS = 4
 COUNT_BITS = 7                             # free_count and clear_depth
 
 
@@ -131,3 +135,166 @@ def stage_hold(block, functions, counts):
         one(f"the driver of hold net {net.getName()}", drivers(net), "pins")
         hold_nets.append(net)
     return zero, hold_nets
+
+
+# WRITE PORTS
+# In the base revision alloc_select is alloc_enable itself, the write valid of
+# the bank's write port, and the bank computes clear_select from it.
+def through_buffers_back(net):
+    """The logic net behind a chain of buffers."""
+    while True:
+        source = netsim.driver(net)
+        if source is None or not BUFFER.match(source.getInst().getMaster().getName()):
+            return net
+        net = pin_net(source.getInst(), "A")
+
+
+def bank_net(block, simulation, bank, expected, what):
+    """The net, behind buffers, on the bank's inputs whose value is expected."""
+    found = {}
+    for cell in block.getInsts():
+        if not plain(cell.getName()).startswith(bank):
+            continue
+        for iterm in cell.getITerms():
+            if iterm.isInputSignal() and iterm.getNet() is not None:
+                net = through_buffers_back(iterm.getNet())
+                if simulation.value(net) == expected:
+                    found[net.getId()] = net
+    return one(f"{bank[:-1]}: {what}", list(found.values()), "nets")
+
+
+def cone_ends(iterm, bank):
+    ends = set()
+    stack = [iterm]
+    seen = set()
+    while stack:
+        current = stack.pop()
+        cell = current.getInst()
+        master = cell.getMaster()
+        pin = current.getMTerm().getName()
+        if master.isBlock():
+            ends.add("write port" if WRITE_PINS.match(pin) else f"macro {pin}")
+            continue
+        if master.isSequential():
+            inside = plain(cell.getName()).startswith(bank)
+            ends.add("write clock gate" if inside and "u_write_gate" in cell.getName()
+                     else f"register {plain(cell.getName())}")
+            continue
+        if not BUFFER.match(master.getName()) and not plain(cell.getName()).startswith(bank):
+            ends.add("clear grant" if CLEAR_SIDE.match(plain(cell.getName())) else f"cell {plain(cell.getName())}")
+            continue
+        if cell.getId() in seen:
+            continue
+        seen.add(cell.getId())
+        net = netsim.output_net(cell)
+        if net is not None:
+            if list(net.getBTerms()):
+                ends.add(f"port {net.getName()}")
+            stack += netsim.loads(net)
+    return ends
+
+
+def split_loads(net, bank):
+    """Write-port loads and bypass loads of alloc_enable. A buffer whose loads
+    all go one way moves as a whole, else its loads move one by one."""
+    write, bypass = [], []
+    for iterm in netsim.loads(net):
+        cell = iterm.getInst()
+        if BUFFER.match(cell.getMaster().getName()):
+            below_write, below_bypass = split_loads(netsim.output_net(cell), bank)
+            if not below_bypass:
+                write.append(iterm)
+            elif not below_write:
+                bypass.append(iterm)
+            else:
+                write += below_write
+                bypass += below_bypass
+            continue
+        ends = cone_ends(iterm, bank)
+        write_side = ends <= {"write port", "write clock gate", "clear grant"}
+        bypass_side = all(end.startswith(("register " + bank, "cell u_lane")) for end in ends)
+        if write_side == bypass_side:
+            fail(f"{plain(cell.getName())} of {bank} reaches {sorted(ends)}")
+        (write if write_side else bypass).append(iterm)
+    return write, bypass
+
+
+def clear_grant(functions, write_loads, bank, clear_enable):
+    """The input of the clear grant that takes ~alloc_select through an
+    inverter, with the grant's net, checked to be clear_enable once that
+    input is high."""
+    found = []
+    for iterm in write_loads:
+        inverter = iterm.getInst()
+        if not INVERTER.match(inverter.getMaster().getName()) or "clear grant" not in cone_ends(iterm, bank):
+            continue
+        select_n = netsim.output_net(inverter)
+        for grant_pin in netsim.loads(select_n):
+            if cone_ends(grant_pin, bank) != {"clear grant"}:
+                continue
+            grant = netsim.output_net(grant_pin.getInst())
+            if netsim.Simulation(functions, 4, {select_n.getId(): netsim.MASK}).value(grant) \
+                    != netsim.Simulation(functions, 4).value(clear_enable):
+                fail(f"{grant.getName()} is not clear_enable with {select_n.getName()} high")
+            found.append(grant_pin)
+    grant_pin = one(f"{bank[:-1]}: the clear grant's ~alloc_select input", found, "pins")
+    return grant_pin, netsim.output_net(grant_pin.getInst())
+
+
+def write_ports(block, functions, write_valid_reg, write_mask_regs):
+    """For each bank, alloc_enable with its write-port and bypass loads,
+    clear_enable, and the clear grant's input with its net."""
+    macros = bus(block, "g_bank[*].u_bank.u_ram.u_macro", BANKS)
+    request_valid_reg = instance(block, "u_clear.request_valid_reg")
+    request_mask_regs = bus(block, "u_clear.request_mask[*]_reg", BANKS)
+    check = netsim.Simulation(functions, 1)
+    ports = []
+    for b, macro in enumerate(macros):
+        bank = f"g_bank[{b}].u_bank."
+        expected = check.register(write_valid_reg) & check.register(write_mask_regs[b])
+        alloc_enable = bank_net(block, check, bank, expected, f"write_valid & write_mask[{b}]")
+        if through_buffers_back(pin_net(macro, "wdata_in[7]")).getId() != alloc_enable.getId():
+            fail(f"{alloc_enable.getName()} is write_valid & write_mask[{b}], but not behind "
+                 f"{bank}u_ram.u_macro/wdata_in[7]")
+        write_loads, bypass_loads = split_loads(alloc_enable, bank)
+        some(f"{bank[:-1]}: the write-port loads of {alloc_enable.getName()}", write_loads, "pins")
+        some(f"{bank[:-1]}: the bypass loads of {alloc_enable.getName()}", bypass_loads, "pins")
+
+        # clear_enable is taken where the bank already reads it. Built afresh
+        # from request_valid_reg, the four banks' loads on that register's
+        # output broke the slew limit and cost 418 ps of setup (run eco-slice-1).
+        expected = check.register(request_valid_reg) & check.register(request_mask_regs[b])
+        clear_enable = bank_net(block, check, bank, expected, f"request_valid & request_mask[{b}]")
+        grant_pin, grant = clear_grant(functions, write_loads, bank, clear_enable)
+        ports.append({"alloc_enable": alloc_enable, "write_loads": write_loads, "bypass_loads": bypass_loads,
+                      "clear_enable": clear_enable, "grant_pin": grant_pin, "grant": grant})
+    return ports
+
+
+# ECO OBJECTS
+# Everything of the base that the slice's metal-only ECO reads or edits.
+def port_buffer(block, name):
+    port = block.findBTerm(name)
+    one(f"port {name}", [port] if port is not None else [], "ports")
+    if port.getNet() is None:
+        fail(f"port {name} is not connected")
+    source = one(f"the driver of port {name}", drivers(port.getNet()), "pins").getInst()
+    if not BUFFER.match(source.getMaster().getName()):
+        fail(f"port {name} is driven by {plain(source.getName())} ({source.getMaster().getName()}), not a buffer")
+    return source
+
+
+def eco_objects(block, functions):
+    base = {"write_valid": instance(block, "u_allocator.write_valid_reg"),
+            "write_mask": bus(block, "u_allocator.write_mask[*]_reg", BANKS),
+            "pick_valid": instance(block, "u_clear.pick_valid_reg"),
+            "request_mask": bus(block, "u_clear.request_mask[*]_reg", BANKS),
+            "free_count": bus(block, "u_allocator.free_count[*]_reg", COUNT_BITS),
+            "clear_depth": bus(block, "u_allocator.clear_depth[*]_reg", COUNT_BITS),
+            "reset_n": instance(block, "reset_n_reg"),
+            "alloc_ready": instance(block, "u_allocator.alloc_ready_reg"),
+            "issue_done_valid": instance(block, "u_allocator.issue_done_valid_reg"),
+            "token_valid_buffer": port_buffer(block, "alloc_token_valid")}
+    base["ports"] = write_ports(block, functions, base["write_valid"], base["write_mask"])
+    base["zero"], base["hold_nets"] = stage_hold(block, functions, count_nets(block))
+    return base
