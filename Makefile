@@ -6,3 +6,4 @@ include timing.mk
 include signoff.mk
 include scan.mk
 include eco.mk
+include finders.mk

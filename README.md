@@ -395,6 +395,7 @@ the release build's top routing).
 | `make eco-rtl` | the ECO revision's RTL and bench: `eco/rtl.patch` and `eco/tb.patch` applied to copies in `build/eco/` |
 | `make eco-synth eco-slice` | the ECO revision synthesized, and the ECO script (`flow/eco.py`) run on the finished base slice, building every gate from spares of the fabric and placing nothing, timed on its own extraction (`flow/eco_timing.tcl`, which writes each taken spare's slack into `eco_spares.rpt`), then extracted, streamed and its views written, in `build/eco/sb_slice/` |
 | `make eco-mapper-selftest` | the ECO script on the change plus a majority gate, which no group holds: it must stop and write no database |
+| `make finder-selftest` | the finders of the stage hold (`flow/reserve_nets.py`) and of the ECO (`scripts/eco_objects.py`, which lists what the ECO script finds on any database from the stitch on) on slices where the net they look for has a twin or is gone, and the reserve's `write_port_0` pattern on a slice with a second write gate: each must stop on its count (about a minute, from CI's stitched and placed slice) |
 | `make eco-image` | a picture of the ECO slice, with the wiring that differs from the base and the taken spares marked |
 | `make eco-top` | the ECO top: the base top's routed layout around the ECO slice, its GDS and views, in `build/eco/gyrfalcon_sb/` |
 | `make eco-flat-timing eco-top-scan-flush eco-four-state eco-targets` | the own checks on the ECO revision's products, with reports in `build/eco/` |
