@@ -29,7 +29,7 @@ build = os.environ["BUILD_DIR"]
 base = os.environ["ECO_BASE"]
 base_spef = os.environ.get("ECO_BASE_SPEF", "")
 # A trial on a placed base is timed with placement parasitics and routed by nothing.
-placed = os.environ.get("ECO_PLACED", "0") == "1"
+placed_base = os.environ.get("ECO_PLACED", "0") == "1"
 case = os.environ.get("ECO_CASE", "")
 report_lines = []
 
@@ -60,8 +60,8 @@ tech = Tech()
 design = Design(tech)
 tcl = design.evalTclString
 tcl("source flow/eco_route.tcl")
-tcl(f"eco_open {base} {int(placed)}")
-if not placed:
+tcl(f"eco_open {base} {int(placed_base)}")
+if not placed_base:
     tcl(f"foreach corner {{SS FF}} {{ read_spef -corner $corner {base_spef} }}")
 db = openroad.get_db()
 block = openroad.get_db_block()
@@ -844,4 +844,4 @@ with open(os.path.join(build, "reports", "eco.rpt"), "w") as stream:
     for name, _ in signal_nets:
         stream.write(f"  {plain(name)}\n")
 
-tcl("eco_placed_timing" if placed else "eco_route")
+tcl("eco_placed_timing" if placed_base else "eco_route")
