@@ -309,3 +309,65 @@ test or run that covers the fix, and says where that is still to come.
      - ``make handoff`` model checks and ``make handoff-selftest`` (inverted,
        early and missing paths); ``scripts/layout_compare.py same`` on the
        slice rebuilt before the base change
+   * - DR-26
+     - high
+     - The stage hold's 105 ps reserve is slack over whole paths. Speeding
+       up the allocator's cone before the hold net keeps the base at
+       105 ps while the ECO's ``write_held`` term, built from RVT spares,
+       reaches the stage gate as late as before (90.1 ps of 114.8 ps in
+       release 1.2). A base that gains more than about 15 ps there leaves
+       the metal-only ECO short, with no swap or new cell to recover it.
+     - The hold nets are start points of the flow's repairs with a required
+       arrival: the ECO gate's output as measured on the placed trial base,
+       plus 20 ps. Paths through them keep 50 ps for the gate that replaces
+       their inverter, paths into ``write_valid``'s register keep the ECO's
+       logic after its next state, and fast groups stand by the
+       ``request_mask`` registers so that the ECO clones them.
+     - trial ECO on the placed base (runs eco-slice-28 to eco-slice-31 in
+       the 1 GHz grade's record: -6.7, -44.6, -10.3 and +1.4 ps); own
+       reserve target of the slice; the ECO slice's sign-off ``slack`` at
+       SS on the 1 GHz base (to come)
+   * - DR-27
+     - high
+     - Retiming the allocator rewrites the lines that ``eco/rtl.patch``
+       replaces, and the finders of the ECO script and the reserve take the
+       stage hold as the one net equal to ``free_count == 0``. Duplicated
+       registers or nets leave no match or several, and the reserve then
+       covers nothing without a word.
+     - The RTL is not retimed for the 1 GHz grade (the trial closed
+       without it), so the patch applies as before. Every finder of the
+       flow and the ECO script stops unless it matches exactly what it
+       must (``flow/finders.py``).
+     - ``make eco-rtl``; ``make finder-selftest`` (a twin and a missing
+       stage hold, a twin and a missing write select, a second write gate),
+       in CI
+   * - DR-28
+     - medium
+     - The slice starts at 48.34% in a fixed outline. Registering the four
+       returns as one-hot columns adds 292 scan flops and 1.26 points, away
+       from the specification's 48%.
+     - The starting utilization stays within one point of 48%, about
+       56 um2 or 150 scan flops for any retiming. No flop was added.
+     - own utilization target, recorded against 48% in the 1 GHz grade's
+       record
+   * - DR-29
+     - medium
+     - The FF balance matched the top's path to the slice pins to the
+       slices' trees, but that path already scales about as they do. The
+       binding pair at FF is the top's earliest register, slowed at SS by
+       RVT cells, and the ECO moved the slice's latest register by up to
+       1.3 ps at FF, so a base at 49.8 ps fails in the ECO revision.
+     - The balance reads SS and FF together and delays the early taps with
+       cells and wire that scale like the slices' trees. The base closes at
+       49.1 ps or less at FF.
+     - own clock balance target at SS and FF, both revisions (to come)
+   * - DR-30
+     - low
+     - The period table gave 476 ps as the top's return register budget,
+       which is the slice's share of the return interface. The top's own
+       return register keeps about 361 ps at 900 MHz and about 250 ps at
+       1 GHz with the clock path's OCV.
+     - Both figures are in the plan's table of the 1 GHz grade.
+     - sign-off ``slack`` on the return inputs at the top (to come); the
+       trial top at global route (+10.5 ps setup, -10.3 ps hold on
+       ``ret_valid``)

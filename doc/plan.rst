@@ -11,8 +11,9 @@ organized like the dependency matrices discussed in "Register renaming in
 front of 6600 scoreboards", with one column per outstanding token rather than
 one per function unit.
 
-The block is built in ASAP7 and closed at 900 MHz at the SS corner (0.63 V,
-100 C). The ports, registers and cycle-level behaviour are specified in the
+The block is built in ASAP7 and closed at the SS corner (0.63 V, 100 C) in
+two speed grades, 900 MHz and, from release 2.0, 1 GHz (The 1 GHz grade,
+below). The ports, registers and cycle-level behaviour are specified in the
 interface note, and the integration rules in the integration note.
 
 Levels
@@ -57,7 +58,7 @@ Clocks and modes
      - shift
      - domain
    * - ``core_clk``
-     - 1.111 ns
+     - 1.111 ns, 1.000 ns at the 1 GHz grade
      - 10 ns
      - slices, steering registers, counters, held counter set
    * - ``hclk``
@@ -265,8 +266,9 @@ its size is set in the SPARES section of each level's settings.
    * - fast
      - a full group and SLVT versions of the NAND2x2 and NOR2x2 select gates
        (18 cells)
-     - slice: at each write port's select drivers, at ``alloc_ready`` and
-       among the allocator's write-mask and clear-depth registers
+     - slice: at each write port's select drivers, at ``alloc_ready``,
+       among the allocator's write-mask and clear-depth registers, and from
+       release 2.0 by each pair of ``request_mask`` registers
    * - small
      - the two ties, INVx1, NAND2x1 and BUFx4 (5 cells)
      - top: ten a row in the north and south port rows, 55.6 um apart
@@ -293,3 +295,117 @@ macro's write pins and write clock gate, and ``alloc_ready``'s register. The
 flow's repairs see them as max delay exceptions of the period less the
 reserve (``reserve_paths`` in the slice's settings). The constraints of
 sign-off and of the hand-off views do not hold them.
+
+The 1 GHz grade
+---------------
+
+From release 2.0 the same products are closed at 1.0 ns at SS as well as at
+1.111 ns, and the main line builds at 1.0 ns. The function, the pins and
+their cycles, the outline and the floorplan stay as they are. The port
+budgets are absolute, because they come from the wires across the
+multiprocessor, and so are the AHB-Lite clock (400 MHz), the shift clock
+(100 MHz), the uncertainty, the derates, the SLVT cap and the split of the
+static IR drop. What follows the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 900 MHz
+     - 1 GHz
+     - derivation
+   * - ``core_clk`` in ``func``
+     - 1.111 ns
+     - 1.000 ns
+     - the grade
+   * - crossing bound (longest ``set_max_delay``)
+     - 1.111 ns
+     - 1.000 ns
+     - one ``core_clk`` period, in ``func`` and ``shift``
+   * - own skew and clock balance targets
+     - 55.55 ps
+     - 50 ps
+     - 5% of the period
+   * - clock balance of the base top at FF
+     - 54.6 ps (top-24)
+     - at most 49.1 ps
+     - 50 ps less the 0.9 ps by which the ECO may move the slice's latest
+       register at FF
+   * - macro power for IR
+     - 2.0 mW
+     - 2.25 mW
+     - scaled with the clock; the flow's own estimate takes 7.8 mW a macro
+       and 51 mW a slice at the top
+   * - period less setup uncertainty
+     - 1076 ps
+     - 965 ps
+     - what a top share and a slice share may add up to
+   * - skew carried in the port budgets
+     - 56 ps
+     - 50 ps
+     - one port-register window
+   * - slice's share of the returns
+     - 476 ps
+     - 365 ps
+     - 965 ps less the 600 ps input budget
+   * - slice's share of the intake, allocation and ready ports
+     - 676 ps
+     - 565 ps
+     - 965 ps less the 400 ps budgets
+   * - slice's share of ``rst_n`` and ``scan_in``
+     - 276 ps
+     - 165 ps
+     - 965 ps less the 800 ps budgets
+   * - slice's share of ``scan_out``
+     - 376 ps
+     - 265 ps
+     - 965 ps less the 700 ps budget
+   * - top's own return register at SS
+     - about 361 ps
+     - about 250 ps
+     - the port budget launches from the late clock arrival, with the clock
+       path's 5% derate
+
+Every top estimate in the port budgets note stays below its budget at 1 GHz,
+with 6 ps more room for the smaller skew. The scan hops still close: slice
+to slice 265 + 130 + 50 + 165 = 610 ps, the top's ``scan_in`` pin to slice 0
+600 + 130 + 50 + 165 = 945 ps, and slice 4 to the top's ``scan_out`` pin
+265 + 130 + 50 + 500 = 945 ps, all within 965 ps. The slice's first flop of a
+chain, about 140 ps from ``scan_in``, fits its 165 ps with little to spare.
+
+The stage hold's setup reserve changes its form at 1 GHz. The ECO's held
+term is built from RVT spares, so it reaches the stage gates at the same
+time whatever the base gains before its own hold nets, and a reserve over
+whole paths let the base speed up the cone before the hold net while the
+ECO stayed as late. The hold nets are now start points of the flow's
+repairs with a required arrival, measured by the ECO script on the placed
+trial base (ECO on the placed trial base, in the 1 GHz grade's run record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path set
+     - reserve
+     - derivation
+   * - from a hold net that rises with the hold
+     - arrives at 436 ps
+     - the ECO's NOR2 after the term, 415.9 ps after the clock of the
+       registers that the ECO's flops stand beside, plus 20 ps
+   * - from a hold net that falls with the hold
+     - arrives at 522 ps
+     - the term's inverter and AND-OR gate, 502.2 ps, plus 20 ps
+   * - through a hold net
+     - 50 ps
+     - the ECO's gate over the inverter it replaces, when the base's own
+       hold net is the later input (47.5 ps in the trial)
+   * - into ``write_valid``'s register
+     - 165 ps
+     - the ECO's inverter, NOR2 and OA21 from its next state to each hold
+       flop (157.8 ps), less 15 ps of setup, plus 20 ps
+   * - from ``write_valid``'s register
+     - 25 ps
+     - the spare gate that the ECO hangs on its QN (18.4 ps in the trial)
+
+The write ports' selects and ``alloc_ready`` keep 25 ps as before. The
+fabric adds a fast group by each pair of ``request_mask`` registers, so that
+the ECO can clone them within 5 um.

@@ -846,6 +846,105 @@ after the last pass.
      - 0
      - 101,552
      - eco_slice
+   * - slice-20
+     - ``sb_slice`` at 1.0 ns
+     - 22c44a5 to b5b8f1d, 8 threads
+     - global route (trial: release 1.2's RTL at 1.0 ns)
+     - -2.1
+     - -4.1
+     - +10.0 at FF
+     - 0
+     - not routed
+     - 8,468
+     - grade_1ghz
+   * - top-26
+     - ``gyrfalcon_sb`` at 1.0 ns, over release 1.2's slice views
+     - 22c44a5 to b5b8f1d, 4 threads
+     - global route (trial)
+     - +4.9
+     - 0
+     - -10.3 at FF
+     - 0
+     - not routed
+     - 101,552
+     - grade_1ghz
+   * - eco-slice-28
+     - ``sb_slice``, ECO revision on slice-20's placement
+     - 80d4612 (``ECO_PLACED=1``)
+     - ECO from spares on the placed base, not routed
+     - -6.7
+     - -
+     - +9.2 at FF
+     - -
+     - -
+     - 8,468
+     - grade_1ghz
+   * - slice-21
+     - ``sb_slice`` at 1.0 ns
+     - the stage hold's required arrival
+     - placement and repair
+     - +10.5 (with the reserves)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 8,468
+     - grade_1ghz
+   * - eco-slice-29
+     - ``sb_slice``, ECO revision on slice-21's placement
+     - the same
+     - ECO on the placed base
+     - -44.6
+     - -
+     - +8.9 at FF
+     - -
+     - -
+     - 8,468
+     - grade_1ghz
+   * - slice-22
+     - ``sb_slice`` at 1.0 ns
+     - fast groups by ``request_mask``, 50 ps through the hold nets
+     - placement and repair
+     - +2.4 (with the reserves)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 8,468
+     - grade_1ghz
+   * - eco-slice-30
+     - ``sb_slice``, ECO revision on slice-22's placement
+     - the same
+     - ECO on the placed base
+     - -10.3
+     - -
+     - +8.9 at FF
+     - -
+     - -
+     - 8,468
+     - grade_1ghz
+   * - slice-23
+     - ``sb_slice`` at 1.0 ns
+     - 165 ps into ``write_valid_reg/D`` (dc7316b)
+     - placement and repair
+     - +2.4 (with the reserves)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 8,468
+     - grade_1ghz
+   * - eco-slice-31
+     - ``sb_slice``, ECO revision on slice-23's placement
+     - dc7316b
+     - ECO on the placed base
+     - +1.4
+     - 0
+     - +8.9 at FF
+     - -
+     - -
+     - 8,468
+     - grade_1ghz
 
 Run top-2 stopped in detailed placement and has no figures. The top's core
 area includes the slices.
