@@ -95,7 +95,7 @@ ifeq ($(LEVEL),sb_slice)
 	@$(CASE)/grow_cells.py $(TARGET_START_DB) $(TARGET_SELFTEST)/grown_cells.odb > $(TARGET_SELFTEST)/cases.log 2>&1
 	$(call expect_miss,grown_cells,utilization,$(TARGET_SELFTEST)/grown_cells.odb)
 	@$(CASE)/slow_reserve.py $(SELFTEST_SOURCE) $(TARGET_SELFTEST)/slow_reserve.odb >> $(TARGET_SELFTEST)/cases.log 2>&1
-	$(call expect_miss,slow_reserve,reserve,$(TARGET_SELFTEST)/slow_reserve.odb,reserve_alloc_ready)
+	$(call expect_miss,slow_reserve,reserve,$(TARGET_SELFTEST)/slow_reserve.odb,reserve_alloc_ready reserve_stage_hold reserve_stage_gate)
 endif
 	@$(CASE)/delete_spare.py $(SELFTEST_SOURCE) $(TARGET_SELFTEST)/deleted_group.odb >> $(TARGET_SELFTEST)/cases.log 2>&1
 	$(call expect_miss,deleted_group,spares,$(TARGET_SELFTEST)/deleted_group.odb,spare_count spare_reach)
