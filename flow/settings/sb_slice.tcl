@@ -103,7 +103,7 @@ set reserve_paths {
   alloc_ready {from {} to {^u_allocator\.alloc_ready_reg/D$} to_pins 1}
   write_valid_next {to {^u_allocator\.write_valid_reg/D$} to_pins 1}
   stage_hold {arrival_file reserve_stage_hold.txt}
-  stage_gate {through_file reserve_stage_hold.txt}
+  stage_gate {from {_reg/CLK$} through_file reserve_stage_hold.txt}
 }
 
 # STAGE HOLD ARRIVAL
@@ -116,8 +116,9 @@ set reserve_paths {
 # falls (the term's inverter and an AND-OR gate), plus 20 ps. The arrival
 # counts from the latest clock at the registers that the ECO's flops stand
 # beside. Where the base's own hold net is the later input, the ECO's gate
-# adds its delay over the inverter it replaces: paths through the hold nets
-# keep 50 ps for that (47.5 ps in the second trial).
+# adds its delay over the inverter it replaces: paths from the registers
+# through the hold nets keep 50 ps for that (47.5 ps in the second trial),
+# and the paths that start at the required arrival keep none.
 set stage_hold_arrival {rises 436 falls 522}  ;# ps at SS
 set stage_hold_clocks {^(u_clear\.request_mask|u_allocator\.write_mask)\[\d\]_reg/CLK$}
 set stage_hold_clock_pins 8
