@@ -146,7 +146,7 @@ route: $(BUILD_DIR)/5_route.odb
 # The last timing misses are repaired on the routed database, with extracted
 # parasitics, and only the nets of the cells that changed are routed again.
 # The top balances its clock on the extracted wires first, in a session with
-# the slow corner alone, and the repair starts from the balanced copy.
+# the slow and the fast corner, and the repair starts from the balanced copy.
 ifeq ($(LEVEL),gyrfalcon_sb)
 CLOCK_BALANCE := flow/clock_balance.tcl
 BALANCE_FILES := $(CLOCK_BALANCE) flow/spef_move_pin.py

@@ -1,17 +1,82 @@
 source flow/common.tcl
-load_stage $::env(BALANCE_DB)
+load_stage_corners $::env(BALANCE_DB)
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
-read_spef $::env(BALANCE_SPEF)
+
+# Both corners read the router's extraction, since ASAP7's wire RC is the
+# same at every corner.
+set corners {SS FF}
+proc read_parasitics {spef} {
+  global corners
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+read_parasitics $::env(BALANCE_SPEF)
 set block [ord::get_db_block]
 set clock [get_clocks $clock_port]
 set window [expr {0.05 * [get_property $clock period]}]
 set margin 3                               ;# ps kept inside each bound
 
+# ARRIVALS AT BOTH CORNERS
 # Each sink counts at the mean of its early and late arrival, as the own clock
-# targets count it.
-proc mid_arrival {pin} {
-  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+# targets count it. A pin's arrival property takes the earliest and latest
+# over both corners, so each corner's arrivals are read from the pin's paths,
+# whose tags name their corner and clock ("0 SS ^min core_clk ^ ..."). The
+# property is read first because the path iterator does not bring the
+# arrivals up to date after a swap.
+proc mid_arrivals {pin} {
+  global corners clock_port
+  get_property $pin arrival_max_rise
+  set found [dict create]
+  foreach vertex [sta::Pin_vertices $pin] {
+    if {$vertex eq "NULL"} {
+      continue
+    }
+    foreach side {min max} {
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        set tag [$path tag]
+        if {[lindex $tag 3] ne $clock_port} {
+          continue
+        }
+        set key [lindex $tag 1],$side
+        set arrival [expr {[$path arrival] * 1e12}]
+        if {![dict exists $found $key]} {
+          dict set found $key $arrival
+        } else {
+          dict set found $key [tcl::mathfunc::$side [dict get $found $key] $arrival]
+        }
+      }
+      $paths finish
+    }
+  }
+  set means {}
+  foreach corner $corners {
+    if {![dict exists $found $corner,min] || ![dict exists $found $corner,max]} {
+      fail "no $clock_port arrival at $corner on [get_full_name $pin]"
+    }
+    lappend means [expr {([dict get $found $corner,min] + [dict get $found $corner,max]) / 2.0}]
+  }
+  return $means
+}
+
+proc spread {values} {
+  list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+# The earliest and latest mean arrival of the pins at each corner.
+proc spreads {pins} {
+  set columns {}
+  foreach pin $pins {
+    lappend columns [mid_arrivals $pin]
+  }
+  set result {}
+  foreach index {0 1} {
+    lappend result [spread [lmap arrivals $columns {lindex $arrivals $index}]]
+  }
+  return $result
 }
 
 proc clock_input {cell} {
@@ -82,10 +147,6 @@ proc master_of {name} {
   get_property [sta::find_instance $name] ref_name
 }
 
-proc spread {values} {
-  list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
-}
-
 # SINKS
 set registers {}
 set slices {}
@@ -104,9 +165,10 @@ if {[llength $registers] == 0 || [llength $slices] == 0} {
   fail "no registers or no hardened blocks on $clock_port"
 }
 
-# A hardened block's registers lie between its clock tree paths at this corner.
-proc block_paths {master} {
-  foreach lib [macro_views SS] {
+# A hardened block's registers lie between its clock tree paths, which its
+# view for each corner gives.
+proc block_paths {master corner} {
+  foreach lib [macro_views $corner] {
     set text [read [open $lib]]
     if {[string first "cell (\"$master\")" $text] < 0 && [string first "cell(\"$master\")" $text] < 0} {
       continue
@@ -122,87 +184,121 @@ proc block_paths {master} {
       return $found
     }
   }
-  fail "no clock tree paths for $master in its slow view"
+  fail "no clock tree paths for $master in its $corner view"
 }
-lassign [block_paths [lindex $hard_blocks 0]] block_min block_max
+set block_trees [lmap corner $corners {block_paths [lindex $hard_blocks 0] $corner}]
 
+# The top's registers and the blocks' registers at each corner, as
+# {low high block_low block_high}, and the worst pair between them.
 proc summary {title} {
-  global registers slices block_min block_max report
-  lassign [spread [lmap pin $registers {mid_arrival $pin}]] low high
-  lassign [spread [lmap pin $slices {mid_arrival $pin}]] pin_low pin_high
-  set line [format "%s: registers %.1f to %.1f ps, block pins %.1f to %.1f ps, block registers %.1f to %.1f ps" \
-    $title $low $high $pin_low $pin_high [expr {$pin_low + $block_min}] [expr {$pin_high + $block_max}]]
-  puts $line
-  puts $report $line
-  return [list $low $high $pin_low $pin_high]
+  global registers slices block_trees corners report
+  set result {}
+  foreach corner $corners register_range [spreads $registers] pin_range [spreads $slices] tree $block_trees {
+    lassign $register_range low high
+    lassign $pin_range pin_low pin_high
+    set block_low [expr {$pin_low + [lindex $tree 0]}]
+    set block_high [expr {$pin_high + [lindex $tree 1]}]
+    set worst [expr {max($high - $block_low, $block_high - $low)}]
+    set line [format "%s at %s: registers %.1f to %.1f ps, block pins %.1f to %.1f ps, block registers %.1f to %.1f ps, worst pair %.1f ps" \
+      $title $corner $low $high $pin_low $pin_high $block_low $block_high $worst]
+    puts $line
+    puts $report $line
+    lappend result [list $low $high $block_low $block_high]
+  }
+  return $result
 }
-lassign [summary "before"] low high pin_low pin_high
+set before [summary "before"]
 
 # BLOCK PINS
 # The delay chains in front of the blocks were sized on the placement estimate
 # and leave the pins up to 40 ps apart once routed (run top-11). A late pin's
 # chain is made faster, one threshold step a cell, until the pin lies within
 # the margin of the earliest pin, or of the pin that centres a block's
-# registers on the top's own registers if that is later.
+# registers on the top's own registers if that is later. The pins are judged
+# at SS, and a faster cell is faster at FF too.
+lassign [lindex $before 0] low high
+lassign [lindex [spreads $slices] 0] pin_low pin_high
+lassign [lindex $block_trees 0] block_min block_max
 set centred [expr {($low + $high) / 2.0 - ($block_min + $block_max) / 2.0}]
 set pin_target [expr {max($pin_low, $centred)}]
 foreach pin $slices {
   set name [get_full_name $pin]
   set path [tree_path $pin 0]
   set changed 1
-  while {$changed && [mid_arrival $pin] > $pin_target + $margin} {
+  while {$changed && [lindex [mid_arrivals $pin] 0] > $pin_target + $margin} {
     set changed 0
     foreach cell $path {
-      set before [mid_arrival $pin]
+      set before_swap [lindex [mid_arrivals $pin] 0]
       set master [master_of $cell]
       set faster [vt_step $master 1]
       if {$faster eq ""} {
         continue
       }
       swap $cell $faster
-      set after [mid_arrival $pin]
-      if {$after < $pin_target} {
+      set after_swap [lindex [mid_arrivals $pin] 0]
+      if {$after_swap < $pin_target} {
         swap $cell $master
         continue
       }
-      puts $report [format "block pin %s: %s to %s, %.1f -> %.1f ps" $name $cell $faster $before $after]
+      puts $report [format "block pin %s: %s to %s, %.1f -> %.1f ps at SS" $name $cell $faster $before_swap $after_swap]
       set changed 1
       break
     }
   }
 }
-lassign [summary "block pins aligned"] low high pin_low pin_high
+set aligned [summary "block pins aligned"]
 
 # TOP REGISTERS
 # Every register of the top should lie within the window of every block
-# register and of every other top register. Whole subtrees move first, nearest
-# the root, and a cell moves only if none of its registers leaves the bounds
-# and their clock-pin slew stays low. Cells that also clock a block stay.
-set slice_low [expr {$pin_low + $block_min}]
-set slice_high [expr {$pin_high + $block_max}]
-set upper [expr {min($high, $slice_low + $window) - $margin}]
-# The early side binds at FF, where the block's latest registers keep more
-# of their slow-corner delay than the top's tree does: in run top-18 the
-# latest block register read 558.3 ps at SS and 349.1 ps at FF (0.625 of it),
-# and the top's registers 0.568 to 0.591 of their SS arrival. The earliest
-# top register then had to lie 13.2 ps later at SS than the window from the
-# block's latest register asks, so the early side keeps 15 ps. With 6 ps,
-# top-17 read 56.5 ps at FF against 56, and with 9 ps top-18 read 56.3 ps,
-# because the registers earliest at FF lay 2.7 ps above the earliest at SS.
+# register and of every other top register, at SS and at FF together. The
+# window's early bound at each corner comes from the blocks' latest register
+# and its late bound from their earliest. At FF the early bound keeps 0.9 ps
+# more, since the ECO revision may move the blocks' latest register that much
+# later at FF.
 #
-# With the taps that had run out of steps given delay buffers (trial top-23
-# on top-22's route), gen_slice[7].u_steer.issue_open[12]_reg became the
-# earliest top register at FF, 296.1 ps against the latest slice register's
-# 352.3 ps: 56.2 ps against 55.55. Its tap stood at 520.2 ps at SS, on the
-# aim's early bound, which 15 ps had set. 18 ps gives the FF relation about
-# 1.7 ps more at the FF to SS ratio of the top's tree (0.57).
-set early_margin 18                        ;# ps
-set lower [expr {max($slice_high - $window, $upper - $window) + $early_margin}]
-if {$lower > $upper - 3 * $margin} {
-  puts $report [format "no common window with the blocks (%.1f above %.1f ps), skew alone is balanced" $lower $upper]
-  set lower [expr {$upper - $window + 3 * $margin}]
+# The corners scale differently. A block's latest register keeps 0.62 of its
+# SS arrival at FF, and a buffer added to the top's tree 0.52 (BUFx4, RVT) to
+# 0.65 (BUFx4, SLVT) of its delay, but a threshold step changes only what the
+# thresholds differ by, which shrinks more at FF. On top-24's route a BUFx12
+# taken from LVT to RVT added 6.6 ps at SS and 1.9 ps at FF, and an SLVT
+# BUFx4 put in front of a tap 19.7 ps and 12.8 ps. Balanced at SS alone with
+# threshold steps, top-24 read 43.8 ps at SS and 54.6 ps at FF.
+set eco_reserve 0.9                        ;# ps at FF
+set aims [list [expr {$window - $margin}] [expr {$window - $eco_reserve}]]
+set lower {}
+set upper {}
+foreach corner $corners range $aligned aim $aims {
+  lassign $range low high block_low block_high
+  set corner_upper [expr {$block_low + $aim}]
+  set corner_lower [expr {$block_high - $aim}]
+  if {$corner_lower > $corner_upper - 2 * $margin} {
+    puts $report [format "no common window with the blocks at %s (%.1f above %.1f ps), skew alone is balanced" \
+      $corner $corner_lower $corner_upper]
+    set corner_upper [expr {min($high, $corner_upper)}]
+    set corner_lower [expr {$corner_upper - $window + 2 * $margin}]
+  }
+  lappend lower $corner_lower
+  lappend upper $corner_upper
+  puts $report [format "top registers aimed at %.1f to %.1f ps at %s" $corner_lower $corner_upper $corner]
 }
-puts $report [format "top registers aimed at %.1f to %.1f ps" $lower $upper]
+
+# The slack of a set of sinks is the least distance of any of them to a bound
+# of the window, at either corner, and negative outside it. It is returned
+# with the corner and the side that bind, the early side being the lower
+# bound.
+proc window_slack {sinks} {
+  global lower upper corners
+  set worst {}
+  foreach corner $corners range [spreads $sinks] corner_lower $lower corner_upper $upper {
+    lassign $range first last
+    foreach side {early late} slack [list [expr {$first - $corner_lower}] [expr {$corner_upper - $last}]] {
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack $corner $side]
+      }
+    }
+  }
+  return $worst
+}
 
 set slew_max 50                            ;# ps at SS, against the 60 ps clock-pin limit at TT
 # The cells above each register, but for those that also clock a block, and
@@ -229,34 +325,38 @@ proc subtrees {} {
   }}} [dict keys $below]]
 }
 
+# A cell steps toward the side that binds its registers: slower when their
+# earliest lies nearest its bound at either corner, faster when their latest
+# does. The step stays only if it widens the slack of those registers by at
+# least 0.1 ps, at both corners together, and their clock-pin slew stays low.
+# A step that helps one corner at the cost of the other is thus weighed by
+# what it does at each, which matters because a threshold step moves FF by
+# only 0.16 to 0.33 of what it moves SS.
 proc balance_passes {first_pass last_pass} {
-  global cells below lower upper slew_max report
+  global cells below slew_max report
   for {set pass $first_pass} {$pass <= $last_pass} {incr pass} {
     set moved 0
     foreach cell $cells {
       set sinks [dict get $below $cell]
-      lassign [spread [lmap pin $sinks {mid_arrival $pin}]] first last
-      if {$first < $lower} {
-        set direction -1
-      } elseif {$last > $upper} {
-        set direction 1
-      } else {
-        continue
-      }
+      lassign [window_slack $sinks] slack corner side
+      set direction [expr {$side eq "early" ? -1 : 1}]
       set master [master_of $cell]
       set twin [vt_step $master $direction]
       if {$twin eq ""} {
         continue
       }
+      set before_swap [spreads $sinks]
       swap $cell $twin
-      lassign [spread [lmap pin $sinks {mid_arrival $pin}]] new_first new_last
+      set new_slack [lindex [window_slack $sinks] 0]
       set slew [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin slew_max}]]
-      if {($direction < 0 && $new_last > $upper) || ($direction > 0 && $new_first < $lower) || $slew > $slew_max} {
+      if {$new_slack < $slack + 0.1 || $slew > $slew_max} {
         swap $cell $master
         continue
       }
-      puts $report [format "pass %d, %d registers below %s: %s to %s, %.1f..%.1f -> %.1f..%.1f ps" \
-        $pass [llength $sinks] $cell $master $twin $first $last $new_first $new_last]
+      lassign $before_swap old_ss old_ff
+      lassign [spreads $sinks] new_ss new_ff
+      puts $report [format "pass %d, %d registers below %s: %s to %s, %s %s bound, slack %.1f -> %.1f ps, SS %.1f..%.1f -> %.1f..%.1f, FF %.1f..%.1f -> %.1f..%.1f ps" \
+        $pass [llength $sinks] $cell $master $twin $corner $side $slack $new_slack {*}$old_ss {*}$new_ss {*}$old_ff {*}$new_ff]
       incr moved
     }
     if {$moved == 0} {
@@ -268,23 +368,33 @@ proc balance_passes {first_pass last_pass} {
 subtrees
 balance_passes 1 3
 
-# DELAY IN FRONT OF TAPS OUT OF STEPS
-# A threshold step adds about 7 ps to a clock buffer at most, so a tap whose
-# registers lie far below the aim runs out of steps. In run top-22 the 19
-# registers of clktap_c2_south_west_0, the return broadcast's
-# slice_ret_valid_q among them, read 490.7 ps before the balance and 511.1 to
-# 512.1 ps with all four cells above them at RVT, under the aim of 520.1 ps;
-# at FF they then lay 56.4 ps before the latest slice register, against
-# 55.55 ps. A tap whose registers stay below the aim after the passes gets
-# the tree's delay buffer at its input, as the tree builder gives early taps
-# on the placement estimate, and the passes run again with the buffer among
-# the cells they may step. A clock gate counts as the tap of the registers
-# behind it, and the buffer then stands at its clock input. The buffer is legalized next to the tap among
-# locked cells, and the global router gives the changed nets new guides. In
-# this session the trunk net keeps its extracted wire, with the tap's input
-# node handed to the buffer (flow/spef_move_pin.py, whose output route repair
-# reads too); in the database the net loses its wire, and route repair's
-# detailed router routes it and the buffer's output on those guides.
+# DELAY IN FRONT OF TAPS
+# A tap whose registers still lie before the window at either corner once the
+# passes are done, or within 5 ps of its early bound, gets a delay buffer at
+# its input, and the passes run again with the buffer among the cells they may
+# step. The 5 ps cover what route repair then moves one half of the spine
+# against the other: on top-24's route the west half's registers and block
+# pins came 5.4 to 6.7 ps later at SS, the east half's 1.4 to 2.8 ps.
+#
+# Threshold steps alone bring a tap into the SS window while it stays early
+# at FF, so the buffer is SLVT, whose delay keeps more of itself at FF than
+# the blocks' trees do (0.65 of its SS delay against 0.62). The passes then
+# take back at SS what it adds there beyond the window with steps that cost
+# FF little, such as a BUFx12 from LVT to SLVT (2.9 ps at SS for 0.5 ps at
+# FF). An RVT BUFx4 keeps 0.52, and was the buffer that top-24's taps out of
+# steps got.
+#
+# A clock gate counts as the tap of the registers behind it, and the buffer
+# then stands at its clock input. The buffer is legalized next to the tap
+# among locked cells, and the global router gives the changed nets new
+# guides. In this session the trunk net keeps its extracted wire, with the
+# tap's input node handed to the buffer (flow/spef_move_pin.py, whose output
+# route repair reads too); in the database the net loses its wire, and route
+# repair's detailed router routes it and the buffer's output on those guides.
+#
+# A step that brings a buffered tap back into the window at SS may take a
+# cell that other taps share, and leave those early, so the taps are looked at
+# again after the passes, in up to three rounds.
 proc tap_of {pin} {
   foreach cell [tree_path $pin 0] {
     if {([string match clktap_* $cell] && ![string match clktap_*_gates $cell]) ||
@@ -294,61 +404,75 @@ proc tap_of {pin} {
   }
   return ""
 }
-set early_taps {}
+set delay_rounds 3
+set delay_slack 5                          ;# ps
+set tap_registers [dict create]
 foreach pin $registers {
-  if {[mid_arrival $pin] < $lower} {
-    set tap [tap_of $pin]
-    if {$tap ne "" && $tap ni $early_taps} {
-      lappend early_taps $tap
-    }
+  set tap [tap_of $pin]
+  if {$tap ne ""} {
+    dict lappend tap_registers $tap $pin
   }
 }
 set delay_buffers {}
-set spef_moves {}
-set trunk_nets {}
-# The global router records the new and changed nets while it runs in
-# incremental mode, and gives them guides at its end: route repair's detailed
-# router routes only nets that have guides.
-if {[llength $early_taps] > 0} {
-  set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-  foreach {layer adjustment} $route_adjustments {
-    if {[lsearch $layers $layer] <= [lsearch $layers $max_layer]} {
-      set_global_routing_layer_adjustment $layer $adjustment
+set buffered {}
+set spef $::env(BALANCE_SPEF)
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+foreach {layer adjustment} $route_adjustments {
+  if {[lsearch $layers $layer] <= [lsearch $layers $max_layer]} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+set last_pass 3
+for {set round 1} {$round <= $delay_rounds} {incr round} {
+  set early_taps {}
+  dict for {tap sinks} $tap_registers {
+    if {$tap in $buffered} {
+      continue
+    }
+    foreach range [spreads $sinks] corner_lower $lower {
+      if {[lindex $range 0] < $corner_lower + $delay_slack} {
+        lappend early_taps $tap
+        break
+      }
     }
   }
+  if {[llength $early_taps] == 0} {
+    break
+  }
+
+  # The global router records the new and changed nets while it runs in
+  # incremental mode, and gives them guides at its end: route repair's
+  # detailed router routes only nets that have guides.
   global_route -start_incremental
-}
-foreach tap [lsort $early_taps] {
-  set input [clock_input [get_cells $tap]]
-  set input_name [get_name $input]
-  set net [get_nets -of_objects $input]
-  # STA's names escape the brackets of generated instances; the database's
-  # objects are taken through STA's.
-  lassign [[sta::sta_to_db_inst [get_cells $tap]] getLocation] x y
-  lappend trunk_nets [sta::sta_to_db_net $net]
-  set stem clkbal_delay_[llength $delay_buffers]
-  set arrivals {}
-  foreach pin $registers {
-    if {[tap_of $pin] eq $tap} {
-      lappend arrivals [mid_arrival $pin]
+  set added {}
+  set spef_moves {}
+  set trunk_nets {}
+  foreach tap [lsort $early_taps] {
+    set input [clock_input [get_cells $tap]]
+    set input_name [get_name $input]
+    set net [get_nets -of_objects $input]
+    # STA's names escape the brackets of generated instances; the database's
+    # objects are taken through STA's.
+    lassign [[sta::sta_to_db_inst [get_cells $tap]] getLocation] x y
+    lappend trunk_nets [sta::sta_to_db_net $net]
+    set stem clkbal_delay_[llength $delay_buffers]
+    lassign [spreads [dict get $tap_registers $tap]] ss_range ff_range
+    # insert_buffer appends a number to the names that it is given.
+    set name [get_full_name [insert_buffer -buffer_cell $balance_delay_buffer -load_pins $input \
+      -buffer_name $stem -net_name $stem -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]]
+    if {[$block findInst $name] eq "NULL"} {
+      fail "no delay buffer was put in front of $tap"
     }
+    lappend delay_buffers $name
+    lappend added $name
+    lappend buffered $tap
+    lappend spef_moves [get_full_name $net] $tap $input_name $name A
+    puts $report [format "round %d: delay buffer %s (%s) in front of %s, whose registers read %.1f..%.1f ps at SS, %.1f..%.1f ps at FF" \
+      $round $name $balance_delay_buffer $tap {*}$ss_range {*}$ff_range]
   }
-  set before [spread $arrivals]
-  # insert_buffer appends a number to the names that it is given.
-  set name [get_full_name [insert_buffer -buffer_cell $block_delay_buffer -load_pins $input \
-    -buffer_name $stem -net_name $stem -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]]
-  if {[$block findInst $name] eq "NULL"} {
-    fail "no delay buffer was put in front of $tap"
-  }
-  lappend delay_buffers $name
-  lappend spef_moves [get_full_name $net] $tap $input_name $name A
-  puts $report [format "delay buffer %s (%s) in front of %s, whose registers read %.1f..%.1f ps" \
-    $name $block_delay_buffer $tap {*}$before]
-}
-if {[llength $delay_buffers] > 0} {
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $delay_buffers} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $added} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -364,18 +488,23 @@ if {[llength $delay_buffers] > 0} {
       odb::dbWire_destroy $wire
     }
   }
-}
-if {[llength $spef_moves] == 0} {
-  file copy -force $::env(BALANCE_SPEF) $::env(BALANCE_SPEF_OUT)
-} elseif {[catch {exec python3 flow/spef_move_pin.py $::env(BALANCE_SPEF) $::env(BALANCE_SPEF_OUT) {*}$spef_moves} message]} {
-  fail "spef_move_pin.py: $message"
-}
-if {[llength $delay_buffers] > 0} {
-  read_spef $::env(BALANCE_SPEF_OUT)
+
+  if {[catch {exec python3 flow/spef_move_pin.py $spef $::env(BALANCE_SPEF_OUT).new {*}$spef_moves} message]} {
+    fail "spef_move_pin.py: $message"
+  }
+  file rename -force $::env(BALANCE_SPEF_OUT).new $::env(BALANCE_SPEF_OUT)
+  set spef $::env(BALANCE_SPEF_OUT)
+  read_parasitics $spef
   subtrees
-  balance_passes 4 8
+  balance_passes [expr {$last_pass + 1}] [expr {$last_pass + 5}]
+  incr last_pass 5
+}
+if {$spef eq $::env(BALANCE_SPEF)} {
+  file copy -force $spef $::env(BALANCE_SPEF_OUT)
 }
 summary "after"
+set slacks [window_slack $registers]
+puts $report [format "least slack to the window %.1f ps, at %s on the %s side" {*}$slacks]
 
 # BALANCED DATABASE
 # The repair on the routed database starts from this copy, and reads its SDC

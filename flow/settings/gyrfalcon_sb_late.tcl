@@ -27,3 +27,8 @@ set leaf_balance_step 15                   ;# ps, about one such buffer at SS
 set spine_trunk_buffer BUFx12_ASAP7_75t_L
 set spine_trunk_step 35.1                  ;# um
 set spine_tap_loads 32                     ;# registers below one tap, two clusters
+
+# CLOCK BALANCE
+# The delay buffer in front of an early tap is SLVT, whose delay shrinks from
+# SS to FF about as the slices' trees do.
+set balance_delay_buffer BUFx4_ASAP7_75t_SL
