@@ -428,3 +428,224 @@ cells swapped. On its final database the own targets read the balance at
 reads setup +36.6 ps at SS and hold +3.1 ps at FF (top-22: +12.8 and
 +6.2 ps), and the recorded and release runs of both tops ended in SIGNOFF
 PASS.
+
+SS and FF together
+------------------
+
+At the 1 GHz grade the own clock targets allow 50 ps between any top register
+and any slice register, at every corner. The ECO revision may move the
+slices' latest register 0.9 ps later at FF, so the base top must close at
+49.1 ps there. Read with the grade's constraints, top-24's final database
+passes at SS and misses at FF:
+
+.. code-block:: text
+
+   top_core_clk_balance_ss  worst pair 43.8 ps, top registers 524.8 to 541.8 ps, slice registers 498.0 to 566.5 ps  at most 50 ps  PASS
+   top_core_clk_balance_ff  worst pair 54.6 ps, top registers 297.7 to 327.1 ps, slice registers 297.4 to 352.3 ps  at most 50 ps  FAIL
+
+At FF the pair is ``gen_slice[3].u_steer.issue_open[9]_reg`` (297.7 ps)
+against the latest register of slice 4 (pin 225.4 ps and 127.0 ps of the
+slice's tree). At SS it is ``u_counters.gen_held[0].count_held_q[4]_reg``
+(541.8 ps) against the earliest register of slice 3 (pin 360.0 ps and
+138.0 ps).
+
+Cause
+~~~~~
+
+The slices' latest register keeps 0.62 of its SS arrival at FF (352.3
+against 566.5 ps), and the top's registers in top-24 kept 0.565 to 0.607.
+The balance judged SS alone and slowed the early taps with threshold steps,
+which move FF much less than SS. We read what one change does to the
+registers below a tap in a session of its own on top-24's route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - at SS (ps)
+     - at FF (ps)
+     - FF / SS
+   * - BUFx12 tap, LVT to RVT
+     - +6.6
+     - +1.9
+     - 0.29
+   * - BUFx12 tap, LVT to SLVT
+     - -2.9
+     - -0.5
+     - 0.19
+   * - BUFx4 tap delay, RVT to LVT
+     - -7.7
+     - -2.3
+     - 0.31
+   * - BUFx4 RVT in front of the tap
+     - +31.3
+     - +16.1
+     - 0.52
+   * - BUFx4 LVT in front of the tap
+     - +23.6
+     - +13.8
+     - 0.58
+   * - BUFx4 SLVT in front of the tap
+     - +19.7
+     - +12.8
+     - 0.65
+   * - BUFx2 SLVT in front of the tap
+     - +14.5
+     - +8.9
+     - 0.62
+
+A step changes only what the thresholds differ by, and that difference
+shrinks at FF. A whole added stage keeps more of its delay, most of all an
+SLVT one. We added no wire. The buffer's output net gets its wire only in
+route repair, so the balance could not judge a detour, and the router is not
+bound to lay one.
+
+Fix
+~~~
+
+``flow/clock_balance.tcl`` now loads SS and FF in one session, with the
+router's extraction at both corners:
+
+- Each sink's mean arrival is read for each corner from its paths, since the
+  pin's arrival property mixes the two corners.
+- The window for the top's registers comes from the slices' views at each
+  corner, 47 ps from the slices' registers at SS (the 3 ps margin kept inside
+  the limit) and 49.1 ps at FF.
+- A threshold step is tried toward the side that binds a subtree's registers
+  and stays if it widens their least slack to the window, over both corners,
+  by 0.1 ps or more.
+- A tap or clock gate whose registers lie before the window at either corner,
+  or within 5 ps of its early bound, gets an SLVT BUFx4 at its input, and the
+  passes run again. The same check runs again after those passes, up to three
+  rounds, because a step that pulls a buffered tap back at SS may take a cell
+  that its neighbours share.
+- The threshold steps of the slice pins, the guides from the incremental
+  global route and the extraction edit are unchanged.
+
+The 5 ps cover what route repair moves one half of the spine against the
+other. On top-24's route the west half's registers and slice pins came 5.4
+to 6.7 ps later at SS after the repair, and the east half's 1.4 to 2.8 ps,
+with the same routes on the trunk and more capacitance on its west nets
+(``clktrunk_h0_2_output`` 3.58 fF before, 4.50 fF after). The same pattern
+came back in trial top-25.
+
+Trial top-25
+~~~~~~~~~~~~
+
+Trial top-25 took top-24's route (its routed database and the router's
+extraction) through the new balance and route repair, with the 1 GHz
+constraints and 4 threads, in a build folder of its own. The balance ran for
+3.4 minutes and reported:
+
+.. code-block:: text
+
+   top registers aimed at 513.6 to 541.8 ps at SS
+   top registers aimed at 299.7 to 345.0 ps at FF
+   after at SS: registers 523.3 to 535.5 ps, block pins 356.8 to 363.2 ps, block registers 494.8 to 560.7 ps, worst pair 40.7 ps
+   after at FF: registers 304.9 to 315.1 ps, block pins 211.9 to 221.8 ps, block registers 295.9 to 348.8 ps, worst pair 43.9 ps
+   least slack to the window 5.2 ps, at FF on the early side
+   415 clock cells swapped, 52 delay buffers put in front of taps
+
+31 buffers went in in the first round, 20 in the second and one in the
+third, in front of taps of columns 1 to 3 and of clock gates. The passes left
+35 of them at SLVT, 14 at LVT and 3 at RVT. The own targets read the same
+figures on the balanced database with the edited extraction. Route repair
+then routed 337 nets again, 104 of them the buffers' nets without wires,
+and ended with no routing violations after 35 minutes. The own targets on
+the repaired database, with a fresh extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-24, final
+     - top-25, balanced
+     - top-25, after route repair
+   * - balance at SS
+     - 43.8 ps
+     - 40.7 ps
+     - 42.7 ps
+   * - pair at SS
+     - ``u_counters.gen_held[0].count_held_q[4]_reg`` 541.8 ps, slice 3 498.0 ps
+     - ``gen_slice[7].u_steer.issue_open[2]_reg`` 535.5 ps, slice 0 494.8 ps
+     - ``u_counters.gen_slice[5].gen_count[2].value_q[27]_reg`` 540.8 ps, slice 3 498.1 ps
+   * - balance at FF
+     - 54.6 ps
+     - 43.9 ps
+     - 45.3 ps
+   * - pair at FF
+     - ``gen_slice[3].u_steer.issue_open[9]_reg`` 297.7 ps, slice 4 352.3 ps
+     - ``u_counters.gen_slice[6].gen_count[3].full_q_reg`` 304.9 ps, slice 4 348.8 ps
+     - ``gen_slice[7].u_steer.issue_open[12]_reg`` 307.0 ps, slice 4 352.3 ps
+   * - skew of the top's registers, SS / FF
+     - 17.0 / 29.4 ps
+     - 12.2 / 10.2 ps
+     - 15.7 / 12.0 ps
+   * - clock cells swapped
+     - 198
+     - 415
+     - 415
+   * - delay buffers
+     - 8, BUFx4 RVT
+     - 52, BUFx4 SLVT
+     - 52
+
+The slice registers are the pins' mean arrival with the slices' clock tree
+paths (SS 138.0 to 197.5 ps, FF 84.0 to 127.0 ps). Both corners meet the aim
+of 49.1 ps at FF and about 47 ps at SS. The latest slice register at FF is
+still slice 4's, whose pin sits behind two SLVT delay buffers and keeps 0.61
+of its SS arrival.
+
+Timing
+~~~~~~
+
+Top-24 was built and repaired at 900 MHz, and its return inputs miss setup
+at 1 GHz. To tell the balance from the grade, we also ran route repair on
+top-24's own balanced copy with the 1 GHz constraints (the control). All
+figures are from a session on the repaired database with a fresh extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - SS setup WNS (TNS)
+     - SS hold WNS
+     - FF hold WNS
+   * - top-24, repaired at 900 MHz, 1 GHz constraints
+     - -76.7 ps (-1124.0 ps)
+     - +9.7 ps
+     - +5.2 ps
+   * - control, top-24's balance, repaired at 1 GHz
+     - -127.3 ps (-1176.7 ps)
+     - -2.0 ps
+     - -3.0 ps
+   * - top-25, repaired at 1 GHz
+     - -113.2 ps (-792.0 ps)
+     - +1.3 ps
+     - -2.1 ps
+
+The worst paths in both 1 GHz repairs come from the return inputs, which
+carry a 600 ps input budget and hold buffers (an HB4xp67 of 183 ps at SS
+between ``ret_slice[11]`` and ``slice_ret_valid_q[31]_reg``, -113.2 ps in
+top-25). The hold misses are on ``ret_token_q[26]_reg`` in top-25 and
+``ret_token_q[11]_reg`` in the control. Top-25 is better than the control at
+every figure, so the misses come from the grade and not from the new
+balance, but the top does not meet setup and hold at 1 GHz on top-24's
+route. With the 900 MHz constraints top-25 reads -2.2 ps setup and -2.1 ps
+hold, the control -16.3 and -3.0 ps. The own targets read the control's
+balance at 43.9 ps at SS and 54.6 ps at FF, as top-24's. The top's SLVT
+share is 1.30% in top-25 (0.99% in top-24), and the clock pins' slew stays
+at most 33.3 ps.
+
+Not checked
+~~~~~~~~~~~
+
+- The final stage (fill, the final extraction, GDS), the views and sign-off
+  were not run on top-25. Its figures are route repair's, with the extraction
+  of the repaired database.
+- The ECO revision was not built on top-25, so the 0.9 ps at FF is the
+  revision's allowance, not a measurement.
+- The return inputs' setup and hold at 1 GHz, which this trial does not fix.
+- Why route repair adds capacitance to the west half's trunk nets, which the
+  balance only covers by its 5 ps.
+- TT was not read. The balance judges SS and FF alone.
