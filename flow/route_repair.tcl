@@ -301,8 +301,79 @@ foreach net [$block getNets] {
   }
 }
 puts "[expr {[llength $held_rules] / 2}] nets keep their wires without their non-default rule for this route"
-detailed_route -output_drc $reports/route_repair_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [drt::detailed_route_num_drvs]
+# A new or moved cell can land under another net's kept wires, which the
+# router then cannot move: 11 nets routed again in run slice-24 left 445
+# shorts and spacing markers, most on kept nets beside the new buffers, and
+# the router can stop on a pin that it finds no access point for
+# (DRT-1231). The nets that a marker or the stop names lose their wires too,
+# and the route runs again, up to four times.
+proc marked_nets {report} {
+  set nets {}
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(\S+)$} $source -> name] && $name ni {VDD VSS} && $name ni $nets} {
+          lappend nets $name
+        }
+      }
+    }
+  }
+  close $stream
+  return $nets
+}
+
+# A net routed again gets back its non-default rule.
+proc route_again {name reason} {
+  global block touched held_rules reports
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    fail "the router named $name, which is no net"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  foreach {held rule} $held_rules {
+    if {$held eq $net} {
+      $net setNonDefaultRule $rule
+    }
+  }
+  dict set touched $name $reason
+  set listing [open $reports/route_repair_nets.rpt a]
+  puts $listing "$name: $reason"
+  close $listing
+}
+
+for {set attempt 1} {1} {incr attempt} {
+  set route_log ""
+  set stopped [catch {tee -variable route_log [list detailed_route -output_drc $reports/route_repair_drc.rpt \
+    -droute_end_iter 64 -verbose 1]} message]
+  set violations [expr {$stopped ? -1 : [drt::detailed_route_num_drvs]}]
+  if {$violations == 0 || $attempt == 4} {
+    break
+  }
+  if {$stopped} {
+    if {![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> name pin]} {
+      fail "detailed_route: $message"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
+      fail "detailed_route: $message, and no net at $name/$pin"
+    }
+    set nets [list [[[$inst findITerm $pin] getNet] getName]]
+    set reason "no access point at $name/$pin"
+  } else {
+    set nets [marked_nets $reports/route_repair_drc.rpt]
+    set reason "a routing marker after attempt $attempt"
+  }
+  foreach name $nets {
+    route_again $name $reason
+  }
+  puts "route attempt $attempt: [expr {$stopped ? "stopped" : "$violations markers"}], [llength $nets] nets routed again"
+}
+if {$violations < 0} {
+  fail "detailed_route: $message"
+}
 foreach {net rule} $held_rules {
   $net setNonDefaultRule $rule
 }
