@@ -163,7 +163,8 @@ REPAIR_SPEF :=
 endif
 
 $(KEYS)/route_repair.key: $(KEYS)/route.key FORCE
-	$(call stage_key,$(CONSTRAINTS) flow/common.tcl flow/extract.tcl flow/route_repair.tcl $(BALANCE_FILES) $(SETTINGS) $(LATE_SETTINGS))
+	$(call stage_key,$(CONSTRAINTS) flow/common.tcl flow/extract.tcl flow/route_repair.tcl flow/route_touched.tcl \
+	  flow/route_again.tcl $(BALANCE_FILES) $(SETTINGS) $(LATE_SETTINGS))
 
 $(BUILD_DIR)/5_3_route_repair.odb: $(KEYS)/route_repair.key | $(BUILD_DIR)/5_route.odb
 	$(call logged,5_3_extract,env EXTRACT_DB=$(BUILD_DIR)/5_route.odb EXTRACT_SPEF=$(BUILD_DIR)/5_route.spef \
@@ -172,7 +173,15 @@ ifneq ($(CLOCK_BALANCE),)
 	$(call logged,5_3_clock_balance,env BALANCE_DB=$(BUILD_DIR)/5_route.odb BALANCE_SPEF=$(BUILD_DIR)/5_route.spef \
 	  BALANCE_DB_OUT=$(REPAIR_SOURCE) BALANCE_SPEF_OUT=$(REPAIR_SPEF) $(OPENROAD) $(CLOCK_BALANCE))
 endif
-	$(call logged,5_3_route_repair,env REPAIR_SOURCE=$(REPAIR_SOURCE) REPAIR_SPEF=$(REPAIR_SPEF) $(OPENROAD) flow/route_repair.tcl)
+	@echo "5_3_route_repair: env REPAIR_SOURCE=$(REPAIR_SOURCE) REPAIR_SPEF=$(REPAIR_SPEF) $(OPENROAD) flow/route_repair.tcl"
+	@env REPAIR_SOURCE=$(REPAIR_SOURCE) REPAIR_SPEF=$(REPAIR_SPEF) $(OPENROAD) flow/route_repair.tcl > $(LOGS)/5_3_route_repair.log 2>&1; \
+	status=$$?; log=$(LOGS)/5_3_route_repair.log; \
+	for attempt in 1 2 3; do \
+	  if [ $$status -ne 3 ] || ! grep -q '^ROUTE AGAIN' $$log; then break; fi; \
+	  grep '^ROUTE AGAIN' $$log; log=$(LOGS)/5_3_route_again_$$attempt.log; \
+	  $(OPENROAD) flow/route_again.tcl > $$log 2>&1; status=$$?; \
+	done; \
+	if [ $$status -ne 0 ]; then tail -30 $$log; exit 1; fi
 
 route-repair: $(BUILD_DIR)/5_3_route_repair.odb
 

@@ -67,14 +67,22 @@ Release 1.2 (900 MHz) is closed, with its history and known limits in the
 - SIGNOFF PASS at all four configurations in the recorded and release runs
 - every own check passed at both levels and revisions, no pending row left
 
-Release 2.0 (1 GHz) is in progress. Its locks and four 1 GHz sign-off
-configurations are in (22c44a5), and these steps are open:
+Release 2.0 (1 GHz) is in progress ([1 GHz grade](runs/grade_1ghz.rst)):
 
-- the 1 GHz trial of both levels through placement
-- the fixes that the trial calls for
-- the top's clock balance against the slices at 50 ps
-- closure of both levels and revisions
-- the release build and its sign-off
+- in: the four 1 GHz sign-off configurations on the grade's locked limits,
+  constraints by grade, and the flow, own checks and `make signoff` at
+  1.0 ns with all eight configurations
+- in: the trial of both levels at 1.0 ns with release 1.2's RTL. No RTL
+  change was needed, so `eco/rtl.patch` applies as before
+- in: the stage hold's reserve as a required arrival at the hold nets, with
+  fast spare groups by `request_mask`, judged by the metal-only ECO on each
+  placed base (it closes at +1.4 ps on the placed slice), and net finders
+  that stop unless they match exactly one object
+- in: the top's clock balance reads SS and FF together (45.3 ps at FF on
+  top-24's route, 43.9 ps at FF on the 1 GHz trial top-26's)
+- open: the slice's route at 1 GHz (slice-24), the ECO revision on it, and
+  their sign-off runs; the top at 1 GHz with the new slice views, whose
+  return inputs missed hold on the trial (DR-30); the release build
 
 ## Releases
 
@@ -116,7 +124,7 @@ beside a build, untimed). Both runs predate the 1 GHz checks of 22c44a5.
 |---|---|
 | `make ci` | bench, coverage and mutants at both levels, the lock of every configuration, the self-tests of the clock balance's extraction edit and of the net finders, the slice through placement with its placement views, early sign-off at 1 GHz at both levels, and the floorplan check with its failing case |
 | `make final views LEVEL=...` | a level from synthesis through clock tree, routing, route repair, fill, extraction and GDS, then its abstract and timing views (SS, FF, TT). The top reads the slice's views |
-| `make signoff` | both revisions at both levels from the checkout to GDS, the sign-off runs of the four 900 MHz configurations (`SIGNOFF_FLAGS=--record` or `--release`, `SIGNOFF_SLICE_JOBS` and `SIGNOFF_TOP_JOBS` cores a run), and the own checks of both revisions (hours) |
+| `make signoff` | both revisions at both levels from the checkout to GDS, the sign-off runs of all eight configurations, the slices' four beside the tops' build and then the tops' four (`SIGNOFF_FLAGS=--record` or `--release`, `SIGNOFF_SLICE_JOBS` and `SIGNOFF_TOP_JOBS` cores a run), and the own checks of both revisions (hours) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and corner and the routed database of each level and revision in `build/handoff/` (`REVISIONS=base` or `eco`), with each SDC and each timing model's clock tree paths checked |
 | `make scan-flush check LEVEL=...` | a pattern shifted through every chain of the final netlist and compared with the traced chains, and the floorplan and scan targets of the placed level |
 | `make four-state flat-timing` | a short Icarus simulation in which no control output may be unknown after reset, and the whole hierarchy timed flat in OpenSTA (every slice copy, SS and FF, both modes) |
@@ -124,5 +132,5 @@ beside a build, untimed). Both runs predate the 1 GHz checks of 22c44a5.
 | `make scan-selftest four-state-selftest flat-timing-selftest targets-selftest check-top-selftest handoff-selftest eco-mapper-selftest` | each own check on its bad input, where it must fail |
 | `make finder-selftest` | the finders of the stage hold (`flow/reserve_nets.py`) and of the ECO (`scripts/eco_objects.py`, which lists what the ECO script finds on any database from the stitch on) on slices where the net they look for has a twin or is gone, and the reserve's `write_port_0` pattern on a slice with a second write gate: each must stop on its count (about a minute, from CI's stitched and placed slice) |
 | `make eco-rtl eco-synth eco-slice` | the ECO revision's RTL and bench (`eco/rtl.patch`, `eco/tb.patch`) and its synthesis, then the ECO script (`flow/eco.py`) on the finished base slice, building every gate from spares and placing nothing. The result is timed on its own extraction (`flow/eco_timing.tcl`, which writes each taken spare's slack into `eco_spares.rpt`), streamed and given its views in `build/eco/sb_slice/`. `make eco-top` puts the base top's routed layout around it in `build/eco/gyrfalcon_sb/`, and `make eco-image` draws its changed wiring and taken spares |
-| `make eco-scan-flush eco-equiv eco-frozen eco-signoff eco-top-signoff eco-flat-timing eco-top-scan-flush eco-four-state eco-targets` | the ECO revision's sign-off runs (`signoff/sb_slice.eco.toml`, `signoff/gyrfalcon_sb.eco.toml`) and own checks, each in its own folder under `build/eco/` |
+| `make eco-scan-flush eco-equiv eco-frozen eco-signoff eco-top-signoff eco-flat-timing eco-top-scan-flush eco-four-state eco-targets` | the ECO revision's 1 GHz sign-off runs (`signoff/sb_slice.1ghz.eco.toml`, `signoff/gyrfalcon_sb.1ghz.eco.toml`) and own checks, each in its own folder under `build/eco/` |
 | `make model` | the Murphi models and the reference model's self-test (not in CI) |
