@@ -274,3 +274,83 @@ arrival and the reserve through the hold nets bind: without the first the
 ECO's term is later than the base's hold, without the second the base's
 hold is later than the term. The placed trial leaves out the clock tree
 and the routes, whose effect on the ECO is judged on the routed base.
+
+After the tree
+~~~~~~~~~~~~~~
+
+Run slice-24 took slice-23's settings through the clock tree and global
+route, and global route read -76.3 ps at SS (TNS -33.5 ns), all on the
+matrix rows from the rising hold net at its required arrival. Two causes
+showed in the paths:
+
+* The 50 ps through the hold nets was written as a max delay through
+  them, and so also held the paths that start at the required arrival
+  there, which then had 50 ps less than meant.
+* The tree clocked ``u_allocator.write_mask[0]_reg`` (the arrival's
+  reference) at 220.4 ps and the matrix rows at 171.4 ps, and the
+  required arrival counts from the former. The registers' clock spread
+  over 180.0 to 215.6 ps after the tree, with the matrix rows earliest.
+  The downstream path itself, 485 ps of SLVT gates and buffers over the
+  width of the slice, left no room to repair.
+
+Without the first the worst path read -26.3 ps. Since 6a548ea the reserve
+through the hold nets starts at the registers' clock pins, and the slice's
+tree gets the leaf balance that the top already has, which delays early
+leaves and gates with BUFx2 until they lie within half of a 15 ps step of
+the latest.
+
+The trial top at route
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run top-26 went on from its global route through detailed route, the clock
+balance that reads SS and FF together (85492a9, runs/top_clock_tree.rst, SS
+and FF together) and route repair, 4 threads, still over release 1.2's
+slice views. The own clock targets on the repaired database with a fresh
+extraction:
+
+.. code-block:: text
+
+   top_core_clk_balance_ss  worst pair 43.3 ps, top registers 526.1 to 541.4 ps, slice registers 498.1 to 565.1 ps
+   top_core_clk_balance_ff  worst pair 43.3 ps, top registers 307.9 to 320.1 ps, slice registers 299.9 to 351.2 ps
+   top_core_clk_ss          skew 15.2 ps
+   top_core_clk_ff          skew 12.2 ps
+
+The balance put 44 SLVT delay buffers in front of early taps and swapped
+360 clock cells. Before route repair the top read +35.5 ps of setup at SS
+and -7.6 ps of hold at FF, all of the hold misses on the return inputs.
+After it, hold kept +1.0 ps at FF and setup fell to -107.2 ps at SS, on
+``slice_ret_valid_q``: the repair mended the return inputs' hold on the
+placement estimate of the nets it changed, with cells such as the
+HB4xp67 that reads 215.1 ps at SS after ``ret_valid[3]``'s input buffer,
+and the extraction then read the setup loss. The port budget launches at
+569.8 ps (the reference register's late arrival with the 5% derate) and the
+register captures at 497.2 ps (its early arrival), 72.6 ps apart. The return register's window (DR-30: about 250 ps of path at SS from
+the pin with the clock path's derate, and 55 ps at FF to clear hold while
+its register is clocked 38.7 ps after the mean) is wide enough for buffers
+but not for those cells. This is open, for the top's build over the 1 GHz
+slice.
+
+The slice at route
+~~~~~~~~~~~~~~~~~~
+
+Run slice-24 (6a548ea to f9f82aa, 8 threads) routed the slice at 1.0 ns.
+The leaf balance put 300 BUFx2 in front of 258 leaves and gates and took
+the registers' spread after the tree from 180.0 to 215.5 ps to 208.2 to
+233.1 ps. Global route read -12.5 ps at SS with the reserves, on the 25 ps
+of paths from ``write_valid_reg``, and +0.4 ps of hold at FF on
+``scan_in``. After the detailed route, the returns' column clear into
+``u_matrix.warp_ready`` was the worst class, at -15.8 ps (16 to 21 levels).
+
+Route repair changed 11 nets, and its detailed route stopped with DRT-1231
+on ``u_allocator.g_record[67].block_q[0]_reg/SE``, a scan enable pin of a
+net it had kept. Routing that net again in the same session, then the 241
+nets that the markers named, then every net after a new global route, each
+ended on the same 445 markers: a second route in one session keeps the
+first one's. Since f9f82aa the repair writes the database with the named
+net and the nets being routed unrouted, and ``flow/route_again.tcl`` routes
+them in a new session, which ended with no marker after six passes.
+
+On the final database with the flow's extraction the slice reads +1.1 ps
+of setup at SS (``scan_in[*]`` into ``row_vector[234]``'s scan input), the
+matrix's ``warp_ready`` +4.9 ps, and +1.5 ps of hold at FF (``scan_in``
+again). It has 27,189 cells: 79.5% RVT, 18.2% LVT and 2.3% SLVT.
