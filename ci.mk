@@ -24,7 +24,8 @@ ci-function:
 
 ci-layout:
 	$(MAKE) spef-selftest
-	$(MAKE) place place-views check check-selftest finder-selftest LEVEL=sb_slice
+	$(MAKE) place place-views check check-selftest LEVEL=sb_slice
+	$(MAKE) finder-selftest
 	signoff run signoff/sb_slice.1ghz.toml --early build/sb_slice/3_place.odb -j $(CI_JOBS) --out $(CI_OUT)/sb_slice.early
 	$(MAKE) synth LEVEL=gyrfalcon_sb
 	signoff run signoff/gyrfalcon_sb.1ghz.toml --early build/gyrfalcon_sb/1_synth.v -D slice_views=build/sb_slice/place_views -j $(CI_JOBS) --out $(CI_OUT)/gyrfalcon_sb.early

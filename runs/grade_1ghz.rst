@@ -354,3 +354,30 @@ On the final database with the flow's extraction the slice reads +1.1 ps
 of setup at SS (``scan_in[*]`` into ``row_vector[234]``'s scan input), the
 matrix's ``warp_ready`` +4.9 ps, and +1.5 ps of hold at FF (``scan_in``
 again). It has 27,189 cells: 79.5% RVT, 18.2% LVT and 2.3% SLVT.
+
+The ECO on the routed slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run eco-slice-32 ran ``make eco-synth eco-slice`` on slice-24 (f9f82aa,
+8 threads). The script took 58 spares, cloned the four ``request_mask``
+registers into the new fast groups as on the placed base, placed nothing,
+and routed 124 nets again. Timed on its own extraction it reads -217.6 ps
+of setup at SS and -2.7 ps of hold at FF:
+
+.. code-block:: text
+
+   spare_g35_SDFHx1_R_0/QN (clone of request_mask[3])   217.5 ps
+   spare_g33_NOR2x2_R_0/Y  (bank 3's held term)         203.4 ps
+   ... write_held, the stage NOR2, write_valid's next state, its inverter,
+   NOR2 and OA21 to hold flop spare_g33_SDFHx1_R_1, -217.6 ps
+
+The clone's QN net, which also feeds the scan input of
+``u_clear.delay_token[27]_reg``, was routed over 122.1 um for loads 8 and
+26 um away, and the mapper put bank 3's NOR2 by the hold flop at the write
+mask side, 26 um from the clone. The placed trial had read the same net by
+its placement estimate. The launching clone sits on a leaf at 230.8 ps and
+the capturing hold flop on one at 177.0 ps, 53.8 ps apart, against a
+spread of 25 ps that the leaf balance left over the registers; why this
+spare flop's leaf stayed early was not read. The ECO on the routed base is
+open: the mapping of the held term across the slice, the routes' detours,
+and the clock of the spare flops that the ECO takes.
