@@ -381,3 +381,24 @@ spread of 25 ps that the leaf balance left over the registers; why this
 spare flop's leaf stayed early was not read. The ECO on the routed base is
 open: the mapping of the held term across the slice, the routes' detours,
 and the clock of the spare flops that the ECO takes.
+
+The slice's first sign-off run at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/sb_slice.1ghz.toml -j 4`` on slice-24 (console in
+``runs/signoff_2.0_trial_sb_slice-1ghz.txt``) passed 26 checks, timing,
+layout and decks among them: setup +0.0 ps at SS on ``scan_in[2]`` into
+``u_matrix.row_vector[234]_reg``, +1.2 ps on the other two scan inputs,
++4.9 ps on the returns into ``warp_ready``, and +1.9 ps of hold at FF. It
+failed three:
+
+* ``power`` and ``ir``: the workload ran the bench at the first clock of the
+  design file, 1.111 ns, against a mode signed off at 1.0 ns. Each
+  configuration now gives its grade's period to the workload
+  (``+period_ns=1.0`` at 1 GHz).
+* ``record``: ``runs/signoff.csv`` has no row for ``sb_slice-1ghz`` until a
+  recorded run.
+
+The scan inputs' zero slack is the port budget's: ``scan_in`` arrives
+800 ps after the mean clock in ``func``, which leaves 165 ps at 1 GHz for
+the input buffer, the hold buffers and the wire to the chain's first flop.

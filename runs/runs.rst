@@ -945,6 +945,39 @@ after the last pass.
      - -
      - 8,468
      - grade_1ghz
+   * - slice-24
+     - ``sb_slice`` at 1.0 ns
+     - 6a548ea to f9f82aa, 8 threads
+     - final, views; sign-off run at 1 GHz (timing passed, see grade_1ghz)
+     - +1.1 (flow's extraction)
+     - 0
+     - +1.5 at FF (flow's extraction)
+     - 0
+     - 0
+     - 8,468
+     - grade_1ghz
+   * - top-26
+     - ``gyrfalcon_sb`` at 1.0 ns, over release 1.2's slice views
+     - continued at 3db10c6 and f9f82aa, 4 threads
+     - routed, SS and FF clock balance (44 delay buffers), route repair
+     - -107.2 (return inputs)
+     - -
+     - +1.0 at FF
+     - 0
+     - 0
+     - 101,552
+     - grade_1ghz, top_clock_tree
+   * - eco-slice-32
+     - ``sb_slice``, ECO revision on slice-24
+     - f9f82aa, ``make eco-synth eco-slice``
+     - ECO from spares alone, routed, views
+     - -217.6
+     - -
+     - -2.7 at FF
+     - -
+     - 0
+     - 8,468
+     - grade_1ghz
 
 Run top-2 stopped in detailed placement and has no figures. The top's core
 area includes the slices.

@@ -5,3 +5,7 @@ name = "gyrfalcon_sb-1ghz"
 [vars]
 grade = ".1ghz"         # the modes read constraints/gyrfalcon_sb.1ghz.*.sdc
 slice_run = "sb_slice-1ghz" # the slice's run of the same grade and revision: levels, power
+
+# The workload runs the bench at the grade's period.
+[power]
+workload = "+test=workload +period_ns=1.0"

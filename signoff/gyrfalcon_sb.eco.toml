@@ -5,3 +5,7 @@ name = "gyrfalcon_sb-$rev"
 [vars]
 grade = ""              # the modes read constraints/gyrfalcon_sb.*.sdc
 slice_run = "sb_slice-eco" # the slice's run of the same grade and revision: levels, power
+
+# The workload runs the bench at the grade's period.
+[power]
+workload = "+test=workload"

@@ -4,3 +4,7 @@ include = ["signoff/gyrfalcon_sb.limits.toml", "signoff/gyrfalcon_sb.common.toml
 [vars]
 grade = ""              # the modes read constraints/gyrfalcon_sb.*.sdc
 slice_run = "sb_slice"  # the slice's run of the same grade and revision: levels, power
+
+# The workload runs the bench at the grade's period.
+[power]
+workload = "+test=workload"

@@ -4,3 +4,7 @@ name = "sb_slice-1ghz"
 # GRADE AND RUNS
 [vars]
 grade = ".1ghz"         # func reads constraints/sb_slice.1ghz.func.sdc
+
+# The workload runs the bench at the grade's period.
+[power]
+workload = "+test=workload +period_ns=1.0"

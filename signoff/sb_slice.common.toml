@@ -77,4 +77,3 @@ reason = "the chains are stitched after placement; scan_out is tied low in the R
 # POWER
 [power]
 mode = "func"
-workload = "+test=workload"

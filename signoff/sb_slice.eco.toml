@@ -4,3 +4,7 @@ name = "sb_slice-$rev"
 # GRADE AND RUNS
 [vars]
 grade = ""              # func reads constraints/sb_slice.func.sdc
+
+# The workload runs the bench at the grade's period.
+[power]
+workload = "+test=workload"

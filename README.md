@@ -29,25 +29,25 @@ are estimates, as the macros' Liberty view is typical only.
 | target | specification | 900 MHz (release 1.2) | 1 GHz (release 2.0) | run |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS in the recorded and release runs of both levels and revisions | open | slice-19, eco-slice-27, top-24, eco-top-6 |
-| clock, slice | 900 MHz or 1 GHz (1.0 ns) at SS | setup WNS base +10.1 ps, ECO +8.7 ps. Hold WNS base +6.6 ps, ECO +6.4 ps (sign-off `slack`). No threshold swap in the ECO | open | slice-19, eco-slice-27 |
-| clock, top | 900 MHz or 1 GHz at SS, clock crossings within 1.111 ns or 1.0 ns | setup WNS +36.6 ps, hold WNS +3.1 ps in both revisions (sign-off `slack`, the ECO top with the ECO slice's views) | open | top-24, eco-top-6 |
-| setup reserve, slice | about 25 ps on the paths that the known changes touch, 105 ps on the stage hold since 1.2 | base stage hold +114.8 ps, write-port selects at least +242.7 ps, `alloc_ready` +251.5 ps (own target). The stage hold's margin after the ECO 24.7 ps (`eco_spares.rpt`) | open | slice-19, eco-slice-27 |
+| clock, slice | 900 MHz or 1 GHz (1.0 ns) at SS | setup WNS base +10.1 ps, ECO +8.7 ps. Hold WNS base +6.6 ps, ECO +6.4 ps (sign-off `slack`). No threshold swap in the ECO | base slice-24 in sign-off timing: setup +0.0 ps at SS on `scan_in`, +4.9 ps inside (`warp_ready`), hold +1.9 ps at FF. ECO revision eco-slice-32 -217.6 ps (open) | slice-19, eco-slice-27, slice-24, eco-slice-32 |
+| clock, top | 900 MHz or 1 GHz at SS, clock crossings within 1.111 ns or 1.0 ns | setup WNS +36.6 ps, hold WNS +3.1 ps in both revisions (sign-off `slack`, the ECO top with the ECO slice's views) | open. Trial top-26 over release 1.2's slice views: -107.2 ps of setup on the return inputs after route repair, +1.0 ps of hold | top-24, eco-top-6, top-26 |
+| setup reserve, slice | about 25 ps on the paths that the known changes touch, 105 ps on the stage hold since 1.2 | base stage hold +114.8 ps, write-port selects at least +242.7 ps, `alloc_ready` +251.5 ps (own target). The stage hold's margin after the ECO 24.7 ps (`eco_spares.rpt`) | the stage hold as a required arrival (436 and 522 ps), 50 ps through the hold nets, 165 ps into `write_valid_reg`, 25 ps from it. The ECO closes on the placed slice (+1.4 ps, eco-slice-31), not on the routed one (open) | slice-19, eco-slice-27, eco-slice-31 |
 | spare fabric, slice | every cell within 20 um of a full group, 1% to 3% of cells | base 36 groups, 590 cells (2.29% of 25,760), worst 17.54 um. ECO 53 spares taken from 22 groups, and over the 14 untaken groups worst 49.38 um with 7,016 cells beyond 20 um (recorded) | open | own target, slice-19, eco-slice-27 |
 | spare fabric, top | spine cells within 30 um of a full group, port rows every 60 um, 1% to 4.5% of cells | 55 groups (35 full, 20 small), 660 cells (4.03% of 16,366). Spine worst 26.65 um, port rows worst 28.27 um, 3 channel cells unchecked. No spare taken in the ECO | open | own target, top-24 |
 | lookups per kcycle | at least 7,800 (base), recorded with no bound (ECO) | base 8,000, ECO 5,409 (the figure for the review of texture-burst traffic) | 8,000 and 5,409, same RTL and bench | sign-off `bench`, workload test |
 | returns per kcycle | at least 3,800 (base), recorded with no bound (ECO) | base 3,951, ECO 2,691 (the figure for the review of texture-burst traffic) | 3,951 and 2,691, same RTL and bench | sign-off `bench`, workload test |
 | return pins to `warp_ready` | at most 5 cycles | 4 in both revisions | 4, same RTL and bench | sign-off `bench` of each top |
 | intake pins to `warp_ready` | at most 7 cycles | 6 in both revisions | 6, same RTL and bench | sign-off `bench` of each top |
-| cells per slice | about 22,000 | 21,896 synthesized without buffers, 25,760 placed and routed (590 spares). In the ECO none added, removed, resized or moved | open | cell_count, slice-19, eco-slice-27 |
+| cells per slice | about 22,000 | 21,896 synthesized without buffers, 25,760 placed and routed (590 spares). In the ECO none added, removed, resized or moved | 27,189 placed and routed (slice-24) | cell_count, slice-19, eco-slice-27 |
 | cells at the top | about 12,000 | 10,990 synthesized without buffers (top-4), 16,366 placed and routed in both revisions | open | top-4, top-24 |
-| slice outline | 2:1 at 48%, at most 8,900 um2 | 132.30 x 67.23 um die (8,894.5 um2), 48.34% at the start of placement, before the fabric | the same die, same floorplan (utilization open) | slice-19, own check and sign-off `goals` |
+| slice outline | 2:1 at 48%, at most 8,900 um2 | 132.30 x 67.23 um die (8,894.5 um2), 48.34% at the start of placement, before the fabric | the same die, 48.34% at the start of placement (slice-24) | slice-19, own check and sign-off `goals` |
 | top outline | 3:1, channels at most 10 um, at most 103,200 um2 | 556.1 x 185.5 um die (103,150 um2), 8.1 um channels | the same die, same floorplan | top-17 and top-24, own floorplan check and sign-off `placement` |
 | M6 tracks kept free in the slice | a third | 350 of 1,050 in three full-width bands, no slice metal inside, both revisions | open | own check, slice-19, eco-slice-27 |
-| SLVT share | at most 25% | slice 1.47% (378 of 25,760 cells) in both revisions, top 0.99% (162 of 16,366) | open | own check, slice-19, eco-slice-27, top-24 |
+| SLVT share | at most 25% | slice 1.47% (378 of 25,760 cells) in both revisions, top 0.99% (162 of 16,366) | slice 2.32% (631 of 27,189 cells, slice-24); top open | own check, slice-19, eco-slice-27, top-24 |
 | static IR drop | 1% slice, 2% top, per rail, each macro at 2 mW (900 MHz) or 2.25 mW (1 GHz) | slice 0.48% VDD and 0.32% VSS in both revisions. Top base 0.62% and 0.89%, ECO 0.55% and 0.78% (fed at the parent's strap crossings) | open | slice-19, top-24, eco-slice-27, eco-top-6 |
 | coverage | 90% of lines and branches | base 100% and 100% at both levels, seven points excluded. ECO sign-off `coverage` passes at both levels | the same, same RTL and bench | sign-off, 197f431 and `eco/` |
 | bench mutants | 26 of 30, 14 of 20 | slice 29 of 30 and 20 of 20 in both revisions. Top 30 of 30, and 18 of 20 (base) or 19 of 20 (ECO) | the same, same RTL and bench | sign-off `mutants`, slice-19, eco-slice-27, top-24, eco-top-6 |
-| clock skew and balance | at most 56 ps at 900 MHz (own target, 5% of the period: 55.55 ps), 50 ps at 1 GHz | slice 46.2 ps at SS and 35.8 ps at FF (ECO 46.6 and 35.9 ps). Top 17.0 and 29.4 ps. Top against slice registers 43.8 ps at SS and 54.6 ps at FF (ECO 44.2 and 54.7 ps, top-22 56.4 ps at FF) | open | own check, slice-19, eco-slice-27, top-24, eco-top-6 |
+| clock skew and balance | at most 56 ps at 900 MHz (own target, 5% of the period: 55.55 ps), 50 ps at 1 GHz | slice 46.2 ps at SS and 35.8 ps at FF (ECO 46.6 and 35.9 ps). Top 17.0 and 29.4 ps. Top against slice registers 43.8 ps at SS and 54.6 ps at FF (ECO 44.2 and 54.7 ps, top-22 56.4 ps at FF) | slice registers 208.2 to 233.1 ps at SS after the leaf balance (slice-24, placement estimate). Top against slice registers 43.3 ps at SS and FF on trial top-26 (release 1.2's slice views). Open for the 1 GHz top | own check, slice-19, eco-slice-27, top-24, eco-top-6, slice-24, top-26 |
 | scan chains | flushed at both levels | every chain of both levels and revisions passed. Slice 900, 900, 900 and 898 flops, spare flops among them. Top 7,200, 7,200, 7,200 and 7,184 through the slices, 3,214 and 55 | open | own check, release 1.2's make |
 | four-state after reset | no unknown control output | pass in both revisions: 361 `core_clk` and 161 `hclk` cycles, 16 transfers | pass, same RTL and bench | own check, release 1.2's make |
 | flat timing | met across the hierarchy | met at SS and FF in both modes. Setup base +10.1 ps, ECO +8.7 ps. Hold base +2.8 ps, ECO +2.1 ps, and across the slice edge at least 43.9 ps (ECO 43.6 ps) | open | own check, top-24, eco-top-6 |
@@ -79,10 +79,16 @@ Release 2.0 (1 GHz) is in progress ([1 GHz grade](runs/grade_1ghz.rst)):
   placed base (it closes at +1.4 ps on the placed slice), and net finders
   that stop unless they match exactly one object
 - in: the top's clock balance reads SS and FF together (45.3 ps at FF on
-  top-24's route, 43.9 ps at FF on the 1 GHz trial top-26's)
-- open: the slice's route at 1 GHz (slice-24), the ECO revision on it, and
-  their sign-off runs; the top at 1 GHz with the new slice views, whose
-  return inputs missed hold on the trial (DR-30); the release build
+  top-24's route, 43.3 ps at SS and FF on the 1 GHz trial top-26's)
+- in: the slice routed at 1.0 ns (slice-24), whose sign-off run at 1 GHz
+  passed every timing, layout and deck check (setup +0.0 ps, hold +1.9 ps)
+  and failed power and IR, whose workload then ran at 1.111 ns (the
+  configurations now pass the grade's period), and record, which has no
+  1 GHz row yet
+- open: the ECO revision on the routed slice (-217.6 ps at SS, a clone's
+  wire detoured over 122 um), the top at 1 GHz over the new slice, whose
+  return inputs the trial missed (DR-30), the recorded and release runs of
+  all eight configurations, and the hand-off at 1 GHz
 
 ## Releases
 
