@@ -395,7 +395,8 @@ failed three:
 * ``power`` and ``ir``: the workload ran the bench at the first clock of the
   design file, 1.111 ns, against a mode signed off at 1.0 ns. Each
   configuration now gives its grade's period to the workload
-  (``+period_ns=1.0`` at 1 GHz).
+  (``+period_ns=1.0`` at 1 GHz), and ``--only power,ir`` on the same
+  products then passed both (29.79 mW).
 * ``record``: ``runs/signoff.csv`` has no row for ``sb_slice-1ghz`` until a
   recorded run.
 

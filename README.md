@@ -82,8 +82,8 @@ Release 2.0 (1 GHz) is in progress ([1 GHz grade](runs/grade_1ghz.rst)):
   top-24's route, 43.3 ps at SS and FF on the 1 GHz trial top-26's)
 - in: the slice routed at 1.0 ns (slice-24), whose sign-off run at 1 GHz
   passed every timing, layout and deck check (setup +0.0 ps, hold +1.9 ps)
-  and failed power and IR, whose workload then ran at 1.111 ns (the
-  configurations now pass the grade's period), and record, which has no
+  and failed power and IR, whose workload then ran at 1.111 ns (at the
+  grade's period since, they pass: 29.79 mW), and record, which has no
   1 GHz row yet
 - open: the ECO revision on the routed slice (-217.6 ps at SS, a clone's
   wire detoured over 122 um), the top at 1 GHz over the new slice, whose
