@@ -14,11 +14,13 @@ ci:
 
 # Every configuration of both grades is compared with the lock, with its
 # design check, since a run that judges nothing fails where the lock is absent.
+# The ECO configurations' design names the patched copy of the RTL.
 LOCK_CONFIGS := sb_slice.1ghz sb_slice.1ghz.eco sb_slice.eco gyrfalcon_sb.1ghz gyrfalcon_sb.1ghz.eco gyrfalcon_sb.eco
 
 ci-function:
 	signoff run signoff/sb_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/sb_slice.function
 	signoff run signoff/gyrfalcon_sb.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/gyrfalcon_sb.function
+	$(MAKE) eco-rtl
 	for config in $(LOCK_CONFIGS); do \
 	  signoff run signoff/$$config.toml --only lock,design --out $(CI_OUT)/$$config.lock || exit 1; \
 	done
