@@ -166,11 +166,14 @@ endif
 # slice-25 a clone's input on a 106 um net read 130 ps more once extracted,
 # which took the stage hold's reserve to -47.6 ps. The second pass starts from
 # the first one's routed database and its own extraction.
-ifeq ($(LEVEL),sb_slice)
+#
+# The top repairs twice too, and balances its clock again in between. In run
+# top-31 the first pass's hold buffers were routed beside the west half's
+# trunk, and the west blocks' pins came 14.4 to 16.5 ps later at SS on the
+# final extraction, the east ones 3.5 to 4.5 ps later, which the balance on the
+# router's extraction could not foresee. The second balance reads the repaired
+# route's extraction, and the second pass repairs what its swaps move.
 REPAIR_AGAIN := 1
-else
-REPAIR_AGAIN :=
-endif
 
 $(KEYS)/route_repair.key: $(KEYS)/route.key FORCE
 	$(call stage_key,$(CONSTRAINTS) flow/common.tcl flow/extract.tcl flow/route_repair.tcl flow/route_touched.tcl \
@@ -202,7 +205,14 @@ endif
 ifneq ($(REPAIR_AGAIN),)
 	$(call logged,5_3_extract_2,env EXTRACT_DB=$(BUILD_DIR)/5_3_route_repair.odb EXTRACT_SPEF=$(BUILD_DIR)/5_3_route_repair.spef \
 	  $(OPENROAD) flow/extract.tcl)
+ifneq ($(CLOCK_BALANCE),)
+	$(call logged,5_3_clock_balance_2,env BALANCE_DB=$(BUILD_DIR)/5_3_route_repair.odb BALANCE_SPEF=$(BUILD_DIR)/5_3_route_repair.spef \
+	  BALANCE_DB_OUT=$(BUILD_DIR)/5_3_balanced_2.odb BALANCE_SPEF_OUT=$(BUILD_DIR)/5_3_balanced_2.spef BALANCE_PASS=_2 \
+	  $(OPENROAD) $(CLOCK_BALANCE))
+	$(call route_repair_pass,$(BUILD_DIR)/5_3_balanced_2.odb,$(BUILD_DIR)/5_3_balanced_2.spef,_2)
+else
 	$(call route_repair_pass,$(BUILD_DIR)/5_3_route_repair.odb,$(BUILD_DIR)/5_3_route_repair.spef,_2)
+endif
 endif
 
 route-repair: $(BUILD_DIR)/5_3_route_repair.odb

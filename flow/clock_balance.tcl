@@ -133,7 +133,11 @@ proc vt_step {master direction} {
   return $twin
 }
 
-set report [open $reports/clock_balance.rpt w]
+# A second balance, on the repaired route's extraction, writes a report of its
+# own.
+set balance_pass [expr {[info exists ::env(BALANCE_PASS)] ? $::env(BALANCE_PASS) : ""}]
+set report_name $reports/clock_balance$balance_pass.rpt
+set report [open $report_name w]
 set original [dict create]
 proc swap {name master} {
   global original
@@ -246,6 +250,80 @@ foreach pin $slices {
     }
   }
 }
+
+# TRUNK HALVES
+# A block pin that its own chain can no longer bring in, because the chain is
+# already at its fastest threshold, and a whole half of the spine that comes
+# late, need the trunk. On top-31's route, route repair's hold buffers were
+# routed beside the west half's trunk, whose nets then read up to twice their
+# capacitance, and the west blocks' pins came 14.4 to 16.5 ps later at SS while
+# the east ones came 3.5 to 4.5 ps later. The trunk cells above some but not
+# all block pins are therefore stepped too, either way, one threshold step at
+# a time, while the sum of the pins' spreads at SS and at FF narrows by at
+# least 0.1 ps and the slew at the cell's loads stays within the limit. The
+# top's registers below those cells move with them, and the window below
+# places them afterwards.
+proc pin_cost {} {
+  global slices
+  set cost 0
+  foreach range [spreads $slices] {
+    lassign $range low high
+    set cost [expr {$cost + $high - $low}]
+  }
+  return $cost
+}
+proc load_slew {cell} {
+  set output [get_pins -of_objects [get_cells $cell] -filter "direction == output"]
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  if {[llength $loads] == 0} {
+    return 0
+  }
+  return [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
+}
+set on_paths [dict create]
+foreach pin $slices {
+  foreach cell [tree_path $pin] {
+    dict incr on_paths $cell
+  }
+}
+set trunk_cells {}
+dict for {cell count} $on_paths {
+  if {$count < [llength $slices]} {
+    lappend trunk_cells $cell
+  }
+}
+set trunk_cells [lsort $trunk_cells]
+set trunk_slew_max 50                      ;# ps at SS, as for the registers below
+set cost [pin_cost]
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set moved 0
+  foreach cell $trunk_cells {
+    foreach direction {1 -1} {
+      set master [master_of $cell]
+      set twin [vt_step $master $direction]
+      if {$twin eq ""} {
+        continue
+      }
+      set slew_before [load_slew $cell]
+      swap $cell $twin
+      set new_cost [pin_cost]
+      set slew [load_slew $cell]
+      if {$new_cost > $cost - 0.1 || ($slew > $trunk_slew_max && $slew > $slew_before)} {
+        swap $cell $master
+        continue
+      }
+      puts $report [format "trunk pass %d, %d block pins below %s: %s to %s, pin spreads at SS and FF %.1f -> %.1f ps" \
+        $pass [dict get $on_paths $cell] $cell $master $twin $cost $new_cost]
+      set cost $new_cost
+      incr moved
+      break
+    }
+  }
+  if {$moved == 0} {
+    break
+  }
+}
+
 set aligned [summary "block pins aligned"]
 
 # TOP REGISTERS
@@ -519,4 +597,4 @@ dict for {name master} $original {
 puts $report "$count clock cells swapped, [llength $delay_buffers] delay buffers put in front of taps"
 close $report
 write_db $::env(BALANCE_DB_OUT)
-puts "$count clock cells swapped, [llength $delay_buffers] delay buffers added, see $reports/clock_balance.rpt"
+puts "$count clock cells swapped, [llength $delay_buffers] delay buffers added, see $report_name"
