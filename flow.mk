@@ -175,23 +175,53 @@ endif
 # route's extraction, and the second pass repairs what its swaps move.
 REPAIR_AGAIN := 1
 
+# The top then mends the hold that the repair left, by a scripted ECO on the
+# repaired route's own extraction (flow/hold_eco.tcl). In top-32 the second
+# pass's hold repair tried a buffer on an input's net (net1912, from
+# alloc_warp[8]) and took it out again, which left the net without its wire
+# and timed on the wire load model: the repair read the slice_alloc_warp
+# register's hold as met, and sign-off read -1.5 ps at SS once the net was
+# routed and extracted. A third pass of the repair (top-33, stopped) did the
+# same again. The top's stages after route are defined here, so its repair
+# key reads this file.
+ifeq ($(LEVEL),gyrfalcon_sb)
+HOLD_ECO := flow/hold_eco.tcl
+REPAIR_KEY_FILES := flow.mk $(HOLD_ECO)
+else
+HOLD_ECO :=
+REPAIR_KEY_FILES :=
+endif
+
 $(KEYS)/route_repair.key: $(KEYS)/route.key FORCE
 	$(call stage_key,$(CONSTRAINTS) flow/common.tcl flow/extract.tcl flow/route_repair.tcl flow/route_touched.tcl \
-	  flow/route_again.tcl $(BALANCE_FILES) $(SETTINGS) $(LATE_SETTINGS))
+	  flow/route_again.tcl $(BALANCE_FILES) $(REPAIR_KEY_FILES) $(SETTINGS) $(LATE_SETTINGS))
 
 # A pass of the repair, from database $(1) and extraction $(2), with the log
 # suffix $(3). A stop on a pin without access point is routed again in a new
-# session, up to three times.
+# session, up to three times (route_again, with the log suffix $(1)).
+define route_again
+for attempt in 1 2 3; do \
+	  if [ $$status -ne 3 ] || ! grep -q '^ROUTE AGAIN' $$log; then break; fi; \
+	  grep '^ROUTE AGAIN' $$log; log=$(LOGS)/5_3_route_again$(1)_$$attempt.log; \
+	  $(OPENROAD) flow/route_again.tcl > $$log 2>&1; status=$$?; \
+	done; \
+	if [ $$status -ne 0 ]; then tail -30 $$log; exit 1; fi
+endef
+
 define route_repair_pass
 	@echo "5_3_route_repair$(3): env REPAIR_SOURCE=$(1) REPAIR_SPEF=$(2) REPAIR_PASS=$(3) $(OPENROAD) flow/route_repair.tcl"
 	@env REPAIR_SOURCE=$(1) REPAIR_SPEF=$(2) REPAIR_PASS=$(3) $(OPENROAD) flow/route_repair.tcl > $(LOGS)/5_3_route_repair$(3).log 2>&1; \
 	status=$$?; log=$(LOGS)/5_3_route_repair$(3).log; \
-	for attempt in 1 2 3; do \
-	  if [ $$status -ne 3 ] || ! grep -q '^ROUTE AGAIN' $$log; then break; fi; \
-	  grep '^ROUTE AGAIN' $$log; log=$(LOGS)/5_3_route_again$(3)_$$attempt.log; \
-	  $(OPENROAD) flow/route_again.tcl > $$log 2>&1; status=$$?; \
-	done; \
-	if [ $$status -ne 0 ]; then tail -30 $$log; exit 1; fi
+	$(call route_again,$(3))
+endef
+
+# The top's hold ECO on database $(1) and extraction $(2), with the same
+# retries.
+define hold_eco
+	@echo "5_3_hold_eco: env HOLD_ECO_SOURCE=$(1) HOLD_ECO_SPEF=$(2) $(OPENROAD) $(HOLD_ECO)"
+	@env HOLD_ECO_SOURCE=$(1) HOLD_ECO_SPEF=$(2) $(OPENROAD) $(HOLD_ECO) > $(LOGS)/5_3_hold_eco.log 2>&1; \
+	status=$$?; log=$(LOGS)/5_3_hold_eco.log; \
+	$(call route_again,_eco)
 endef
 
 $(BUILD_DIR)/5_3_route_repair.odb: $(KEYS)/route_repair.key | $(BUILD_DIR)/5_route.odb
@@ -213,6 +243,12 @@ ifneq ($(CLOCK_BALANCE),)
 else
 	$(call route_repair_pass,$(BUILD_DIR)/5_3_route_repair.odb,$(BUILD_DIR)/5_3_route_repair.spef,_2)
 endif
+endif
+ifneq ($(HOLD_ECO),)
+	cp $(BUILD_DIR)/5_3_route_repair.odb $(BUILD_DIR)/5_3_repaired.odb
+	$(call logged,5_3_extract_3,env EXTRACT_DB=$(BUILD_DIR)/5_3_repaired.odb EXTRACT_SPEF=$(BUILD_DIR)/5_3_repaired.spef \
+	  $(OPENROAD) flow/extract.tcl)
+	$(call hold_eco,$(BUILD_DIR)/5_3_repaired.odb,$(BUILD_DIR)/5_3_repaired.spef)
 endif
 
 route-repair: $(BUILD_DIR)/5_3_route_repair.odb
