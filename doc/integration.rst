@@ -433,9 +433,8 @@ What is estimated
   to fill, and its LEF is the kit's.
 * The top's abstract and timing models have not been read by a parent.
 * Both levels of both revisions end in SIGNOFF PASS in the recorded and
-  release runs of release 1.2's build (README). The tops' clock balance at
-  FF, an own target, misses by 0.9 ps and stands pending: a top register
-  and a slice register may lie 56.4 ps apart at FF (56.5 ps in the ECO
-  revision), against 55.55 ps. The M4 pads of the slice's register-file landings are
+  release runs of release 1.2's build (README), and every own check passed
+  there: a top register and a slice register lie at most 54.6 ps apart at
+  FF (54.7 ps in the ECO revision), against 55.55 ps. The M4 pads of the slice's register-file landings are
   legal without the register file's pin metal, so the top's ``drc`` no
   longer depends on how the macro is drawn.

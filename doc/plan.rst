@@ -303,7 +303,8 @@ The 1 GHz grade
 ---------------
 
 From release 2.0 the same products are closed at 1.0 ns at SS as well as at
-1.111 ns, and the main line builds at 1.0 ns. The function, the pins and
+1.111 ns. The main line builds at 1.111 ns, and ``GRADE=.1ghz`` builds at
+1.0 ns. The function, the pins and
 their cycles, the outline and the floorplan stay as they are. The port
 budgets are absolute, because they come from the wires across the
 multiprocessor, and so are the AHB-Lite clock (400 MHz), the shift clock

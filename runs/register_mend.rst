@@ -161,3 +161,108 @@ latest slice registers read 14.4 ps later, and the latest top registers
 15.2 ps later, once route repair had run and the final database was
 extracted. Not attempted: the balance again on the repaired route's
 extraction.
+
+The clock balance after route repair (top-32 to top-34)
+-------------------------------------------------------
+
+The cause of top-31's miss was read from the balanced and the final
+extractions: the eight slice pins read 341.3 to 351.3 ps at SS after the
+balance, and 345.8 to 365.7 ps on the final database. The four west slices
+(columns 0 and 1, below ``clktrunk_h0_*``) came 14.4 to 16.5 ps later, the
+east ones 3.5 to 4.5 ps later. The west trunk nets ``clktrunk_h0_3`` and
+``clktrunk_h0_4`` read 3.1 and 4.8 fF on the router's extraction and 6.3
+and 7.7 fF on the final one: route repair's hold buffers ``hold4328`` to
+``hold4333`` had been routed beside them. No trunk net was routed again.
+
+Fixes (4726385):
+
+- The balance also steps the trunk cells that lie above some but not all
+  slice pins, either way, while the sum of the pins' spreads at SS and FF
+  narrows by at least 0.1 ps. The slices' own delay chains were at their
+  fastest threshold already, so the old step could not bring slice 5 in.
+- The top repairs in two passes, as the slice does, and balances its clock
+  again between them, on the repaired route's extraction.
+
+Top-32 (4726385, from the route stage of top-31) balanced to 40.7 ps at SS
+on the router's extraction. After the first repair pass the pairs read
+51.7 ps at SS. The second balance stepped four trunk cells and brought
+them to 42.7 ps, and the final database read 42.7 ps at SS and 43.7 ps at
+FF (own targets 17 of 17; eco-top-8 on it 42.1 and 43.3 ps, 17 of 17).
+Flat timing met at SS and FF in both modes (hold +5.2 ps), and the scan
+flush of its top passed. Its recorded sign-off run failed ``slack``: hold
+-1.5 ps at SS, in ``func`` and ``shift``, from ``alloc_warp[8]`` to
+``gen_slice[2].u_steer.slice_alloc_warp[2]_reg/D``, the only miss of 36
+items. The run was stopped before ``mutants`` and ``drc`` ended, and so was
+eco-top-8's.
+
+The second repair pass had seen that endpoint at -11 ps against its 5 ps
+margin and reported it mended with no buffer on its path. The net
+``net1912`` from the input buffer had lost its wire in the pass (the pass
+lists it as "no wires"): a buffer tried there was taken out again, and the
+net was then timed without its extracted wire. A third repair pass
+(top-33, stopped) did the same on the same net.
+
+Fix (39d8b0c): the top ends its route repair with a hold ECO on the
+repaired route's own extraction (``flow/hold_eco.tcl``). It puts an
+``HB1xp67`` in front of each endpoint under the 5 ps margin at SS or FF,
+places only the new cells and routes only the changed nets. It stops if
+more than 20 endpoints miss, or if an endpoint has less than 50 ps of
+setup. In top-34 it found one endpoint (-0.3 ps at SS in the flow's
+timing, the one above) and added ``hold_eco_04355``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-34
+     - eco-top-9 (trial)
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF FAIL, on ``levels`` alone
+   * - setup WNS at SS
+     - +75.1 ps
+     - +75.1 ps
+   * - hold WNS at FF
+     - +5.2 ps (``gen_slice[4].u_steer.slice_intake_src[2]_reg`` to the
+       scan input of ``u_counters.gen_slice[5].gen_count[0].value_q[13]_reg``)
+     - +5.2 ps, the same path
+   * - placed cells
+     - 16,513
+     - 16,513
+   * - power
+     - 220.6 mW
+     - 6.2 mW, the slices left out as ``levels`` failed
+   * - IR drop
+     - 0.63% VDD, 0.91% VSS
+     - not comparable (the slices' power left out)
+   * - top against slice registers
+     - 42.5 ps at SS, 43.6 ps at FF
+     - 41.8 ps at SS, 43.2 ps at FF
+   * - top registers
+     - 518.4 to 535.6 ps at SS (17.2 ps), 299.2 to 323.3 ps at FF
+     - the same
+
+Top-34 was built by ``make final views`` at 39d8b0c, from top-31's route;
+slice-26 is unchanged. The ECO top was built by ``make eco-top THREADS=6``.
+Every stage key carries the thread count, so that command built the ECO
+slice again at 6 threads (eco-slice-35, own targets 16 of 16) in place of
+eco-slice-34, and eco-top-9 around it. Eco-top-9's own checks passed
+(targets 17 of 17, flat timing at SS and FF in both modes with hold
++5.2 ps and at least 30.2 ps across the slice edge, scan flush). Its
+sign-off run passed every check but ``levels``: no run of
+``sb_slice-eco`` has judged eco-slice-35's GDS, so the top's ``power`` left
+the slices out and the run is a trial (console
+``runs/signoff_39d8b0c_trial_gyrfalcon_sb-eco.txt``; its figures were taken
+back out of ``runs/signoff.csv``, which keeps eco-top-7's for the ECO top).
+``make eco-top`` at the default 8 threads then started to build eco-slice-34
+again and the ECO top around it (eco-top-10). The ECO top on top-34 has no
+recorded or release run.
+
+The console of top-34's recorded run is
+``runs/signoff_39d8b0c_gyrfalcon_sb.txt``, and its release run
+(``--release``) passed too (``runs/signoff_39d8b0c_release_gyrfalcon_sb.txt``).
+The release runs of sb_slice and sb_slice-eco, on slice-26 and
+eco-slice-34, ran at 4726385 and passed
+(``runs/signoff_4726385_release_*.txt``). The top's hold at FF moved from
+a spare flop's scan input (+0.5 ps in top-31) to another scan input,
++5.2 ps.

@@ -1089,6 +1089,83 @@ after the last pass.
      - 0
      - 101,552
      - register_mend
+   * - top-32
+     - ``gyrfalcon_sb`` at 1.111 ns, balanced again after the first repair pass
+     - 4726385, 8 threads, from top-31's route
+     - final, views; sign-off run stopped after ``slack`` failed (hold -1.5 ps at SS on an input)
+     - -
+     - 0
+     - -1.5 at SS (sign-off)
+     - 0
+     - 0
+     - 101,552
+     - register_mend
+   * - eco-top-8
+     - ``gyrfalcon_sb``, ECO revision: top-32 around eco-slice-34
+     - 4726385, ``make eco-top``
+     - views; own targets 17 of 17; sign-off run stopped (the same hold miss)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 101,552
+     - register_mend
+   * - top-33
+     - ``gyrfalcon_sb``, a third repair pass
+     - 4726385 and a third pass, 8 threads
+     - stopped in the third pass, which left the same net unmended
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 101,552
+     - register_mend
+   * - top-34
+     - ``gyrfalcon_sb`` at 1.111 ns, two repair passes, second balance and hold ECO
+     - 39d8b0c, 8 threads, from top-31's route
+     - final, views; recorded sign-off run SIGNOFF PASS
+     - +75.1 (sign-off)
+     - 0
+     - +5.2 at FF (sign-off)
+     - 0
+     - 0
+     - 101,552
+     - register_mend
+   * - eco-slice-35
+     - ``sb_slice``, ECO revision on slice-26, built again at 6 threads
+     - 39d8b0c, ``make eco-top THREADS=6``
+     - ECO from spares alone, routed, views; own targets 16 of 16; no sign-off run of its own
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 8,468
+     - register_mend
+   * - eco-top-9
+     - ``gyrfalcon_sb``, ECO revision: top-34 around eco-slice-35
+     - 39d8b0c, ``make eco-top THREADS=6``
+     - views; own targets 17 of 17; trial sign-off run SIGNOFF FAIL on ``levels`` alone
+     - +75.1 (sign-off)
+     - 0
+     - +5.2 at FF (sign-off)
+     - 0
+     - 0
+     - 101,552
+     - register_mend
+   * - eco-top-10
+     - ``gyrfalcon_sb``, ECO revision: top-34 around eco-slice-34 rebuilt at 8 threads
+     - 39d8b0c, ``make eco-top``
+     - started; no figures recorded
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 101,552
+     - register_mend
 
 Run top-2 stopped in detailed placement and has no figures. The top's core
 area includes the slices.

@@ -2,19 +2,19 @@ name,figure,value
 gyrfalcon_sb,bench_cycles,2892
 gyrfalcon_sb,bench_lookups_per_kcycle,8000
 gyrfalcon_sb,bench_returns_per_kcycle,3951
-gyrfalcon_sb,cell_area_um2,2513.78
+gyrfalcon_sb,cell_area_um2,2514.04
 gyrfalcon_sb,core_area_um2,101552
 gyrfalcon_sb,die_area_um2,103150
 gyrfalcon_sb,excepted_endpoints,5494
 gyrfalcon_sb,exceptions,8
-gyrfalcon_sb,hold_slack_ns,0.00053
+gyrfalcon_sb,hold_slack_ns,0.005224
 gyrfalcon_sb,max_delays_ns,1.111
 gyrfalcon_sb,period_ns,1.111
-gyrfalcon_sb,power_mw,220.579
-gyrfalcon_sb,setup_slack_ns,0.078424
+gyrfalcon_sb,power_mw,220.585
+gyrfalcon_sb,setup_slack_ns,0.075071
 gyrfalcon_sb,synth_cells,23016
 gyrfalcon_sb,timed_endpoints,14823
-gyrfalcon_sb,wire_length_um,199059
+gyrfalcon_sb,wire_length_um,199061
 gyrfalcon_sb-eco,bench_cycles,2890
 gyrfalcon_sb-eco,bench_lookups_per_kcycle,5409
 gyrfalcon_sb-eco,bench_returns_per_kcycle,2691
