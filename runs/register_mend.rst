@@ -255,8 +255,11 @@ the slices out and the run is a trial (console
 ``runs/signoff_39d8b0c_trial_gyrfalcon_sb-eco.txt``; its figures were taken
 back out of ``runs/signoff.csv``, which keeps eco-top-7's for the ECO top).
 ``make eco-top`` at the default 8 threads then started to build eco-slice-34
-again and the ECO top around it (eco-top-10). The ECO top on top-34 has no
-recorded or release run.
+again and the ECO top around it (eco-top-10). Its ECO slice's final
+database has the same SHA-256 as the one that eco-slice-34's sign-off run
+judged, but its GDS stream does not, so ``levels`` needs a new run of
+``sb_slice-eco`` first. The ECO top on top-34 has no recorded or release
+run.
 
 The console of top-34's recorded run is
 ``runs/signoff_39d8b0c_gyrfalcon_sb.txt``, and its release run

@@ -1158,7 +1158,7 @@ after the last pass.
    * - eco-top-10
      - ``gyrfalcon_sb``, ECO revision: top-34 around eco-slice-34 rebuilt at 8 threads
      - 39d8b0c, ``make eco-top``
-     - started; no figures recorded
+     - views; the ECO slice's final database is byte for byte eco-slice-34's, its GDS stream is not; no sign-off run
      - -
      - -
      - -
