@@ -9,10 +9,10 @@ in the interface note.
 
 Figures name the run whose final database they come from (table of runs),
 read by the hand-off scripts or taken from the sign-off reports of the same
-run. Every figure is that of release 1.2, whose four runs (slice-19, top-24,
-eco-slice-27 and eco-top-6) one ``make signoff`` built from a fresh clone,
-unless a figure names another run. The hand-off figures come from a
-``make handoff`` on that build.
+run. Every figure is that of the main line's build at 900 MHz, whose four
+runs are slice-26, top-34, eco-slice-36 and eco-top-10, unless a figure names
+another run. The hand-off figures come from a ``make handoff`` at 37ba607 on
+that build. Release 1.2's figures are in the release notes.
 
 Hand-off views
 --------------
@@ -73,7 +73,7 @@ insertion delays are those of the base.
 Pins
 ----
 
-The top's signal pins are 32 nm wide and 256 nm deep (top-15 abstract; the same in top-24).
+The top's signal pins are 32 nm wide and 256 nm deep (top-34 abstract, the same since top-15).
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +111,7 @@ The top's signal pins are 32 nm wide and 256 nm deep (top-15 abstract; the same 
      - 205 straps each
      - 2.7 um pitch, full height
 
-The slice (slice-11 abstract, the same in slice-19, 132.300 x 67.230 um) has its 121 signal pins on
+The slice (slice-26 abstract, the same since slice-11, 132.300 x 67.230 um) has its 121 signal pins on
 M5 along its south edge, from x 9.41 to 123.17 um, with ``core_clk`` at the
 centre (x 66.144 um). Its supply pins are M6 straps, 20 of ``VDD`` and 19 of
 ``VSS``, outside the free M6 bands.
@@ -138,11 +138,11 @@ Clocks
 The port budgets count from the mean clock arrival at the top's own
 registers. The parent's registers that exchange data with the block must
 therefore see each edge when the block's clock pin sees it plus this
-insertion delay. The table gives it for ``func`` mode (top-24, with the SPEF
+insertion delay. The table gives it for ``func`` mode (top-34, with the SPEF
 and the SDC's driving cell on the clock port, by the mean arrival that the
 SDC itself uses, as the hand-off SDC's first lines give it). The top's
-registers lie within 17.0 ps of each other at SS and 29.4 ps at FF (own
-clock targets, top-24).
+registers lie within 17.2 ps of each other at SS and 24.1 ps at FF (own
+clock targets, top-34).
 
 .. list-table::
    :header-rows: 1
@@ -153,31 +153,31 @@ clock targets, top-24).
      - clock tree path in the timing model (ps)
    * - ``core_clk``
      - SS
-     - 534.2
-     - 480.0 to 554.8
+     - 527.9
+     - 477.5 to 549.1
    * - ``core_clk``
      - TT
-     - 391.4
-     - 359.1 to 422.2
+     - 390.2
+     - 358.8 to 414.9
    * - ``core_clk``
      - FF
-     - 310.4
-     - 288.3 to 348.1
+     - 311.9
+     - 289.1 to 338.5
    * - ``hclk``
      - SS
-     - 71.5
-     - 68.1 to 74.6
+     - 131.6
+     - 127.7 to 137.5
    * - ``hclk``
      - TT
-     - 52.1
-     - 49.5 to 54.6
+     - 96.2
+     - 93.0 to 100.8
    * - ``hclk``
      - FF
-     - 41.4
-     - 39.3 to 43.6
+     - 77.2
+     - 74.4 to 81.0
 
-The clock tree paths are the rise paths of the timing views of release 1.2
-(top-24; eco-top-6's differ by at most 0.2 ps). They run from the earliest to the latest register,
+The clock tree paths are the rise paths of the timing views of top-34
+(eco-top-10's are up to 1.0 ps earlier, as its slice views differ). They run from the earliest to the latest register,
 where a slice's registers count at the slice's clock pin plus the min or max
 clock tree path of the slice's own view at the same corner, timed without
 derates as the rest of the model. Release 1.1's views gave ``core_clk`` only
@@ -188,9 +188,9 @@ the arrival at the chosen sink, which for a slice stops at its clock pin:
 maximum, and the midpoint of the rise paths within the skew target (5% of
 the period) of the mean arrival. Note that the mean arrival counts the
 top's own registers alone, so the midpoint may lie below it by the slices'
-early registers (16.8 ps at SS in top-24's view). In ``shift`` mode the mean of ``core_clk``
-is 533.1 ps at SS, 389.7 ps at TT and 307.8 ps at FF, up to 2.6 ps earlier
-than in ``func``, and that of ``hclk`` is the same.
+early registers (14.6 ps at SS in top-34's view). In ``shift`` mode the mean of ``core_clk``
+is 528.1 ps at SS, 388.5 ps at TT and 308.7 ps at FF, from 0.2 ps later to
+3.2 ps earlier than in ``func``, and that of ``hclk`` is the same.
 
 Port timing
 -----------
@@ -241,17 +241,16 @@ corner because the arrival differs. Its delays count from the clock's edge at
 the port. An input's ``-max`` delay is its budget plus the late arrival at a
 reference register near the mean, and its ``-min`` delay is the early
 arrival. An output's delays are its budget less the same arrivals. In
-``func`` at SS, for example, the intake inputs read 971.4 ps (-max, 400 plus
-571.4) and 496.9 ps (-min), and ``intake_ready`` reads -71.4 ps and
--496.9 ps (top-24). Each file names its reference registers and arrivals in its first
+``func`` at SS, for example, the intake inputs read 965.0 ps (-max, 400 plus
+565.0) and 490.8 ps (-min), and ``intake_ready`` reads -65.0 ps and
+-490.8 ps (top-34). Each file names its reference registers and arrivals in its first
 lines.
 
 ``make handoff`` reads every hand-off SDC back on the routed database and
 checks that each port's setup and hold slack, at both edges, is within
 0.01 ps of the original's, and that every other constraint reads back the
-same. It passed on all 24 files of both levels and both revisions (slice-19,
-top-24, eco-slice-27 and eco-top-6, in a ``make handoff`` on the release
-build), as did the model check on all 18 clock entries of the 12 models, and ``make handoff-selftest`` shows it failing on budgets left bare.
+same. It passed on all 24 files of both levels and both revisions (slice-26,
+top-34, eco-slice-36 and eco-top-10, in a ``make handoff`` at 37ba607), as did the model check on all 18 clock entries of the 12 models, and ``make handoff-selftest`` shows it failing on budgets left bare.
 
 Power feed
 ----------
@@ -319,29 +318,29 @@ straps and above is the parent's own.
      - run
    * - slice
      - 1%
-     - 0.48%
+     - 0.47%
      - 0.32%
-     - slice-19
+     - slice-26
    * - slice, ECO revision
      - 1%
-     - 0.48%
-     - 0.32%
-     - eco-slice-27
+     - 0.36%
+     - 0.31%
+     - eco-slice-36
    * - top, slices included
      - 2%
-     - 0.62%
-     - 0.89%
-     - top-24
+     - 0.63%
+     - 0.91%
+     - top-34
    * - top, ECO revision
      - 2%
-     - 0.55%
-     - 0.78%
-     - eco-top-6
+     - 0.56%
+     - 0.80%
+     - eco-top-10
 
-The top draws 217.7 mW at TT on the workload, 211.8 mW of it in the eight
-slices (sign-off ``power``, top-24, which counts each slice at the 26.47 mW
-of its own run). The ECO revision draws 191.7 mW, 185.6 mW in the slices
-(eco-top-6, 23.20 mW each), because the workload runs fewer lookups through
+The top draws 220.6 mW at TT on the workload, 214.5 mW of it in the eight
+slices (sign-off ``power``, top-34, which counts each slice at the 26.82 mW
+of its own run). The ECO revision draws 194.6 mW, 188.4 mW in the slices
+(eco-top-10, 23.55 mW each), because the workload runs fewer lookups through
 it (5,409 against 8,000 per kcycle).
 
 Metal over the block
@@ -354,7 +353,7 @@ route over the block on M8 and M9 only.
 
 Inside the top, each slice keeps three horizontal M6 bands free of its own
 metal. They lie at these distances from the slice's port edge, which faces
-the spine in both rows (slice-11 abstract), and hold 350 of the slice's 1,050
+the spine in both rows (slice-26 abstract, the same since slice-11), and hold 350 of the slice's 1,050
 M6 tracks.
 
 .. list-table::
@@ -371,10 +370,10 @@ M6 tracks.
 
 Only the top's signal wires on M6 may cross a slice, and only inside these
 bands. The top's M6 straps stay in the spine and over the edge rows, and M7
-over the slices carries the scheduler wires and the top's straps. In top-24
-no top shape lies outside the bands, and in slice-19 no slice shape lies
+over the slices carries the scheduler wires and the top's straps. In top-34
+no top shape lies outside the bands, and in slice-26 no slice shape lies
 inside them (own checks, ``make targets``). The ECO revision passes the same
-checks in eco-top-6 and eco-slice-27 (``make eco-targets``).
+checks in eco-top-10 and eco-slice-36 (``make eco-targets``).
 
 Resets
 ------
@@ -432,9 +431,9 @@ What is estimated
   ``fakeregfile_64x64`` at each of its 32 places, for the macro's own layout
   to fill, and its LEF is the kit's.
 * The top's abstract and timing models have not been read by a parent.
-* Both levels of both revisions end in SIGNOFF PASS in the recorded and
-  release runs of release 1.2's build (README), and every own check passed
-  there: a top register and a slice register lie at most 54.6 ps apart at
-  FF (54.7 ps in the ECO revision), against 55.55 ps. The M4 pads of the slice's register-file landings are
+* Both levels of both revisions end in SIGNOFF PASS in their recorded and
+  release runs (README), and every own check passed: a top register and a
+  slice register lie at most 42.5 ps apart at SS and 43.6 ps at FF in
+  top-34 (41.8 and 43.2 ps in eco-top-10), against 55.55 ps. The M4 pads of the slice's register-file landings are
   legal without the register file's pin metal, so the top's ``drc`` no
   longer depends on how the macro is drawn.

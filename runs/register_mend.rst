@@ -216,31 +216,44 @@ timing, the one above) and added ``hold_eco_04355``.
    * - figure
      - top-34
      - eco-top-9 (trial)
+     - eco-top-10
    * - verdict
      - SIGNOFF PASS
      - SIGNOFF FAIL, on ``levels`` alone
+     - SIGNOFF PASS
    * - setup WNS at SS
+     - +75.1 ps
      - +75.1 ps
      - +75.1 ps
    * - hold WNS at FF
      - +5.2 ps (``gen_slice[4].u_steer.slice_intake_src[2]_reg`` to the
        scan input of ``u_counters.gen_slice[5].gen_count[0].value_q[13]_reg``)
      - +5.2 ps, the same path
+     - +5.2 ps
    * - placed cells
+     - 16,513
      - 16,513
      - 16,513
    * - power
      - 220.6 mW
      - 6.2 mW, the slices left out as ``levels`` failed
+     - 194.6 mW (each slice at the 23.55 mW of eco-slice-36's run)
    * - IR drop
      - 0.63% VDD, 0.91% VSS
      - not comparable (the slices' power left out)
+     - 0.56% VDD, 0.80% VSS
    * - top against slice registers
      - 42.5 ps at SS, 43.6 ps at FF
+     - 41.8 ps at SS, 43.2 ps at FF
      - 41.8 ps at SS, 43.2 ps at FF
    * - top registers
      - 518.4 to 535.6 ps at SS (17.2 ps), 299.2 to 323.3 ps at FF
      - the same
+     - the same
+   * - control mutants
+     - 18 of 20
+     - 19 of 20
+     - 19 of 20
 
 Top-34 was built by ``make final views`` at 39d8b0c, from top-31's route;
 slice-26 is unchanged. The ECO top was built by ``make eco-top THREADS=6``.
@@ -254,12 +267,22 @@ sign-off run passed every check but ``levels``: no run of
 the slices out and the run is a trial (console
 ``runs/signoff_39d8b0c_trial_gyrfalcon_sb-eco.txt``; its figures were taken
 back out of ``runs/signoff.csv``, which keeps eco-top-7's for the ECO top).
-``make eco-top`` at the default 8 threads then started to build eco-slice-34
-again and the ECO top around it (eco-top-10). Its ECO slice's final
+``make eco-top`` at the default 8 threads then built the ECO slice again
+(eco-slice-36) and the ECO top around it (eco-top-10). Eco-slice-36's final
 database has the same SHA-256 as the one that eco-slice-34's sign-off run
-judged, but its GDS stream does not, so ``levels`` needs a new run of
-``sb_slice-eco`` first. The ECO top on top-34 has no recorded or release
-run.
+judged, but its GDS stream does not, so ``levels`` needed a new run of
+``sb_slice-eco`` first. At 37ba607, with no build input changed, the
+recorded run of ``sb_slice-eco`` on eco-slice-36 passed with eco-slice-34's
+figures (``runs/signoff_37ba607_sb_slice-eco.txt``; ``runs/signoff.csv``
+unchanged for it), and so did its release run. The recorded run of
+``gyrfalcon_sb-eco`` on eco-top-10 then passed 30 checks, ``levels``
+among them (``runs/signoff_37ba607_gyrfalcon_sb-eco.txt``), as did its
+release run (``runs/signoff_37ba607_release_gyrfalcon_sb-eco.txt``).
+Eco-top-10's own checks passed: targets 17 of 17, eco-slice-36's 16 of 16,
+flat timing at SS and FF in both modes (hold +5.2 ps, at least 30.2 ps
+across the slice edge), the scan flush of both levels and four-state. A
+``make handoff`` on that build passed every SDC and timing model check of
+both revisions, and the integration notes now give its figures.
 
 The console of top-34's recorded run is
 ``runs/signoff_39d8b0c_gyrfalcon_sb.txt``, and its release run

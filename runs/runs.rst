@@ -1155,15 +1155,26 @@ after the last pass.
      - 0
      - 101,552
      - register_mend
-   * - eco-top-10
-     - ``gyrfalcon_sb``, ECO revision: top-34 around eco-slice-34 rebuilt at 8 threads
+   * - eco-slice-36
+     - ``sb_slice``, ECO revision on slice-26, eco-slice-34 built again at 8 threads
      - 39d8b0c, ``make eco-top``
-     - views; the ECO slice's final database is byte for byte eco-slice-34's, its GDS stream is not; no sign-off run
+     - ECO from spares alone, routed, views; final database byte for byte eco-slice-34's, GDS stream not; recorded and release sign-off runs SIGNOFF PASS (at 37ba607)
+     - +5.9 (sign-off)
+     - 0
+     - +5.7 at FF (sign-off)
      - -
-     - -
-     - -
-     - -
-     - -
+     - 0
+     - 8,468
+     - register_mend
+   * - eco-top-10
+     - ``gyrfalcon_sb``, ECO revision: top-34 around eco-slice-36
+     - 39d8b0c, ``make eco-top``
+     - views; recorded and release sign-off runs SIGNOFF PASS (at 37ba607)
+     - +75.1 (sign-off)
+     - 0
+     - +5.2 at FF (sign-off)
+     - 0
+     - 0
      - 101,552
      - register_mend
 

@@ -18,19 +18,19 @@ gyrfalcon_sb,wire_length_um,199061
 gyrfalcon_sb-eco,bench_cycles,2890
 gyrfalcon_sb-eco,bench_lookups_per_kcycle,5409
 gyrfalcon_sb-eco,bench_returns_per_kcycle,2691
-gyrfalcon_sb-eco,cell_area_um2,2513.78
+gyrfalcon_sb-eco,cell_area_um2,2514.04
 gyrfalcon_sb-eco,core_area_um2,101552
 gyrfalcon_sb-eco,die_area_um2,103150
 gyrfalcon_sb-eco,excepted_endpoints,5494
 gyrfalcon_sb-eco,exceptions,8
-gyrfalcon_sb-eco,hold_slack_ns,0.00053
+gyrfalcon_sb-eco,hold_slack_ns,0.005224
 gyrfalcon_sb-eco,max_delays_ns,1.111
 gyrfalcon_sb-eco,period_ns,1.111
-gyrfalcon_sb-eco,power_mw,194.573
-gyrfalcon_sb-eco,setup_slack_ns,0.078424
+gyrfalcon_sb-eco,power_mw,194.584
+gyrfalcon_sb-eco,setup_slack_ns,0.075071
 gyrfalcon_sb-eco,synth_cells,23016
 gyrfalcon_sb-eco,timed_endpoints,14823
-gyrfalcon_sb-eco,wire_length_um,199059
+gyrfalcon_sb-eco,wire_length_um,199061
 sb_slice,bench_cycles,2892
 sb_slice,bench_lookups_per_kcycle,8000
 sb_slice,bench_returns_per_kcycle,3951

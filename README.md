@@ -21,7 +21,7 @@ wires cross the south row on M7.
 ## Targets and results
 
 The 900 MHz figures are from the main line's recorded runs (slice-26,
-eco-slice-34, top-34) and the ECO top's trial run eco-top-9 and its own checks, unless the run column
+eco-slice-36, top-34, eco-top-10) and its own checks, unless the run column
 names another run. Release 1.2's figures are in the
 [release notes](doc/release_notes.rst). Both grades are timed at SS
 (setup) and FF (hold) with 5% OCV and 35 ps and 8 ps of uncertainty, and keep
@@ -31,31 +31,31 @@ are estimates, as the macros' Liberty view is typical only.
 
 | target | specification | 900 MHz (main line) | 1 GHz (release 2.0) | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS in the recorded runs of `sb_slice`, `sb_slice-eco` and `gyrfalcon_sb`, and in their release runs (`--release`). The ECO top on top-34 is not signed off: its trial run eco-top-9 passed every check but `levels`, because its ECO slice was built again at 6 threads (below) | open | slice-26, eco-slice-34, top-34, eco-top-9 |
-| clock, slice | 900 MHz or 1 GHz (1.0 ns) at SS | setup WNS base +5.5 ps, ECO +5.9 ps. Hold WNS base +5.8 ps, ECO +5.7 ps (sign-off `slack`). No threshold swap in the ECO | base slice-24 in sign-off timing: setup +0.0 ps at SS on `scan_in`, +4.9 ps inside (`warp_ready`), hold +1.9 ps at FF. ECO revision eco-slice-32 -217.6 ps (open) | slice-26, eco-slice-34, slice-24, eco-slice-32 |
-| clock, top | 900 MHz or 1 GHz at SS, clock crossings within 1.111 ns or 1.0 ns | setup WNS base +75.1 ps, ECO +75.1 ps (trial). Hold WNS +5.2 ps in the base (a scan input in the counters, at FF), ECO +5.2 ps (trial) (sign-off `slack`, the ECO top with the ECO slice's views) | open. Trial top-26 over release 1.2's slice views: -107.2 ps of setup on the return inputs after route repair, +1.0 ps of hold | top-34, eco-top-9, top-26 |
-| setup reserve, slice | about 25 ps on the paths that the known changes touch, 105 ps on the stage hold since 1.2 | stage hold +8.8 ps at its required arrival (436 and 522 ps), +69.5 ps through the hold nets, write-port selects at least +264.5 ps, `alloc_ready` +104.9 ps, `write_valid` +67.5 ps, its next state +315.5 ps (own target). The ECO closes at +5.9 ps | the stage hold as a required arrival (436 and 522 ps), 50 ps through the hold nets, 165 ps into `write_valid_reg`, 25 ps from it. The ECO closes on the placed slice (+1.4 ps, eco-slice-31), not on the routed one (open) | slice-26, eco-slice-34, eco-slice-31 |
-| spare fabric, slice | every cell within 20 um of a full group, 1% to 3% of cells | base 38 groups, 626 cells (2.39% of 26,142), worst 17.54 um. ECO 58 spares taken | open | own target, slice-26, eco-slice-34 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS in the recorded runs of `sb_slice`, `sb_slice-eco`, `gyrfalcon_sb` and `gyrfalcon_sb-eco`, and in their release runs (`--release`) | open | slice-26, eco-slice-36, top-34, eco-top-10 |
+| clock, slice | 900 MHz or 1 GHz (1.0 ns) at SS | setup WNS base +5.5 ps, ECO +5.9 ps. Hold WNS base +5.8 ps, ECO +5.7 ps (sign-off `slack`). No threshold swap in the ECO | base slice-24 in sign-off timing: setup +0.0 ps at SS on `scan_in`, +4.9 ps inside (`warp_ready`), hold +1.9 ps at FF. ECO revision eco-slice-32 -217.6 ps (open) | slice-26, eco-slice-36, slice-24, eco-slice-32 |
+| clock, top | 900 MHz or 1 GHz at SS, clock crossings within 1.111 ns or 1.0 ns | setup WNS base +75.1 ps, ECO +75.1 ps. Hold WNS +5.2 ps in both revisions (a scan input in the counters, at FF) (sign-off `slack`, the ECO top with the ECO slice's views) | open. Trial top-26 over release 1.2's slice views: -107.2 ps of setup on the return inputs after route repair, +1.0 ps of hold | top-34, eco-top-10, top-26 |
+| setup reserve, slice | about 25 ps on the paths that the known changes touch, 105 ps on the stage hold since 1.2 | stage hold +8.8 ps at its required arrival (436 and 522 ps), +69.5 ps through the hold nets, write-port selects at least +264.5 ps, `alloc_ready` +104.9 ps, `write_valid` +67.5 ps, its next state +315.5 ps (own target). The ECO closes at +5.9 ps | the stage hold as a required arrival (436 and 522 ps), 50 ps through the hold nets, 165 ps into `write_valid_reg`, 25 ps from it. The ECO closes on the placed slice (+1.4 ps, eco-slice-31), not on the routed one (open) | slice-26, eco-slice-36, eco-slice-31 |
+| spare fabric, slice | every cell within 20 um of a full group, 1% to 3% of cells | base 38 groups, 626 cells (2.39% of 26,142), worst 17.54 um. ECO 58 spares taken | open | own target, slice-26, eco-slice-36 |
 | spare fabric, top | spine cells within 30 um of a full group, port rows every 60 um, 1% to 4.5% of cells | 55 groups (35 full, 20 small), 660 cells (4.00% of 16,513). Spine worst 26.49 um, port rows worst 28.16 um, 27 channel cells unchecked. No spare taken in the ECO | open | own target, top-34 |
 | lookups per kcycle | at least 7,800 (base), recorded with no bound (ECO) | base 8,000, ECO 5,409 (the figure for the review of texture-burst traffic) | 8,000 and 5,409, same RTL and bench | sign-off `bench`, workload test |
 | returns per kcycle | at least 3,800 (base), recorded with no bound (ECO) | base 3,951, ECO 2,691 (the figure for the review of texture-burst traffic) | 3,951 and 2,691, same RTL and bench | sign-off `bench`, workload test |
 | return pins to `warp_ready` | at most 5 cycles | 4 in both revisions | 4, same RTL and bench | sign-off `bench` of each top |
 | intake pins to `warp_ready` | at most 7 cycles | 6 in both revisions | 6, same RTL and bench | sign-off `bench` of each top |
-| cells per slice | about 22,000 | 26,142 placed and routed (626 spares). In the ECO none added, removed, resized or moved | 27,189 placed and routed (slice-24) | slice-26, eco-slice-34, slice-24 |
+| cells per slice | about 22,000 | 26,142 placed and routed (626 spares). In the ECO none added, removed, resized or moved | 27,189 placed and routed (slice-24) | slice-26, eco-slice-36, slice-24 |
 | cells at the top | about 12,000 | 16,513 placed and routed in both revisions | open | top-4, top-34 |
 | slice outline | 2:1 at 48%, at most 8,900 um2 | 132.30 x 67.23 um die (8,894.5 um2), 48.34% at the start of placement, before the fabric | the same die, 48.34% at the start of placement (slice-24) | slice-26, own check and sign-off `goals` |
 | top outline | 3:1, channels at most 10 um, at most 103,200 um2 | 556.1 x 185.5 um die (103,150 um2), 8.1 um channels | the same die, same floorplan | top-17 and top-34, own floorplan check and sign-off `placement` |
-| M6 tracks kept free in the slice | a third | 350 of 1,050 in three full-width bands, no slice metal inside, both revisions | open | own check, slice-26, eco-slice-34 |
+| M6 tracks kept free in the slice | a third | 350 of 1,050 in three full-width bands, no slice metal inside, both revisions | open | own check, slice-26, eco-slice-36 |
 | SLVT share | at most 25% | slice 1.05% (275 of 26,142 cells) in both revisions, top 1.82% (300 of 16,513) | slice 2.32% (631 of 27,189 cells, slice-24); top open | own check, slice-26, top-34, slice-24 |
-| static IR drop | 1% slice, 2% top, per rail, each macro at 2 mW (900 MHz) or 2.25 mW (1 GHz) | slice 0.47% VDD and 0.32% VSS. ECO slice 0.36% (sign-off). Top base 0.63% and 0.91% (fed at the parent's strap crossings). ECO top on top-34 open: the trial's figure left the slices out, as its `levels` failed | open | slice-26, top-34, eco-slice-34 |
+| static IR drop | 1% slice, 2% top, per rail, each macro at 2 mW (900 MHz) or 2.25 mW (1 GHz) | slice 0.47% VDD and 0.32% VSS. ECO slice 0.36% (sign-off). Top base 0.63% and 0.91%, ECO 0.56% and 0.80% (fed at the parent's strap crossings) | open | slice-26, eco-slice-36, top-34, eco-top-10 |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels, seven points excluded, both revisions | the same, same RTL and bench | sign-off, 197f431 and `eco/` |
-| bench mutants | 26 of 30, 14 of 20 | slice 29 of 30 and 20 of 20 in both revisions. Top 30 of 30 and 18 of 20 (base), 30 of 30 and 19 of 20 (ECO) | the same, same RTL and bench | sign-off `mutants`, slice-26, eco-slice-34, top-34, eco-top-9 |
-| clock skew and balance | at most 56 ps at 900 MHz (own target, 5% of the period: 55.55 ps), 50 ps at 1 GHz | slice 50.5 ps at SS and 26.3 ps at FF. Top 17.2 and 24.1 ps. Top against slice registers 42.5 ps at SS and 43.6 ps at FF, ECO 41.8 and 43.2 ps | slice registers 208.2 to 233.1 ps at SS after the leaf balance (slice-24, placement estimate). Top against slice registers 43.3 ps at SS and FF on trial top-26 (release 1.2's slice views). Open for the 1 GHz top | own check, slice-26, top-34, eco-top-9, slice-24, top-26 |
-| scan chains | flushed at both levels | every chain of both levels and revisions passed | open | own check, slice-26, eco-slice-34, top-34, eco-top-9 |
+| bench mutants | 26 of 30, 14 of 20 | slice 29 of 30 and 20 of 20 in both revisions. Top 30 of 30 and 18 of 20 (base), 30 of 30 and 19 of 20 (ECO) | the same, same RTL and bench | sign-off `mutants`, slice-26, eco-slice-36, top-34, eco-top-10 |
+| clock skew and balance | at most 56 ps at 900 MHz (own target, 5% of the period: 55.55 ps), 50 ps at 1 GHz | slice 50.5 ps at SS and 26.3 ps at FF. Top 17.2 and 24.1 ps. Top against slice registers 42.5 ps at SS and 43.6 ps at FF, ECO 41.8 and 43.2 ps | slice registers 208.2 to 233.1 ps at SS after the leaf balance (slice-24, placement estimate). Top against slice registers 43.3 ps at SS and FF on trial top-26 (release 1.2's slice views). Open for the 1 GHz top | own check, slice-26, top-34, eco-top-10, slice-24, top-26 |
+| scan chains | flushed at both levels | every chain of both levels and revisions passed | open | own check, slice-26, eco-slice-36, top-34, eco-top-10 |
 | four-state after reset | no unknown control output | pass in both revisions: 361 `core_clk` and 161 `hclk` cycles, 16 transfers | pass, same RTL and bench | own check |
-| flat timing | met across the hierarchy | met at SS and FF in both modes. Hold base +5.2 ps, ECO +5.2 ps, and across the slice edge at least 30.0 ps (ECO 30.2 ps) | open | own check, top-34, eco-top-9 |
-| top's M6 over the slices | inside the reserved bands | no top shape outside the bands of the eight slices, both revisions | open | own check, top-34, eco-top-9 |
-| ECO cells | at most 150 added or moved per slice, 0 for the ECO since 1.2 | none added, moved, resized or removed, 58 spares taken, 156 nets rerouted, equivalence proved | open | sign-off `frozen` and `equiv`, eco-slice-34 |
+| flat timing | met across the hierarchy | met at SS and FF in both modes. Hold base +5.2 ps, ECO +5.2 ps, and across the slice edge at least 30.0 ps (ECO 30.2 ps) | open | own check, top-34, eco-top-10 |
+| top's M6 over the slices | inside the reserved bands | no top shape outside the bands of the eight slices, both revisions | open | own check, top-34, eco-top-10 |
+| ECO cells | at most 150 added or moved per slice, 0 for the ECO since 1.2 | none added, moved, resized or removed, 58 spares taken, 156 nets rerouted, equivalence proved | open | sign-off `frozen` and `equiv`, eco-slice-36 |
 
 In the bench's model of `warp_ready`, checked in every cycle, a return shows
 four cycles after the pins, and a new head with nothing pending six cycles
@@ -64,7 +64,7 @@ after its intake.
 ## Closed and open
 
 The main line is built at 900 MHz. Its products (runs slice-26,
-eco-slice-34 and top-34, with the ECO top open,
+eco-slice-36, top-34 and eco-top-10,
 [register block mend](runs/register_mend.rst))
 hold the mended counters and AHB-Lite slave at the top: the held set
 changes only while held accesses get ERROR, a snapshot write's control bits
@@ -73,22 +73,19 @@ pair. The top balances its clock again after route repair and ends with a
 hold ECO on its own extraction. Closed:
 
 - SIGNOFF PASS in the recorded and the release runs (`--release`) of
-  `sb_slice`, `sb_slice-eco` and `gyrfalcon_sb`
-- every own check of the base at both levels: targets, scan flush,
-  four-state and flat timing. The ECO top's own checks passed on eco-top-9
-  (targets 17 of 17, flat timing, scan flush)
+  `sb_slice`, `sb_slice-eco`, `gyrfalcon_sb` and `gyrfalcon_sb-eco`
+- every own check of both revisions at both levels: targets, scan flush,
+  four-state and flat timing
+- the hand-off views of both revisions (`make handoff` at 37ba607, every
+  SDC and timing model check passed), with the
+  [integration notes](doc/integration.rst) taken from them
 
 Open:
 
-- the ECO top on top-34 (`gyrfalcon_sb-eco`): no recorded or release run.
-  The stage keys carry the thread count, so `make eco-top THREADS=6`
-  built the ECO slice again at 6 threads (eco-slice-35) and eco-top-9
-  around it. Its trial run failed only `levels`, since no run of
-  `sb_slice-eco` has judged that slice's GDS. `make eco-top` at the
-  default 8 threads rebuilds eco-slice-34 and the ECO top around it
-  (eco-top-10, not signed off)
-- the hand-off views, not rebuilt; the notes in
-  [integration](doc/integration.rst) still give release 1.2's figures
+- nothing at 900 MHz. The stage keys carry the thread count (`THREADS`,
+  8 by default), so a make at another count builds the stages again and
+  gives other products than the signed-off ones: `make eco-top THREADS=6`
+  built the ECO slice again (eco-slice-35, a trial only)
 
 Release 1.2 (900 MHz) is closed, with its history and known limits in the
 [release notes](doc/release_notes.rst). It is rebuilt from its own commit.
