@@ -137,9 +137,8 @@ KLayout, ASAP7 of OpenROAD-flow-scripts at `$FLOW_HOME`, and `rumur` for the mod
 
 ## Commands
 
-The test command is `make ci`, which `.ci/run` calls. It took 13 min 59 s
-from a clean clone of 39d8b0c with an empty HOME, at low priority beside
-two sign-off runs of the top (11 min 48 s on idle cores at 8d78085).
+The test command is `make ci`, which `.ci/run` calls. It took 12 min 17 s
+from a clean clone of e1447b5 with an empty HOME, on idle cores.
 
 | command | what it does |
 |---|---|
