@@ -1,12 +1,12 @@
 # CONTINUOUS INTEGRATION
 # Two streams run side by side: bench and mutants at both levels with the
-# lock of every configuration, and the slice through global placement with
+# lock of every configuration and the bench on its listed RTL faults, and the slice through global placement with
 # early sign-off at the built grade at both levels and the floorplan check. The flow takes 8 threads and sign-off 7 cores.
 CI_OUT := build/ci
 CI_JOBS ?= 7
 THREADS ?= 8
 
-.PHONY: ci ci-function ci-layout check-selftest spef-selftest
+.PHONY: ci ci-function ci-layout check-selftest spef-selftest bench-fault-selftest
 
 ci:
 	$(MAKE) -j2 ci-function ci-layout
@@ -24,6 +24,13 @@ ci-function:
 	for config in $(LOCK_CONFIGS); do \
 	  signoff run signoff/$$config.toml --only lock,design --out $(CI_OUT)/$$config.lock || exit 1; \
 	done
+	$(MAKE) bench-fault-selftest
+
+# The top's bench must fail on each one-line fault of tests/cases/bench_faults.json,
+# in a copy of the RTL, with the message that its case names.
+bench-fault-selftest:
+	python3 scripts/bench_fault.py --cases tests/cases/bench_faults.json --work $(CI_OUT)/bench_fault \
+	  --report $(CI_OUT)/bench_fault/bench_fault.rpt --jobs 4
 
 ci-layout:
 	$(MAKE) spef-selftest

@@ -92,7 +92,7 @@ Runs
      - return errors and the scheduler rule cases below
      - DR-2, DR-5
    * - ``test=core_reset,reset_reads,snapshot_reset``
-     - core reset in mid-traffic with every token of slice 2 outstanding, returns and AHB accesses during the reset, a stray return after it, a snapshot waiting when the reset arrives, and the synchronizer bypassed by ``scan_mode``. Then the held reads and snapshot writes across a core reset below.
+     - core reset in mid-traffic with every token of slice 2 outstanding, returns and AHB accesses during the reset, a stray return after it, a snapshot waiting when the reset arrives, the synchronizer bypassed by ``scan_mode``, and return errors up to the core reset. Then the held reads and snapshot writes across a core reset below.
      - DR-7, DR-9
    * - ``test=ahb_reset``
      - ``hresetn`` alone in mid-traffic and in mid-snapshot, then a transfer in the first cycle after it
@@ -178,6 +178,10 @@ Directed cases
      - ahb_reset
      - a write and a read in the first cycle after the bus reset
      - DR-8
+   * - return errors up to the core reset
+     - core_reset
+     - with CONTROL at 0x1, stray returns raise ``ret_error`` in slices 0 to 3 in every cycle until ``core_rst_n`` falls, so that the last errors are still on their way to the counters when the reset arrives. The reset is held for 40 cycles, longer than the counter windows, and no return comes after it. After the sweep and 24 more cycles, STATUS bits 2:0 read 0 and a snapshot shows every ``RET_ERRORS`` at 0. Then again in slices 4 to 7.
+     -
    * - held reads across a core reset
      - reset_reads
      - stray returns raise ``RET_ERRORS(0)`` every cycle, a snapshot is taken, and 0x108 is read in every ``hclk`` cycle while ``core_rst_n`` is low for about nine core cycles. The fall is swept from 0.2 to 2.0 ns after an address phase in 0.2 ns steps. Every read gives the snapshot's value with OKAY or ERROR, and 0 with OKAY after the first ERROR. Some read must end with ERROR, and 0x108 reads 0 once STATUS bit 0 has fallen.

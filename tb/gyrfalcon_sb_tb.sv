@@ -3544,6 +3544,52 @@ module gyrfalcon_sb_tb;
       end
     endtask
 
+    // RETURN ERRORS UP TO THE CORE RESET
+    // Stray returns raise ret_error in four slices in every cycle until core_rst_n falls, so
+    // that the last errors are still on their way to the counters when the reset arrives. The
+    // reset is held longer than the counter windows, and no return comes after it. A core reset
+    // clears the counters and both sticky STATUS bits, so with counting enabled throughout,
+    // STATUS bit 1 must read 0 after the release and every RET_ERRORS 0 at the next snapshot.
+    task r_errors_at_reset(int first);
+      int token[4];
+      bit stop;
+      logic [31:0] d;
+
+      reg_write(12'h004, 32'h1);
+      wait_cycles(2 * CTRL_WINDOW);
+      for (int p = 0; p < 4; p++) token[p] = free_token(first + p);
+      stop = 0;
+      fork
+        while (!stop) begin
+          for (int p = 0; p < 4; p++) inject_return(first + p, token[p], cycle, p);
+          @(cycle_done);
+        end
+        begin
+          wait_cycles(20);
+          @(posedge core_clk);
+          #(core_period * 0.3);
+          -> core_reset_kick;
+          stop = 1;
+        end
+      join
+      wait_cycles(2 * CTRL_WINDOW + 8);
+      core_reset_release();
+      wait_live();
+      wait_cycles(STATUS_LAG);
+
+      reg_read(12'h008, d, RESP_OKAY);
+      if (d[2:0] !== 3'b000) begin
+        fail($sformatf("STATUS reads 0x%08h after a core reset with no return since, expected bits 2:0 at 0", d));
+      end
+      snap();
+      for (int s = 0; s < SLICES; s++) begin
+        reg_read(12'(32'h108 + 32'h20 * s), d, RESP_OKAY);
+        if (d !== 32'd0) begin
+          fail($sformatf("RET_ERRORS(%0d) reads %0d after a core reset with no return since, expected 0", s, d));
+        end
+      end
+    endtask
+
     task test_core_reset();
       int normal_rise;
       bit e;
@@ -3632,6 +3678,11 @@ module gyrfalcon_sb_tb;
       test_mode = 1'b0;
       stop_auto();
       wait_drained();
+      check_counters();
+
+      // return errors in the last cycles before the core reset, in slices 0 to 3, then 4 to 7
+      r_errors_at_reset(0);
+      r_errors_at_reset(4);
       check_counters();
     endtask
 
