@@ -191,6 +191,35 @@ Directed cases
      - with CONTROL at 0x1, a write of 0x7, 0x4 or 0x6 waits behind a snapshot for its answer to fall, and ``core_rst_n`` falls 0 to 3 ``hclk`` cycles into its data phase. The write ends with ERROR, CONTROL still reads 0x1, and returns after the sweep are counted and shown by the next snapshot.
      - DR-7
 
+Faults in the RTL
+-----------------
+
+``make bench-fault-selftest`` (in CI) builds the bench on a copy of the RTL
+with one line changed, for each fault of ``tests/cases/bench_faults.json``.
+A caught fault must fail its named run with its named message. A listed miss
+must pass every run, and the self-test fails once some run catches it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - fault
+     - verdict
+     - how
+   * - ``sb_counters``: the return-error event register keeps its value through a core reset
+     - caught
+     - return errors up to the core reset (core_reset run)
+   * - ``sb_counters``: the intake-stall event register keeps its value through a core reset
+     - listed miss
+     - every run passes it. The likely cause, from reading the core reset runs and not proved: no run has an intake stall in the last cycles before a core reset held longer than the counter windows, so the stall that the fault counts after the release is never judged.
+   * - ``sb_counters``: the rule-error event register keeps its value through a core reset
+     - listed miss
+     - every run passes it, with the same likely cause for rule errors, which also leaves STATUS bit 2 unjudged after such a reset.
+
+The same fault in the allocation-stall event register fails the core_reset
+run (a held ``ALLOC_STALLS`` one above its range); it was run once by hand
+and is not in the case file.
+
 Review rows DR-10 to DR-13 are covered outside the bench, and the bench case
 of DR-14 belongs to the ECO revision.
 

@@ -3,12 +3,17 @@ only where the bench fails with the expected message.
 
 Each fault of the case file names an RTL file, the text of the one line to
 replace (it must match exactly one line, leading and trailing blanks aside),
-its replacement, the bench run (plusargs) and a text that a BENCH FAIL line
-must hold. Verilator builds the bench as the sign-off bench does (--binary
---timing, warnings stop nothing), with the macro's simulation model and the
-kit's Verilog model of the clock gate cell, and the run gets the first clock's
-period last. A fault fails the self-test when the bench passes it, when no
-BENCH FAIL line holds the text, and when anything cannot run.
+its replacement, the bench run (plusargs) that must fail and a text that one
+of its BENCH FAIL lines must hold. Verilator builds the bench with --binary
+--timing, warnings stopping nothing, with the macro's simulation model and
+the kit's Verilog model of the clock gate cell, and each run gets the first
+clock's period last. A fault fails the self-test when the bench passes it,
+when no BENCH FAIL line holds the text, and when anything cannot run.
+
+A fault with a "miss" entry instead of a run is a known miss of the bench,
+with its reason: it is reported as MISS while every run of the design's bench
+passes it, and it fails the self-test once some run fails, so that the list
+is kept true.
 """
 import argparse
 import glob
@@ -80,22 +85,34 @@ def check_fault(fault, design, clock_gate_model, work, jobs, timeout):
     if error or not os.path.isfile(image):
         return False, f"verilator: {error or 'no image'}, see {folder}/build.log"
 
-    # RUN
-    plusargs = fault["run"].split() + [f"+period_ns={design['clocks'][0]['period_ns']}"]
-    log = os.path.join(folder, "run.log")
-    error = run([image] + plusargs, log, timeout, ROOT)
-    with open(log, errors="replace") as stream:
-        output = [line.rstrip("\n") for line in stream]
-    failures = [line for line in output if line.startswith("BENCH FAIL")]
-    bench_lines = [line for line in output if line.startswith("BENCH ")]
+    # RUNS
+    # A caught fault names the run that must fail. A listed miss is run in
+    # every run of the design's bench, all of which must pass it.
     where = f"{fault['file']} line {changed[0]}"
-    if bench_lines and bench_lines[-1] == "BENCH PASS" and not failures:
-        return False, f"the bench passed {name} ({where}) in {fault['run']}"
-    matching = [line for line in failures if fault["expect"] in line]
-    if not matching:
-        return False, (f"{name} ({where}): no BENCH FAIL line holds '{fault['expect']}'"
-                       f" ({len(failures)} BENCH FAIL lines, run {error or 'exit 0'}), see {log}")
-    return True, f"{name} ({where}) fails {fault['run']}: {matching[0]}"
+    runs = bench["plusargs"] if "miss" in fault else [fault["run"]]
+    passed_runs = 0
+    for number, plusargs in enumerate(runs):
+        log = os.path.join(folder, f"run{number}.log")
+        error = run([image] + plusargs.split() + [f"+period_ns={design['clocks'][0]['period_ns']}"],
+                    log, timeout, ROOT)
+        with open(log, errors="replace") as stream:
+            output = [line.rstrip("\n") for line in stream]
+        failures = [line for line in output if line.startswith("BENCH FAIL")]
+        bench_lines = [line for line in output if line.startswith("BENCH ")]
+        if bench_lines and bench_lines[-1] == "BENCH PASS" and not failures and not error:
+            passed_runs += 1
+            continue
+        if "miss" in fault:
+            return False, (f"{name} ({where}) is listed as a miss, but {plusargs} does not pass it"
+                           f" ({failures[0] if failures else 'run ' + (error or 'exit 0')}): take it off the list")
+        matching = [line for line in failures if fault["expect"] in line]
+        if not matching:
+            return False, (f"{name} ({where}): no BENCH FAIL line holds '{fault['expect']}'"
+                           f" ({len(failures)} BENCH FAIL lines, run {error or 'exit 0'}), see {log}")
+        return True, f"{name} ({where}) fails {plusargs}: {matching[0]}"
+    if "miss" in fault:
+        return None, f"{name} ({where}) passes all {passed_runs} runs of the bench (listed miss): {fault['miss']}"
+    return False, f"the bench passed {name} ({where}) in {fault['run']}"
 
 
 def main():
@@ -136,11 +153,18 @@ def main():
     if not models:
         finish(False, "no ASAP7 SEQ RVT Verilog model for the clock gate")
     failed = 0
+    missed = 0
     for fault in faults:
         passed, detail = check_fault(fault, design, models[0], args.work, args.jobs, args.timeout)
-        lines.append(f"{'PASS' if passed else 'FAIL'} {detail}")
-        failed += 0 if passed else 1
-    finish(failed == 0, f"{len(faults) - failed} of {len(faults)} faults caught")
+        if passed is None:
+            lines.append(f"MISS {detail}")
+            missed += 1
+        else:
+            lines.append(f"{'PASS' if passed else 'FAIL'} {detail}")
+            failed += 0 if passed else 1
+    caught = len(faults) - failed - missed
+    finish(failed == 0, f"{caught} of {len(faults)} faults caught, {missed} listed as misses"
+           + (f", {failed} failed" if failed else ""))
 
 
 main()

@@ -82,10 +82,20 @@ hold ECO on its own extraction. Closed:
 
 Open:
 
-- nothing at 900 MHz. The stage keys carry the thread count (`THREADS`,
+- nothing in the 900 MHz products. The stage keys carry the thread count (`THREADS`,
   8 by default), so a make at another count builds the stages again and
   gives other products than the signed-off ones: `make eco-top THREADS=6`
   built the ECO slice again (eco-slice-35, a trial only)
+- two one-line faults of `sb_counters` pass every run of the bench: the
+  intake-stall and rule-error event registers kept through a core reset.
+  They are listed misses in the [test plan](doc/test_plan.rst) (Faults in
+  the RTL), which CI runs as such
+- the recorded and release runs above were made with the bench of 37ba607,
+  before the case of return errors up to the core reset. With the new
+  bench, sign-off `bench`, `coverage` and `mutants` passed on the RTL of
+  both revisions at f494319 (mutants as in the table); its `gatesim` on the
+  synthesized and final netlists has not been run, as that needs the built
+  products
 
 Release 1.2 (900 MHz) is closed, with its history and known limits in the
 [release notes](doc/release_notes.rst). It is rebuilt from its own commit.
@@ -142,7 +152,7 @@ from a clean clone of e1447b5 with an empty HOME, on idle cores.
 
 | command | what it does |
 |---|---|
-| `make ci` | bench, coverage and mutants at both levels, the lock of every configuration, the bench on the one-line RTL faults of `tests/cases/bench_faults.json` (`make bench-fault-selftest`), the self-tests of the clock balance's extraction edit and of the net finders, the slice through placement with its placement views, early sign-off at the built grade at both levels, and the floorplan check with its failing case |
+| `make ci` | bench, coverage and mutants at both levels, the lock of every configuration, the bench on the one-line RTL faults of `tests/cases/bench_faults.json`, with its listed misses (`make bench-fault-selftest`), the self-tests of the clock balance's extraction edit and of the net finders, the slice through placement with its placement views, early sign-off at the built grade at both levels, and the floorplan check with its failing case |
 | `make final views LEVEL=...` | a level from synthesis through clock tree, routing, route repair, fill, extraction and GDS, then its abstract and timing views (SS, FF, TT). The top reads the slice's views |
 | `make signoff` | both revisions at both levels from the checkout to GDS, the sign-off runs of the built grade's four configurations (all eight with `GRADE=.1ghz`), the slices' beside the tops' build and then the tops' (`SIGNOFF_FLAGS=--record` or `--release`, `SIGNOFF_SLICE_JOBS` and `SIGNOFF_TOP_JOBS` cores a run), and the own checks of both revisions (hours) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and corner and the routed database of each level and revision in `build/handoff/` (`REVISIONS=base` or `eco`), with each SDC and each timing model's clock tree paths checked |
@@ -150,7 +160,7 @@ from a clean clone of e1447b5 with an empty HOME, on idle cores.
 | `make four-state flat-timing` | a short Icarus simulation in which no control output may be unknown after reset, and the whole hierarchy timed flat in OpenSTA (every slice copy, SS and FF, both modes) |
 | `make targets LEVEL=...` | utilization, SLVT share, clock skew and insertion, M6 reservation, IR split, the spare fabric and, at the slice, the setup reserve, and for the ECO slice the clock budget at FF |
 | `make scan-selftest four-state-selftest flat-timing-selftest targets-selftest check-top-selftest handoff-selftest eco-mapper-selftest` | each own check on its bad input, where it must fail |
-| `make bench-fault-selftest` | the top's bench built by Verilator on a copy of the RTL with one line changed, for each fault of `tests/cases/bench_faults.json`: the named run must fail with the named message (about a minute a fault) |
+| `make bench-fault-selftest` | the top's bench built by Verilator on a copy of the RTL with one line changed, for each fault of `tests/cases/bench_faults.json`: the named run must fail with the named message, and a listed miss must pass every run (about a minute a fault) |
 | `make finder-selftest` | the finders of the stage hold (`flow/reserve_nets.py`) and of the ECO (`scripts/eco_objects.py`, which lists what the ECO script finds on any database from the stitch on) on slices where the net they look for has a twin or is gone, and the reserve's `write_port_0` pattern on a slice with a second write gate: each must stop on its count (about a minute, from CI's stitched and placed slice) |
 | `make eco-rtl eco-synth eco-slice` | the ECO revision's RTL and bench (`eco/rtl.patch`, `eco/tb.patch`) and its synthesis, then the ECO script (`flow/eco.py`) on the finished base slice, building every gate from spares and placing nothing. The result is timed on its own extraction (`flow/eco_timing.tcl`, which writes each taken spare's slack into `eco_spares.rpt`), streamed and given its views in `build/eco/sb_slice/`. `make eco-top` puts the base top's routed layout around it in `build/eco/gyrfalcon_sb/`, and `make eco-image` draws its changed wiring and taken spares |
 | `make eco-scan-flush eco-equiv eco-frozen eco-signoff eco-top-signoff eco-flat-timing eco-top-scan-flush eco-four-state eco-targets` | the ECO revision's sign-off runs at the built grade (`signoff/sb_slice.eco.toml`, `signoff/gyrfalcon_sb.eco.toml`) and own checks, each in its own folder under `build/eco/` |
