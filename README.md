@@ -93,7 +93,8 @@ Open:
 - the recorded and release runs above were made with the bench of 37ba607,
   before the case of return errors up to the core reset. With the new
   bench, sign-off `bench`, `coverage` and `mutants` passed on the RTL of
-  both revisions at f494319 (mutants as in the table); its `gatesim` on the
+  both revisions at both levels (`gyrfalcon_sb` and both ECO configurations
+  at f494319, `sb_slice` in CI at 6dae8fe; mutants as in the table); its `gatesim` on the
   synthesized and final netlists has not been run, as that needs the built
   products
 
@@ -147,8 +148,8 @@ KLayout, ASAP7 of OpenROAD-flow-scripts at `$FLOW_HOME`, and `rumur` for the mod
 
 ## Commands
 
-The test command is `make ci`, which `.ci/run` calls. It took 12 min 17 s
-from a clean clone of e1447b5 with an empty HOME, on idle cores.
+The test command is `make ci`, which `.ci/run` calls. It took 16 min 35 s
+from a clean clone of 6dae8fe with an empty HOME, on idle cores.
 
 | command | what it does |
 |---|---|
